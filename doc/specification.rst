@@ -1,0 +1,431 @@
+Cappadocia-RDO specification
+============================
+
+Cappadocia-RDO is the residual transform and mode-decision stage of an AVS
+surveillance-camera encoder. For every 8x8 block the prediction stage sends up
+to four candidate predictions, each in two forms: an ordinary prediction and a
+background-difference prediction. The block forms both residuals, runs each
+through its own forward 8x8 integer transform, estimates rate and distortion
+in the transform domain, and keeps the candidate and form with the lowest
+``D + lambda * R``. The winner is quantized and sent east as levels. It is also
+dequantized, inverse-transformed and added back to its prediction, and the
+reconstruction (followed by a background update on static blocks) returns
+west.
+
+The block is one flat level, ``cappadocia_rdo``, on IHP SG13G2 at 143 MHz,
+with eight two-port 256x32 SRAMs. Ports, registers and the outcome of every
+transfer are in "Cappadocia-RDO interface". This document gives the data
+path, the arithmetic, the pipeline, the memories, the clocking and the
+floorplan.
+
+Configuration
+-------------
+
+The top parameter ``SAMPLES_PER_CYCLE`` is the number of samples that each
+form's forward path takes per cycle. The design is built and signed off at 4,
+where one candidate block takes 16 cycles and a block may have up to four
+candidates. The limit of candidates per block equals ``SAMPLES_PER_CYCLE``.
+The value 2 (32 cycles per candidate, two candidates per block) was allowed by
+the plan as an area fallback. The first synthesis at 4 came close enough to
+the planned cell count that the fallback was not built, so 2 is not a legal
+value of this implementation.
+
+Data formats
+------------
+
+Samples are unsigned 8-bit. A 32-bit word carries four samples of one row,
+sample ``i`` (column offset ``i``) in bits ``8i+7:8i``. A block is sent as 16
+beats in raster order: beat ``b`` holds row ``b / 2``, columns
+``4 * (b % 2)`` to ``4 * (b % 2) + 3``.
+
+A macroblock is six blocks in the order Y0, Y1, Y2, Y3, Cb, Cr, so 96 source
+beats. Candidates for a block are sent one after the other, 16 beats each, and
+the blocks of a macroblock follow in the same order as in the source stream.
+
+Arithmetic
+----------
+
+All right shifts are arithmetic (rounding toward minus infinity). ``clip(x)``
+limits ``x`` to 0..255.
+
+Residuals
+~~~~~~~~~
+
+For sample ``(i, j)`` of a block, with original ``O``, background ``B``,
+ordinary prediction ``P`` and background-difference prediction ``Q`` (offset
+binary):
+
+* ordinary residual ``X = O - P``, range -255..255 (9 bits);
+* background-difference residual ``Y = (O - B) - (Q - 128)``, range -382..383
+  (10 bits).
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+The AVS 8x8 integer matrix ``T`` (row ``k`` is basis vector ``k``):
+
+.. code-block:: text
+
+    8   8   8   8   8   8   8   8
+   10   9   6   2  -2  -6  -9 -10
+   10   4  -4 -10 -10  -4   4  10
+    9  -2 -10  -6   6  10   2  -9
+    8  -8  -8   8   8  -8  -8   8
+    6 -10   2   9  -9  -2  10  -6
+    4 -10  10  -4  -4  10 -10   4
+    2  -6   9 -10  10  -9   6  -2
+
+The row pass computes ``H[i][u] = sum_j X[i][j] * T[u][j]`` with no rounding.
+Its outputs fit 16 bits exactly (at most 383 * 64 = 24512). The column pass
+computes ``C[v][u] = (sum_i T[v][i] * H[i][u] + 32) >> 6``. Its outputs also
+fit 16 bits (at most 24512). A shift of 5 would overflow on a flat
+background-difference residual of 260 or more.
+
+``C[v][u]`` is the coefficient of vertical frequency ``v`` and horizontal
+frequency ``u``.
+
+Coefficient order
+~~~~~~~~~~~~~~~~~
+
+*Storage order* is the order in which the column pass writes: word ``w``
+(0..15) holds column ``u = w / 2`` and rows ``v = 4h .. 4h+3`` with
+``h = w % 2``. Lane ``l`` of a word is ``C[4h+l][u]``.
+
+*Zigzag order* visits the anti-diagonals ``d = v + u`` from 0 to 14. On an odd
+``d`` it runs from ``(v=0, u=d)`` with ``v`` increasing, on an even ``d`` from
+``(v=d, u=0)`` with ``v`` decreasing, in both cases keeping to the block.
+The zigzag index of ``(v, u)`` is its place (0..63) in that order, so index 1
+is ``(0, 1)`` and index 2 is ``(1, 0)``.
+
+Rate and distortion
+~~~~~~~~~~~~~~~~~~~
+
+The settings come from the bank that the candidate's macroblock uses (see
+*Settings banks*). A coefficient is significant when ``|C| >= DZ_THRESHOLD``.
+
+* ``N`` is the number of significant coefficients (0..64).
+* ``L`` is one more than the largest zigzag index among the significant
+  coefficients, and 0 when ``N`` is 0.
+* ``D = sum of C*C over the coefficients that are not significant + DIST_SIG * N``.
+* ``R = RATE_W_COUNT * N + RATE_W_LAST * L``.
+* ``cost = D + LAMBDA * R``, an unsigned 32-bit value that cannot overflow
+  with the register widths below.
+
+Decision
+~~~~~~~~
+
+For each form the best candidate of a block is the first one with the lowest
+cost (a later candidate replaces it only with a strictly lower cost). The
+background-difference form wins only when its best cost is strictly lower
+than the ordinary form's best cost. Ties therefore go to the earlier candidate,
+then to the ordinary form.
+
+A block is static when ``SAD = sum |O - B|`` over its 64 samples is at or
+below ``STATIC_SAD``.
+
+Quantizer
+~~~~~~~~~
+
+With ``q = QP % 8``, ``s = 18 + QP / 8`` and
+``QTAB = {32768, 30048, 27554, 25268, 23170, 21247, 19484, 17867}``:
+
+``level = sign(C) * ((|C| * QTAB[q] + (85 << (s - 8))) >> s)``
+
+The rounding offset is 85/256 of a step, the usual intra dead zone. Levels fit
+13 bits signed.
+
+Dequantizer and inverse transform
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These follow the AVS decoder so that our reconstruction stays equal to the
+decoder's. With ``t = 14 - QP / 8`` and
+``DQTAB = {32768, 35734, 38968, 42495, 46341, 50535, 55109, 60097}``:
+
+``W = clip16((level * DQTAB[q] + (1 << (t - 1))) >> t)``
+
+where ``clip16`` limits to -32768..32767. The inverse transform runs the
+horizontal pass first, with the decoder's intermediate rounding:
+
+* ``G[v][j] = (sum_u W[v][u] * T[u][j] + 4) >> 3``
+* ``E[i][j] = (sum_v T[v][i] * G[v][j] + 64) >> 7``
+
+Intermediate values are kept at full precision (``G`` needs 19 bits and ``E``
+18 bits for any 16-bit ``W``), so the result is defined for every input.
+A lone ``W[0][1] = 6`` gives ``E[i][0] = 1`` for every row, where a
+column-first order would give 0.
+
+Reconstruction and background update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ordinary winner: ``rec = clip(P + E)``;
+* background-difference winner: ``rec = clip(B + Q - 128 + E)``.
+
+On a static block, with ``n = BG_SHIFT`` (0..7) and ``dlt = rec - B``:
+
+``upd = B + ((dlt + ((1 << n) >> 1)) >> n)``
+
+so that ``BG_SHIFT = 0`` returns ``rec``.
+
+Stream framing
+--------------
+
+Candidate tag
+~~~~~~~~~~~~~
+
+``cand_data[71:64]`` is the tag, read on a candidate's first beat only:
+
+=========  ==================================================
+bits       meaning
+=========  ==================================================
+67:64      mode number
+68         last candidate of this block
+69         macroblock start (first candidate of block Y0)
+71:70      reserved, zero
+=========  ==================================================
+
+Level block
+~~~~~~~~~~~
+
+Each winner is sent east as 34 beats: a header, 32 level beats and a trailer
+(``lvl_last`` on the trailer only).
+
+* Header: ``[5:0]`` QP, ``[7]`` form (1 = background difference), ``[11:8]``
+  mode number, ``[14:12]`` block index in the macroblock (0..5), ``[15]``
+  static flag, other bits zero.
+* Level beat ``k`` (0..31): storage word ``k / 2``, lanes ``2(k % 2)`` in
+  ``[15:0]`` and ``2(k % 2) + 1`` in ``[31:16]``, each a 16-bit two's
+  complement level.
+* Trailer: ``[6:0]`` number of nonzero levels, ``[13:8]`` zigzag index of the
+  last nonzero level (0 when there is none), other bits zero.
+
+Reconstruction block
+~~~~~~~~~~~~~~~~~~~~
+
+Each winner returns west as 16 beats of ``rec`` in raster order with
+``rec_bg`` low. A static block is followed by 16 beats of ``upd`` in raster
+order with ``rec_bg`` high. ``rec_last`` marks the block's final beat (the
+16th or the 32nd).
+
+Settings banks
+--------------
+
+Software writes the settings registers and then sets ``APPLY``. The core holds
+two banks. At the first candidate beat of a macroblock, when ``APPLY`` is set
+and the other bank is free, the core copies the settings into the other bank,
+makes it current and clears ``APPLY``. While ``APPLY`` is set the settings
+and ``APPLY`` itself cannot be written (the write is answered with SLVERR), so
+the copy is always of one complete set. Every block carries its bank bit
+through the whole pipeline. A bank is free when no block that uses it is
+still in the pipeline (its last reconstruction beat has been sent).
+
+After a core reset both banks are empty. ``cand_ready`` stays low until
+software sets ``APPLY``, and the core then copies at once into bank 0 without
+waiting for a macroblock start.
+
+Pipeline
+--------
+
+Forward path
+~~~~~~~~~~~~
+
+``rdo_cand_intake`` accepts a candidate beat only when the matching source
+beat is in the SRAMs, a prediction region is free, a settings bank is current
+and at most one decided-pending block is ahead (see *Decision*). It reads the
+original and background words on port B of ``u_orig_ram`` and ``u_bg_ram``,
+writes both predictions to port A of the prediction SRAMs, and forms both
+residuals four samples a cycle. Each form then runs through its own
+``rdo_fwd_transform``: a row pass every two beats, a 64-entry transpose array
+of 16-bit registers written along rows and read along columns (the direction
+alternates from block to block, so one array serves a continuous stream), and
+a column pass that gives one storage word a cycle. ``rdo_coef_store`` writes
+that word across the form's two coefficient SRAMs (lanes 0 and 1 in
+``ram0``, 2 and 3 in ``ram1``) at the candidate's region. ``rdo_rd_estimate``
+accumulates ``N``, ``L`` and ``D`` from the same words and computes the cost.
+
+The forward depth, from the cycle in which the last beat of a candidate is
+accepted at ``cand_valid``/``cand_ready`` to the cycle in which the decision
+for its block can be taken, is ``FWD_DEPTH`` cycles (value in *Latency*).
+
+Decision
+~~~~~~~~
+
+``rdo_decision`` keeps the best cost of each form for up to two blocks: the
+block whose candidates are being evaluated and one completed block that
+waits. A completed block is sent into the winner path (the *decision*) when
+the winner path is free: the quantizer is idle and the level FIFO is empty.
+The intake does not start a third block while two are held, so a waiting
+decision holds ``cand_ready`` low at the next block boundary.
+
+Winner path
+~~~~~~~~~~~
+
+The winner path runs on its own gated clock, whose enable is low only when the
+level FIFO cannot take another two beats or the reconstruction port cannot
+take a beat. With both output ports ready it never stops once a block has
+entered.
+
+``rdo_quant`` reads the winner's 16 storage words from port B of the winning
+form's coefficient SRAMs, one word a cycle, through the SRAM capture
+registers, and quantizes four lanes with a 16x16 multiply split over two
+register stages. Levels go to ``rdo_level_out`` (header, 34-level FIFO,
+trailer) and straight to ``rdo_dequant`` (four lanes, multiply over two
+stages). ``rdo_inv_transform`` gathers the 16 dequantized words into a
+64-entry array, runs the horizontal pass row by row into a second 64-entry
+array, and runs the vertical pass in raster order, four samples a cycle.
+``rdo_recon`` reads the prediction (port B of the winner form's prediction
+SRAM) and the background (port A of ``u_bg_ram``, which has priority there
+over source writes), adds, clips, computes the background update and sends
+the beats to the reconstruction port.
+
+Region, slot and bank release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A prediction and coefficient region (16 words at the same index in all
+  four coefficient SRAMs and both prediction SRAMs of the pair) is taken at a
+  candidate's first beat. It is freed when the candidate loses in both forms,
+  or, for the winner, after the reconstruction has read its last prediction
+  word. Port A never writes a region that port B reads.
+* A source slot (one macroblock in both source SRAMs) is freed only after the
+  reconstruction has made its last background read for block Cr of that
+  macroblock. A slow reconstruction port therefore cannot let new source
+  beats overwrite samples that a late reconstruction still needs.
+* A settings bank is freed after the last reconstruction beat of the last
+  block that uses it.
+
+Latency
+~~~~~~~
+
+=========================================  ================
+quantity                                   value (cycles)
+=========================================  ================
+``FWD_DEPTH``: last candidate beat to the  28
+decision of its block
+``HEADER_OFFSET``: decision to the header  2
+beat at ``lvl_valid`` (FIFO empty)
+decision to the last reconstruction beat   at most 76
+(both output ports ready)
+=========================================  ================
+
+The decision is not visible at a port. A testbench takes the cycle in which a
+block's header first shows on ``lvl_valid`` while the level FIFO was empty,
+subtracts ``HEADER_OFFSET``, and compares the cycle of the block's last
+reconstruction beat (the 16th ``rec`` beat) with it. A stall on ``lvl_ready``
+or ``rec_ready`` after the decision adds its own length.
+
+Throughput
+----------
+
+At 1080p30 in 4:2:0 there are 1,468,800 blocks a second, 97 cycles per block
+at 143 MHz. With four candidates a block takes 64 cycles of candidate beats,
+which is 66% of the cycles. ``block_cycles`` is the mean number of core cycles
+per block on a free-running candidate stream and must be 66 or fewer.
+
+In the system the next macroblock waits for this one's reconstruction, so the
+macroblock turnaround (first candidate beat to last reconstruction beat, with
+the next macroblock held back) must fit in the 584 cycles that 1080p30 allows
+per macroblock, together with the prediction stage's own time. Our share is
+at most 500 cycles.
+
+Memories
+--------
+
+All eight memories are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind
+``rdo_sram_2p``, which ties the BIST inputs low and ``A_DLY``/``B_DLY`` high,
+uses full bit masks, and registers the read data.
+
+======================  =============================  ==========================  ========================
+instance                contents and address           port A                      port B
+======================  =============================  ==========================  ========================
+``u_orig_ram``          original samples,              source writes               evaluation reads
+                        ``{slot, block[2:0], beat}``
+``u_bg_ram``            background samples, as above   source writes,              evaluation reads
+                                                       reconstruction reads
+``u_coef_ord_ram0/1``   ordinary coefficients,         column-pass writes          winner reads
+                        ``{0, region[2:0], word}``
+``u_coef_bd_ram0/1``    background-difference          column-pass writes          winner reads
+                        coefficients, as above
+``u_pred_ord_ram``      ordinary predictions,          intake writes               winner reads
+                        ``{0, region[2:0], beat}``
+``u_pred_bd_ram``       difference predictions         intake writes               winner reads
+======================  =============================  ==========================  ========================
+
+The macro's clock-to-output is 5.3 ns at the slow corner. After 210 ps of
+uncertainty, 5% derate and the capture register's setup, about 1.0 ns is left
+for the wire to the capture register, so every capture register is placed
+next to its pins. Data and mask hold at the macro's inputs is up to 1.10 ns at
+the slow corner and about 0.39 ns at the fast one. The SRAM clock pins are
+clocked 0.3 to 0.5 ns ahead of the registers, which helps both the read path
+and that hold. The enables have positive setup (up to 0.41 ns at slow), so
+their registers also sit next to the pins. With that lead one delay cell per
+driven data, mask and address pin meets hold (about 430 cells).
+
+Clocks, resets and modes
+------------------------
+
+=================  ============  =========  ======  ============================================
+SDC clock          port          period     mode    notes
+=================  ============  =========  ======  ============================================
+``core_clk``       ``clk``       7.0 ns     func    data path and SRAMs
+``axil_clk``       ``axil_clk``  14.0 ns    func    divided by 2 from ``core_clk``, rising edges
+                                                    coincide
+``scan_clk``       ``clk``       40.0 ns    shift
+``scan_axil_clk``  ``axil_clk``  40.0 ns    shift   same waveform as ``scan_clk``
+=================  ============  =========  ======  ============================================
+
+The SoC divides the AXI clock from the core clock, so the two are timed as one
+family and no synchronizer lies between them. The divider's delay means the
+edges do not arrive exactly together: the constraints add 0.2 ns of setup and
+hold uncertainty between the two clocks, and the SoC must keep the two ports
+within 0.2 ns.
+
+Each reset input is synchronized on both edges by two plain flip-flops of its
+own domain (``rdo_reset_sync``), and every register takes its reset
+synchronously from that output. Reset assertion is then timed like any other
+signal, so a reset of one domain cannot catch a register of the other in the
+middle of a transfer between the clocks. ``rst_n`` must stay low for at least
+4 cycles of ``clk`` and ``axil_rst_n`` for at least 4 cycles of ``axil_clk``,
+with both clocks running.
+
+Core events reach the AXI-domain counters as increments of 0 to 2 per AXI
+cycle. The core counts each event over the two core cycles that end at a
+rising ``axil_clk`` edge, which it finds from a toggle register of the AXI
+domain.
+
+In shift mode ``test_mode`` is 1. It bypasses the reset synchronizers and
+opens every clock gate through its test enable. ``scan_en`` selects shift.
+Every flip-flop is a scan flip-flop, in eight chains. The AXI-domain registers
+form their own chain, so no chain crosses clocks.
+
+Clock gates
+~~~~~~~~~~~
+
+``sg13g2_slgcp_1`` behind ``rdo_clock_gate`` gates each forward transform, the
+winner path and the settings registers of both domains.
+
+Floorplan
+---------
+
+The die is a 1.3:1 rectangle less a 260 um square keep-out at the south-east
+corner, sized for 52% utilization of the core less the keep-out. Nothing of
+the block is placed in the keep-out.
+
+* The SRAMs stand in four facing pairs, unrotated, so that the Metal5 straps
+  cross their Metal4 supply pins. The outer macro of a pair sits on the die
+  edge with its pins facing inward, and the inner macro is mirrored to face it
+  across a channel that holds the pair's capture and write registers.
+* North edge, west to east: the prediction pair, then the ordinary
+  coefficient pair. South edge, west to east: the source pair (original and
+  background), then the background-difference coefficient pair, west of the
+  keep-out.
+* The middle band holds the data path from west to east: stream intake and
+  residuals, the two forward transforms (ordinary in the upper half,
+  background difference in the lower), rate estimation, decision, quantizer
+  and dequantizer in the centre, level output at the east. The inverse
+  transform sits in the centre and its output is pipelined west to the
+  reconstruction.
+* Pins: streams west and east, AXI4-Lite north east of the macros, clocks on
+  the south edge between the two southern pairs, scan and reset pins between
+  the background-difference pair and the keep-out.
+* Power: TopMetal1 vertical straps with the block's supply pins, Metal5
+  horizontal straps over the core and across the SRAMs, Metal1 rails.
+  TopMetal2 belongs to the chip. Signals route on Metal1 to Metal5.
