@@ -1,0 +1,268 @@
+// Inverse 8x8 transform, horizontal pass first, residual out in raster order.
+module rdo_inv_transform
+  import rdo_pkg::*;
+(
+  input  logic        win_clk,
+  input  logic        rst_n,
+
+  input  logic        d_valid,
+  input  logic [3:0]  d_word,
+  input  logic [63:0] d_coef,
+  input  logic        d_first,
+  input  logic        d_last,
+  input  winner_t     d_win,
+
+  output logic        e_valid,
+  output logic [3:0]  e_beat,
+  output logic [71:0] e_sample,
+  output logic        e_last,
+  output winner_t     e_win
+);
+
+  // ---------------------------------------------------------------------
+  // WEIGHT PLAN
+  // ---------------------------------------------------------------------
+
+  // Output i of an 8-point pass weighs input 0 by 8, input 4 by +-8,
+  // inputs 2 and 6 by 10 and 4 in some order, and inputs 1, 3, 5 and 7 by
+  // 10, 9, 6 and 2 in some order. Each weight is applied to an input picked
+  // by this plan, and a negative weight to the input's complement. The
+  // complement is one less than the negation, so the correction adds back
+  // the sum of the negated weights.
+  typedef struct packed {
+    logic       swap_even;    // 10 on input 6, 4 on input 2
+    logic       negate_8;
+    logic       negate_even10;
+    logic       negate_even4;
+    logic [1:0] pick_10;      // odd input 2k+1 taking each weight
+    logic [1:0] pick_9;
+    logic [1:0] pick_6;
+    logic [1:0] pick_2;
+    logic       negate_10;
+    logic       negate_9;
+    logic       negate_6;
+    logic       negate_2;
+    logic [5:0] correction;
+  } row_plan_t;
+
+  function automatic row_plan_t plan_row(input int i);
+    row_plan_t plan;
+    int        weight;
+    int        correction;
+    plan = '0;
+    correction = 0;
+    weight = transform_entry(4, i);
+    plan.negate_8 = weight < 0;
+    weight = transform_entry(2, i);
+    plan.swap_even = weight == 4 || weight == -4;
+    for (int v = 2; v < 8; v += 4) begin
+      weight = transform_entry(v, i);
+      if (weight == 10 || weight == -10) begin
+        plan.negate_even10 = weight < 0;
+      end else begin
+        plan.negate_even4 = weight < 0;
+      end
+      if (weight < 0) begin
+        correction -= weight;
+      end
+    end
+    if (plan.negate_8) begin
+      correction += 8;
+    end
+    for (int v = 1; v < 8; v += 2) begin
+      weight = transform_entry(v, i);
+      case (weight < 0 ? -weight : weight)
+        10: begin
+          plan.pick_10 = 2'(v / 2);
+          plan.negate_10 = weight < 0;
+        end
+        9: begin
+          plan.pick_9 = 2'(v / 2);
+          plan.negate_9 = weight < 0;
+        end
+        6: begin
+          plan.pick_6 = 2'(v / 2);
+          plan.negate_6 = weight < 0;
+        end
+        default: begin
+          plan.pick_2 = 2'(v / 2);
+          plan.negate_2 = weight < 0;
+        end
+      endcase
+      if (weight < 0) begin
+        correction -= weight;
+      end
+    end
+    plan.correction = 6'(correction);
+    return plan;
+  endfunction
+
+  localparam row_plan_t ROW_PLAN [8] = '{
+    plan_row(0), plan_row(1), plan_row(2), plan_row(3),
+    plan_row(4), plan_row(5), plan_row(6), plan_row(7)
+  };
+
+  // ---------------------------------------------------------------------
+  // ARRAYS
+  // ---------------------------------------------------------------------
+
+  // The gathering array holds W[v][u] at [u][v], so that both passes read
+  // eight values down one array column per lane. A horizontal beat gives
+  // G[4h+k][j] in lane k from the W of row 4h+k, a vertical beat gives
+  // E[i][4h+k] from G column 4h+k, and both use the weights of one row of
+  // the plan.
+  logic signed [15:0] gather [8][8];
+  logic signed [18:0] g_array [8][8];
+
+  always_ff @(posedge win_clk) begin
+    if (d_valid) begin
+      for (int l = 0; l < 4; l++) begin
+        gather[d_word[3:1]][{d_word[0], 2'(l)}] <= d_coef[16*l +: 16];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // BEAT SEQUENCE
+  // ---------------------------------------------------------------------
+
+  // Beats 0 to 15 are the horizontal pass, h = beat[3] and j = beat[2:0].
+  // Rows 0 to 3 are complete once word 14 is in, so beat 0 runs as word 15
+  // arrives and rows 4 to 7 follow from beat 8. Beats 16 to 31 are the
+  // vertical pass in raster order, i = beat[3:1] and h = beat[0].
+  logic       beat_active;
+  logic [4:0] beat_count;
+  logic       beat_valid;
+  logic [4:0] beat;
+  logic       vertical;
+  logic       half;
+  logic [2:0] plan_index;
+  winner_t    block_win;
+
+  assign beat_valid = (d_valid & d_last) | beat_active;
+  assign beat = beat_active ? beat_count : 5'd0;
+  assign vertical = beat[4];
+  assign half = vertical ? beat[0] : beat[3];
+  assign plan_index = vertical ? beat[3:1] : beat[2:0];
+
+  always_ff @(posedge win_clk) begin
+    if (!rst_n) begin
+      beat_active <= 1'b0;
+      beat_count <= 5'd0;
+    end else if (beat_valid) begin
+      beat_active <= beat != 5'd31;
+      beat_count <= beat + 5'd1;
+    end
+  end
+
+  always_ff @(posedge win_clk) begin
+    if (d_valid && d_first) begin
+      block_win <= d_win;
+    end
+    if (d_valid && d_last) begin
+      e_win <= block_win;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // WEIGHTED SUMS
+  // ---------------------------------------------------------------------
+
+  row_plan_t          plan;
+  logic signed [18:0] x [4][8];
+  logic signed [23:0] row0 [4];
+  logic signed [23:0] row4 [4];
+  logic signed [23:0] even10 [4];
+  logic signed [23:0] even4 [4];
+  logic signed [23:0] odd10 [4];
+  logic signed [23:0] odd9 [4];
+  logic signed [23:0] odd6 [4];
+  logic signed [23:0] odd2 [4];
+  logic signed [23:0] constant;
+  logic signed [23:0] even_part [4];
+  logic signed [23:0] odd_part [4];
+
+  assign plan = ROW_PLAN[plan_index];
+  assign constant = $signed({18'd0, plan.correction}) + (vertical ? 24'sd64 : 24'sd4);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int v = 0; v < 8; v++) begin
+        if (vertical) begin
+          x[k][v] = g_array[v][{half, 2'(k)}];
+        end else begin
+          x[k][v] = 19'(gather[v][{half, 2'(k)}]);
+        end
+      end
+      row0[k] = 24'(x[k][0]);
+      row4[k] = 24'($signed(x[k][4] ^ {19{plan.negate_8}}));
+      even10[k] = 24'($signed((plan.swap_even ? x[k][6] : x[k][2]) ^ {19{plan.negate_even10}}));
+      even4[k] = 24'($signed((plan.swap_even ? x[k][2] : x[k][6]) ^ {19{plan.negate_even4}}));
+      odd10[k] = 24'($signed(x[k][{plan.pick_10, 1'b1}] ^ {19{plan.negate_10}}));
+      odd9[k] = 24'($signed(x[k][{plan.pick_9, 1'b1}] ^ {19{plan.negate_9}}));
+      odd6[k] = 24'($signed(x[k][{plan.pick_6, 1'b1}] ^ {19{plan.negate_6}}));
+      odd2[k] = 24'($signed(x[k][{plan.pick_2, 1'b1}] ^ {19{plan.negate_2}}));
+      even_part[k] = ((row0[k] + row4[k]) <<< 3) + even10[k] * 24'sd10 + (even4[k] <<< 2)
+                     + constant;
+      odd_part[k] = odd10[k] * 24'sd10 + odd9[k] * 24'sd9 + odd6[k] * 24'sd6 + (odd2[k] <<< 1);
+    end
+  end
+
+  logic               sum_valid;
+  logic               sum_vertical;
+  logic [3:0]         sum_beat;
+  logic signed [23:0] sum_even [4];
+  logic signed [23:0] sum_odd [4];
+  logic signed [24:0] total [4];
+
+  always_ff @(posedge win_clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge win_clk) begin
+    sum_vertical <= vertical;
+    sum_beat <= beat[3:0];
+    sum_even <= even_part;
+    sum_odd <= odd_part;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      total[k] = 25'(sum_even[k]) + 25'(sum_odd[k]);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // RESULTS
+  // ---------------------------------------------------------------------
+
+  // Horizontal beats write G[4h+k][j], h = sum_beat[3] and j = sum_beat[2:0]
+  always_ff @(posedge win_clk) begin
+    if (sum_valid && !sum_vertical) begin
+      for (int k = 0; k < 4; k++) begin
+        g_array[{sum_beat[3], 2'(k)}][sum_beat[2:0]] <= 19'(total[k] >>> 3);
+      end
+    end
+  end
+
+  always_ff @(posedge win_clk) begin
+    if (!rst_n) begin
+      e_valid <= 1'b0;
+    end else begin
+      e_valid <= sum_valid & sum_vertical;
+    end
+  end
+
+  always_ff @(posedge win_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      e_sample[18*k +: 18] <= 18'(total[k] >>> 7);
+    end
+    e_beat <= sum_beat;
+    e_last <= sum_beat == 4'd15;
+  end
+
+endmodule

@@ -1,0 +1,207 @@
+// Level stream of the winning block, with header, level FIFO and trailer.
+module rdo_level_out
+  import rdo_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        win_advance,
+
+  input  logic        win_take,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  winner_t     win,
+  input  settings_t   bank0,
+  input  settings_t   bank1,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic        q_valid,
+  input  logic [3:0]  q_word,
+  input  logic [63:0] q_level,
+  input  logic        q_last,
+
+  output logic        level_room,
+  output logic        level_empty,
+
+  output logic        out_valid,
+  output logic [31:0] out_data,
+  output logic        out_last,
+  input  logic        out_ready
+);
+
+  localparam int DEPTH = 17;
+
+  // WRITE AND READ DECISIONS
+  // A word is written only in a cycle in which the winner path advances.
+  // When nothing is queued, its low level pair goes straight to the output
+  // register, which leaves one entry spare at the end of a block.
+  logic        level_write;
+  logic        out_free;
+  logic [4:0]  count;
+  logic        pop;
+  logic        bypass;
+  logic        trailer_pending;
+  logic        trailer_load;
+  logic [1:0]  push_count;
+  logic [4:0]  count_next;
+
+  assign level_write = q_valid & win_advance;
+  assign out_free = ~out_valid | out_ready;
+  assign pop = out_free & (count != 5'd0) & ~win_take;
+  assign bypass = out_free & (count == 5'd0) & level_write & ~win_take;
+  assign trailer_load = out_free & (count == 5'd0) & ~level_write & trailer_pending & ~win_take;
+  assign push_count = ~level_write ? 2'd0 : (bypass ? 2'd1 : 2'd2);
+  assign count_next = count + 5'(push_count) - 5'(pop);
+
+  // FIFO
+  logic [31:0] fifo [DEPTH];
+  logic [4:0]  write_pointer;
+  logic [4:0]  write_pointer_second;
+  logic [4:0]  read_pointer;
+
+  function automatic logic [4:0] advance(input logic [4:0] pointer);
+    return (pointer == 5'(DEPTH - 1)) ? 5'd0 : pointer + 5'd1;
+  endfunction
+
+  assign write_pointer_second = advance(write_pointer);
+
+  logic [31:0] fifo_head;
+
+  always_comb begin
+    fifo_head = fifo[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_pointer == 5'(i)) begin
+        fifo_head = fifo[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (level_write && write_pointer == 5'(i)) begin
+        fifo[i] <= bypass ? q_level[63:32] : q_level[31:0];
+      end
+      if (level_write && !bypass && write_pointer_second == 5'(i)) begin
+        fifo[i] <= q_level[63:32];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 5'd0;
+      read_pointer <= 5'd0;
+      count <= 5'd0;
+    end else begin
+      if (push_count == 2'd1) begin
+        write_pointer <= write_pointer_second;
+      end else if (push_count == 2'd2) begin
+        write_pointer <= advance(write_pointer_second);
+      end
+      if (pop) begin
+        read_pointer <= advance(read_pointer);
+      end
+      count <= count_next;
+    end
+  end
+
+  // Room for a word of two beats, counting the beat that the output
+  // register takes in the same cycle. The last word of a block then fits
+  // with one entry to spare when both ports keep up.
+  assign level_room = (count < 5'(DEPTH - 1)) | ((count == 5'(DEPTH - 1)) & out_free);
+
+  // TRAILER FIELDS
+  logic [3:0]  nonzero;
+  logic [5:0]  position [4];
+  logic [2:0]  word_nonzero;
+  logic [5:0]  word_last;
+  logic [6:0]  nonzero_count;
+  logic [5:0]  last_position;
+
+  always_comb begin
+    word_nonzero = 3'd0;
+    word_last = 6'd0;
+    for (int l = 0; l < 4; l++) begin
+      nonzero[l] = q_level[16*l +: 16] != 16'd0;
+      position[l] = 6'd0;
+      for (int w = 0; w < 16; w++) begin
+        if (q_word == 4'(w)) begin
+          position[l] = zigzag_index(4 * (w % 2) + l, w / 2);
+        end
+      end
+      word_nonzero = word_nonzero + 3'(nonzero[l]);
+      if (nonzero[l] && position[l] > word_last) begin
+        word_last = position[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_take) begin
+      nonzero_count <= 7'd0;
+      last_position <= 6'd0;
+    end else if (level_write) begin
+      nonzero_count <= nonzero_count + 7'(word_nonzero);
+      if (word_last > last_position) begin
+        last_position <= word_last;
+      end
+    end
+  end
+
+  // BLOCK STATE
+  logic active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      trailer_pending <= 1'b0;
+    end else begin
+      if (win_take) begin
+        active <= 1'b1;
+      end else if (trailer_load) begin
+        active <= 1'b0;
+      end
+      if (level_write && q_last) begin
+        trailer_pending <= 1'b1;
+      end else if (trailer_load) begin
+        trailer_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign level_empty = ~active & ~out_valid;
+
+  // OUTPUT REGISTER
+  logic [5:0]  qp;
+  logic [31:0] header;
+  logic [31:0] trailer;
+
+  assign qp = win.bank ? bank1.qp : bank0.qp;
+  assign header = {16'd0, win.is_static, win.block, win.mode, win.form, 1'b0, qp};
+  assign trailer = {18'd0, last_position, 1'b0, nonzero_count};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (win_take) begin
+      out_valid <= 1'b1;
+    end else if (out_free) begin
+      out_valid <= pop | bypass | trailer_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_take) begin
+      out_data <= header;
+      out_last <= 1'b0;
+    end else if (out_free) begin
+      out_last <= trailer_load;
+      if (pop) begin
+        out_data <= fifo_head;
+      end else if (bypass) begin
+        out_data <= q_level[31:0];
+      end else begin
+        out_data <= trailer;
+      end
+    end
+  end
+
+endmodule

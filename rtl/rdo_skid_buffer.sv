@@ -1,0 +1,61 @@
+// Two-entry register slice for a valid/ready stream port.
+module rdo_skid_buffer #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             in_take;
+  logic             out_free;
+  logic             skid_valid_next;
+
+  assign in_take = in_valid & in_ready;
+  assign out_free = out_ready | ~out_valid;
+
+  // The skid entry fills only when the output holds a beat that is not taken
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (out_free) begin
+      skid_valid_next = 1'b0;
+    end else if (in_take) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid <= skid_valid | in_take;
+      end
+      skid_valid <= skid_valid_next;
+      in_ready <= ~skid_valid_next;
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+    if (!out_free && in_take) begin
+      skid_data <= in_data;
+    end
+  end
+
+endmodule
