@@ -65,8 +65,10 @@ The block counts its own beats, 96 to a macroblock. ``src_last`` must be high
 on the 96th beat and low on the others. A beat where it is not is counted as
 a source protocol error and the block's own count is kept. There are two
 slots, so the source stream may run one macroblock ahead of the candidates.
-``src_ready`` is low while both slots are in use, and for a cycle whenever the
-reconstruction reads the background SRAM (it has priority on that port).
+The source buffer stops taking beats while both slots are in use, and for a
+cycle whenever the reconstruction reads the background SRAM (it has priority
+on that port). The port register holds up to two beats, so ``src_ready``
+follows with a delay.
 
 Candidate stream
 ----------------
@@ -86,11 +88,14 @@ block index (0..5) and a count of candidates in the current block.
 * A candidate beyond ``SAMPLES_PER_CYCLE`` in one block is evaluated like the
   others and counted as a candidate protocol error.
 
-``cand_ready`` is low while the core is in reset or holds no settings bank,
-while the matching source beat is not yet in the SRAMs, while no prediction
-region is free, at a macroblock start while ``APPLY`` is set and the other
-bank is still in use, and at a block start while two completed blocks wait
-for the winner path.
+The candidate intake stops taking beats while the matching source beat is
+not yet in the SRAMs, while no prediction region is free, at a macroblock
+start while ``APPLY`` is set and the other bank is still in use, and at a
+block start while two completed blocks wait for the winner path. Because the
+port is registered, ``cand_ready`` then falls after the port register has
+taken at most two more beats. ``cand_ready`` is low exactly while the core is
+in reset or holds no settings bank. At most one candidate protocol error is
+counted per beat.
 
 Level and reconstruction streams
 --------------------------------

@@ -270,7 +270,7 @@ registers, and quantizes four lanes with a 16x16 multiply split over two
 register stages. Levels go to ``rdo_level_out`` (header, 34-level FIFO,
 trailer) and straight to ``rdo_dequant`` (four lanes, multiply over two
 stages). ``rdo_inv_transform`` gathers the 16 dequantized words into a
-64-entry array, runs the horizontal pass row by row into a second 64-entry
+64-entry array, runs the horizontal pass four values a cycle into a second 64-entry
 array, and runs the vertical pass in raster order, four samples a cycle.
 ``rdo_recon`` reads the prediction (port B of the winner form's prediction
 SRAM) and the background (port A of ``u_bg_ram``, which has priority there
@@ -298,7 +298,7 @@ Latency
 =========================================  ================
 quantity                                   value (cycles)
 =========================================  ================
-``FWD_DEPTH``: last candidate beat to the  28
+``FWD_DEPTH``: last candidate beat to the  31
 decision of its block
 ``HEADER_OFFSET``: decision to the header  2
 beat at ``lvl_valid`` (FIFO empty)

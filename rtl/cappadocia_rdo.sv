@@ -288,6 +288,7 @@ module cappadocia_rdo
   ) u_src_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .in_enable (1'b1),
     .in_valid  (src_valid),
     .in_ready  (src_ready),
     .in_data   ({src_last, src_data}),
@@ -296,11 +297,14 @@ module cappadocia_rdo
     .out_data  ({src_in_last, src_in_data})
   );
 
+  // The candidate port stays closed until the core holds a settings bank, so
+  // the slice cannot take beats that the intake must refuse after a core reset.
   rdo_skid_buffer #(
     .WIDTH (72)
   ) u_cand_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .in_enable (bank_valid),
     .in_valid  (cand_valid),
     .in_ready  (cand_ready),
     .in_data   (cand_data),
@@ -314,6 +318,7 @@ module cappadocia_rdo
   ) u_rec_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .in_enable (1'b1),
     .in_valid  (rec_out_valid),
     .in_ready  (rec_out_ready),
     .in_data   ({rec_out_bg, rec_out_last, rec_out_data}),
@@ -327,6 +332,7 @@ module cappadocia_rdo
   ) u_lvl_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .in_enable (1'b1),
     .in_valid  (lvl_out_valid),
     .in_ready  (lvl_out_ready),
     .in_data   ({lvl_out_last, lvl_out_data}),
@@ -363,45 +369,45 @@ module cappadocia_rdo
   rdo_cand_intake #(
     .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE)
   ) u_cand_intake (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .in_valid          (cand_in_valid),
-    .in_data           (cand_in_data),
-    .in_ready          (cand_in_ready),
-    .slot_fill0        (slot_fill0),
-    .slot_fill1        (slot_fill1),
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .in_valid           (cand_in_valid),
+    .in_data            (cand_in_data),
+    .in_ready           (cand_in_ready),
+    .slot_fill0         (slot_fill0),
+    .slot_fill1         (slot_fill1),
     .slot_release_pulse (slot_release_pulse),
-    .slot_release_id   (slot_release_id),
-    .orig_read         (orig_read),
-    .orig_address      (orig_read_address),
-    .orig_read_data    (orig_read_data),
-    .bg_read           (bg_eval_read),
-    .bg_address        (bg_eval_address),
-    .bg_read_data      (bg_eval_data),
-    .pred_write        (pred_write),
-    .pred_address      (pred_write_address),
-    .pred_ord_data     (pred_ord_write_data),
-    .pred_bd_data      (pred_bd_write_data),
-    .region_available  (region_available),
-    .region_id         (region_id),
-    .region_take       (region_take),
-    .bank_ok           (bank_ok),
-    .next_mb_bank      (next_mb_bank),
-    .mb_start_pulse    (mb_start_pulse),
-    .bank_valid        (bank_valid),
-    .block_start_pulse (block_start_pulse),
-    .block_start_bank  (block_start_bank),
-    .decision_room     (decision_room),
-    .res_valid         (res_valid),
-    .res_first         (res_first),
-    .res_last          (res_last),
-    .res_ord           (res_ord),
-    .res_bd            (res_bd),
-    .res_tag           (res_tag),
-    .candidate_valid   (candidate_valid),
-    .candidate         (candidate),
-    .candidate_pulse   (candidate_pulse),
-    .error_pulse       (cand_error_pulse)
+    .slot_release_id    (slot_release_id),
+    .orig_read          (orig_read),
+    .orig_address       (orig_read_address),
+    .orig_read_data     (orig_read_data),
+    .bg_read            (bg_eval_read),
+    .bg_address         (bg_eval_address),
+    .bg_read_data       (bg_eval_data),
+    .pred_write         (pred_write),
+    .pred_address       (pred_write_address),
+    .pred_ord_data      (pred_ord_write_data),
+    .pred_bd_data       (pred_bd_write_data),
+    .region_available   (region_available),
+    .region_id          (region_id),
+    .region_take        (region_take),
+    .bank_ok            (bank_ok),
+    .next_mb_bank       (next_mb_bank),
+    .mb_start_pulse     (mb_start_pulse),
+    .bank_valid         (bank_valid),
+    .block_start_pulse  (block_start_pulse),
+    .block_start_bank   (block_start_bank),
+    .decision_room      (decision_room),
+    .res_valid          (res_valid),
+    .res_first          (res_first),
+    .res_last           (res_last),
+    .res_ord            (res_ord),
+    .res_bd             (res_bd),
+    .res_tag            (res_tag),
+    .candidate_valid    (candidate_valid),
+    .candidate          (candidate),
+    .candidate_pulse    (candidate_pulse),
+    .error_pulse        (cand_error_pulse)
   );
 
   // ---------------------------------------------------------------------

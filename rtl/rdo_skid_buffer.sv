@@ -5,6 +5,7 @@ module rdo_skid_buffer #(
   input  logic             clk,
   input  logic             rst_n,
 
+  input  logic             in_enable,        // in_ready follows it a cycle later
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -44,7 +45,7 @@ module rdo_skid_buffer #(
         out_valid <= skid_valid | in_take;
       end
       skid_valid <= skid_valid_next;
-      in_ready <= ~skid_valid_next;
+      in_ready <= ~skid_valid_next & in_enable;
     end
   end
 
