@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases came from a later
+reading of the plan. Each row gives the failing case, its severity, what
+changed in the plan and the test or run that covers it. Bench runs are named
+by their ``+test=`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - The inverse transform ran columns first. The decoder runs the
+       horizontal pass first and rounds between the passes, so a lone
+       ``W[0][1] = 6`` gives 1 in the decoder and 0 in the plan, and most
+       random sparse blocks differ. Our reconstruction would drift from the
+       decoder's.
+     - high
+     - Dequantizer and inverse transform follow the decoder, horizontal pass
+       first. The inverse gathers the stored columns first and delivers
+       raster order.
+     - Every reconstruction beat is compared with the model in every run;
+       ``extremes`` has winners with a single nonzero level in each position.
+   * - DR-02
+     - The level header carried the nonzero count and last position, which
+       exist only after the 64th level, while the port drains two levels a
+       beat. The block deadlocks, needs a 64-level buffer, or slows the
+       winner path. One-candidate blocks decided every 16 cycles also broke
+       the latency.
+     - high
+     - Header, 32 level beats, trailer with count and last position. A
+       34-level FIFO. The decision waits until the quantizer is idle and the
+       level FIFO is empty.
+     - ``single`` (back-to-back one-candidate blocks, latency at most 76
+       cycles each) and ``backpressure`` (long ``lvl_ready`` stalls, no
+       deadlock).
+   * - DR-03
+     - One shadow copy at a macroblock boundary was neither atomic (a QP change
+       takes several writes that can straddle a boundary) nor aligned (the last
+       block of one macroblock is quantized while the next is estimated).
+     - high
+     - ``APPLY`` bit, two settings banks loaded at a macroblock start, a bank
+       bit carried by every block, QP in the level header.
+     - ``settings``: changes with ``APPLY`` in free-running traffic and a
+       write sequence across a boundary without ``APPLY``, each macroblock
+       checked with its own settings.
+   * - DR-04
+     - An AXI reset alone cleared the settings that the core copied at its next
+       boundary, and an asynchronous clear could hit the copy cycle.
+     - medium
+     - The core copies only on ``APPLY``, which the AXI reset clears. AXI
+       registers take their reset synchronously.
+     - ``axil_reset``: AXI reset alone in mid-traffic and in the copy cycle,
+       level output unchanged, access in the first cycle after.
+   * - DR-05
+     - A core reset alone in mid-candidate left the candidate stream out of
+       step for good.
+     - medium
+     - ``rst_n`` is shared with the stream partners, streams restart at a
+       macroblock start marked in the tag, and misplaced beats are counted.
+     - ``core_reset`` (mid-candidate and mid-macroblock, minimum length,
+       transfer in the first cycle after) and ``protocol``.
+   * - DR-06
+     - With the core in reset the register file answered for counters held in
+       the core, so an access reached logic in reset.
+     - medium
+     - Every software-visible register is in the AXI domain. Core events
+       arrive as per-cycle increments and a status bit shows the core in
+       reset.
+     - ``core_reset`` (AXI accesses during a core reset) and ``axil`` (two
+       core events in one AXI cycle counted exactly).
+   * - DR-07
+     - 66 cycles per block cannot hold if the next macroblock waits for this
+       one's reconstruction (at least 75.7 cycles per block).
+     - medium
+     - ``block_cycles`` is defined on a free-running stream. The turnaround
+       of a dependent macroblock is measured separately.
+     - ``workload`` prints ``FIGURE block_cycles``; ``turnaround`` asserts the
+       specification's bound.
+   * - DR-08
+     - At two samples per cycle, four candidates took 96 cycles per block.
+     - medium
+     - The candidate limit per block equals ``SAMPLES_PER_CYCLE``. A candidate
+       beyond it is evaluated and counted as a protocol error. The design is
+       built at four samples per cycle.
+     - ``protocol`` sends one candidate beyond the limit and checks the result
+       and the error count.
+   * - DR-09
+     - The south row had 284 um for three openings at a width of 1950 um, and
+       its traffic needs about 270 um. A smaller cell area shrinks the outline
+       and the openings no longer fit.
+     - medium
+     - Minimum width of 1950 um, checked at the first synthesis, with the
+       background-difference coefficient pair as an island in the middle band
+       as the fallback.
+     - The floorplan check in CI measures the openings. Global-route
+       congestion at the south mouths is read at trial placement (run
+       records).
+   * - DR-10
+     - The SoC's divider makes ``axil_clk`` trail ``clk``, which coincident
+       edges and 40 ps of hold uncertainty do not show.
+     - medium
+     - 0.2 ns of extra setup and hold uncertainty between the two clocks, and
+       a matching requirement on the SoC.
+     - Timing in every mode with the inter-clock uncertainty, in the early
+       sign-off run and the full one.
+   * - DR-11
+     - The SRAM numbers were misread. Data and mask hold is up to 1.10 ns at
+       slow and the enables have positive setup, so an early SRAM clock is not
+       free.
+     - low
+     - Numbers corrected, lead set by script and measured at both corners, one
+       delay cell per driven input planned, ECO hold budget counted at the
+       first full pass.
+     - Own SRAM clock-lead script at both corners, hold at SRAM pins in the
+       sign-off report, the ECO endpoint count.
+   * - DR-12
+     - A column shift of 5 overflows 16 bits on a flat difference residual of
+       260.
+     - low
+     - Column shift of 6.
+     - ``extremes``: extreme residuals of both forms in every position.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - An asynchronously asserted reset of one domain reaches registers in the
+       middle of a transfer from the other. An AXI reset landing inside the
+       settings' setup window can clear some QP bits while ``APPLY`` stays
+       set for the core to copy. A core reset can tear an AXI counter update.
+       Static timing does not see clear-to-output paths.
+     - high
+     - Both reset edges are synchronized by plain flip-flops and every
+       register resets synchronously, so each change between the domains is
+       a timed path. Minimum reset lengths are counted in both clocks.
+     - ``resets``: each reset swept across every cycle of a transfer between
+       the clocks, at minimum length; timing of the reset paths in sign-off.
+   * - DR-14
+     - No rule freed a source slot. Freed after the last evaluation, a slot
+       could take the next macroblock's source while a stalled reconstruction
+       still had to read its background.
+     - high
+     - A source slot is freed only after the reconstruction's last
+       background read for block Cr of that macroblock.
+     - ``backpressure`` holds ``rec_ready`` low for long stretches with the
+       source stream running ahead, and checks every difference-form
+       reconstruction.
+   * - DR-15
+     - After a core reset alone the settings in use were undefined and could
+       differ from what software reads back.
+     - medium
+     - A core reset clears both banks. ``cand_ready`` stays low until
+       software sets ``APPLY`` again, and a sticky status bit records the
+       reset.
+     - ``core_reset``.
+   * - DR-16
+     - Settings written while ``APPLY`` was pending could be copied half
+       updated, and a second ``APPLY`` in the copy cycle could be lost.
+     - medium
+     - While ``APPLY`` reads 1, writes to the settings and to ``CTRL`` are
+       refused with SLVERR and change nothing.
+     - ``settings`` (writes while pending, a write in the copy cycle).

@@ -1,0 +1,76 @@
+Integration notes
+=================
+
+``cappadocia_rdo`` is a hard block for the camera SoC's encoder pipeline. It
+sits between the prediction stage in the west and the entropy coder in the
+east, with its AXI4-Lite register port on the north edge. These notes list
+what the SoC must provide and how software drives the block.
+
+Clocks
+------
+
+* ``clk`` runs at up to 143 MHz (7.0 ns). ``axil_clk`` is ``clk`` divided by
+  2 in the SoC's clock controller, with rising edges that coincide.
+* The two clocks are timed as one family. No synchronizer lies between them,
+  so the SoC must keep the arrival of the two clock ports within 0.2 ns of
+  each other at every corner. The block's constraints already allow 0.2 ns
+  of setup and hold uncertainty between them.
+* In scan shift both clock ports carry the 25 MHz test clock.
+
+Resets
+------
+
+* ``rst_n`` is the encoder pipeline's core reset and must be shared with the
+  prediction stage and the entropy coder, so that all three restart their
+  streams at a macroblock start.
+* ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``axil_rst_n`` for
+  at least 4 ``axil_clk`` cycles, with the clocks running. Both may be
+  asserted and released at any time; each is synchronized inside the block.
+* After ``rst_n`` the block accepts no candidate until software has set
+  ``APPLY``. Software can see that the core was reset from
+  ``STATUS.CORE_RESET_SEEN``.
+
+Streams
+-------
+
+* The prediction stage sends at most ``SAMPLES_PER_CYCLE`` (4) candidates per
+  block. A further candidate is evaluated but counted in ``CAND_ERRORS`` and
+  costs throughput.
+* The source stream may run one macroblock ahead of the candidates. The
+  candidate stream for a block must follow its source beats; the block holds
+  ``cand_ready`` low until they have arrived.
+* The next macroblock's intra prediction needs this macroblock's
+  reconstruction. With ``rec_ready`` and ``lvl_ready`` held high, the last
+  reconstruction beat of a block comes at most 76 cycles after the block's
+  decision.
+
+Software
+--------
+
+1. Write ``QP``, ``LAMBDA``, ``DZ_THRESHOLD``, ``DIST_SIG``, ``RATE_WEIGHTS``,
+   ``STATIC_SAD`` and ``BG_SHIFT``.
+2. Write 1 to ``CTRL.APPLY``.
+3. Poll ``CTRL.APPLY`` until it reads 0 before writing the next set. Writes to
+   the settings or to ``CTRL`` while it reads 1 are refused with SLVERR.
+
+The new settings apply from the next macroblock start. The level header
+carries the QP that each block was quantized with.
+
+Physical
+--------
+
+* Supply pins ``VDD`` and ``VSS`` are on TopMetal1 vertical straps. The chip's
+  TopMetal2 grid must drop onto them. The block draws nothing on TopMetal2.
+* The south-east corner holds a 260 um square keep-out for the chip's process
+  and temperature monitor. The block puts no cell, pin, wire or strap there.
+* Pins: source, candidate and reconstruction streams on the west edge, the
+  level stream on the east edge, AXI4-Lite on the north edge, clocks, resets
+  and test pins on the south edge.
+
+Test
+----
+
+* ``test_mode`` is 0 in function and 1 in scan shift. It bypasses the reset
+  synchronizers and opens every clock gate.
+* Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. The
+  AXI-domain registers form a chain of their own, so no chain crosses clocks.

@@ -1,0 +1,49 @@
+include = "signoff/cappadocia_rdo.limits.toml"
+design = "design.json"
+
+# The AXI clock is the core clock divided by two at the SoC. The constraints
+# give it its own port clock with rising edges on the core clock's, so the two
+# are listed as one family in each mode.
+related_clocks = [["core_clk", "axil_clk"], ["scan_clk", "scan_axil_clk"]]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cappadocia_rdo_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cappadocia_rdo_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and the eight chains are inserted and stitched in layout, so the RTL ties scan_out low and leaves scan_in unread"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, taken on both edges by the two plain flip-flops of u_core_reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous AXI reset pin, taken on both edges by the two plain flip-flops of u_axil_reset_sync on axil_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers in shift mode, where the tester drives the resets directly and holds them while it shifts"
+
+# BUILT VIEWS
+[files]
