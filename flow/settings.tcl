@@ -1,0 +1,51 @@
+# FLOORPLAN
+set floorplan_utilization 0.52            ;# cells and macros over the core less the keep-out
+set floorplan_aspect 1.3                  ;# die width over height
+set keepout_size 260.0                    ;# square at the south-east die corner
+set core_margin_x 3.84
+set core_margin_y 3.78
+set pair_channel 80.0                     ;# between the pin edges of a macro pair
+set south_opening_need 270.0              ;# the three south-row openings together
+set macro_halo 5.0
+set pin_corner_gap 20.0
+
+# Outer macro first, west pair first in each row.
+set north_pairs {
+    {u_pred_ord_ram u_pred_bd_ram}
+    {u_coef_ord_ram0 u_coef_ord_ram1}
+}
+set south_pairs {
+    {u_orig_ram u_bg_ram}
+    {u_coef_bd_ram0 u_coef_bd_ram1}
+}
+
+# ROUTING
+set signal_layers Metal1-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+# Share of each layer that global routing holds back; Metal2 carries most of the
+# pin access, so it is derated most.
+set routing_adjustments {Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# SRAM PORTS
+set sram_enable_pins {*_MEN *_WEN *_REN}
+set sram_logic_depth 3                    ;# cells traced back from an enable pin
+
+# SCAN
+set scan_chain_count 8
+set scan_axil_chain 7
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_band 40.0                        ;# height of the bands that chains snake through
+set reset_synchronizers {u_core_reset_sync u_axil_reset_sync}
+set scan_buffer sg13g2_buf_4
+set scan_fanout 8
+
+# PLACEMENT
+set placement_density 0.60
