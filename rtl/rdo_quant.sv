@@ -141,18 +141,20 @@ module rdo_quant
   // STAGE 2: PARTIAL PRODUCTS
   // The level is sign(C) * ((|C| * scale + r) >> s). For a negative C this
   // equals (C * scale + 2^s - 1 - r) >> s with a floor shift, so the product
-  // is taken signed, split on the scale byte, and the rounding term that
-  // matches the sign is added to the low half.
+  // is taken signed and split on the scale byte. The rounding term that
+  // matches the sign is only selected here and added in the next stage,
+  // which keeps this stage to the multiplier array.
   logic               product_valid;
   logic [3:0]         product_word;
-  logic signed [25:0] product_low [4];
+  logic signed [23:0] product_low [4];
   logic signed [23:0] product_high [4];
+  logic [24:0]        product_rounding [4];
 
   always_ff @(posedge win_clk) begin
     for (int l = 0; l < 4; l++) begin
-      product_low[l] <= 26'($signed(coef[16*l +: 16])) * $signed({18'd0, scale[7:0]})
-                        + $signed({1'b0, coef[16*l+15] ? rounding_negative : rounding_positive});
+      product_low[l] <= 24'($signed(coef[16*l +: 16])) * $signed({16'd0, scale[7:0]});
       product_high[l] <= 24'($signed(coef[16*l +: 16])) * $signed({16'd0, scale[15:8]});
+      product_rounding[l] <= coef[16*l+15] ? rounding_negative : rounding_positive;
     end
     product_word <= coef_word;
   end
@@ -163,7 +165,7 @@ module rdo_quant
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      product_sum[l] = 32'(product_low[l]) + (32'(product_high[l]) <<< 8);
+      product_sum[l] = 32'(product_low[l]) + (32'(product_high[l]) <<< 8) + $signed({7'd0, product_rounding[l]});
       level[l] = $signed(product_sum[l][31:18]) >>> shift_select;
     end
   end
