@@ -189,11 +189,19 @@ module rdo_level_out
   end
 
   always_ff @(posedge clk) begin
-    if (win_take) begin
-      out_data <= header;
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end else if (win_take) begin
       out_last <= 1'b0;
     end else if (out_free) begin
       out_last <= trailer_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_take) begin
+      out_data <= header;
+    end else if (out_free) begin
       if (pop) begin
         out_data <= fifo_head;
       end else if (bypass) begin

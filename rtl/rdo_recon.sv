@@ -302,15 +302,24 @@ module rdo_recon
   end
 
   always_ff @(posedge win_clk) begin
-    if (base_valid) begin
-      out_data <= {rec_sample[3], rec_sample[2], rec_sample[1], rec_sample[0]};
+    if (!rst_n) begin
+      out_last <= 1'b0;
+      out_bg <= 1'b0;
+    end else if (base_valid) begin
       out_last <= base_last & ~base_static;
       out_bg <= 1'b0;
+    end else begin
+      out_last <= drain_count == 4'd15;
+      out_bg <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge win_clk) begin
+    if (base_valid) begin
+      out_data <= {rec_sample[3], rec_sample[2], rec_sample[1], rec_sample[0]};
       out_bank <= base_bank;
     end else begin
       out_data <= update_buffer[0];
-      out_last <= drain_count == 4'd15;
-      out_bg <= 1'b1;
       out_bank <= drain_bank;
     end
   end

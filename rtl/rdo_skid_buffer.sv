@@ -50,10 +50,17 @@ module rdo_skid_buffer #(
   end
 
   // DATA
+  // The output side is reset too, so that no port shows an unknown value
+  // once the reset has acted.
   always_ff @(posedge clk) begin
-    if (out_free) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (out_free) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (!out_free && in_take) begin
       skid_data <= in_data;
     end
