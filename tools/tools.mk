@@ -15,3 +15,11 @@ FLOW_HOOKS = tools/hooks
 PNR_TOOL_FILES = tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
 export FLOW_HOOKS
+
+# FOUR-STATE SIMULATION
+# Used by the reset X check and the scan shift simulation in tests/checks.mk.
+# $(call four_state_sim,TOP,SOURCES,MODEL FILES,PLUSARGS) compiles and runs in
+# four states from an unknown start, with the cells' timing blocks off, and
+# exits non-zero on $error or a failed assertion.
+FOUR_STATE_SIM = poppy sim --threads 1 -nospecify +define+FUNCTIONAL
+four_state_sim = $(FOUR_STATE_SIM) --top $(1) $(2) $(addprefix -v ,$(3)) $(4)
