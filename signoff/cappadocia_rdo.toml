@@ -45,5 +45,39 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers in shift mode, where the tester drives the resets directly and holds them while it shifts"
 
+# PORTS
+# The scan pins keep the west budget in the functional mode. In shift mode the
+# tester times every pin at 15 ns of the 40 ns period. Ports without a budget
+# (clocks, resets, test_mode) still name their driver.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
 # BUILT VIEWS
 [files]
+synth = "build/flow/synth/synth.v"
+def = "build/flow/final/final.def"
+gds = "build/flow/final/final.gds"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rdo_dequant"
+text = ["if (shifted[l] > 24'sd32767) begin", "end else if (shifted[l] < -24'sd32768) begin"]
+reason = "the dequantizer only sees levels that the quantizer made at the same QP from coefficients of at most 24512 in magnitude, and over every QP and every such coefficient the dequantized value stays within 6155, so the clip to 16 bits never acts"

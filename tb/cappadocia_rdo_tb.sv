@@ -12,6 +12,20 @@ module cappadocia_rdo_tb;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int AXIL_RESET_CYCLES = 4;
 
+  // RESIDUAL PATTERNS
+  // An ordinary residual found by search whose reconstruction at QP 63
+  // reaches +610 at row 6, column 2, and -610 when negated.
+  localparam int OVERSHOOT [8][8] = '{
+    '{-107,  -78,  169,  255, -153,  241, -255, -107},
+    '{ 255,  157,   99,  119,  151,  -70,   37,  240},
+    '{ 230, -234,   57, -255,   72, -120, -149, -255},
+    '{ 255, -255, -255, -192,  166,  184, -253,  239},
+    '{ 176,  -31,  255,  255,  132,  254,  204, -255},
+    '{  34,  255,  255, -110,  255,   87, -255,   78},
+    '{  23,  -65,  255,  213,  148,   89,  112,   11},
+    '{-246, -220,  255, -208, -159, -255,  -31,   52}
+  };
+
   // BENCH LIMITS
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int IDLE_TIMEOUT = 6000;
@@ -517,6 +531,14 @@ module cappadocia_rdo_tb;
     s_axil_arvalid = next_arvalid;
     s_axil_bready = stall_rng.chance(bready_percent);
     s_axil_rready = stall_rng.chance(rready_percent);
+  end
+
+  // Test mode is driven the same way.
+  logic next_test_mode;
+
+  always @(posedge clk) begin
+    #(period_ns * SKEW);
+    test_mode = next_test_mode;
   end
 
   // LEVEL SCOREBOARD
@@ -1678,6 +1700,81 @@ module cappadocia_rdo_tb;
         reg_check(ADDR_QP);
       end
 
+      // scan bypass of both synchronizers, against the plain path
+      for (int mode = 0; mode < 2; mode++) begin
+        int core_edges;
+        int axil_edges;
+        wait_idle();
+        // The settings clock runs freely in test mode, so the write address
+        // is parked on a register that it does not load.
+        next_awaddr = ADDR_CTRL;
+        axil_wait();
+        axil_wait();
+        next_test_mode = mode[0];
+        wait_cycles(4);
+        if (!src_ready) fail($sformatf("src_ready low before the reset with test_mode %0d", mode));
+
+        fork
+          core_reset_pulse(CORE_RESET_CYCLES, 0.3, mode[0]);
+          begin
+            while (rst_n) @(negedge clk);
+            core_edges = 0;
+            do begin
+              @(posedge clk);
+              core_edges++;
+              @(negedge clk);
+            end while (src_ready && core_edges < 8);
+          end
+        join
+        // The port register adds one edge to the synchronizer's two or three.
+        if (mode == 1 && core_edges != 1)
+          fail($sformatf("src_ready fell %0d edges after rst_n with the synchronizer bypassed, expected 1",
+                         core_edges));
+        if (mode == 0 && (core_edges < 3 || core_edges > 4))
+          fail($sformatf("src_ready fell %0d edges after rst_n, expected 3 or 4", core_edges));
+
+        // a read response held open, so that the reset has a valid to clear
+        rready_percent = 0;
+        axil_wait();
+        next_araddr = ADDR_QP;
+        next_arvalid = 1;
+        do axil_wait(); while (!s_axil_arready);
+        next_arvalid = 0;
+        do axil_wait(); while (!s_axil_rvalid);
+        fork
+          axil_reset_pulse(AXIL_RESET_CYCLES, 0.3, mode[0]);
+          begin
+            while (axil_rst_n) @(negedge clk);
+            axil_edges = 0;
+            do begin
+              @(posedge axil_clk);
+              axil_edges++;
+              @(negedge clk);
+            end while (s_axil_rvalid && axil_edges < 8);
+          end
+        join
+        if (mode == 1 && axil_edges != 1)
+          fail($sformatf("rvalid fell %0d edges after axil_rst_n with the synchronizer bypassed, expected 1",
+                         axil_edges));
+        if (mode == 0 && (axil_edges < 3 || axil_edges > 4))
+          fail($sformatf("rvalid fell %0d edges after axil_rst_n, expected 3 or 4", axil_edges));
+        rready_percent = 100;
+        next_test_mode = 0;
+        wait_cycles(2);
+        regs.core_reset_seen = 0;
+        for (int j = 0; j < 6; j++) regs.counter[j] = 0;
+        counters_known = 1;
+        reg_check(ADDR_STATUS, 32'hFFFF_FFFC);
+        reg_check(ADDR_QP);
+        check_counters();
+        s = random_settings();
+        write_settings(s);
+        apply_settings();
+        push_macroblock(2, 4, 25);
+        wait_idle();
+        check_counters();
+      end
+
       core_reset_pulse(CORE_RESET_CYCLES, 0.5, 1);
       s = random_settings();
       write_settings(s);
@@ -1958,6 +2055,8 @@ module cappadocia_rdo_tb;
       macroblock_plan plan;
       settings_t s;
       int blocks;
+      int overshoot_high;
+      int overshoot_low;
 
       s = settings_zero();
       bring_up(s);
@@ -2120,6 +2219,58 @@ module cappadocia_rdo_tb;
       max_nonzero = 0;
       run_plan(plans, plan_settings);
       if (max_nonzero != 64) fail("no block carried 64 nonzero levels");
+
+      // Reconstructed residuals beyond the 10-bit range, in both signs and
+      // both orientations. The difference form sees the same residual and
+      // loses the tie; the blocks are static, so the update sees them too.
+      plans.delete();
+      plan_settings.delete();
+      plan = new();
+      plan.samples = new();
+      s = settings_zero();
+      s.qp = 63;
+      s.static_sad = 16383;
+      s.bg_shift = 1;
+      plan_settings.push_back(s);
+      overshoot_high = 0;
+      overshoot_low = 0;
+      for (int b = 0; b < BLOCKS_PER_MB; b++) begin
+        candidate c;
+        block_t residual;
+        block_t coef;
+        block_t dequantized;
+        block_t reconstructed;
+        c = new();
+        c.mode = b;
+        for (int i = 0; i < 8; i++) begin
+          for (int j = 0; j < 8; j++) begin
+            residual[i][j] = ((b / 2) % 2) ? OVERSHOOT[j][i] : OVERSHOOT[i][j];
+            if (b % 2) residual[i][j] = -residual[i][j];
+            plan.samples.orig[b][i][j] = (residual[i][j] >= 0) ? 255 : 0;
+            c.pred_ord[i][j] = plan.samples.orig[b][i][j] - residual[i][j];
+            plan.samples.bg[b][i][j] = c.pred_ord[i][j];
+            c.pred_bd[i][j] = 128;
+          end
+        end
+        reference::forward_transform(residual, coef);
+        for (int v = 0; v < 8; v++) begin
+          for (int u = 0; u < 8; u++)
+            dequantized[v][u] = reference::dequantize(reference::quantize(coef[v][u], s.qp), s.qp);
+        end
+        reference::inverse_transform(dequantized, reconstructed);
+        for (int i = 0; i < 8; i++) begin
+          for (int j = 0; j < 8; j++) begin
+            if (reconstructed[i][j] > 511) overshoot_high++;
+            if (reconstructed[i][j] < -512) overshoot_low++;
+          end
+        end
+        plan_candidate(plan, c, 1, b == 0);
+      end
+      if (overshoot_high == 0 || overshoot_low == 0)
+        fail($sformatf("overshoot patterns reach the 10-bit limit %0d and %0d times, expected both", overshoot_high,
+                       overshoot_low));
+      plans.push_back(plan);
+      run_plan(plans, plan_settings);
       check_counters();
     endtask
 
@@ -2280,6 +2431,7 @@ module cappadocia_rdo_tb;
   // MAIN
   initial begin
     test_mode = 0;
+    next_test_mode = 0;
     scan_en = 0;
     scan_in = '0;
     rst_n = 0;

@@ -1,0 +1,69 @@
+CHECKS = build/checks
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS = $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+KIT_MODELS = $(CELL_MODELS) $(SRAM_MODELS)
+
+.PHONY: xcheck xcheck-fails scan-shift scan-shift-fails
+
+xcheck: $(CHECKS)/xcheck/xcheck.log
+xcheck-fails: $(CHECKS)/xcheck_fails/xcheck.log
+scan-shift: $(CHECKS)/scan/scan_shift.log
+scan-shift-fails: $(CHECKS)/scan_fails/scan_shift.log
+
+# RESET X CHECK
+XCHECK_BENCH = tests/xcheck/cappadocia_rdo_xcheck_tb.sv
+
+$(CHECKS)/xcheck/xcheck.log: $(RTL_FILES) $(XCHECK_BENCH)
+	@mkdir -p $(@D)
+	$(call four_state_sim,cappadocia_rdo_xcheck_tb,$(RTL_FILES) $(XCHECK_BENCH),$(KIT_MODELS)) > $@.new 2>&1; \
+	status=$$?; grep -E '^(xcheck|XCHECK|ERROR)' $@.new; mv $@.new $@.out; \
+	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $@.out && mv $@.out $@
+
+# The ready register of the port slices loses its reset in a copy of the RTL, so
+# src_ready must come out unknown after the reset.
+XCHECK_CASE = tests/cases/xcheck_ready_without_reset.patch
+
+$(CHECKS)/xcheck_fails/xcheck.log: $(RTL_FILES) $(XCHECK_BENCH) $(XCHECK_CASE)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents $(RTL_FILES) $(@D)
+	patch -p1 -d $(@D) < $(XCHECK_CASE)
+	! $(call four_state_sim,cappadocia_rdo_xcheck_tb,$(addprefix $(@D)/,$(RTL_FILES)) $(XCHECK_BENCH),$(KIT_MODELS)) \
+	> $@.new 2>&1
+	grep -m1 'src_ready is x' $@.new && mv $@.new $@
+
+# SCAN SHIFT
+# The stitched netlist is written from the stitching stage's DEF, and the chain
+# lengths come from that stage's report of its chains.
+SCAN_BENCH = tests/scan/cappadocia_rdo_scan_tb.sv
+SCAN_NETLIST = $(CHECKS)/scan/stitch.v
+SCAN_CHAINS = $(CHECKS)/scan/chains.txt
+
+$(CHECKS)/scan/stitch.v: $(BUILD)/stitch/stitch.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$(BUILD)/stitch/stitch.def NETLIST_OUT=$@ $(OPENROAD) tests/scan/write_netlist.tcl \
+	> $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+$(CHECKS)/scan/chains.txt: $(BUILD)/stitch/stitch.odb $(SCAN_NETLIST) tests/scan/chains.tcl
+	@mkdir -p $(@D)
+	tclsh tests/scan/chains.tcl $(BUILD)/stitch/stitch.log $(SCAN_NETLIST) $@
+
+$(CHECKS)/scan/scan_shift.log: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH)
+	$(call four_state_sim,cappadocia_rdo_scan_tb,$(SCAN_BENCH) $(SCAN_NETLIST),$(KIT_MODELS),+chains=$(SCAN_CHAINS)) \
+	> $@.new 2>&1; status=$$?; grep -E '^(scan|SCAN|ERROR)' $@.new; mv $@.new $@.out; \
+	[ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $@.out && mv $@.out $@
+
+# One scan connection is cut in a copy of the netlist, and then one chain is
+# described a flop longer than stitched. Both runs must fail on their chain.
+$(CHECKS)/scan_fails/scan_shift.log: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH) tests/cases/cut_scan_connection.tcl
+	@mkdir -p $(@D)
+	tclsh tests/cases/cut_scan_connection.tcl $(SCAN_NETLIST) $(@D)/cut.v
+	! $(call four_state_sim,cappadocia_rdo_scan_tb,$(SCAN_BENCH) $(@D)/cut.v,$(KIT_MODELS),+chains=$(SCAN_CHAINS)) \
+	> $(@D)/cut.log 2>&1
+	grep -m1 -E 'chain [0-9]+ .*scan_out is [xz]' $(@D)/cut.log
+	awk '$$1 == 0 { $$2 += 1 } { print }' $(SCAN_CHAINS) > $(@D)/miscounted.txt
+	! $(call four_state_sim,cappadocia_rdo_scan_tb,$(SCAN_BENCH) $(SCAN_NETLIST),$(KIT_MODELS),+chains=$(@D)/miscounted.txt) \
+	> $(@D)/miscounted.log 2>&1
+	grep -m1 -E 'chain 0 .*scan_out (is|first)' $(@D)/miscounted.log
+	cat $(@D)/cut.log $(@D)/miscounted.log > $@
