@@ -7,7 +7,10 @@ module rdo_cand_intake
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
+  // Tag bits 71:70 are reserved and ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [71:0] in_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        in_ready,
   input  logic [6:0]  slot_fill0,
   input  logic [6:0]  slot_fill1,
@@ -251,43 +254,65 @@ module rdo_cand_intake
     d2_closing <= d1_closing;
   end
 
-  // RESIDUALS AND SOURCE DIFFERENCE
+  // SOURCE DIFFERENCE
+  // The absolute differences are registered before they are summed, because
+  // the capture registers sit beside the source SRAMs, far from this logic.
+  logic        d3_valid;
+  logic        d3_first;
+  logic        d3_last;
+  candidate_t  d3_closing;
+  logic [7:0]  lane_difference [4];
   logic [13:0] sad;
   logic [13:0] sad_next;
   logic [9:0]  beat_sad;
 
-  always_comb begin
-    beat_sad = '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d3_valid <= 1'b0;
+    end else begin
+      d3_valid <= d2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d3_first <= d2_first;
+    d3_last <= d2_last;
+    d3_closing <= d2_closing;
     for (int lane = 0; lane < 4; lane++) begin
       logic [7:0] original;
       logic [7:0] background;
       original = orig_read_data[8*lane +: 8];
       background = bg_read_data[8*lane +: 8];
-      beat_sad = beat_sad + ((original > background) ? 10'(original - background) : 10'(background - original));
+      lane_difference[lane] <= (original > background) ? original - background : background - original;
     end
-    sad_next = (d2_first ? 14'd0 : sad) + 14'(beat_sad);
+  end
+
+  always_comb begin
+    beat_sad = 10'(lane_difference[0]) + 10'(lane_difference[1]) + 10'(lane_difference[2]) + 10'(lane_difference[3]);
+    sad_next = (d3_first ? 14'd0 : sad) + 14'(beat_sad);
   end
 
   always_ff @(posedge clk) begin
-    if (d2_valid) begin
+    if (d3_valid) begin
       sad <= sad_next;
     end
   end
 
+  // RESIDUALS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       candidate_valid <= 1'b0;
     end else begin
       res_valid <= d2_valid;
-      candidate_valid <= d2_valid & d2_last;
+      candidate_valid <= d3_valid & d3_last;
     end
   end
 
   candidate_t finished;
 
   always_comb begin
-    finished = d2_closing;
+    finished = d3_closing;
     finished.sad = sad_next;
   end
 
