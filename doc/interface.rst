@@ -91,7 +91,7 @@ block index (0..5) and a count of candidates in the current block.
 The candidate intake stops taking beats while the matching source beat is
 not yet in the SRAMs, while no prediction region is free, at a macroblock
 start while ``APPLY`` is set and the other bank is still in use, and at a
-block start while two completed blocks wait for the winner path. Because the
+block start while two earlier blocks have not yet entered the winner path. Because the
 port is registered, ``cand_ready`` then falls after the port register has
 taken at most two more beats. ``cand_ready`` is low exactly while the core is
 in reset or holds no settings bank. At most one candidate protocol error is

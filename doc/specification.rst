@@ -253,8 +253,9 @@ Decision
 block whose candidates are being evaluated and one completed block that
 waits. A completed block is sent into the winner path (the *decision*) when
 the winner path is free: the quantizer is idle and the level FIFO is empty.
-The intake does not start a third block while two are held, so a waiting
-decision holds ``cand_ready`` low at the next block boundary.
+The intake does not start a block while two earlier blocks have not yet
+entered the winner path, so a waiting decision holds ``cand_ready`` low at the
+next block boundary.
 
 Winner path
 ~~~~~~~~~~~
@@ -306,7 +307,9 @@ decision to the last reconstruction beat   at most 76
 (both output ports ready)
 =========================================  ================
 
-The decision is not visible at a port. A testbench takes the cycle in which a
+``FWD_DEPTH`` holds when the intake takes the last beat straight from the
+port register; a stall at the intake lengthens it by its own length. The
+decision is not visible at a port. A testbench takes the cycle in which a
 block's header first shows on ``lvl_valid`` while the level FIFO was empty,
 subtracts ``HEADER_OFFSET``, and compares the cycle of the block's last
 reconstruction beat (the 16th ``rec`` beat) with it. A stall on ``lvl_ready``

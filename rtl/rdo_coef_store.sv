@@ -4,7 +4,10 @@ module rdo_coef_store (
   input  logic        col_valid,
   input  logic [3:0]  col_word,
   input  logic [63:0] col_coef,
+  // The bank bit of the tag is not needed here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  col_tag,          // {bank, region}
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        ram0_a_write,
   output logic [7:0]  ram0_a_address,
   output logic [31:0] ram0_a_data,

@@ -10,8 +10,11 @@ module rdo_decision
   input  logic        cost_valid,
   input  logic [31:0] cost_ord,
   input  logic [31:0] cost_bd,
+  // Only STATIC_SAD of each bank is read here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  settings_t   bank0,
   input  settings_t   bank1,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        decision_room,
   output logic        region_available,
   output logic [2:0]  region_id,
@@ -93,7 +96,7 @@ module rdo_decision
   logic [2:0]  final_bd_region;
   logic [3:0]  final_bd_mode;
   winner_t     decided;
-  settings_t   head_settings;
+  logic [13:0] head_static_sad;
 
   // Later candidates replace the best only with a strictly lower cost
   assign take_ord = ~have_best | (cost_ord < best_ord_cost);
@@ -105,7 +108,7 @@ module rdo_decision
   assign final_bd_cost = take_bd ? cost_bd : best_bd_cost;
   assign final_bd_region = take_bd ? head.region : best_bd_region;
   assign final_bd_mode = take_bd ? head.mode : best_bd_mode;
-  assign head_settings = head.bank ? bank1 : bank0;
+  assign head_static_sad = head.bank ? bank1.static_sad : bank0.static_sad;
 
   // The ordinary form keeps a tie
   always_comb begin
@@ -115,7 +118,7 @@ module rdo_decision
     decided.slot = head.slot;
     decided.block = head.block;
     decided.mode = decided.form ? final_bd_mode : final_ord_mode;
-    decided.is_static = (head.sad <= head_settings.static_sad);
+    decided.is_static = (head.sad <= head_static_sad);
   end
 
   // A finished block waits here while the winner path is busy. No cost of

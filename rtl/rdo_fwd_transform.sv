@@ -200,11 +200,17 @@ module rdo_fwd_transform #(
 
   for (genvar p = 0; p < 8; p++) begin : g_line
     for (genvar q = 0; q < 8; q++) begin : g_entry
-      logic        entry_clk;
-      logic        entry_write;
-      logic [15:0] value;
+      // Row outputs 0 and 4 are multiples of 8 and outputs 2 and 6 are even,
+      // so an entry fed only by them does not store its low zero bits.
+      localparam int ZERO_BITS = (p % 4 == 0 && q % 4 == 0) ? 3 : (p % 2 == 0 && q % 2 == 0) ? 1 : 0;
+
+      logic                entry_clk;
+      logic                entry_write;
+      logic [15:0]         entry_data;
+      logic [15:ZERO_BITS] value;
 
       assign entry_write = row_parity ? (row_phase[p/4] & row_select[q]) : (row_phase[q/4] & row_select[p]);
+      assign entry_data = row_parity ? row_result[p%4] : row_result[q%4];
 
       rdo_clock_gate u_entry_gate (
         .clk        (clk),
@@ -214,10 +220,10 @@ module rdo_fwd_transform #(
       );
 
       always_ff @(posedge entry_clk) begin
-        value <= row_parity ? row_result[p%4] : row_result[q%4];
+        value <= (16 - ZERO_BITS)'(entry_data >> ZERO_BITS);
       end
 
-      assign entry[p][q] = value;
+      assign entry[p][q] = 16'(value) << ZERO_BITS;
     end
   end
 

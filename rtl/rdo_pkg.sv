@@ -36,8 +36,6 @@ package rdo_pkg;
   } winner_t;
 
   localparam int REGIONS = 8;
-  localparam int BLOCKS_PER_MB = 6;
-  localparam int BEATS_PER_BLOCK = 16;
 
   // AVS 8x8 transform matrix, row k is basis vector k
   function automatic int signed transform_entry(input int k, input int j);
@@ -50,7 +48,7 @@ package rdo_pkg;
           '{ 6, -10,   2,   9,  -9,  -2,  10,  -6},
           '{ 4, -10,  10,  -4,  -4,  10, -10,   4},
           '{ 2,  -6,   9, -10,  10,  -9,   6,  -2}};
-    return m[k][j];
+    return m[k[2:0]][j[2:0]];
   endfunction
 
   // Zigzag index of coefficient (v, u): anti-diagonals d = v + u, odd d
