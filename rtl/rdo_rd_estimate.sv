@@ -89,7 +89,7 @@ module rdo_rd_estimate
   logic        s2_bank;
   logic [2:0]  s2_count;
   logic [6:0]  s2_end;
-  logic [23:2] s2_square_high [4];   // bit 1 of a square is always zero
+  logic [21:0] s2_square_high [4];   // bits 23:2 of the square; bit 1 is always zero
   logic        s2_square_low [4];    // and bit 0 is that of its root
   logic [17:0] s2_significant;
 
