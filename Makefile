@@ -1,6 +1,7 @@
 DESIGN_TOP = cappadocia_rdo
 BUILD = build/flow
 FLOW_THREADS = 4
+ROUTE_THREADS = 8
 
 include tools/tools.mk
 
@@ -12,6 +13,8 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLOW_MACRO_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_MACRO_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
@@ -25,20 +28,24 @@ SDC_SHIFT = constraints/$(DESIGN_TOP)_shift.sdc
 # Layout checks and pictures read the DEF in OpenROAD.
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-export DESIGN_TOP PLATFORM_DIR SLOW_LIB SLOW_MACRO_LIBS TECH_LEF CELL_LEF MACRO_LEFS
+export DESIGN_TOP PLATFORM_DIR SLOW_LIB SLOW_MACRO_LIBS FAST_LIB FAST_MACRO_LIBS TECH_LEF CELL_LEF MACRO_LEFS
 export CLOCK_GATE_CELL SDC_FUNC SDC_SHIFT FLOW_THREADS
 
-FLOW_COMMON = flow/load.tcl flow/settings.tcl $(SDC_FUNC) $(PNR_TOOL_FILES) $(SLOW_LIB) $(SLOW_MACRO_LIBS)
+FLOW_COMMON = flow/load.tcl flow/settings.tcl $(SDC_FUNC) $(PNR_TOOL_FILES) $(SLOW_LIB) $(SLOW_MACRO_LIBS) \
+	$(FAST_LIB) $(FAST_MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci-flow picture test-checks clean-flow FORCE
+.PHONY: synth floorplan place cts route final ci-flow picture test-checks signoff clean-flow FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/place_timing.rpt $(BUILD)/place/floorplan_check.log
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/final.odb $(BUILD)/final/final.gds
 ci-flow: $(BUILD)/stitch/flow_check_func.log $(BUILD)/stitch/flow_check_shift.log \
 	$(BUILD)/stitch/floorplan_check.log
-picture: $(BUILD)/place/place.png
+picture: doc/layout.png
 test-checks: $(BUILD)/tests/rotated_macro.log $(BUILD)/tests/unmatched_constraint.log
 
 # A stamp holds the hash of a stage's inputs and changes only when their content
@@ -61,12 +68,13 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a DEF.
+# A fourth argument sets the stage's own thread count.
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(3) FORCE
-	$$(call stamp,$(2) $(3) $(FLOW_COMMON),$(FLOW_THREADS))
+	$$(call stamp,$(2) $(3) $(FLOW_COMMON),$(or $(4),$(FLOW_THREADS)))
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
-	STAGE_DIR=$$(@D) $(if $(filter %.v,$(3)),NETLIST=$(3),STAGE_INPUT=$(3)) \
+	STAGE_DIR=$$(@D) $(if $(filter %.v,$(3)),NETLIST=$(3),STAGE_INPUT=$(3)) FLOW_THREADS=$(or $(4),$(FLOW_THREADS)) \
 	$$(PNR) $(2) > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
 endef
 
@@ -76,6 +84,11 @@ $(eval $(call layout_stage,pdn,flow/power_grid.tcl,$(BUILD)/scan/scan.odb))
 $(eval $(call layout_stage,global,flow/place_global.tcl,$(BUILD)/pdn/pdn.odb))
 $(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,$(BUILD)/global/global.odb))
 $(eval $(call layout_stage,place,flow/place_detail.tcl,$(BUILD)/stitch/stitch.odb))
+$(eval $(call layout_stage,resize,flow/place_repair.tcl,$(BUILD)/place/place.odb))
+$(eval $(call layout_stage,cts,flow/clock_tree.tcl,$(BUILD)/resize/resize.odb))
+$(eval $(call layout_stage,groute,flow/route_global.tcl,$(BUILD)/cts/cts.odb))
+$(eval $(call layout_stage,route,flow/route_detail.tcl,$(BUILD)/groute/groute.odb,$(ROUTE_THREADS)))
+$(eval $(call layout_stage,final,flow/finish.tcl,$(BUILD)/route/route.odb))
 
 $(BUILD)/place/place_timing.rpt: $(BUILD)/place/place.odb flow/report_timing.tcl
 	STAGE_DIR=$(@D) STAGE_INPUT=$< $(PNR) flow/report_timing.tcl > $(@D)/report_timing.log 2>&1 \
@@ -103,6 +116,44 @@ $(eval $(call floorplan_check,place))
 $(BUILD)/place/place.png: $(BUILD)/place/place.odb scripts/layout_picture.tcl
 	PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=$@ $(OPENROAD) scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
 
+# GDS
+# The routed DEF with the kit's cell and SRAM layouts, merged in KLayout.
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+PYTHON_EXE ?= python3
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/merge_gds.py
+	CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(MACRO_GDS)" $(PYTHON_EXE) flow/merge_gds.py $(@D)/final.def $@ \
+	> $(@D)/merge_gds.log 2>&1 || { tail -20 $(@D)/merge_gds.log; exit 1; }
+	@tail -1 $(@D)/merge_gds.log
+
+# The committed picture is drawn from the GDS in KLayout. At 900 pixels across
+# it stays near 200 kB, where OpenROAD's picture of the routed DEF takes 1 MB.
+doc/layout.png: $(BUILD)/final/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(BUILD)/final/layout.png 900 > $(BUILD)/final/picture.log 2>&1 \
+	|| { tail -5 $(BUILD)/final/picture.log; exit 1; }
+	cp $(BUILD)/final/layout.png $@
+	@tail -1 $(BUILD)/final/picture.log
+
+# SIGN-OFF
+# The sign-off command runs on the final views, then the layout checks of our own,
+# which read the parasitics that it extracted.
+SIGNOFF_OUT = build/signoff/full
+SIGNOFF_THREADS = 8
+OWN_CHECKS = sram-lead $(BUILD)/tests/sram_clock_on_leaf.log xcheck xcheck-fails scan-shift scan-shift-fails
+
+signoff: $(BUILD)/final/final.odb $(BUILD)/final/final.gds
+	status=0; signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; exit $$status
+
+# SRAM CLOCK LEAD
+.PHONY: sram-lead
+sram-lead:
+	@mkdir -p $(BUILD)/checks
+	CHECK_DEF=$(BUILD)/final/final.def CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	$(OPENROAD) scripts/check_sram_lead.tcl > $(BUILD)/checks/sram_lead.log 2>&1; status=$$?; \
+	grep -E '^(pass|FAIL|lead)' $(BUILD)/checks/sram_lead.log; exit $$status
+
 # The checks must fail on these inputs.
 $(BUILD)/tests/rotated_macro.log: $(BUILD)/place/place.odb tests/cases/rotated_macro.tcl scripts/check_floorplan.tcl
 	@mkdir -p $(@D)
@@ -117,7 +168,17 @@ $(BUILD)/tests/unmatched_constraint.log: $(BUILD)/stitch/stitch.odb tests/cases/
 	$(PNR) flow/check_flow.tcl > $@.new 2>&1
 	grep -A1 '^check constraints: FAIL' $@.new && mv $@.new $@
 
+$(BUILD)/tests/sram_clock_on_leaf.log: $(BUILD)/final/final.odb tests/cases/sram_clock_on_leaf.tcl scripts/check_sram_lead.tcl
+	@mkdir -p $(@D)
+	CASE_INPUT=$(BUILD)/final/final.def CASE_OUTPUT=$(@D)/sram_clock_on_leaf.def \
+	$(OPENROAD) tests/cases/sram_clock_on_leaf.tcl > $(@D)/sram_clock_on_leaf_case.log 2>&1
+	! CHECK_DEF=$(@D)/sram_clock_on_leaf.def $(OPENROAD) scripts/check_sram_lead.tcl > $@.new 2>&1
+	grep -E '^FAIL u_orig_ram.u_macro +A_CLK +slow' $@.new && mv $@.new $@
+
 clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include tests/checks.mk
+include ci.mk

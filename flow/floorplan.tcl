@@ -152,15 +152,20 @@ if {!$island} {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ROWS IN THE KEEP-OUT
+# Rows stop a micron short of the keep-out, because a cell's n-well reaches
+# 0.24 um past its outline and fill cells at a row's end would put it inside.
+set well_margin 1.0
+set row_limit_x [expr {$keepout_x0 - $well_margin}]
+set row_limit_y [expr {$keepout_size + $well_margin}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= round($keepout_size * $dbu) || [$box xMax] <= round($keepout_x0 * $dbu)} {
+    if {[$box yMin] >= round($row_limit_y * $dbu) || [$box xMax] <= round($row_limit_x * $dbu)} {
         continue
     }
     set name [$row getName]
     set origin [$row getOrigin]
     set spacing [$row getSpacing]
-    set sites [expr {(round($keepout_x0 * $dbu) - [lindex $origin 0]) / $spacing}]
+    set sites [expr {(round($row_limit_x * $dbu) - [lindex $origin 0]) / $spacing}]
     set orient [$row getOrient]
     set row_site [$row getSite]
     odb::dbRow_destroy $row

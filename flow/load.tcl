@@ -17,9 +17,21 @@ proc flow_save {name} {
 }
 
 # LIBRARIES
-read_liberty $::env(SLOW_LIB)
-foreach macro_lib $::env(SLOW_MACRO_LIBS) {
-    read_liberty $macro_lib
+# Stages from the clock tree on set flow_corners and time the slow and the fast
+# corner together, so that repair sees setup and hold at both.
+if {[info exists flow_corners]} {
+    define_corners {*}$flow_corners
+    foreach corner $flow_corners {
+        set corner_name [string toupper $corner]
+        foreach lib [concat $::env(${corner_name}_LIB) $::env(${corner_name}_MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    read_liberty $::env(SLOW_LIB)
+    foreach macro_lib $::env(SLOW_MACRO_LIBS) {
+        read_liberty $macro_lib
+    }
 }
 
 # DESIGN
@@ -45,3 +57,25 @@ set_thread_count $::env(FLOW_THREADS)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 flow_hook load
+
+# Worst and total negative slack of setup and hold at each corner.
+proc report_corners {stage} {
+    foreach corner $::flow_corners {
+        set figures {}
+        foreach delay {max min} {
+            set worst ""
+            set total 0.0
+            foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 -endpoint_count 1] {
+                set slack [get_property $end slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                }
+            }
+            lappend figures $worst $total
+        }
+        puts [format "%s: %s corner, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $stage $corner {*}$figures]
+    }
+}

@@ -26,6 +26,7 @@ set pin_layer_vertical Metal2
 # Share of each layer that global routing holds back; Metal2 carries most of the
 # pin access, so it is derated most.
 set routing_adjustments {Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal1 0.80 Metal2 0.30 Metal3 0.45 Metal4 0.00 Metal5 0.10}
 
 # SRAM PORTS
 set sram_enable_pins {*_MEN *_WEN *_REN}
@@ -49,3 +50,20 @@ set scan_fanout 8
 
 # PLACEMENT
 set placement_density 0.60
+
+# TIMING REPAIR
+set slew_margin 10                        ;# percent; extraction read 5% over the global route's slew
+set hold_margin 0.1                       ;# the SRAM inputs' hold at the fast corner needs it
+set hold_buffer_limit 8.0                 ;# percent of the cell area
+
+# CLOCK TREE
+set cts_cluster_size 8                    ;# the Liberty fanout limit binds clock nets too
+set sram_clock_pins {A_CLK B_CLK}
+set sram_clock_lead {0.3 0.5}             ;# ns ahead of the macro's own registers, at both corners
+set sram_clock_lead_aim 0.45              ;# slow corner
+set sram_clock_buffer sg13g2_buf_8
+set sram_wire_delay 0.25                ;# ns per mm of branch wire at slow, a first guess
+
+# ROUTING AND FILL
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -89,20 +89,13 @@ foreach row [$block getRows] {
         lappend found "row [$row getName]"
     }
 }
+# Signal wires are kept out by the routing obstructions checked below, and the
+# final GDS is searched shape by shape in its own check.
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[overlaps $box {*}$keepout]} {
                 lappend found "strap of [$net getName]"
-            }
-        }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape xMin] < $keep_x1 && [$shape xMax] > $keep_x0 && [$shape yMin] < $keep_y1 && [$shape yMax] > $keep_y0} {
-                lappend found "wire of [$net getName]"
-                break
             }
         }
     }
@@ -282,15 +275,29 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [dict get $layer_order [[$shape getTechLayer] getName]] > $limit} {
-                lappend high "[$net getName] on [[$shape getTechLayer] getName]"
+}
+
+# Routed signal wires are read from the DEF's NETS section, where every wire
+# and via names its layer.
+set above [lmap layer $routing_layers {
+    expr {[dict get $layer_order $layer] > [dict get $layer_order $top_signal_layer] ? $layer : [continue]}
+}]
+set def_file [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets} {
+        foreach layer $above {
+            if {[string first " $layer " $line] >= 0} {
+                lappend high "signal wire on $layer: [string trim $line]"
             }
         }
     }
 }
+close $def_file
 foreach bterm [$block getBTerms] {
     set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
     set limit [dict get $layer_order [expr {$supply ? $top_supply_layer : $top_signal_layer}]]

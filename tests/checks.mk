@@ -34,15 +34,16 @@ $(CHECKS)/xcheck_fails/xcheck.log: $(RTL_FILES) $(XCHECK_BENCH) $(XCHECK_CASE)
 	grep -m1 'src_ready is x' $@.new && mv $@.new $@
 
 # SCAN SHIFT
-# The stitched netlist is written from the stitching stage's DEF, and the chain
-# lengths come from that stage's report of its chains.
+# The netlist is written from the routed layout's DEF (SCAN_STAGE), and the
+# chain lengths come from the stitching stage's report of its chains.
+SCAN_STAGE = final
 SCAN_BENCH = tests/scan/cappadocia_rdo_scan_tb.sv
-SCAN_NETLIST = $(CHECKS)/scan/stitch.v
+SCAN_NETLIST = $(CHECKS)/scan/$(SCAN_STAGE).v
 SCAN_CHAINS = $(CHECKS)/scan/chains.txt
 
-$(CHECKS)/scan/stitch.v: $(BUILD)/stitch/stitch.odb tests/scan/write_netlist.tcl
+$(CHECKS)/scan/$(SCAN_STAGE).v: $(BUILD)/$(SCAN_STAGE)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
 	@mkdir -p $(@D)
-	NETLIST_DEF=$(BUILD)/stitch/stitch.def NETLIST_OUT=$@ $(OPENROAD) tests/scan/write_netlist.tcl \
+	NETLIST_DEF=$(BUILD)/$(SCAN_STAGE)/$(SCAN_STAGE).def NETLIST_OUT=$@ $(OPENROAD) tests/scan/write_netlist.tcl \
 	> $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
 $(CHECKS)/scan/chains.txt: $(BUILD)/stitch/stitch.odb $(SCAN_NETLIST) tests/scan/chains.tcl
