@@ -104,6 +104,19 @@ while {[llength $nets]} {
 }
 puts "cts: [llength $taps] tree nets ahead of the clock gates"
 
+# A tap takes one more load, and the kit's fanout limit of 8 holds on clock
+# nets too, so a full tree net is passed over.
+set max_clock_fanout 8
+proc net_loads {net} {
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] || [$term isClocked]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 set buffer_master [$db findMaster $sram_clock_buffer]
 proc place_near {inst x y} {
     set master [$inst getMaster]
@@ -197,7 +210,7 @@ foreach inst $macros {
     for {set attempt 0} {$attempt < 10} {incr attempt} {
         set ranked {}
         foreach tap $taps {
-            if {[lindex $tap 0] in $tried} {
+            if {[lindex $tap 0] in $tried || [net_loads [lindex $tap 0]] >= $max_clock_fanout} {
                 continue
             }
             lassign [lindex $tap 1] x y
