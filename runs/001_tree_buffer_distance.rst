@@ -17,15 +17,15 @@ A second trial without the distance gave a tree of 8 to 10 levels, and the
 flow keeps that. Slacks below are from the slow corner with estimated wires,
 before any repair.
 
-===========================  ===========  ============
-figure                       distance     no distance
-===========================  ===========  ============
-levels of the core tree      27 to 36     8 to 10
-latency at slow (ns)         2.78 to 2.90 1.37 to 1.51
-clock buffers (core clock)   3,425        1,854
-setup WNS (ns)               -0.58        -0.67
-hold WNS (ns)                -2.73        -1.30
-===========================  ===========  ============
+===========================  ============  ============
+figure                       distance      no distance
+===========================  ============  ============
+levels of the core tree      27 to 36      8 to 10
+latency at slow (ns)         2.78 to 2.90  1.37 to 1.51
+clock buffers (core clock)   3,425         1,854
+setup WNS (ns)               -0.58         -0.67
+hold WNS (ns)                -2.73         -1.30
+===========================  ============  ============
 
 Setup was not repaired in either trial, so the slacks only compare the trees.
 The trees were not routed.

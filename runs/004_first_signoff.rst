@@ -40,10 +40,10 @@ figure (sign-off, extracted)            slow          fast
 setup WNS, func (ns)                    0.475         2.572
 hold WNS, func (ns)                     0.289         0.095
 hold endpoints under 20 ps              0             0
-router violations                       0
-LVS                                     pass
-extra DRC rule sets finished            4 of 6, 0 markers
 ======================================  ============  ============
+
+The router left no violation and LVS passed. Four of the six extra DRC rule
+sets had ended, with no marker.
 
 The main DRC rule set had not run when the run was stopped. The SRAM clock
 lead read from this run's parasitics is not valid, because the tap nets had

@@ -3,5 +3,5 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 002_first_route,2026-12-25,405cf5b,detailed route,0.541,0.000,0.084,226,0,1317487,"global route slacks; 226 gcell edges over the adjusted capacity in the two middle openings, none over the real capacity"
 003_opening_adjustment,2026-12-25,3d6c6e3,final,0.448,0.000,0.077,1634,0,,"capacity cut confined to the openings made the overflow worse; dropped for lower vertical adjustments"
 004_first_signoff,2026-12-25,3d6c6e3,sign-off (stopped in DRC),0.475,0.000,0.095,0,0,,"sign-off slacks; name clash of the SRAM tap buffer and its net stopped the netlist checks; port buffers and scan-enable slew missing; DRC column is the router's, the decks were stopped"
-005_second_signoff,2026-12-25,8fb2ab7,sign-off,0.469,0.000,0.042,0,DRC_PENDING,1315445,"setup at slow and hold at fast, func; port buffers and new tap names; rtl and structure fail on RTL items; SRAM lead under 0.3 ns at fast"
+005_second_signoff,2026-12-25,8fb2ab7,sign-off,0.469,0.000,0.042,0,0,1315445,"setup at slow and hold at fast, func; rtl and structure fail on RTL items; SRAM lead under 0.3 ns at fast; run stopped at 85 min with two extra DRC rule sets unfinished, DRC column counts the seven finished"
 006_scan_enable_slew,2026-12-25,8fb2ab7,final (scratch build),0.464,0.000,0.099,0,0,,"global route slacks; case analysis lifted on scan_en during repair: pins over 0.9 ns at slow from 18 to 0 (nominal RC); not signed off"

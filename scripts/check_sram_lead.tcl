@@ -34,6 +34,14 @@ if {[info exists ::env(CHECK_SPEF_DIR)] && [file isdirectory $::env(CHECK_SPEF_D
         }
         read_spef -corner $corner [lindex $files 0]
     }
+
+    # Parasitics of another layout leave most drivers partly unannotated.
+    with_output_to_variable annotation { report_parasitic_annotation }
+    if {![regexp {Found (\d+) partially unannotated} $annotation -> partial] || $partial > 0} {
+        puts "FAIL parasitics: the SPEF files do not fit [file tail $::env(CHECK_DEF)]"
+        puts [string trim $annotation]
+        exit 1
+    }
 } else {
     estimate_parasitics -placement
 }
