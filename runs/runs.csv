@@ -1,4 +1,5 @@
 run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,notes
+000_first_placement,2026-12-25,46bc59a,detailed placement,-0.220,-0.719,,43,,1067785,"ideal clocks, no repair; quantizer partial product and SAD sum fixed in the RTL next"
 001_tree_buffer_distance,2026-12-25,405cf5b,clock tree (trial),-0.58,,-2.73,,,,"tree with a 160 um buffer distance: 36 levels and 2.9 ns latency at slow; slacks before any repair; distance dropped"
 002_first_route,2026-12-25,405cf5b,detailed route,0.541,0.000,0.084,226,0,1317487,"global route slacks; 226 gcell edges over the adjusted capacity in the two middle openings, none over the real capacity"
 003_opening_adjustment,2026-12-25,3d6c6e3,final,0.448,0.000,0.077,1634,0,,"capacity cut confined to the openings made the overflow worse; dropped for lower vertical adjustments"
