@@ -59,3 +59,10 @@ With the fanout guard the taps that run 005 used for the prediction and
 ordinary coefficient pairs were full, so the lead moved away from the window
 at slow as well. The window cannot hold at both corners with a buffered lead
 (run 005), and stays open.
+
+Run 008 repeated the whole sign-off on the same commit and layout with
+``--record`` (``build/signoff/release_candidate``, 22 minutes on 8 cores),
+which wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS cappadocia_rdo: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
