@@ -66,3 +66,8 @@ which wrote ``runs/signoff.csv``::
 
     SIGNOFF PASS cappadocia_rdo: 29 passed; not applicable: frozen, rebuilt,
     levels, faults, record
+
+A fresh clone of commit 5e28301 rebuilt the flow from synthesis to GDS with
+``make final`` in 2 minutes 14 seconds, and its final DEF was byte for byte
+the one that runs 007 and 008 read (sha256 8f18be93...). The full
+``make signoff`` was not repeated in that clone.
