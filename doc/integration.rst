@@ -47,8 +47,9 @@ Streams
 Software
 --------
 
-1. Write ``QP``, ``LAMBDA``, ``DZ_THRESHOLD``, ``DIST_SIG``, ``RATE_WEIGHTS``,
-   ``STATIC_SAD`` and ``BG_SHIFT``.
+1. Write ``QP``, ``LAMBDA``, ``RATE_WEIGHTS``, ``STATIC_SAD`` and
+   ``BG_SHIFT``. The dead-zone thresholds and the distortion constants follow
+   from ``QP`` inside the block.
 2. Write 1 to ``CTRL.APPLY``.
 3. Poll ``CTRL.APPLY`` until it reads 0 before writing the next set. Writes to
    the settings or to ``CTRL`` while it reads 1 are refused with SLVERR.

@@ -124,8 +124,6 @@ offset    name              access  reset  fields
                                            holds a bank)
 0x010     ``QP``            RW      0      ``[5:0]``
 0x014     ``LAMBDA``        RW      0      ``[15:0]``
-0x018     ``DZ_THRESHOLD``  RW      0      ``[11:0]``
-0x01C     ``DIST_SIG``      RW      0      ``[15:0]``
 0x020     ``RATE_WEIGHTS``  RW      0      ``[7:0]`` RATE_W_COUNT, ``[15:8]`` RATE_W_LAST
 0x024     ``STATIC_SAD``    RW      0      ``[13:0]``
 0x028     ``BG_SHIFT``      RW      0      ``[2:0]``
@@ -148,7 +146,7 @@ Transfers
   and one read may be accepted in the same cycle.
 * The response is SLVERR, and nothing changes, for: an address not in the
   table; a write whose ``wstrb`` is not ``4'b1111``; a write to ``CTRL`` or to
-  a settings register (0x010 to 0x028) while APPLY reads 1, including the
+  a settings register (0x010, 0x014 and 0x020 to 0x028) while APPLY reads 1, including the
   cycle in which the core's copy clears it. A read of an address not in the
   table returns 0 with SLVERR. Writing 0 to ``CTRL[0]`` has no effect.
 

@@ -22,13 +22,11 @@ Configuration
 -------------
 
 The top parameter ``SAMPLES_PER_CYCLE`` is the number of samples that each
-form's forward path takes per cycle. The design is built and signed off at 4,
-where one candidate block takes 16 cycles and a block may have up to four
-candidates. The limit of candidates per block equals ``SAMPLES_PER_CYCLE``.
-The value 2 (32 cycles per candidate, two candidates per block) was allowed by
-the plan as an area fallback. The first synthesis at 4 came close enough to
-the planned cell count that the fallback was not built, so 2 is not a legal
-value of this implementation.
+form's forward path takes per cycle, 2 or 4. The limit of candidates per
+block equals ``SAMPLES_PER_CYCLE``, so a block costs 64 cycles of candidate
+beats at either value: two candidates of 32 cycles at 2, or four of 16 cycles
+at 4. The winner path (quantizer to reconstruction) takes four samples a cycle
+at both values. The default is given with the planned size under *Size*.
 
 Data formats
 ------------
@@ -97,19 +95,74 @@ Coefficient order
 The zigzag index of ``(v, u)`` is its place (0..63) in that order, so index 1
 is ``(0, 1)`` and index 2 is ``(1, 0)``.
 
+Position classes and scales
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows of ``T`` differ in norm. Their squared norms are 512, 442, 464, 442,
+512, 442, 464 and 442, so the *class* of an index ``k`` is ``k % 4`` and
+``NORM = {512, 442, 464, 442}`` by class. The decoder's dequantizer is flat
+across positions, so the encoder normalizes in its quantizer. The position
+scale of coefficient ``(v, u)`` is
+
+``PS[v][u] = round(2^15 * (512 / NORM[v % 4]) * (512 / NORM[u % 4]))``
+
+which takes six values. The full table, ``v`` down and ``u`` across:
+
+.. code-block:: text
+
+   32768  37958  36158  37958  32768  37958  36158  37958
+   37958  43969  41884  43969  37958  43969  41884  43969
+   36158  41884  39898  41884  36158  41884  39898  41884
+   37958  43969  41884  43969  37958  43969  41884  43969
+   32768  37958  36158  37958  32768  37958  36158  37958
+   37958  43969  41884  43969  37958  43969  41884  43969
+   36158  41884  39898  41884  36158  41884  39898  41884
+   37958  43969  41884  43969  37958  43969  41884  43969
+
+Every table below that depends on the position depends on it only through
+the class pair ``(v % 4, u % 4)``. With ``q = QP % 8``, ``s = 18 + QP / 8``
+and ``QTAB = {32768, 30048, 27554, 25268, 23170, 21247, 19484, 17867}``:
+
+* quantizer constant ``K = (QTAB[q] * PS[v][u] + 2^14) >> 15``, at most 43969
+  (16 bits unsigned);
+* rounding offset ``F = 85 << (s - 8)``, 85/256 of a step (the usual intra dead
+  zone);
+* significance threshold ``TH = ceil((2^s - F) / K)``, from 6 (QP 0, class
+  pair (0, 0)) to 1255 (QP 63, (0, 0));
+* distortion weight ``WD = (PS[v][u] + 64) >> 7``, one of 256, 282, 297, 312,
+  327 and 344;
+* step ``STEP = (2^(s + 4) + K / 2) / K``, the quantizer step in sixteenths,
+  at most 30048;
+* distortion constant ``DSIG = (STEP^2 * WD * (171^3 + 85^3) + 3 * 2^39) / (3 * 2^40)``,
+  from 7 (QP 0, (0, 0)) to 393413 (QP 63, (0, 0)).
+
+All divisions are of non-negative integers and truncate. ``DSIG`` is the
+weighted mean square error of a coefficient spread evenly over one step of
+the quantizer with offset 85/256, that is
+``STEP^2 / 256 * ((171/256)^3 + (85/256)^3) / 3`` weighted by ``WD / 256``.
+At QP 24 the thresholds are 43 for DC and 32 for (1, 1).
+
 Rate and distortion
 ~~~~~~~~~~~~~~~~~~~
 
 The settings come from the bank that the candidate's macroblock uses (see
-*Settings banks*). A coefficient is significant when ``|C| >= DZ_THRESHOLD``.
+*Settings banks*). A coefficient is significant when ``|C| >= TH`` for its QP
+and class pair, which is exactly when the quantizer gives it a nonzero level.
 
 * ``N`` is the number of significant coefficients (0..64).
 * ``L`` is one more than the largest zigzag index among the significant
   coefficients, and 0 when ``N`` is 0.
-* ``D = sum of C*C over the coefficients that are not significant + DIST_SIG * N``.
+* ``D`` is the sum, over the coefficients that are not significant, of
+  ``(C * C * WD) >> 8``, plus ``DSIG`` of each significant coefficient. A
+  square is weighted by its class pair so that ``D`` measures the error of the
+  reconstructed samples and not of the coefficients, whose basis vectors
+  differ in norm.
 * ``R = RATE_W_COUNT * N + RATE_W_LAST * L``.
-* ``cost = D + LAMBDA * R``, an unsigned 32-bit value that cannot overflow
-  with the register widths below.
+* ``cost = D + LAMBDA * R``, an unsigned 32-bit value. ``D`` is below
+  2^27 and ``LAMBDA * R`` below 2^31, so it cannot overflow.
+
+``N`` and ``L - 1`` are therefore the count and the last zigzag index that
+the level trailer of the block carries when it wins.
 
 Decision
 ~~~~~~~~
@@ -126,13 +179,15 @@ below ``STATIC_SAD``.
 Quantizer
 ~~~~~~~~~
 
-With ``q = QP % 8``, ``s = 18 + QP / 8`` and
-``QTAB = {32768, 30048, 27554, 25268, 23170, 21247, 19484, 17867}``:
+With ``K``, ``F`` and ``s`` of the coefficient's QP and class pair:
 
-``level = sign(C) * ((|C| * QTAB[q] + (85 << (s - 8))) >> s)``
+``level = sign(C) * ((|C| * K + F) >> s)``
 
-The rounding offset is 85/256 of a step, the usual intra dead zone. Levels fit
-13 bits signed.
+A coefficient of at most 24512 in magnitude gives a level of at most 3064 in
+magnitude (DC at QP 0), so levels fit 13 bits signed and are sent as 16-bit
+two's complement values. The reconstruction of a lone coefficient then keeps
+its amplitude at every position to within one quantizer step; without ``PS``
+a lone (1, 1) coefficient would come back at ``(442/512)^2``, about 75%.
 
 Dequantizer and inverse transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
