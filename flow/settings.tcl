@@ -59,7 +59,6 @@ set hold_buffer_limit 8.0                 ;# percent of the cell area
 # CLOCK TREE
 set cts_cluster_size 8                    ;# the Liberty fanout limit binds clock nets too
 set sram_clock_pins {A_CLK B_CLK}
-set sram_clock_lead {0.3 0.5}             ;# ns ahead of the macro's own registers, at both corners
 set sram_clock_lead_aim 0.45              ;# slow corner
 set sram_clock_buffer sg13g2_buf_8
 set sram_wire_delay 0.25                ;# ns per mm of branch wire at slow, a first guess
