@@ -194,3 +194,26 @@ both               4            Everything above.
 =================  ===========  ================================================================
 
 An access in the first cycle after a reset ends is served normally.
+
+Events at a core reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset drops the events that have not yet reached the AXI counters. We
+number the rising edges of ``clk`` and call ``R`` the edge at which the core's
+registers first take the reset, which is the third rising edge of ``clk``
+after ``rst_n`` falls.
+
+* Each event belongs to the core cycle that begins at the edge where it
+  happens: for an evaluated candidate, the edge at which the intake takes its
+  first beat (one edge after the beat's transfer at ``cand_valid``/``cand_ready``
+  when the intake does not stall); for a protocol error, the edge at which
+  the offending beat is taken; for a decided, static or background-difference
+  block, the edge at which the block enters the winner path.
+* At each rising ``axil_clk`` edge ``A`` the core hands over the events of
+  the two cycles that begin at ``A - 2`` and ``A - 1``, and the counters add
+  them at the next rising ``axil_clk`` edge, ``A + 2``.
+* An event is counted when ``A + 2 <= R`` and dropped otherwise.
+
+So the events of the last two core cycles before ``R`` are dropped when ``R``
+falls on a rising ``axil_clk`` edge, and those of the last three otherwise.
+Every earlier event is counted, and no event is counted twice.
