@@ -22,7 +22,18 @@ set_register_policy keep
 set_keep_registers
 set_thread_count $::env(SYNTH_THREADS)
 
-read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
+# A trial run may set the top's parameters, and may keep every module apart, with
+# logic still optimised over the borders, to count cells by unit.
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+    set_keep_hierarchy -all -across
+}
+read_rtl -top $::env(DESIGN_TOP) {*}$parameters {*}$::env(RTL_FILES)
 link_design
 
 # The clock gates are instantiated in rdo_clock_gate. Keep every one of them, also
@@ -37,6 +48,9 @@ synthesize -effort high
 report_results
 report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+    report_cell_usage > $out_dir/synth_units.txt
+}
 report_design_area > $out_dir/synth_area.txt
 report_checks -path_count 20 -format end > $out_dir/synth_endpoints.txt
 report_checks -path_count 5 > $out_dir/synth_paths.txt
