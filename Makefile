@@ -35,7 +35,7 @@ FLOW_COMMON = flow/load.tcl flow/settings.tcl $(SDC_FUNC) $(PNR_TOOL_FILES) $(SL
 	$(FAST_LIB) $(FAST_MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final ci-flow picture test-checks signoff clean-flow FORCE
+.PHONY: synth trial-synth floorplan place cts route final ci-flow picture test-checks signoff clean-flow FORCE
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
@@ -65,6 +65,31 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+
+# TRIAL SYNTHESES
+# Both values of SAMPLES_PER_CYCLE with the flow's settings: once flat for the
+# totals, and once with the modules kept apart (logic still optimised over their
+# borders) for the cells by unit.
+TRIAL = build/trial
+TRIAL_VALUES = 2 4
+trial-synth: $(foreach value,$(TRIAL_VALUES),$(TRIAL)/spc$(value)/units.txt)
+
+$(TRIAL)/spc%/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) scripts/unit_table.py,$* $(SYNTH_THREADS) $(SYNTH_DONT_USE))
+
+$(TRIAL)/spc%/units.txt: $(TRIAL)/spc%/inputs.sha
+	@mkdir -p $(@D)/flat $(@D)/units
+	SYNTH_OUT_DIR=$(@D)/flat RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_PARAMETERS=SAMPLES_PER_CYCLE=$* \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH) > $(@D)/flat/synth.log 2>&1 || { tail -20 $(@D)/flat/synth.log; exit 1; }
+	SYNTH_OUT_DIR=$(@D)/units RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_PARAMETERS=SAMPLES_PER_CYCLE=$* \
+	SYNTH_BY_UNIT=1 SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH) > $(@D)/units/synth.log 2>&1 || { tail -20 $(@D)/units/synth.log; exit 1; }
+	{ echo "SAMPLES_PER_CYCLE = $*"; cat $(@D)/flat/synth_summary.txt; \
+	  grep -E '^(worst slack|cells|registers)' $(@D)/flat/synth.log; \
+	  python3 scripts/unit_table.py $(@D)/units/synth_units.txt $(DESIGN_TOP); } > $@.new
+	mv $@.new $@
+	@cat $@
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a DEF.
