@@ -127,14 +127,14 @@ and ``QTAB = {32768, 30048, 27554, 25268, 23170, 21247, 19484, 17867}``:
   (16 bits unsigned);
 * rounding offset ``F = 85 << (s - 8)``, 85/256 of a step (the usual intra dead
   zone);
-* significance threshold ``TH = ceil((2^s - F) / K)``, from 6 (QP 0, class
-  pair (0, 0)) to 1255 (QP 63, (0, 0));
+* significance threshold ``TH = ceil((2^s - F) / K)``, from 4 (QP 0, class
+  pair (1, 1)) to 1255 (QP 63, (0, 0));
 * distortion weight ``WD = (PS[v][u] + 64) >> 7``, one of 256, 282, 297, 312,
   327 and 344;
 * step ``STEP = (2^(s + 4) + K / 2) / K``, the quantizer step in sixteenths,
   at most 30048;
 * distortion constant ``DSIG = (STEP^2 * WD * (171^3 + 85^3) + 3 * 2^39) / (3 * 2^40)``,
-  from 7 (QP 0, (0, 0)) to 393413 (QP 63, (0, 0)).
+  from 5 (QP 0, (1, 1)) to 393413 (QP 63, (0, 0)).
 
 All divisions are of non-negative integers and truncate. ``DSIG`` is the
 weighted mean square error of a coefficient spread evenly over one step of
@@ -412,10 +412,15 @@ uncertainty, 5% derate and the capture register's setup, about 1.0 ns is left
 for the wire to the capture register, so every capture register is placed
 next to its pins. Data and mask hold at the macro's inputs is up to 1.10 ns at
 the slow corner and about 0.39 ns at the fast one. The SRAM clock pins are
-clocked 0.3 to 0.5 ns ahead of the registers, which helps both the read path
-and that hold. The enables have positive setup (up to 0.41 ns at slow), so
-their registers also sit next to the pins. With that lead one delay cell per
-driven data, mask and address pin meets hold (about 430 cells).
+clocked ahead of the registers, which helps both the read path and that hold.
+The lead is a design setting of the clock tree, aimed at 0.45 ns at the slow
+corner. It is buffer delay, so at the fast corner it shrinks by about the
+ratio of the corners' cell delays (2.3 times). Setup and hold at the macro
+pins are timed at both corners by sign-off, and the lead itself is reported
+at both corners as a figure (*Measured lead* below). The enables have positive
+setup (up to 0.41 ns at slow), so their registers also sit next to the pins.
+With a lead of at least 0.3 ns at slow, one delay cell per driven data, mask
+and address pin meets hold (about 430 cells).
 
 Clocks, resets and modes
 ------------------------
