@@ -20,11 +20,13 @@ handoff: handoff-commercial handoff-industrial
 
 # $(call stamped,TARGETS,PREREQUISITES,HASHED FILES,COMMAND,LOG) runs COMMAND
 # when the content of the hashed files changes. Several targets are made together.
+stamp_of = $(dir $(firstword $(1)))stamps/$(notdir $(firstword $(1))).sha
+
 define stamped
-$(firstword $(1)).sha: $(2) FORCE
+$(call stamp_of,$(1)): $(2) FORCE
 	$$(call stamp,$(3),)
 
-$(1) &: $(firstword $(1)).sha
+$(1) &: $(call stamp_of,$(1))
 	@mkdir -p $$(dir $(5))
 	$(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
@@ -66,7 +68,8 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamped,$(HANDOFF)/$(1)/$(DESIGN_
 	$(2).odb $(HANDOFF)/$(1)/spef/$(corner).spef $(HANDOFF)/$(1)/$(DESIGN_TOP)_func.sdc scripts/write_liberty.tcl \
 	$(CORNER_LIBS_$(corner)),\
 	VIEW_DB=$(2).odb VIEW_CORNER=$(corner) VIEW_SPEF=$(HANDOFF)/$(1)/spef/$(corner).spef \
-	VIEW_SDC=$(HANDOFF)/$(1)/$(DESIGN_TOP)_func.sdc VIEW_LIBRARY=$(DESIGN_TOP)_$(corner) \
+	VIEW_SDC=$(HANDOFF)/$(1)/$(DESIGN_TOP)_func.sdc VIEW_MODEL_SDC=$(HANDOFF)/$(1)/logs/$(corner)_model.sdc \
+	VIEW_LIBRARY=$(DESIGN_TOP)_$(corner) \
 	VIEW_OUT=$(HANDOFF)/$(1)/$(DESIGN_TOP)_$(corner).lib $(PNR) scripts/write_liberty.tcl,\
 	$(HANDOFF)/$(1)/logs/$(corner)_lib.log)))
 endef

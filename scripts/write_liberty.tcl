@@ -13,7 +13,7 @@ read_spef $::env(VIEW_SPEF)
 set file [open $::env(VIEW_SDC)]
 set lines [split [string map [list "\\\n" " "] [read $file]] "\n"]
 close $file
-set model_sdc [file rootname $::env(VIEW_OUT)].sdc
+set model_sdc $::env(VIEW_MODEL_SDC)
 set file [open $model_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
 close $file
