@@ -211,8 +211,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # NAMES
-# New cells take a prefix, so that the frozen-design check and the record can
-# tell them from the commercial revision's own.
+# New cells take a prefix, so that the record and the netlist tell them from
+# the commercial revision's own.
 set prefix eco_
 set renamed {}
 foreach name $added {

@@ -38,13 +38,12 @@ period_ns = 40.0
 uncertainty_ns = [0.06, 0.21]
 
 # FROZEN DESIGN
-# The ECO may only add buffers and resize cells of the commercial layout. Its
-# new cells carry the prefix eco_.
+# The ECO only adds buffers and resizes cells of the commercial layout, which
+# the logic and placement items allow, so nothing is excepted. Its new cells
+# carry the prefix eco_.
 [frozen]
 start = "build/flow/final/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["eco_*"]
-reason = "the hold and slew repair of the industrial revision adds buffers, named eco_*, and resizes cells in place"
 
 # MACROS
 [[macro]]
