@@ -201,3 +201,4 @@ FORCE:
 
 include tests/checks.mk
 include ci.mk
+include flow/handoff.mk

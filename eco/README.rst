@@ -44,4 +44,4 @@ Checks on bad inputs
 ``make eco-fails`` runs the ECO with 1 ns of hold uncertainty
 (``tests/cases/hold_uncertainty.sdc``), where hold repair costs setup and must
 be refused. ``make eco-record-fails`` gives the record figures with setup lost
-(``eco/cases/setup_lost.txt``), which it must fail.
+(``tests/cases/eco_setup_lost.txt``), which it must fail.

@@ -125,8 +125,8 @@ eco-fails: $(ECO_INPUT) $(ECO_SPEF) $(ECO_CASE_SDC) $(ECO_SCRIPTS)
 	! $(call eco_run,$(ECO_CASES)/hold_uncertainty,$(ECO_CASE_SDC)) > $(ECO_CASES)/hold_uncertainty/eco.log 2>&1
 	grep -E '^eco: hold loses setup|^Error: .*hold repair refused' $(ECO_CASES)/hold_uncertainty/eco.log
 
-eco-record-fails: $(ECO_BUILD)/before.txt $(ECO_BUILD)/changes.txt eco/record.tcl eco/cases/setup_lost.txt
+eco-record-fails: $(ECO_BUILD)/before.txt $(ECO_BUILD)/changes.txt eco/record.tcl tests/cases/eco_setup_lost.txt
 	@mkdir -p $(ECO_CASES)
-	! tclsh eco/record.tcl $(ECO_BUILD)/before.txt eco/cases/setup_lost.txt $(ECO_BUILD)/changes.txt \
+	! tclsh eco/record.tcl $(ECO_BUILD)/before.txt tests/cases/eco_setup_lost.txt $(ECO_BUILD)/changes.txt \
 	$(ECO_CASES)/setup_lost.rst > $(ECO_CASES)/setup_lost.log
 	grep '^FAIL eco-record: setup_wns_func fell' $(ECO_CASES)/setup_lost.log
