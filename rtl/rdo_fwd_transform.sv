@@ -1,29 +1,37 @@
-// Forward AVS 8x8 integer transform of one residual form, four samples a cycle.
+// Forward AVS 8x8 integer transform of one residual form, four or two samples a cycle.
 module rdo_fwd_transform #(
-  parameter int IN_WIDTH = 9
+  parameter int IN_WIDTH = 9,
+  parameter int LANES = 4
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  test_enable,
-  input  logic                  in_valid,
-  input  logic                  in_first,
-  input  logic                  in_last,
-  input  logic [4*IN_WIDTH-1:0] in_sample,
-  input  logic [3:0]            in_tag,
-  output logic                  out_valid,
-  output logic [3:0]            out_word,
-  output logic [63:0]           out_coef,
-  output logic                  out_last,
-  output logic [3:0]            out_tag
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_enable,
+  input  logic                      in_valid,
+  input  logic                      in_first,
+  input  logic                      in_last,
+  input  logic [LANES*IN_WIDTH-1:0] in_sample,
+  input  logic [3:0]                in_tag,
+  output logic                      out_valid,
+  output logic [3:0]                out_word,
+  output logic                      out_half,
+  output logic [16*LANES-1:0]       out_coef,
+  output logic                      out_last,
+  output logic [3:0]                out_tag
 );
 
   localparam int PAIR_WIDTH = IN_WIDTH + 1;  // sums and differences of row samples
   localparam int COLUMN_PAIR_WIDTH = 17;     // sums and differences of row outputs
   localparam int SUM_WIDTH = 22;             // column sums before the shift of 6
+  localparam int PHASES = 8 / LANES;         // cycles for the eight outputs of a row or column
+  localparam int COUNT_WIDTH = $clog2(64 / LANES);
+  localparam logic [COUNT_WIDTH-1:0] LAST_COUNT = COUNT_WIDTH'(64 / LANES - 1);
 
   typedef logic [SUM_WIDTH-1:0] sum_t;
   typedef logic [3:0][SUM_WIDTH-1:0] lanes_t;
   typedef logic [3:0][15:0] results_t;
+  typedef logic [1:0][SUM_WIDTH-1:0] pair_lanes_t;
+  typedef logic [1:0][15:0] pair_results_t;
+  typedef logic [LANES-1:0][15:0] beat_results_t;
 
   // Four outputs of the 8-point butterfly from the pair sums (even) and
   // differences (odd). Phase 0 gives outputs 0 to 3 and phase 1 outputs 4 to 7
@@ -103,23 +111,110 @@ module rdo_fwd_transform #(
     return result;
   endfunction
 
-  // BEAT POSITION
-  logic [3:0] beat;            // next beat of the candidate
-  logic [3:0] beat_now;
-  logic       first_half_load;
-  logic       second_half_load;
-  logic       write_parity;    // direction of the block being written
+  // One of four operands by a one-hot step
+  function automatic sum_t pick(input logic [3:0] step, input sum_t a, input sum_t b, input sum_t c, input sum_t d);
+    return ({SUM_WIDTH{step[0]}} & a) | ({SUM_WIDTH{step[1]}} & b)
+         | ({SUM_WIDTH{step[2]}} & c) | ({SUM_WIDTH{step[3]}} & d);
+  endfunction
 
-  assign beat_now = in_first ? 4'd0 : beat;
-  assign first_half_load = in_valid & ~beat_now[0];
-  assign second_half_load = in_valid & beat_now[0];
+  // Outputs 2p and 2p+1 of the 8-point butterfly at step p, one even and one
+  // odd lane, each a sum of eight shifted operands picked by the step. A
+  // negated input is taken as its complement, and the missing ones are added
+  // in as a constant.
+  function automatic pair_lanes_t quarter_butterfly(input lanes_t even, input lanes_t odd, input logic [3:0] step,
+                                                    input sum_t bias);
+    sum_t        v0;
+    sum_t        v1;
+    sum_t        v2;
+    sum_t        v3;
+    sum_t        v4;
+    sum_t        v5;
+    sum_t        v6;
+    sum_t        v7;
+    sum_t        even_fix;
+    sum_t        f0;
+    sum_t        f1;
+    sum_t        f2;
+    sum_t        f3;
+    sum_t        odd_fix;
+    pair_lanes_t lane;
+
+    // outputs 0, 2, 4 and 6: 8 8 8 8, 10 4 -4 -10, 8 -8 -8 8 and 4 -10 10 -4,
+    // as weight 8 on four operands, 2 on two and 4 on two
+    v0 = pick(step, even[0], even[0], even[0], ~even[1]);
+    v1 = pick(step, even[1], ~even[3], ~even[1], even[2]);
+    v2 = pick(step, even[2], '0, ~even[2], '0);
+    v3 = pick(step, even[3], '0, even[3], '0);
+    v4 = pick(step, '0, even[0], '0, ~even[1]);
+    v5 = pick(step, '0, ~even[3], '0, even[2]);
+    v6 = pick(step, '0, even[1], '0, even[0]);
+    v7 = pick(step, '0, ~even[2], '0, ~even[3]);
+    even_fix = pick(step, '0, sum_t'(14), sum_t'(16), sum_t'(14));
+    lane[0] = (v0 << 3) + (v1 << 3) + (v2 << 3) + (v3 << 3)
+            + (v4 << 1) + (v5 << 1)
+            + (v6 << 2) + (v7 << 2)
+            + even_fix + bias;
+
+    // outputs 1, 3, 5 and 7: 10 9 6 2 on (o0, o1, o2, o3), (-o2, o0, -o3, -o1),
+    // (-o1, o3, o0, o2) and (-o3, o2, -o1, o0)
+    f0 = pick(step, odd[0], ~odd[2], ~odd[1], ~odd[3]);
+    f1 = pick(step, odd[1], odd[0], odd[3], odd[2]);
+    f2 = pick(step, odd[2], ~odd[3], odd[0], ~odd[1]);
+    f3 = pick(step, odd[3], ~odd[1], odd[2], odd[0]);
+    odd_fix = pick(step, '0, sum_t'(18), sum_t'(10), sum_t'(16));
+    lane[1] = (f0 << 3) + (f0 << 1)
+            + (f1 << 3) + f1
+            + (f2 << 2) + (f2 << 1)
+            + (f3 << 1)
+            + odd_fix + bias;
+
+    return lane;
+  endfunction
+
+  function automatic pair_results_t row_quarter(input lanes_t even, input lanes_t odd, input logic [3:0] step);
+    pair_lanes_t   lane;
+    pair_results_t result;
+    lane = quarter_butterfly(even, odd, step, sum_t'(0));
+    for (int l = 0; l < 2; l++) begin
+      result[l] = lane[l][15:0];
+    end
+    return result;
+  endfunction
+
+  function automatic pair_results_t column_quarter(input lanes_t even, input lanes_t odd, input logic [3:0] step);
+    pair_lanes_t   lane;
+    pair_results_t result;
+    lane = quarter_butterfly(even, odd, step, sum_t'(32));
+    for (int l = 0; l < 2; l++) begin
+      result[l] = lane[l][21:6];
+    end
+    return result;
+  endfunction
+
+  // BEAT POSITION
+  // At two lanes a beat is a quarter row, so a row takes four beats.
+  logic [COUNT_WIDTH-1:0] beat;            // next beat of the candidate
+  logic [COUNT_WIDTH-1:0] beat_now;
+  logic                   first_half_load;
+  logic                   second_half_load;
+  logic                   write_parity;    // direction of the block being written
+
+  assign beat_now = in_first ? '0 : beat;
+
+  if (LANES == 4) begin : g_four_load
+    assign first_half_load = in_valid & ~beat_now[0];
+    assign second_half_load = in_valid & beat_now[0];
+  end else begin : g_two_load
+    assign first_half_load = in_valid & ~beat_now[1];
+    assign second_half_load = in_valid & (beat_now[1:0] == 2'd3);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat <= 4'd0;
+      beat <= '0;
       write_parity <= 1'b0;
     end else if (in_valid) begin
-      beat <= beat_now + 4'd1;
+      beat <= beat_now + COUNT_WIDTH'(1);
       if (in_last) begin
         write_parity <= ~write_parity;
       end
@@ -129,6 +224,8 @@ module rdo_fwd_transform #(
   // FIRST HALF OF A ROW
   logic                  first_half_clk;
   logic [4*IN_WIDTH-1:0] first_half;
+  logic [4*IN_WIDTH-1:0] first_half_next;
+  logic [4*IN_WIDTH-1:0] second_half;
 
   rdo_clock_gate u_first_half_gate (
     .clk        (clk),
@@ -138,7 +235,31 @@ module rdo_fwd_transform #(
   );
 
   always_ff @(posedge first_half_clk) begin
-    first_half <= in_sample;
+    first_half <= first_half_next;
+  end
+
+  if (LANES == 4) begin : g_four_half
+    assign first_half_next = in_sample;
+    assign second_half = in_sample;
+  end else begin : g_two_half
+    // Quarters 0 and 1 shift into the first half from the top, and quarter 2
+    // waits here for quarter 3.
+    logic                  third_quarter_clk;
+    logic [2*IN_WIDTH-1:0] third_quarter;
+
+    rdo_clock_gate u_third_quarter_gate (
+      .clk        (clk),
+      .enable     (in_valid & (beat_now[1:0] == 2'd2)),
+      .test_enable(test_enable),
+      .gated_clk  (third_quarter_clk)
+    );
+
+    always_ff @(posedge third_quarter_clk) begin
+      third_quarter <= in_sample;
+    end
+
+    assign first_half_next = {in_sample, first_half[4*IN_WIDTH-1:2*IN_WIDTH]};
+    assign second_half = {in_sample, third_quarter};
   end
 
   // ROW PAIRS
@@ -149,7 +270,7 @@ module rdo_fwd_transform #(
   logic                        row_parity;
   logic                        row_last;
   logic [3:0]                  row_tag;
-  logic [1:0]                  row_phase;    // [0]: outputs 0..3 this cycle, [1]: outputs 4..7
+  logic [PHASES-1:0]           row_phase;    // bit k: outputs k * LANES and up this cycle
 
   rdo_clock_gate u_row_gate (
     .clk        (clk),
@@ -161,11 +282,11 @@ module rdo_fwd_transform #(
   always_ff @(posedge row_clk) begin
     for (int k = 0; k < 4; k++) begin
       row_even[k] <= PAIR_WIDTH'($signed(first_half[k*IN_WIDTH +: IN_WIDTH]))
-                   + PAIR_WIDTH'($signed(in_sample[(3-k)*IN_WIDTH +: IN_WIDTH]));
+                   + PAIR_WIDTH'($signed(second_half[(3-k)*IN_WIDTH +: IN_WIDTH]));
       row_odd[k] <= PAIR_WIDTH'($signed(first_half[k*IN_WIDTH +: IN_WIDTH]))
-                  - PAIR_WIDTH'($signed(in_sample[(3-k)*IN_WIDTH +: IN_WIDTH]));
+                  - PAIR_WIDTH'($signed(second_half[(3-k)*IN_WIDTH +: IN_WIDTH]));
     end
-    row_select <= 8'b1 << beat_now[3:1];
+    row_select <= 8'b1 << beat_now[COUNT_WIDTH-1 -: 3];
     row_parity <= write_parity;
     row_last <= in_last;
     row_tag <= in_tag;
@@ -173,23 +294,75 @@ module rdo_fwd_transform #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_phase <= 2'b00;
+      row_phase <= '0;
     end else begin
-      row_phase <= {row_phase[0], second_half_load};
+      row_phase <= {row_phase[PHASES-2:0], second_half_load};
     end
   end
 
   // ROW OUTPUTS
-  lanes_t   row_even_wide;
-  lanes_t   row_odd_wide;
-  results_t row_result;
+  // At two lanes each output feeds twice as many entries, so the outputs are
+  // registered before they fan out and the array writes a cycle later.
+  lanes_t            row_even_wide;
+  lanes_t            row_odd_wide;
+  beat_results_t     array_result;
+  logic [PHASES-1:0] array_phase;
+  logic [7:0]        array_select;
+  logic              array_parity;
+  logic              array_last;
+  logic [3:0]        array_tag;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       row_even_wide[k] = SUM_WIDTH'($signed(row_even[k]));
       row_odd_wide[k] = SUM_WIDTH'($signed(row_odd[k]));
     end
-    row_result = row_butterfly(row_even_wide, row_odd_wide, row_phase[1]);
+  end
+
+  if (LANES == 4) begin : g_four_row
+    assign array_result = row_butterfly(row_even_wide, row_odd_wide, row_phase[1]);
+    assign array_phase = row_phase;
+    assign array_select = row_select;
+    assign array_parity = row_parity;
+    assign array_last = row_last;
+    assign array_tag = row_tag;
+  end else begin : g_two_row
+    logic result_clk;
+    logic array_clk;
+
+    rdo_clock_gate u_result_gate (
+      .clk        (clk),
+      .enable     (|row_phase),
+      .test_enable(test_enable),
+      .gated_clk  (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      array_result <= row_quarter(row_even_wide, row_odd_wide, row_phase);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        array_phase <= '0;
+      end else begin
+        array_phase <= row_phase;
+      end
+    end
+
+    // Taken at the first step of a row and held through its four writes
+    rdo_clock_gate u_array_gate (
+      .clk        (clk),
+      .enable     (row_phase[0]),
+      .test_enable(test_enable),
+      .gated_clk  (array_clk)
+    );
+
+    always_ff @(posedge array_clk) begin
+      array_select <= row_select;
+      array_parity <= row_parity;
+      array_last <= row_last;
+      array_tag <= row_tag;
+    end
   end
 
   // TRANSPOSE ARRAY
@@ -209,8 +382,9 @@ module rdo_fwd_transform #(
       logic [15:0]         entry_data;
       logic [15:ZERO_BITS] value;
 
-      assign entry_write = row_parity ? (row_phase[p/4] & row_select[q]) : (row_phase[q/4] & row_select[p]);
-      assign entry_data = row_parity ? row_result[p%4] : row_result[q%4];
+      assign entry_write = array_parity ? (array_phase[p/LANES] & array_select[q])
+                                        : (array_phase[q/LANES] & array_select[p]);
+      assign entry_data = array_parity ? array_result[p%LANES] : array_result[q%LANES];
 
       rdo_clock_gate u_entry_gate (
         .clk        (clk),
@@ -230,33 +404,33 @@ module rdo_fwd_transform #(
   // COLUMN SCHEDULE
   // Column u of a block is read once, in the cycle in which the next block may
   // overwrite it, so the read must not move later than the row writes.
-  logic       column_start;
-  logic       column_active;
-  logic [3:0] column_count;    // storage word in the column pass
-  logic       column_parity;
-  logic [3:0] column_tag;
-  logic       column_read;
+  logic                   column_start;
+  logic                   column_active;
+  logic [COUNT_WIDTH-1:0] column_count;    // position in the column pass
+  logic                   column_parity;
+  logic [3:0]             column_tag;
+  logic                   column_read;
 
-  assign column_start = row_phase[1] & row_last;
-  assign column_read = column_active & ~column_count[0];
+  assign column_start = array_phase[PHASES-1] & array_last;
+  assign column_read = column_active & (column_count[PHASES/2-1:0] == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_active <= 1'b0;
-      column_count <= 4'd0;
+      column_count <= '0;
     end else if (column_start) begin
       column_active <= 1'b1;
-      column_count <= 4'd0;
+      column_count <= '0;
     end else if (column_active) begin
-      column_active <= column_count != 4'd15;
-      column_count <= column_count + 4'd1;
+      column_active <= column_count != LAST_COUNT;
+      column_count <= column_count + COUNT_WIDTH'(1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (column_start) begin
-      column_parity <= row_parity;
-      column_tag <= row_tag;
+      column_parity <= array_parity;
+      column_tag <= array_tag;
     end
   end
 
@@ -264,7 +438,7 @@ module rdo_fwd_transform #(
   logic [2:0]  column_index;
   logic [15:0] column_value [8];
 
-  assign column_index = column_count[3:1];
+  assign column_index = column_count[COUNT_WIDTH-1 -: 3];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -303,27 +477,46 @@ module rdo_fwd_transform #(
       pair_last <= 1'b0;
     end else begin
       pair_valid <= column_active;
-      pair_last <= column_active & (column_count == 4'd15);
+      pair_last <= column_active & (column_count == LAST_COUNT);
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_word <= column_count;
     pair_tag <= column_tag;
   end
 
   // COLUMN OUTPUTS
-  lanes_t   column_even_wide;
-  lanes_t   column_odd_wide;
-  results_t column_result;
-  logic     output_clk;
+  lanes_t        column_even_wide;
+  lanes_t        column_odd_wide;
+  beat_results_t column_result;
+  logic          output_clk;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       column_even_wide[k] = SUM_WIDTH'($signed(column_even[k]));
       column_odd_wide[k] = SUM_WIDTH'($signed(column_odd[k]));
     end
-    column_result = column_butterfly(column_even_wide, column_odd_wide, pair_word[0]);
+  end
+
+  // A storage word leaves in two beats at two lanes, lanes 0 and 1 first
+  if (LANES == 4) begin : g_four_column
+    always_ff @(posedge clk) begin
+      pair_word <= column_count;
+    end
+
+    assign column_result = column_butterfly(column_even_wide, column_odd_wide, pair_word[0]);
+    assign out_half = 1'b0;
+  end else begin : g_two_column
+    logic       pair_half;
+    logic [3:0] pair_step;     // one-hot output pair of the column
+
+    always_ff @(posedge clk) begin
+      {pair_word, pair_half} <= column_count;
+      pair_step <= 4'b1 << column_count[1:0];
+      out_half <= pair_half;
+    end
+
+    assign column_result = column_quarter(column_even_wide, column_odd_wide, pair_step);
   end
 
   rdo_clock_gate u_output_gate (
