@@ -36,12 +36,12 @@ module rdo_cand_intake
   output logic        block_start_pulse,
   output logic        block_start_bank,
   input  logic        decision_room,
-  output logic        res_valid,
-  output logic        res_first,
-  output logic        res_last,
-  output logic [35:0] res_ord,
-  output logic [39:0] res_bd,
-  output logic [3:0]  res_tag,
+  output logic                          res_valid,
+  output logic                          res_first,
+  output logic                          res_last,
+  output logic [9*SAMPLES_PER_CYCLE-1:0]  res_ord,
+  output logic [10*SAMPLES_PER_CYCLE-1:0] res_bd,
+  output logic [3:0]                    res_tag,
   output logic        candidate_valid,
   output candidate_t  candidate,
   output logic        candidate_pulse,
@@ -78,6 +78,7 @@ module rdo_cand_intake
   logic       starts_block;
   logic [6:0] fill;
   logic       source_present;
+  logic       pace_open;
   logic       can_take;
   logic       accept;
   logic       use_bank;
@@ -110,8 +111,27 @@ module rdo_cand_intake
     end
   end
 
+  // PACING
+  // At two samples a cycle each beat feeds the transforms for two cycles, so
+  // the cycle after an accepted beat takes none.
+  if (SAMPLES_PER_CYCLE == 4) begin : g_four_pace
+    assign pace_open = 1'b1;
+  end else begin : g_two_pace
+    logic pace_hold;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pace_hold <= 1'b0;
+      end else begin
+        pace_hold <= accept;
+      end
+    end
+
+    assign pace_open = ~pace_hold;
+  end
+
   always_comb begin
-    can_take = bank_valid & source_present;
+    can_take = bank_valid & source_present & pace_open;
     if (first_beat) begin
       can_take = can_take & region_available;
     end
@@ -299,12 +319,28 @@ module rdo_cand_intake
   end
 
   // RESIDUALS
+  logic [35:0] beat_ord;
+  logic [39:0] beat_bd;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic signed [9:0] original;
+      logic signed [9:0] background;
+      logic signed [9:0] ordinary;
+      logic signed [9:0] difference;
+      original = 10'(orig_read_data[8*lane +: 8]);
+      background = 10'(bg_read_data[8*lane +: 8]);
+      ordinary = 10'(d2_pred[8*lane +: 8]);
+      difference = 10'(d2_pred[32 + 8*lane +: 8]);
+      beat_ord[9*lane +: 9] = 9'(original - ordinary);
+      beat_bd[10*lane +: 10] = original - background - difference + 10'sd128;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
       candidate_valid <= 1'b0;
     end else begin
-      res_valid <= d2_valid;
       candidate_valid <= d3_valid & d3_last;
     end
   end
@@ -317,22 +353,51 @@ module rdo_cand_intake
   end
 
   always_ff @(posedge clk) begin
-    res_first <= d2_first;
-    res_last <= d2_last;
-    res_tag <= d2_tag;
-    for (int lane = 0; lane < 4; lane++) begin
-      logic signed [9:0] original;
-      logic signed [9:0] background;
-      logic signed [9:0] ordinary;
-      logic signed [9:0] difference;
-      original = 10'(orig_read_data[8*lane +: 8]);
-      background = 10'(bg_read_data[8*lane +: 8]);
-      ordinary = 10'(d2_pred[8*lane +: 8]);
-      difference = 10'(d2_pred[32 + 8*lane +: 8]);
-      res_ord[9*lane +: 9] <= 9'(original - ordinary);
-      res_bd[10*lane +: 10] <= original - background - difference + 10'sd128;
-    end
     candidate <= finished;
+  end
+
+  if (SAMPLES_PER_CYCLE == 4) begin : g_four_residual
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        res_valid <= 1'b0;
+      end else begin
+        res_valid <= d2_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      res_first <= d2_first;
+      res_last <= d2_last;
+      res_tag <= d2_tag;
+      res_ord <= beat_ord;
+      res_bd <= beat_bd;
+    end
+  end else begin : g_two_residual
+    // Lanes 0 and 1 go out first, lanes 2 and 3 wait a cycle. The pacing
+    // leaves that cycle free, and first and last mark the candidate's first
+    // and last half beats.
+    logic [17:0] upper_ord;
+    logic [19:0] upper_bd;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        res_valid <= 1'b0;
+      end else begin
+        res_valid <= d2_valid | d3_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      res_first <= d2_valid & d2_first;
+      res_last <= ~d2_valid & d3_last;
+      if (d2_valid) begin
+        res_tag <= d2_tag;
+      end
+      res_ord <= d2_valid ? beat_ord[17:0] : upper_ord;
+      res_bd <= d2_valid ? beat_bd[19:0] : upper_bd;
+      upper_ord <= beat_ord[35:18];
+      upper_bd <= beat_bd[39:20];
+    end
   end
 
 endmodule
