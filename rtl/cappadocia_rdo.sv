@@ -63,6 +63,10 @@ module cappadocia_rdo
   // Scan chains replace this tie when they are stitched in layout
   assign scan_out = 8'd0;
 
+  if (SAMPLES_PER_CYCLE != 2 && SAMPLES_PER_CYCLE != 4) begin : g_illegal_samples_per_cycle
+    $error("SAMPLES_PER_CYCLE must be 2 or 4");
+  end
+
   // ---------------------------------------------------------------------
   // RESETS AND CLOCK GATING
   // ---------------------------------------------------------------------
@@ -159,8 +163,8 @@ module cappadocia_rdo
   logic              res_valid;
   logic              res_first;
   logic              res_last;
-  logic [35:0]       res_ord;
-  logic [39:0]       res_bd;
+  logic [9*SAMPLES_PER_CYCLE-1:0]  res_ord;
+  logic [10*SAMPLES_PER_CYCLE-1:0] res_bd;
   logic [3:0]        res_tag;
   logic              candidate_valid;
   candidate_t        candidate;
@@ -168,16 +172,18 @@ module cappadocia_rdo
   logic              cand_error_pulse;
 
   // Forward transforms
-  logic              fwd_ord_valid;
-  logic [3:0]        fwd_ord_word;
-  logic [63:0]       fwd_ord_coef;
-  logic              fwd_ord_last;
-  logic [3:0]        fwd_ord_tag;
-  logic              fwd_bd_valid;
-  logic [3:0]        fwd_bd_word;
-  logic [63:0]       fwd_bd_coef;
-  logic              fwd_bd_last;
-  logic [3:0]        fwd_bd_tag;
+  logic                            fwd_ord_valid;
+  logic [3:0]                      fwd_ord_word;
+  logic                            fwd_ord_half;
+  logic [16*SAMPLES_PER_CYCLE-1:0] fwd_ord_coef;
+  logic                            fwd_ord_last;
+  logic [3:0]                      fwd_ord_tag;
+  logic                            fwd_bd_valid;
+  logic [3:0]                      fwd_bd_word;
+  logic                            fwd_bd_half;
+  logic [16*SAMPLES_PER_CYCLE-1:0] fwd_bd_coef;
+  logic                            fwd_bd_last;
+  logic [3:0]                      fwd_bd_tag;
 
   // Coefficient stores and their SRAM ports
   logic              coef_ord_ram0_a_write;
@@ -415,7 +421,8 @@ module cappadocia_rdo
   // ---------------------------------------------------------------------
 
   rdo_fwd_transform #(
-    .IN_WIDTH (9)
+    .IN_WIDTH (9),
+    .LANES    (SAMPLES_PER_CYCLE)
   ) u_fwd_ord (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -427,13 +434,15 @@ module cappadocia_rdo
     .in_tag      (res_tag),
     .out_valid   (fwd_ord_valid),
     .out_word    (fwd_ord_word),
+    .out_half    (fwd_ord_half),
     .out_coef    (fwd_ord_coef),
     .out_last    (fwd_ord_last),
     .out_tag     (fwd_ord_tag)
   );
 
   rdo_fwd_transform #(
-    .IN_WIDTH (10)
+    .IN_WIDTH (10),
+    .LANES    (SAMPLES_PER_CYCLE)
   ) u_fwd_bd (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -445,16 +454,20 @@ module cappadocia_rdo
     .in_tag      (res_tag),
     .out_valid   (fwd_bd_valid),
     .out_word    (fwd_bd_word),
+    .out_half    (fwd_bd_half),
     .out_coef    (fwd_bd_coef),
     .out_last    (fwd_bd_last),
     .out_tag     (fwd_bd_tag)
   );
 
   // The quantizer names the form; only that store reads
-  rdo_coef_store u_coef_ord (
+  rdo_coef_store #(
+    .LANES (SAMPLES_PER_CYCLE)
+  ) u_coef_ord (
     .clk            (clk),
     .col_valid      (fwd_ord_valid),
     .col_word       (fwd_ord_word),
+    .col_half       (fwd_ord_half),
     .col_coef       (fwd_ord_coef),
     .col_tag        (fwd_ord_tag),
     .ram0_a_write   (coef_ord_ram0_a_write),
@@ -475,10 +488,13 @@ module cappadocia_rdo
     .read_data      (coef_ord_data)
   );
 
-  rdo_coef_store u_coef_bd (
+  rdo_coef_store #(
+    .LANES (SAMPLES_PER_CYCLE)
+  ) u_coef_bd (
     .clk            (clk),
     .col_valid      (fwd_bd_valid),
     .col_word       (fwd_bd_word),
+    .col_half       (fwd_bd_half),
     .col_coef       (fwd_bd_coef),
     .col_tag        (fwd_bd_tag),
     .ram0_a_write   (coef_bd_ram0_a_write),
@@ -499,11 +515,14 @@ module cappadocia_rdo
     .read_data      (coef_bd_data)
   );
 
-  rdo_rd_estimate u_rd_ord (
+  rdo_rd_estimate #(
+    .LANES (SAMPLES_PER_CYCLE)
+  ) u_rd_ord (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .col_valid  (fwd_ord_valid),
     .col_word   (fwd_ord_word),
+    .col_half   (fwd_ord_half),
     .col_coef   (fwd_ord_coef),
     .col_last   (fwd_ord_last),
     .col_tag    (fwd_ord_tag),
@@ -513,11 +532,14 @@ module cappadocia_rdo
     .cost       (cost_ord)
   );
 
-  rdo_rd_estimate u_rd_bd (
+  rdo_rd_estimate #(
+    .LANES (SAMPLES_PER_CYCLE)
+  ) u_rd_bd (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .col_valid  (fwd_bd_valid),
     .col_word   (fwd_bd_word),
+    .col_half   (fwd_bd_half),
     .col_coef   (fwd_bd_coef),
     .col_last   (fwd_bd_last),
     .col_tag    (fwd_bd_tag),
