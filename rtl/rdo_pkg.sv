@@ -1,6 +1,11 @@
 // Shared types, transform matrix and scan order of the RDO stage.
 package rdo_pkg;
 
+  // POSITION SCALE CLASSES
+  // A class pair (v % 4, u % 4) has one of six position scales, because
+  // rows 1 and 3 of the transform share a norm and the scale is symmetric.
+  localparam int SCALE_CLASSES = 6;
+
   // SETTINGS BANK
   typedef struct packed {
     logic [5:0]  qp;
@@ -83,6 +88,131 @@ package rdo_pkg;
       3'd6: return 16'd19484;
       default: return 16'd17867;
     endcase
+  endfunction
+
+  // Scale class of the class pair (row_class, column_class), 0 to 5 for the
+  // norm group pairs (0, 0), (0, 1), (0, 2), (1, 1), (1, 2) and (2, 2)
+  function automatic logic [1:0] norm_group(input logic [1:0] index_class);
+    case (index_class)
+      2'd0: return 2'd0;
+      2'd2: return 2'd2;
+      default: return 2'd1;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] scale_class(input logic [1:0] row_class, input logic [1:0] column_class);
+    case ({norm_group(row_class), norm_group(column_class)})
+      4'b00_00: return 3'd0;
+      4'b00_01, 4'b01_00: return 3'd1;
+      4'b00_10, 4'b10_00: return 3'd2;
+      4'b01_01: return 3'd3;
+      4'b01_10, 4'b10_01: return 3'd4;
+      default: return 3'd5;
+    endcase
+  endfunction
+
+  // TABLES BY QP AND SCALE CLASS
+  // Elaboration only. Rows of norm group 0, 1 and 2 have squared norms 512,
+  // 442 and 464, and each scale class stands for one pair of groups.
+  function automatic longint norm_squared(input int group_index);
+    case (group_index)
+      0: return 512;
+      1: return 442;
+      default: return 464;
+    endcase
+  endfunction
+
+  function automatic int class_row_group(input int class_index);
+    case (class_index)
+      0, 1, 2: return 0;
+      3, 4: return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic int class_column_group(input int class_index);
+    case (class_index)
+      0: return 0;
+      1, 3: return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  // round(2^15 * (512 / n_v^2) * (512 / n_u^2)), never a tie
+  function automatic longint position_scale(input int class_index);
+    longint product;
+    product = norm_squared(class_row_group(class_index)) * norm_squared(class_column_group(class_index));
+    return ((64'sd1 <<< 33) + product / 2) / product;
+  endfunction
+
+  function automatic longint quant_constant(input int qp, input int class_index);
+    return (longint'(quant_scale(3'(qp % 8))) * position_scale(class_index) + (64'sd1 <<< 14)) >>> 15;
+  endfunction
+
+  // Significance threshold ceil((2^s - F) / K) with 2^s - F = 171 << (s - 8)
+  function automatic longint significance_threshold(input int qp, input int class_index);
+    longint numerator;
+    longint constant_k;
+    numerator = 64'sd171 <<< (10 + qp / 8);
+    constant_k = quant_constant(qp, class_index);
+    return (numerator + constant_k - 1) / constant_k;
+  endfunction
+
+  function automatic longint distortion_weight(input int class_index);
+    return (position_scale(class_index) + 64) >>> 7;
+  endfunction
+
+  function automatic longint significant_distortion(input int qp, input int class_index);
+    longint constant_k;
+    longint step;
+    constant_k = quant_constant(qp, class_index);
+    step = ((64'sd1 <<< (22 + qp / 8)) + constant_k / 2) / constant_k;
+    return (step * step * distortion_weight(class_index) * (64'sd171 * 171 * 171 + 64'sd85 * 85 * 85)
+            + 64'sd3 * (64'sd1 <<< 39)) / (64'sd3 * (64'sd1 <<< 40));
+  endfunction
+
+  typedef logic [7:0][SCALE_CLASSES-1:0][15:0]  quant_table_t;
+  typedef logic [63:0][SCALE_CLASSES-1:0][10:0] threshold_table_t;
+  typedef logic [63:0][SCALE_CLASSES-1:0][18:0] dist_sig_table_t;
+  typedef logic [SCALE_CLASSES-1:0][8:0]        weight_table_t;
+
+  // K depends on QP % 8 only
+  function automatic quant_table_t build_quant_table();
+    quant_table_t table_out;
+    for (int q = 0; q < 8; q++) begin
+      for (int c = 0; c < SCALE_CLASSES; c++) begin
+        table_out[q][c] = 16'(quant_constant(q, c));
+      end
+    end
+    return table_out;
+  endfunction
+
+  function automatic threshold_table_t build_threshold_table();
+    threshold_table_t table_out;
+    for (int qp = 0; qp < 64; qp++) begin
+      for (int c = 0; c < SCALE_CLASSES; c++) begin
+        table_out[qp][c] = 11'(significance_threshold(qp, c));
+      end
+    end
+    return table_out;
+  endfunction
+
+  function automatic dist_sig_table_t build_dist_sig_table();
+    dist_sig_table_t table_out;
+    for (int qp = 0; qp < 64; qp++) begin
+      for (int c = 0; c < SCALE_CLASSES; c++) begin
+        table_out[qp][c] = 19'(significant_distortion(qp, c));
+      end
+    end
+    return table_out;
+  endfunction
+
+  function automatic weight_table_t build_weight_table();
+    weight_table_t table_out;
+    for (int c = 0; c < SCALE_CLASSES; c++) begin
+      table_out[c] = 9'(distortion_weight(c));
+    end
+    return table_out;
   endfunction
 
   function automatic logic [15:0] dequant_scale(input logic [2:0] q);

@@ -35,6 +35,7 @@ module rdo_quant
 );
 
   localparam int READ_LATENCY = 2;
+  localparam quant_table_t QUANT_TABLE = build_quant_table();
 
   // Blocks enter at least this many win_clk cycles apart, one more than the
   // 33 that the inverse transform's output and the reconstruction output
@@ -54,7 +55,7 @@ module rdo_quant
   assign qp = win.bank ? bank1.qp : bank0.qp;
 
   // Block parameters
-  logic [15:0] scale;
+  logic [2:0]  block_q;          // QP % 8
   logic [2:0]  shift_select;
   logic [24:0] rounding_positive;
   logic [24:0] rounding_negative;
@@ -101,7 +102,7 @@ module rdo_quant
 
   always_ff @(posedge win_clk) begin
     if (win_take) begin
-      scale <= quant_scale(qp[2:0]);
+      block_q <= qp[2:0];
       shift_select <= qp[5:3];
       rounding_positive <= 25'(85) << (5'd10 + 5'(qp[5:3]));
       rounding_negative <= (25'(1) << (5'd18 + 5'(qp[5:3]))) - 25'd1
@@ -129,19 +130,26 @@ module rdo_quant
   end
 
   // STAGE 1: FORM
+  // Lane l of word w is row 4 * (w % 2) + l of column w / 2, so its class
+  // pair is (l, w[2:1]). K is looked up here and registered beside its
+  // coefficient, which keeps the table out of the multiply stage.
   logic        coef_valid;
   logic [3:0]  coef_word;
   logic [63:0] coef;
+  logic [15:0] scale [4];
 
   always_ff @(posedge win_clk) begin
     coef <= coef_read_form ? coef_bd_data : coef_ord_data;
     coef_word <= read_word[READ_LATENCY-1];
+    for (int l = 0; l < 4; l++) begin
+      scale[l] <= QUANT_TABLE[block_q][scale_class(2'(l), read_word[READ_LATENCY-1][2:1])];
+    end
   end
 
   // STAGE 2: PARTIAL PRODUCTS
-  // The level is sign(C) * ((|C| * scale + r) >> s). For a negative C this
-  // equals (C * scale + 2^s - 1 - r) >> s with a floor shift, so the product
-  // is taken signed and split on the scale byte. The rounding term that
+  // The level is sign(C) * ((|C| * K + r) >> s). For a negative C this
+  // equals (C * K + 2^s - 1 - r) >> s with a floor shift, so the product
+  // is taken signed and split on the byte of K. The rounding term that
   // matches the sign is only selected here and added in the next stage,
   // which keeps this stage to the multiplier array.
   logic               product_valid;
@@ -152,8 +160,8 @@ module rdo_quant
 
   always_ff @(posedge win_clk) begin
     for (int l = 0; l < 4; l++) begin
-      product_low[l] <= 24'($signed(coef[16*l +: 16])) * $signed({16'd0, scale[7:0]});
-      product_high[l] <= 24'($signed(coef[16*l +: 16])) * $signed({16'd0, scale[15:8]});
+      product_low[l] <= 24'($signed(coef[16*l +: 16])) * $signed({16'd0, scale[l][7:0]});
+      product_high[l] <= 24'($signed(coef[16*l +: 16])) * $signed({16'd0, scale[l][15:8]});
       product_rounding[l] <= coef[16*l+15] ? rounding_negative : rounding_positive;
     end
     product_word <= coef_word;
