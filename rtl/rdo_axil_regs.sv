@@ -57,14 +57,25 @@ module rdo_axil_regs
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_QP = 12'h010;
   localparam logic [11:0] ADDR_LAMBDA = 12'h014;
-  localparam logic [11:0] ADDR_DZ_THRESHOLD = 12'h018;
-  localparam logic [11:0] ADDR_DIST_SIG = 12'h01C;
   localparam logic [11:0] ADDR_RATE_WEIGHTS = 12'h020;
   localparam logic [11:0] ADDR_STATIC_SAD = 12'h024;
   localparam logic [11:0] ADDR_BG_SHIFT = 12'h028;
   localparam logic [11:0] ADDR_COUNTERS = 12'h040;
 
   localparam int EVENTS = 6;
+
+  localparam threshold_table_t THRESHOLD_TABLE = build_threshold_table();
+  localparam dist_sig_table_t DIST_SIG_TABLE = build_dist_sig_table();
+
+  // Fields that software writes
+  typedef struct packed {
+    logic [5:0]  qp;
+    logic [15:0] lambda;
+    logic [7:0]  rate_w_count;
+    logic [7:0]  rate_w_last;
+    logic [13:0] static_sad;
+    logic [2:0]  bg_shift;
+  } register_settings_t;
 
   // Counter order follows the register map from 0x040
   logic [EVENTS-1:0] core_events;
@@ -80,7 +91,7 @@ module rdo_axil_regs
   // AXI DOMAIN
   // ---------------------------------------------------------------------
 
-  settings_t         axil_settings;
+  register_settings_t axil_settings;
   logic              apply;
   logic              axil_toggle;       // flips on every axil_clk edge
   logic              ack_seen;          // last copy toggle seen from the core
@@ -113,9 +124,11 @@ module rdo_axil_regs
 
   // Write address decode
   assign write_is_ctrl = s_axil_awaddr == ADDR_CTRL;
-  assign write_is_settings = s_axil_awaddr >= ADDR_QP
-                           && s_axil_awaddr <= ADDR_BG_SHIFT
-                           && s_axil_awaddr[1:0] == 2'b00;
+  assign write_is_settings = s_axil_awaddr == ADDR_QP
+                           || s_axil_awaddr == ADDR_LAMBDA
+                           || s_axil_awaddr == ADDR_RATE_WEIGHTS
+                           || s_axil_awaddr == ADDR_STATIC_SAD
+                           || s_axil_awaddr == ADDR_BG_SHIFT;
   assign write_is_counter = s_axil_awaddr[11:5] == ADDR_COUNTERS[11:5]
                           && s_axil_awaddr[1:0] == 2'b00
                           && s_axil_awaddr[4:2] < 3'(EVENTS);
@@ -174,12 +187,6 @@ module rdo_axil_regs
         end
         ADDR_LAMBDA: begin
           axil_settings.lambda <= s_axil_wdata[15:0];
-        end
-        ADDR_DZ_THRESHOLD: begin
-          axil_settings.dz_threshold <= s_axil_wdata[11:0];
-        end
-        ADDR_DIST_SIG: begin
-          axil_settings.dist_sig <= s_axil_wdata[15:0];
         end
         ADDR_RATE_WEIGHTS: begin
           axil_settings.rate_w_count <= s_axil_wdata[7:0];
@@ -268,12 +275,6 @@ module rdo_axil_regs
       ADDR_LAMBDA: begin
         read_value[15:0] = axil_settings.lambda;
       end
-      ADDR_DZ_THRESHOLD: begin
-        read_value[11:0] = axil_settings.dz_threshold;
-      end
-      ADDR_DIST_SIG: begin
-        read_value[15:0] = axil_settings.dist_sig;
-      end
       ADDR_RATE_WEIGHTS: begin
         read_value[7:0] = axil_settings.rate_w_count;
         read_value[15:8] = axil_settings.rate_w_last;
@@ -351,6 +352,7 @@ module rdo_axil_regs
   logic              bank0_clk;
   logic              bank1_clk;
   logic              current_bank;
+  settings_t         copy_settings;
 
   // AXI EDGE FINDER
   // The two samples of the AXI toggle differ in a core cycle that ends on a
@@ -435,7 +437,18 @@ module rdo_axil_regs
 
   // SETTINGS BANKS
   // The AXI settings are stable while APPLY is set, so the copy is a timed
-  // path from axil_clk registers.
+  // path from axil_clk registers, through the tables by QP.
+  always_comb begin
+    copy_settings.qp = axil_settings.qp;
+    copy_settings.lambda = axil_settings.lambda;
+    copy_settings.rate_w_count = axil_settings.rate_w_count;
+    copy_settings.rate_w_last = axil_settings.rate_w_last;
+    copy_settings.static_sad = axil_settings.static_sad;
+    copy_settings.bg_shift = axil_settings.bg_shift;
+    copy_settings.threshold = THRESHOLD_TABLE[axil_settings.qp];
+    copy_settings.dist_sig = DIST_SIG_TABLE[axil_settings.qp];
+  end
+
   assign bank0_gate_enable = (copy_now & ~copy_bank) | ~rst_n;
   assign bank1_gate_enable = (copy_now & copy_bank) | ~rst_n;
 
@@ -457,7 +470,7 @@ module rdo_axil_regs
     if (!rst_n) begin
       bank0 <= '0;
     end else begin
-      bank0 <= axil_settings;
+      bank0 <= copy_settings;
     end
   end
 
@@ -465,7 +478,7 @@ module rdo_axil_regs
     if (!rst_n) begin
       bank1 <= '0;
     end else begin
-      bank1 <= axil_settings;
+      bank1 <= copy_settings;
     end
   end
 

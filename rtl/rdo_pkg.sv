@@ -7,15 +7,16 @@ package rdo_pkg;
   localparam int SCALE_CLASSES = 6;
 
   // SETTINGS BANK
+  // The tables by scale class are looked up from qp as the bank is loaded.
   typedef struct packed {
-    logic [5:0]  qp;
-    logic [15:0] lambda;
-    logic [11:0] dz_threshold;
-    logic [15:0] dist_sig;
-    logic [7:0]  rate_w_count;
-    logic [7:0]  rate_w_last;
-    logic [13:0] static_sad;
-    logic [2:0]  bg_shift;
+    logic [5:0]                     qp;
+    logic [15:0]                    lambda;
+    logic [7:0]                     rate_w_count;
+    logic [7:0]                     rate_w_last;
+    logic [13:0]                    static_sad;
+    logic [2:0]                     bg_shift;
+    logic [SCALE_CLASSES-1:0][10:0] threshold;
+    logic [SCALE_CLASSES-1:0][18:0] dist_sig;
   } settings_t;
 
   // CANDIDATE DESCRIPTOR (intake to decision)

@@ -1,22 +1,29 @@
 // Rate and distortion estimate and cost of one candidate in one form.
 module rdo_rd_estimate
   import rdo_pkg::*;
-(
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        col_valid,
-  input  logic [3:0]  col_word,
-  input  logic [63:0] col_coef,
-  input  logic        col_last,
-  // Only the bank bit of the tag and five fields of each bank are read here
+#(
+  parameter int LANES = 4                       // coefficients a beat, 2 or 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                col_valid,
+  input  logic [3:0]          col_word,
+  // col_half is always 0 at four lanes, and only the bank bit of the tag and
+  // some fields of each bank are read here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]  col_tag,          // {bank, region}
-  input  settings_t   bank0,
-  input  settings_t   bank1,
+  input  logic                col_half,
+  input  logic [16*LANES-1:0] col_coef,
+  input  logic                col_last,
+  input  logic [3:0]          col_tag,          // {bank, region}
+  input  settings_t           bank0,
+  input  settings_t           bank1,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic        cost_valid,
-  output logic [31:0] cost
+  output logic                cost_valid,
+  output logic [31:0]         cost
 );
+
+  localparam int COUNT_BITS = $clog2(LANES + 1);
+  localparam weight_table_t DISTORTION_WEIGHT = build_weight_table();
 
   // One more than the zigzag index of lane l of storage word w, at 4w + l
   typedef logic [63:0][6:0] zigzag_table_t;
@@ -33,19 +40,34 @@ module rdo_rd_estimate
 
   localparam zigzag_table_t ZIGZAG_END = build_zigzag_table();
 
-  // STAGE 1: SIGNIFICANCE AND SCAN POSITION
-  // Within a word the zigzag index rises with the lane, so the highest
-  // significant lane gives the word's last position.
-  logic [11:0] dz_threshold;
-  logic        s1_valid;
-  logic        s1_first;
-  logic        s1_last;
-  logic        s1_bank;
-  logic [2:0]  s1_count;
-  logic [6:0]  s1_end;              // zigzag index + 1 of the last significant lane, 0 if none
-  logic [11:0] s1_small [4];        // magnitude of a coefficient below the threshold
+  // BEAT POSITION
+  // At two lanes a storage word arrives in two beats, lanes 0 and 1 first.
+  logic       beat_half;
+  logic [1:0] row_base;               // row class of beat lane 0
+  logic       beat_first;
 
-  assign dz_threshold = col_tag[3] ? bank1.dz_threshold : bank0.dz_threshold;
+  assign beat_half = (LANES == 4) ? 1'b0 : col_half;
+  assign row_base = {beat_half, 1'b0};
+  assign beat_first = (col_word == 4'd0) & ~beat_half;
+
+  // STAGE 1: SIGNIFICANCE, SCAN POSITION AND SQUARES
+  // Within a word the zigzag index rises with the lane, so the highest
+  // significant lane gives the word's last position. The square is only
+  // used below the threshold, where |C| < 1255, so it is taken from the low
+  // 12 bits beside the magnitude compare rather than behind it.
+  logic [SCALE_CLASSES-1:0][10:0] threshold;
+  logic                  s1_valid;
+  logic                  s1_first;
+  logic                  s1_last;
+  logic                  s1_bank;
+  logic                  s1_half;
+  logic [1:0]            s1_column_class;
+  logic [LANES-1:0]      s1_significant;
+  logic [COUNT_BITS-1:0] s1_count;
+  logic [6:0]            s1_end;      // zigzag index + 1 of the last significant lane, 0 if none
+  logic [20:0]           s1_square [LANES];
+
+  assign threshold = col_tag[3] ? bank1.threshold : bank0.threshold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,42 +78,48 @@ module rdo_rd_estimate
   end
 
   always_ff @(posedge clk) begin
-    logic [2:0] count;
+    logic [COUNT_BITS-1:0] count;
     logic [6:0] word_end;
     count = '0;
     word_end = '0;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic signed [15:0] coef;
       logic [15:0] magnitude;
+      logic [1:0] row_class;
       logic significant;
+      logic [20:0] square;
       coef = col_coef[16*lane +: 16];
       magnitude = coef[15] ? 16'(-coef) : 16'(coef);
-      significant = (magnitude >= {4'd0, dz_threshold});
-      count = count + 3'(significant);
+      row_class = row_base + 2'(lane);
+      significant = magnitude >= {5'd0, threshold[scale_class(row_class, col_word[2:1])]};
+      square = 21'($signed(coef[11:0]) * $signed(coef[11:0]));
+      count = count + COUNT_BITS'(significant);
       if (significant) begin
-        word_end = ZIGZAG_END[{col_word, 2'(lane)}];
+        word_end = ZIGZAG_END[{col_word, row_class}];
       end
-      s1_small[lane] <= significant ? 12'd0 : magnitude[11:0];
+      s1_significant[lane] <= significant;
+      s1_square[lane] <= square;
     end
-    s1_first <= (col_word == 4'd0);
+    s1_first <= beat_first;
     s1_last <= col_last;
     s1_bank <= col_tag[3];
+    s1_half <= beat_half;
+    s1_column_class <= col_word[2:1];
     s1_count <= count;
     s1_end <= word_end;
   end
 
-  // STAGE 2: SQUARES AND THE CONSTANT FOR SIGNIFICANT COEFFICIENTS
-  // DIST_SIG * N is summed word by word, at most four times DIST_SIG a word.
-  logic [15:0] dist_sig;
-  logic        s2_valid;
-  logic        s2_first;
-  logic        s2_last;
-  logic        s2_bank;
-  logic [2:0]  s2_count;
-  logic [6:0]  s2_end;
-  logic [21:0] s2_square_high [4];   // bits 23:2 of the square; bit 1 is always zero
-  logic        s2_square_low [4];    // and bit 0 is that of its root
-  logic [17:0] s2_significant;
+  // STAGE 2: DISTORTION OF EACH COEFFICIENT
+  // A square is weighted by its class and floored on its own, and a
+  // significant coefficient takes the constant of its class instead.
+  logic [SCALE_CLASSES-1:0][18:0] dist_sig;
+  logic                  s2_valid;
+  logic                  s2_first;
+  logic                  s2_last;
+  logic                  s2_bank;
+  logic [COUNT_BITS-1:0] s2_count;
+  logic [6:0]            s2_end;
+  logic [21:0]           s2_distortion [LANES];
 
   assign dist_sig = s1_bank ? bank1.dist_sig : bank0.dist_sig;
 
@@ -104,13 +132,15 @@ module rdo_rd_estimate
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      s2_square_high[lane] <= 22'((24'(s1_small[lane]) * 24'(s1_small[lane])) >> 2);
-      s2_square_low[lane] <= s1_small[lane][0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [2:0] class_index;
+      class_index = scale_class({s1_half, 1'b0} + 2'(lane), s1_column_class);
+      if (s1_significant[lane]) begin
+        s2_distortion[lane] <= 22'(dist_sig[class_index]);
+      end else begin
+        s2_distortion[lane] <= 22'((30'(s1_square[lane]) * 30'(DISTORTION_WEIGHT[class_index])) >> 8);
+      end
     end
-    s2_significant <= (s1_count[2] ? {dist_sig, 2'b00} : 18'd0)
-                    + (s1_count[1] ? {1'b0, dist_sig, 1'b0} : 18'd0)
-                    + (s1_count[0] ? {2'b00, dist_sig} : 18'd0);
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_bank <= s1_bank;
@@ -118,12 +148,14 @@ module rdo_rd_estimate
     s2_end <= s1_end;
   end
 
-  // STAGE 3: ACCUMULATION OVER THE 16 WORDS
+  // STAGE 3: ACCUMULATION OVER THE BLOCK
+  // D stays below 2^27: a coefficient adds at most 1254^2 or 393413.
   logic        s3_done;
   logic        s3_bank;
-  logic [29:0] distortion;
+  logic [26:0] distortion;
   logic [6:0]  count;
   logic [6:0]  last_position;
+  logic [26:0] beat_distortion;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,19 +165,17 @@ module rdo_rd_estimate
     end
   end
 
-  logic [23:0] s2_square [4];
-
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      s2_square[lane] = {s2_square_high[lane], 1'b0, s2_square_low[lane]};
+    beat_distortion = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat_distortion = beat_distortion + 27'(s2_distortion[lane]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (s2_valid) begin
       s3_bank <= s2_bank;
-      distortion <= (s2_first ? 30'd0 : distortion) + 30'(s2_square[0]) + 30'(s2_square[1])
-                  + 30'(s2_square[2]) + 30'(s2_square[3]) + 30'(s2_significant);
+      distortion <= (s2_first ? 27'd0 : distortion) + beat_distortion;
       count <= (s2_first ? 7'd0 : count) + 7'(s2_count);
       if (s2_first || s2_end > last_position) begin
         last_position <= s2_end;
@@ -161,7 +191,7 @@ module rdo_rd_estimate
   logic        s4_valid;
   logic        s4_bank;
   logic [15:0] rate;
-  logic [29:0] s4_distortion;
+  logic [26:0] s4_distortion;
 
   assign rate_w_count = s3_bank ? bank1.rate_w_count : bank0.rate_w_count;
   assign rate_w_last = s3_bank ? bank1.rate_w_last : bank0.rate_w_last;
@@ -185,7 +215,7 @@ module rdo_rd_estimate
   // STAGE 5: LAMBDA TIMES RATE, IN TWO HALVES
   logic [15:0] lambda;
   logic        s5_valid;
-  logic [29:0] s5_distortion;
+  logic [26:0] s5_distortion;
   logic [23:0] rate_low_product;
   logic [23:0] rate_high_product;
 
