@@ -12,8 +12,10 @@ module rdo_rd_estimate
   // some fields of each bank are read here
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                col_half,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [16*LANES-1:0] col_coef,
   input  logic                col_last,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]          col_tag,          // {bank, region}
   input  settings_t           bank0,
   input  settings_t           bank1,
