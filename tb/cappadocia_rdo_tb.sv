@@ -1,7 +1,22 @@
 `timescale 1ns/1ps
 
+// The bench follows the design's default of SAMPLES_PER_CYCLE and leaves the
+// design's parameter alone, so that it runs on netlists too. A build for the
+// other value defines RDO_SAMPLES_PER_CYCLE, which also sets the design's
+// parameter.
+`ifdef RDO_SAMPLES_PER_CYCLE
+  `define RDO_DUT_PARAMETERS #(.SAMPLES_PER_CYCLE(`RDO_SAMPLES_PER_CYCLE))
+`else
+  `define RDO_SAMPLES_PER_CYCLE 2
+  `define RDO_DUT_PARAMETERS
+`endif
+
 module cappadocia_rdo_tb;
   import rdo_model::*;
+
+  // CONFIGURATION
+  localparam int SAMPLES_PER_CYCLE = `RDO_SAMPLES_PER_CYCLE;
+  localparam int CANDIDATE_LIMIT = SAMPLES_PER_CYCLE;
 
   // SPECIFICATION FIGURES
   localparam int FWD_DEPTH = 31;
@@ -156,7 +171,7 @@ module cappadocia_rdo_tb;
   logic s_axil_rvalid;
   logic s_axil_rready;
 
-  cappadocia_rdo dut (
+  cappadocia_rdo `RDO_DUT_PARAMETERS dut (
     .clk            (clk),
     .axil_clk       (axil_clk),
     .rst_n          (rst_n),
@@ -241,6 +256,7 @@ module cappadocia_rdo_tb;
   int wins_index [8] = '{default: 0};
   int static_wins [2] = '{0, 0};
   int single_level_blocks = 0;
+  int estimate_checked = 0;
   int max_nonzero = 0;
 
   typedef struct {
@@ -255,6 +271,7 @@ module cappadocia_rdo_tb;
   int cand_release_cycle = 0;
   int src_accepted = 0;
   int src_accept_cycle [$];
+  int cand_accept_cycle [$];
   int lvl_ready_percent = 100;
   bit lvl_ready_low = 0;
   int rec_ready_percent = 100;
@@ -434,6 +451,7 @@ module cappadocia_rdo_tb;
 
   always @(negedge clk) begin
     cand_take = monitors_on && cand_valid && cand_ready;
+    if (cand_take) cand_accept_cycle.push_back(cycle);
     if (cand_take) begin
       if (rst_n && !regs.has_bank) fail("candidate beat accepted while the core holds no settings bank");
       intake.accept(cand_data);
@@ -474,6 +492,7 @@ module cappadocia_rdo_tb;
   real core_reset_fraction = 0.5;
   int core_reset_length = 0;
   bit core_reset_busy = 0;
+  int core_reset_fall_cycle = 0;
   bit axil_reset_request = 0;
   bit axil_reset_odd = 0;
   real axil_reset_fraction = 0.5;
@@ -485,6 +504,7 @@ module cappadocia_rdo_tb;
       core_reset_request = 0;
       #(period_ns * core_reset_fraction);
       rst_n = 0;
+      core_reset_fall_cycle = cycle;
       flush_streams();
       regs.core_reset();
       if (regs.has_bank) copy_bank();
@@ -577,6 +597,24 @@ module cappadocia_rdo_tb;
                          settings_text(entry.option_settings[k])));
         end
         settle_choice(entry);
+
+        // The rate estimate's N and L of the winner against its trailer
+        if (lvl_index == LEVEL_BEATS - 1) begin
+          bit agrees;
+          int k;
+          agrees = 0;
+          for (int j = 0; j < entry.option_count; j++) begin
+            if (entry.possible[j] && lvl_data[6:0] == 7'(entry.option[j].estimated_count) &&
+                lvl_data[13:8] == 6'(entry.option[j].estimated_last > 0 ? entry.option[j].estimated_last - 1 : 0))
+              agrees = 1;
+          end
+          k = first_possible(entry);
+          estimate_checked++;
+          if (!agrees)
+            fail($sformatf("mb %0d block %0d: trailer count %0d last %0d, estimate N %0d L %0d",
+                           entry.mb_serial, entry.block_index, lvl_data[6:0], lvl_data[13:8],
+                           entry.option[k].estimated_count, entry.option[k].estimated_last));
+        end
 
         if (lvl_index == 0) begin
           header_cycles.push_back(entry.header_cycle);
@@ -786,6 +824,7 @@ module cappadocia_rdo_tb;
     $display("stats: blocks %0d, ordinary wins %0d, difference wins %0d, static %0d/%0d, winner index %0d %0d %0d %0d %0d, most nonzero levels %0d",
              blocks_done, wins_form[0], wins_form[1], static_wins[0], static_wins[1], wins_index[0], wins_index[1],
              wins_index[2], wins_index[3], wins_index[4], max_nonzero);
+    $display("estimate: N and L checked against %0d level trailers", estimate_checked);
     if (latency_checked > 0)
       $display("latency: %0d blocks checked, worst %0d cycles from decision to last reconstruction beat", latency_checked,
                latency_max);
@@ -893,8 +932,6 @@ module cappadocia_rdo_tb;
       settings_t s;
       s.qp = rng.range(0, 63);
       s.lambda = rng.range(0, 80);
-      s.dz_threshold = rng.range(0, 9) == 0 ? rng.range(0, 4095) : rng.range(8, 400);
-      s.dist_sig = rng.range(0, 4000);
       s.rate_w_count = rng.range(0, 255);
       s.rate_w_last = rng.range(0, 255);
       s.static_sad = rng.range(0, 9) < 3 ? rng.range(0, 16383) : rng.range(0, 400);
@@ -906,8 +943,6 @@ module cappadocia_rdo_tb;
       settings_t s;
       s.qp = 28;
       s.lambda = 12;
-      s.dz_threshold = 96;
-      s.dist_sig = 2500;
       s.rate_w_count = 30;
       s.rate_w_last = 6;
       s.static_sad = 160;
@@ -1051,8 +1086,6 @@ module cappadocia_rdo_tb;
     task automatic write_settings(settings_t s);
       reg_write(ADDR_QP, 32'(s.qp));
       reg_write(ADDR_LAMBDA, 32'(s.lambda));
-      reg_write(ADDR_DZ_THRESHOLD, 32'(s.dz_threshold));
-      reg_write(ADDR_DIST_SIG, 32'(s.dist_sig));
       reg_write(ADDR_RATE_WEIGHTS, {16'h0, 8'(s.rate_w_last), 8'(s.rate_w_count)});
       reg_write(ADDR_STATIC_SAD, 32'(s.static_sad));
       reg_write(ADDR_BG_SHIFT, 32'(s.bg_shift));
@@ -1202,7 +1235,7 @@ module cappadocia_rdo_tb;
       int last;
       bring_up(typical_settings());
       latency_checks = 1;
-      for (int m = 0; m < 14; m++) push_macroblock(4, 4, 25);
+      for (int m = 0; m < 14; m++) push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
       wait_idle();
       count = header_cycles.size();
       if (count != 84) fail($sformatf("%0d blocks decided, expected 84", count));
@@ -1232,7 +1265,7 @@ module cappadocia_rdo_tb;
         int turnaround;
         int start;
         serial = mb_serial + 1;
-        push_candidates(sources[m], 4, 4);
+        push_candidates(sources[m], CANDIDATE_LIMIT, CANDIDATE_LIMIT);
         start = cycle;
         while (mbs_done < m + 1) begin
           @(posedge clk);
@@ -1277,14 +1310,14 @@ module cappadocia_rdo_tb;
       rec_ready_percent = 70;
       src_gap_percent = 30;
       cand_gap_percent = 20;
-      for (int k = 0; k < 4; k++) push_macroblock(1, 4, 25);
+      for (int k = 0; k < 4; k++) push_macroblock(1, CANDIDATE_LIMIT, 25);
       wait_idle();
       src_gap_percent = 0;
       cand_gap_percent = 0;
 
       lvl_ready_percent = 100;
       rec_ready_percent = 100;
-      for (int k = 0; k < 3; k++) push_macroblock(4, 4, 25);
+      for (int k = 0; k < 3; k++) push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
       wait_until_block(mb_serial + 1, 2);
       lvl_ready_low = 1;
       wait_cycles(400);
@@ -1316,10 +1349,10 @@ module cappadocia_rdo_tb;
           end
           push_source(m);
           for (int b = 0; b < BLOCKS_PER_MB; b++) begin
-            for (int c = 0; c < 4; c++) begin
+            for (int c = 0; c < CANDIDATE_LIMIT; c++) begin
               candidate cand;
-              cand = make_candidate(m, b, 30, c == 2 ? 0 : 20);
-              push_candidate(cand, c == 3, b == 0 && c == 0);
+              cand = make_candidate(m, b, 30, c == CANDIDATE_LIMIT / 2 ? 0 : 20);
+              push_candidate(cand, c == CANDIDATE_LIMIT - 1, b == 0 && c == 0);
             end
           end
         end
@@ -1344,7 +1377,7 @@ module cappadocia_rdo_tb;
       rec_ready_percent = 40;
       src_gap_percent = 10;
       cand_gap_percent = 40;
-      for (int k = 0; k < 3; k++) push_macroblock(1, 4, 30);
+      for (int k = 0; k < 3; k++) push_macroblock(1, CANDIDATE_LIMIT, 30);
       wait_idle();
       check_counters();
     endtask
@@ -1356,7 +1389,7 @@ module cappadocia_rdo_tb;
       int taken;
       bring_up(typical_settings());
       latency_checks = 1;
-      start_feeding(4, 4);
+      start_feeding(CANDIDATE_LIMIT, CANDIDATE_LIMIT);
 
       // new settings between macroblocks
       for (int k = 0; k < 2; k++) begin
@@ -1381,8 +1414,6 @@ module cappadocia_rdo_tb;
       reg_write(ADDR_QP, 32'(s.qp));
       reg_write(ADDR_LAMBDA, 32'(s.lambda));
       wait_until_block(mb_serial + 1, 1);
-      reg_write(ADDR_DZ_THRESHOLD, 32'(s.dz_threshold));
-      reg_write(ADDR_DIST_SIG, 32'(s.dist_sig));
       reg_write(ADDR_RATE_WEIGHTS, {16'h0, 8'(s.rate_w_last), 8'(s.rate_w_count)});
       reg_write(ADDR_STATIC_SAD, 32'(s.static_sad));
       reg_write(ADDR_BG_SHIFT, 32'(s.bg_shift));
@@ -1424,7 +1455,7 @@ module cappadocia_rdo_tb;
       s = typical_settings();
       bring_up(s);
       latency_checks = 1;
-      start_feeding(4, 4);
+      start_feeding(CANDIDATE_LIMIT, CANDIDATE_LIMIT);
 
       for (int round = 0; round < 6; round++) begin
         int serial;
@@ -1450,7 +1481,7 @@ module cappadocia_rdo_tb;
         fork
           core_reset_pulse(round == 4 ? 24 : CORE_RESET_CYCLES, 0.15 + 0.13 * round, round % 2);
           begin
-            reg_write(ADDR_DIST_SIG, 32'(100 * round));
+            reg_write(ADDR_STATIC_SAD, 32'(100 * round));
             if (round == 2) apply_settings();
           end
         join
@@ -1463,7 +1494,7 @@ module cappadocia_rdo_tb;
           reg_check(ADDR_STATUS, 32'h0000_0006);
           reg_check(ADDR_CTRL);
           reg_check(ADDR_QP);
-          reg_check(ADDR_DIST_SIG);
+          reg_check(ADDR_STATIC_SAD);
           wait_cycles(60);
           if (!cand_valid) fail("no candidate waiting after the core reset");
           reg_write(ADDR_STATUS, 32'h2);
@@ -1476,7 +1507,7 @@ module cappadocia_rdo_tb;
 
       // long reset, accesses inside it; nothing in the AXI domain changes
       clear_counters();
-      push_macroblock(4, 4, 25);
+      push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
       wait_idle();
       check_counters();
       fork
@@ -1494,9 +1525,81 @@ module cappadocia_rdo_tb;
       reg_write(ADDR_STATUS, 32'h2);
       reg_check(ADDR_STATUS, 32'h0000_0007);
       apply_settings();
-      push_macroblock(4, 4, 25);
+      push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
       wait_idle();
       check_counters();
+
+      reset_against_events();
+      push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
+      wait_idle();
+      check_counters();
+    endtask
+
+    // DR-25: a protocol error counts when its beat is taken one edge after its
+    // transfer, and is handed over at the next rising axil_clk edge A with
+    // A - 2 <= taken <= A - 1. It reaches the counter when A + 2 <= R, where R
+    // is the third rising clk edge after rst_n falls. Rising axil_clk edges
+    // are the odd values of cycle.
+    function automatic int events_before_reset(int accept_cycles [$], int first, int reset_edge);
+      int count;
+      count = 0;
+      for (int j = first; j < accept_cycles.size(); j++) begin
+        int taken;
+        int handover;
+        taken = accept_cycles[j] + 2;
+        handover = (taken % 2 == 0) ? taken + 1 : taken + 2;
+        if (handover + 2 <= reset_edge) count++;
+      end
+      return count;
+    endfunction
+
+    task automatic reset_against_events();
+      logic [31:0] value;
+      logic [1:0] resp;
+      for (int k = 0; k < 8; k++) begin
+        int src_first;
+        int cand_first;
+        int reset_edge;
+        int expected_src;
+        int expected_cand;
+        core_reset_pulse(CORE_RESET_CYCLES, 0.5, 0);
+        apply_settings();
+        reg_write(ADDR_SRC_ERRORS, 0);
+        reg_write(ADDR_CAND_ERRORS, 0);
+        wait_cycles(8);
+
+        // bad source beats and unaligned candidate beats, one of each a cycle
+        src_first = src_accept_cycle.size();
+        cand_first = cand_accept_cycle.size();
+        push_bad_sources(60);
+        for (int j = 0; j < 60; j++) begin
+          logic [71:0] junk;
+          junk = {8'(rng.next()), rng.next(), rng.next()};
+          junk[69] = 0;
+          cand_queue.push_back(junk);
+        end
+        while (src_accept_cycle.size() < src_first + 20) @(posedge clk);
+        wait_cycles(k % 4);
+        core_reset_pulse(CORE_RESET_CYCLES, 0.15 + 0.1 * k, k / 4);
+        reset_edge = core_reset_fall_cycle + 3;
+        expected_src = events_before_reset(src_accept_cycle, src_first, reset_edge);
+        expected_cand = events_before_reset(cand_accept_cycle, cand_first, reset_edge);
+        wait_cycles(20);
+
+        axi_read(ADDR_SRC_ERRORS, value, resp);
+        if (value != 32'(expected_src))
+          fail($sformatf("SRC_ERRORS %0d after a core reset at edge %0d, expected %0d of %0d beats", value, reset_edge,
+                         expected_src, src_accept_cycle.size() - src_first));
+        axi_read(ADDR_CAND_ERRORS, value, resp);
+        if (value != 32'(expected_cand))
+          fail($sformatf("CAND_ERRORS %0d after a core reset at edge %0d, expected %0d of %0d beats", value,
+                         reset_edge, expected_cand, cand_accept_cycle.size() - cand_first));
+        regs.counter[CNT_SRC_ERRORS] = expected_src;
+        regs.counter[CNT_CAND_ERRORS] = expected_cand;
+        reg_check(ADDR_BLOCKS);
+        reg_check(ADDR_CANDIDATES);
+      end
+      apply_settings();
     endtask
 
     // DR-04
@@ -1512,7 +1615,7 @@ module cappadocia_rdo_tb;
       latency_checks = 1;
 
       // mid-traffic, both phases; the core keeps its bank
-      start_feeding(4, 4);
+      start_feeding(CANDIDATE_LIMIT, CANDIDATE_LIMIT);
       for (int k = 0; k < 4; k++) begin
         wait_until_block(mb_serial + 1, 1 + k);
         later = random_settings();
@@ -1578,10 +1681,10 @@ module cappadocia_rdo_tb;
       later = random_settings();
       write_settings(later);
       apply_settings();
-      push_macroblock(4, 4, 25);
+      push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
       wait_idle();
       clear_counters();
-      push_macroblock(2, 4, 25);
+      push_macroblock(2, CANDIDATE_LIMIT, 25);
       wait_idle();
       check_counters();
     endtask
@@ -1596,7 +1699,7 @@ module cappadocia_rdo_tb;
 
       // both resets together, from mid-traffic
       for (int k = 0; k < 3; k++) begin
-        for (int m = 0; m < 2; m++) push_macroblock(4, 4, 25);
+        for (int m = 0; m < 2; m++) push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
         wait_until_block(mb_serial + 1, 2 + k);
         fork
           core_reset_pulse(2 * AXIL_RESET_CYCLES, 0.3 + 0.25 * k, k % 2);
@@ -1613,14 +1716,14 @@ module cappadocia_rdo_tb;
         s = random_settings();
         write_settings(s);
         apply_settings();
-        push_macroblock(4, 4, 25);
+        push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
         wait_idle();
         check_counters();
       end
 
       // each reset alone, in each phase, while the other domain works
       for (int k = 0; k < 4; k++) begin
-        for (int m = 0; m < 2; m++) push_macroblock(4, 4, 25);
+        for (int m = 0; m < 2; m++) push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
         wait_until_block(mb_serial + 1, 1);
         counters_known = 0;
         if (k < 2) begin
@@ -1632,13 +1735,11 @@ module cappadocia_rdo_tb;
           core_reset_pulse(CORE_RESET_CYCLES, 0.2 + 0.3 * k, k % 2);
           reg_check(ADDR_QP);
           reg_check(ADDR_LAMBDA);
-          reg_check(ADDR_DZ_THRESHOLD);
-          reg_check(ADDR_DIST_SIG);
           reg_check(ADDR_RATE_WEIGHTS);
           reg_check(ADDR_STATIC_SAD);
           reg_check(ADDR_BG_SHIFT);
           apply_settings();
-          push_macroblock(4, 4, 25);
+          push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
           wait_idle();
         end
       end
@@ -1770,7 +1871,7 @@ module cappadocia_rdo_tb;
         s = random_settings();
         write_settings(s);
         apply_settings();
-        push_macroblock(2, 4, 25);
+        push_macroblock(2, CANDIDATE_LIMIT, 25);
         wait_idle();
         check_counters();
       end
@@ -1779,10 +1880,10 @@ module cappadocia_rdo_tb;
       s = random_settings();
       write_settings(s);
       apply_settings();
-      push_macroblock(4, 4, 25);
+      push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
       wait_idle();
       clear_counters();
-      push_macroblock(2, 4, 25);
+      push_macroblock(2, CANDIDATE_LIMIT, 25);
       wait_idle();
       check_counters();
     endtask
@@ -1888,7 +1989,7 @@ module cappadocia_rdo_tb;
       write_settings(s);
 
       // refused writes change nothing
-      unmapped = '{12'h008, 12'h00C, 12'h02C, 12'h030, 12'h03C, 12'h058, 12'h100, 12'hFFC, 12'h011, 12'h012, 12'h042};
+      unmapped = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h02C, 12'h030, 12'h03C, 12'h058, 12'h100, 12'hFFC, 12'h011, 12'h012, 12'h042};
       foreach (unmapped[k]) begin
         reg_write(unmapped[k], 32'hFFFF_FFFF);
         reg_check(unmapped[k]);
@@ -1956,10 +2057,10 @@ module cappadocia_rdo_tb;
       reg_check(ADDR_LAMBDA);
 
       // address before data, and data before address
-      split_write(ADDR_DIST_SIG, 32'd999, 1);
-      reg_check(ADDR_DIST_SIG);
-      split_write(ADDR_DIST_SIG, 32'd321, 0);
-      reg_check(ADDR_DIST_SIG);
+      split_write(ADDR_STATIC_SAD, 32'd999, 1);
+      reg_check(ADDR_STATIC_SAD);
+      split_write(ADDR_STATIC_SAD, 32'd321, 0);
+      reg_check(ADDR_STATIC_SAD);
 
       // a waiting response holds off the next request
       bready_percent = 0;
@@ -2028,7 +2129,7 @@ module cappadocia_rdo_tb;
 
       // counted traffic, read during a long core reset
       clear_counters();
-      for (int m = 0; m < 2; m++) push_macroblock(2, 5, 30);
+      for (int m = 0; m < 2; m++) push_macroblock(1, CANDIDATE_LIMIT, 30);
       wait_idle();
       check_counters();
       fork
@@ -2078,12 +2179,10 @@ module cappadocia_rdo_tb;
           if (ties) begin
             s.qp = (serial * 7) % 64;
             s.lambda = 1;
-            s.dist_sig = 1;
             s.rate_w_count = 1;
             s.rate_w_last = 1;
           end else begin
             s.qp = 51 - serial;
-            s.dz_threshold = 2000;
           end
           plan_settings.push_back(s);
         end
@@ -2156,8 +2255,6 @@ module cappadocia_rdo_tb;
           s = settings_zero();
           s.qp = (plans.size() % 2) ? 63 : 40;
           s.lambda = 2;
-          s.dz_threshold = 200;
-          s.dist_sig = 10;
           s.rate_w_count = 4;
           s.rate_w_last = 1;
           plan_settings.push_back(s);
@@ -2255,7 +2352,7 @@ module cappadocia_rdo_tb;
         reference::forward_transform(residual, coef);
         for (int v = 0; v < 8; v++) begin
           for (int u = 0; u < 8; u++)
-            dequantized[v][u] = reference::dequantize(reference::quantize(coef[v][u], s.qp), s.qp);
+            dequantized[v][u] = reference::dequantize(reference::quantize(coef[v][u], s.qp, v, u), s.qp);
         end
         reference::inverse_transform(dequantized, reconstructed);
         for (int i = 0; i < 8; i++) begin
@@ -2274,6 +2371,120 @@ module cappadocia_rdo_tb;
       check_counters();
     endtask
 
+    // DR-18 and DR-20: a single basis pattern at each of the 64 positions, at a
+    // low, a middle and a high QP. The residual T[v][i] * T[u][j] times a small
+    // amplitude transforms to one nonzero coefficient C at (v, u), which the
+    // winner carries as its only level.
+    //
+    // The level goes through the dequantizer and the inverse transform, and
+    // the residual E that comes back is projected on the same basis:
+    // C' = sum T[v][i] * T[u][j] * E[i][j] / 64. The decoder's gain from level
+    // to C' is 2^s / K only because K holds the position scale, so C' must lie
+    // within one quantizer step 2^s / K of C. The dead zone uses 0.67 of that
+    // step and the rounding of the tables and of E at most 0.05 here. Without
+    // the scale a (1, 1) coefficient comes back at (442/512)^2 of C, many steps
+    // away at every QP.
+    function automatic bit position_amplitude_ok(block_result r, int qp, int v, int u, output longint error,
+                                                 output longint step);
+      longint projection;
+      projection = 0;
+      for (int i = 0; i < 8; i++) begin
+        for (int j = 0; j < 8; j++) projection += longint'(T[v][i] * T[u][j]) * r.residual[i][j];
+      end
+      error = projection - 64 * longint'(r.coef[v][u]);
+      if (error < 0) error = -error;
+      step = longint'(64) << reference::quant_shift(qp);
+      return error * reference::quant_constant(qp, v, u) <= step;
+    endfunction
+
+    task automatic test_positions();
+      macroblock_plan plans [$];
+      settings_t plan_settings [$];
+      int qps [3];
+      int checked;
+      qps = '{4, 28, 51};
+      checked = 0;
+      bring_up(typical_settings());
+      latency_checks = 1;
+
+      for (int n = 0; n < 3; n++) begin
+        for (int k = 0; k < 66; k++) begin
+          int b;
+          int p;
+          int v;
+          int u;
+          int amplitude;
+          bit difference;
+          settings_t s;
+          macroblock_plan plan;
+          candidate c;
+          candidate trial [$];
+          block_result r;
+          longint error;
+          longint step;
+          b = k % BLOCKS_PER_MB;
+          p = k % 64;
+          v = p / 8;
+          u = p % 8;
+          difference = ((p + n) % 3 == 0);
+          amplitude = (difference || (p / 2) % 2 == 0) ? 1 : 2;
+          if ((p + n) % 2) amplitude = -amplitude;
+          if (b == 0) begin
+            plan = new();
+            plan.samples = new();
+            plans.push_back(plan);
+            s = typical_settings();
+            s.qp = qps[n];
+            s.lambda = 4;
+            s.rate_w_count = 8;
+            s.rate_w_last = 2;
+            s.static_sad = 200;
+            plan_settings.push_back(s);
+          end
+          plan = plans[$];
+          s = plan_settings[$];
+
+          // The pattern goes into one form and the other form gets noise.
+          c = new();
+          c.mode = p % 16;
+          for (int i = 0; i < 8; i++) begin
+            for (int j = 0; j < 8; j++) begin
+              int x;
+              x = amplitude * T[v][i] * T[u][j];
+              if (difference) begin
+                plan.samples.orig[b][i][j] = 100 + rng.range(0, 40);
+                plan.samples.bg[b][i][j] = plan.samples.orig[b][i][j] + rng.range(-15, 15);
+                c.pred_bd[i][j] = plan.samples.orig[b][i][j] - plan.samples.bg[b][i][j] + 128 - x;
+                c.pred_ord[i][j] = clip8(plan.samples.orig[b][i][j] + noise(60));
+              end else begin
+                plan.samples.orig[b][i][j] = 128 + (x >>> 1);
+                plan.samples.bg[b][i][j] = clip8(plan.samples.orig[b][i][j] + noise(15));
+                c.pred_ord[i][j] = plan.samples.orig[b][i][j] - x;
+                c.pred_bd[i][j] = clip8(plan.samples.orig[b][i][j] - plan.samples.bg[b][i][j] + 128 + noise(60));
+              end
+            end
+          end
+          plan_candidate(plan, c, 1, b == 0);
+
+          if (k >= 64) continue;
+          trial.push_back(c);
+          r = reference::evaluate_block(plan.samples.orig[b], plan.samples.bg[b], trial, s, b);
+          if (r.form != difference || r.nonzero != 1 || r.level[v][u] == 0)
+            fail($sformatf("QP %0d position (%0d, %0d): the pattern did not give the winner a single level (form %0d, %0d levels)",
+                           s.qp, v, u, r.form, r.nonzero));
+          if (!position_amplitude_ok(r, s.qp, v, u, error, step))
+            fail($sformatf("QP %0d position (%0d, %0d): coefficient %0d comes back %0.2f away, beyond one step of %0.2f",
+                           s.qp, v, u, r.coef[v][u], real'(error) / 64.0,
+                           real'(step) / 64.0 / real'(reference::quant_constant(s.qp, v, u))));
+          checked++;
+        end
+      end
+      if (checked != 192) fail($sformatf("%0d of 192 positions checked", checked));
+      run_plan(plans, plan_settings);
+      if (single_level_blocks < 198) fail($sformatf("only %0d of 198 blocks carried a single level", single_level_blocks));
+      check_counters();
+    endtask
+
     task automatic test_static();
       macroblock_plan plans [$];
       settings_t plan_settings [$];
@@ -2288,7 +2499,6 @@ module cappadocia_rdo_tb;
         s.bg_shift = k % 8;
         s.static_sad = thresholds[k];
         s.qp = rng.range(10, 50);
-        s.dz_threshold = rng.range(20, 200);
         plan_settings.push_back(s);
         plan = new();
         plan.samples = make_source(70);
@@ -2310,7 +2520,7 @@ module cappadocia_rdo_tb;
 
         for (int b = 0; b < BLOCKS_PER_MB; b++) begin
           int count;
-          count = rng.range(1, 4);
+          count = rng.range(1, CANDIDATE_LIMIT);
           for (int c = 0; c < count; c++) begin
             candidate cand;
             cand = make_candidate(plan.samples, b, pick_noise(), (b + k + c) % 3 == 0 ? rng.range(0, 2) : pick_noise());
@@ -2341,14 +2551,14 @@ module cappadocia_rdo_tb;
         junk[69] = 0;
         cand_queue.push_back(junk);
       end
-      push_macroblock(2, 3, 20);
+      push_macroblock(1, CANDIDATE_LIMIT, 20);
 
       // macroblock-start flag misplaced and a candidate or two too many
       m = make_source(20);
       push_source(m);
       for (int b = 0; b < BLOCKS_PER_MB; b++) begin
         int count;
-        count = (b == 1) ? 5 : ((b == 4) ? 6 : 2);
+        count = (b == 1) ? CANDIDATE_LIMIT + 1 : ((b == 4) ? CANDIDATE_LIMIT + 2 : 2);
         for (int k = 0; k < count; k++) begin
           bit flag;
           c = make_candidate(m, b, (k == count - 1 && b == 1) ? 0 : 20, 25);
@@ -2387,7 +2597,7 @@ module cappadocia_rdo_tb;
             src_queue[first + 10].last = 1;
           end
         endcase
-        push_candidates(m, 1, 3);
+        push_candidates(m, 1, CANDIDATE_LIMIT);
       end
       wait_idle();
       check_counters();
@@ -2403,8 +2613,8 @@ module cappadocia_rdo_tb;
         junk[69] = 0;
         cand_queue.push_back(junk);
       end
-      push_candidates(m, 1, 4);
-      push_macroblock(3, 4, 20);
+      push_candidates(m, 1, CANDIDATE_LIMIT);
+      push_macroblock(CANDIDATE_LIMIT - 1, CANDIDATE_LIMIT, 20);
       wait_idle();
 
       // every block one candidate over the limit, and that one the best
@@ -2413,14 +2623,14 @@ module cappadocia_rdo_tb;
         m = make_source(20);
         push_source(m);
         for (int b = 0; b < BLOCKS_PER_MB; b++) begin
-          for (int n = 0; n < 5; n++) begin
-            c = make_candidate(m, b, (n == 4) ? 0 : 30, 30);
-            push_candidate(c, n == 4, b == 0 && n == 0);
+          for (int n = 0; n <= CANDIDATE_LIMIT; n++) begin
+            c = make_candidate(m, b, (n == CANDIDATE_LIMIT) ? 0 : 30, 30);
+            push_candidate(c, n == CANDIDATE_LIMIT, b == 0 && n == 0);
           end
         end
       end
       wait_idle();
-      if (wins_index[4] < 18) fail("the candidate beyond the limit did not win where it was best");
+      if (wins_index[CANDIDATE_LIMIT] < 18) fail("the candidate beyond the limit did not win where it was best");
       check_counters();
     endtask
 
@@ -2466,7 +2676,7 @@ module cappadocia_rdo_tb;
     stall_rng = new(seed + 1000);
     regs = new();
     source = new();
-    intake = new();
+    intake = new(CANDIDATE_LIMIT);
     bank_options = 0;
     sequences = new();
 
@@ -2483,11 +2693,13 @@ module cappadocia_rdo_tb;
       "extremes": sequences.test_extremes();
       "static": sequences.test_static();
       "protocol": sequences.test_protocol();
+      "positions": sequences.test_positions();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 
     sequences.wait_idle(20);
     report_stats();
+    if (estimate_checked == 0) fail("no level trailer reached the estimate check");
     if (error_count != 0) begin
       $display("BENCH FAIL test=%s seed=%0d errors=%0d", test_name, seed, error_count);
     end else begin

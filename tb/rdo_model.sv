@@ -4,8 +4,6 @@ package rdo_model;
   typedef struct {
     int qp;
     int lambda;
-    int dz_threshold;
-    int dist_sig;
     int rate_w_count;
     int rate_w_last;
     int static_sad;
@@ -18,8 +16,6 @@ package rdo_model;
   localparam logic [11:0] ADDR_STATUS        = 12'h004;
   localparam logic [11:0] ADDR_QP            = 12'h010;
   localparam logic [11:0] ADDR_LAMBDA        = 12'h014;
-  localparam logic [11:0] ADDR_DZ_THRESHOLD  = 12'h018;
-  localparam logic [11:0] ADDR_DIST_SIG      = 12'h01C;
   localparam logic [11:0] ADDR_RATE_WEIGHTS  = 12'h020;
   localparam logic [11:0] ADDR_STATIC_SAD    = 12'h024;
   localparam logic [11:0] ADDR_BG_SHIFT      = 12'h028;
@@ -40,7 +36,6 @@ package rdo_model;
   localparam logic [1:0] RESP_OKAY   = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
 
-  localparam int CANDIDATE_LIMIT = 4;
   localparam int BLOCKS_PER_MB = 6;
   localparam int BEATS_PER_BLOCK = 16;
   localparam int LEVEL_BEATS = 34;
@@ -59,12 +54,17 @@ package rdo_model;
   localparam int QTAB [8] = '{32768, 30048, 27554, 25268, 23170, 21247, 19484, 17867};
   localparam int DQTAB [8] = '{32768, 35734, 38968, 42495, 46341, 50535, 55109, 60097};
 
+  // Position scale by class pair (v % 4, u % 4)
+  localparam int PS_CLASS [4][4] = '{
+    '{32768, 37958, 36158, 37958},
+    '{37958, 43969, 41884, 43969},
+    '{36158, 41884, 39898, 41884},
+    '{37958, 43969, 41884, 43969}};
+
   function automatic settings_t settings_zero();
     settings_t s;
     s.qp = 0;
     s.lambda = 0;
-    s.dz_threshold = 0;
-    s.dist_sig = 0;
     s.rate_w_count = 0;
     s.rate_w_last = 0;
     s.static_sad = 0;
@@ -73,9 +73,8 @@ package rdo_model;
   endfunction
 
   function automatic string settings_text(settings_t s);
-    return $sformatf("qp=%0d lambda=%0d dz=%0d dist_sig=%0d w_count=%0d w_last=%0d static_sad=%0d bg_shift=%0d",
-                     s.qp, s.lambda, s.dz_threshold, s.dist_sig, s.rate_w_count, s.rate_w_last,
-                     s.static_sad, s.bg_shift);
+    return $sformatf("qp=%0d lambda=%0d w_count=%0d w_last=%0d static_sad=%0d bg_shift=%0d",
+                     s.qp, s.lambda, s.rate_w_count, s.rate_w_last, s.static_sad, s.bg_shift);
   endfunction
 
   function automatic int clip8(longint x);
@@ -122,8 +121,11 @@ package rdo_model;
     block_t level;
     block_t recon;
     block_t update;
+    block_t residual;           // inverse transform output
     int nonzero;
     int last_zigzag;
+    int estimated_count;        // N and L of the winner's estimate
+    int estimated_last;
     logic [31:0] lvl_beat [LEVEL_BEATS];
     logic lvl_last [LEVEL_BEATS];
     logic [31:0] rec_beat [$];
@@ -192,8 +194,74 @@ package rdo_model;
       end
     endfunction
 
-    // RATE, DISTORTION AND COST
+    // QUANTIZER CONSTANTS BY QP AND CLASS PAIR
+    // Filled once on first use; every later call is a table read.
+    static bit tables_ready = 0;
+    static int k_table [64][4][4];
+    static int th_table [64][4][4];
+    static int step_table [64][4][4];
+    static longint dsig_table [64][4][4];
 
+    static function automatic int position_scale(int v, int u);
+      return PS_CLASS[v % 4][u % 4];
+    endfunction
+
+    static function automatic int distortion_weight(int v, int u);
+      return (position_scale(v, u) + 64) >> 7;
+    endfunction
+
+    static function automatic int quant_shift(int qp);
+      return 18 + qp / 8;
+    endfunction
+
+    static function automatic longint rounding_offset(int qp);
+      return longint'(85) << (quant_shift(qp) - 8);
+    endfunction
+
+    static function automatic void fill_tables();
+      for (int qp = 0; qp < 64; qp++) begin
+        for (int a = 0; a < 4; a++) begin
+          for (int b = 0; b < 4; b++) begin
+            longint k;
+            longint step;
+            longint span;
+            int s;
+            s = quant_shift(qp);
+            k = (longint'(QTAB[qp % 8]) * PS_CLASS[a][b] + (longint'(1) << 14)) >>> 15;
+            span = (longint'(1) << s) - rounding_offset(qp);
+            step = ((longint'(1) << (s + 4)) + k / 2) / k;
+            k_table[qp][a][b] = int'(k);
+            th_table[qp][a][b] = int'((span + k - 1) / k);
+            step_table[qp][a][b] = int'(step);
+            dsig_table[qp][a][b] = (step * step * ((PS_CLASS[a][b] + 64) >> 7) * (171 * 171 * 171 + 85 * 85 * 85)
+                                    + 3 * (longint'(1) << 39)) / (3 * (longint'(1) << 40));
+          end
+        end
+      end
+      tables_ready = 1;
+    endfunction
+
+    static function automatic int quant_constant(int qp, int v, int u);
+      if (!tables_ready) fill_tables();
+      return k_table[qp][v % 4][u % 4];
+    endfunction
+
+    static function automatic int threshold(int qp, int v, int u);
+      if (!tables_ready) fill_tables();
+      return th_table[qp][v % 4][u % 4];
+    endfunction
+
+    static function automatic int quant_step(int qp, int v, int u);
+      if (!tables_ready) fill_tables();
+      return step_table[qp][v % 4][u % 4];
+    endfunction
+
+    static function automatic longint significant_distortion(int qp, int v, int u);
+      if (!tables_ready) fill_tables();
+      return dsig_table[qp][v % 4][u % 4];
+    endfunction
+
+    // RATE, DISTORTION AND COST
     static function automatic rd_result rate_distortion(input block_t c, input settings_t s);
       rd_result r;
       r = new();
@@ -202,30 +270,26 @@ package rdo_model;
       r.distortion = 0;
       for (int v = 0; v < 8; v++) begin
         for (int u = 0; u < 8; u++) begin
-          if (abs_int(c[v][u]) >= s.dz_threshold) begin
+          if (abs_int(c[v][u]) >= threshold(s.qp, v, u)) begin
             int zz;
             zz = zigzag_index(v, u);
             r.significant++;
             if (zz + 1 > r.last) r.last = zz + 1;
+            r.distortion += significant_distortion(s.qp, v, u);
           end else begin
-            r.distortion += longint'(c[v][u]) * c[v][u];
+            r.distortion += (longint'(c[v][u]) * c[v][u] * distortion_weight(v, u)) >>> 8;
           end
         end
       end
-      r.distortion += longint'(s.dist_sig) * r.significant;
       r.rate = longint'(s.rate_w_count) * r.significant + longint'(s.rate_w_last) * r.last;
       r.cost = r.distortion + longint'(s.lambda) * r.rate;
       return r;
     endfunction
 
     // QUANTIZER AND DEQUANTIZER
-    static function automatic int quantize(int c, int qp);
-      int q;
-      int s;
+    static function automatic int quantize(int c, int qp, int v, int u);
       longint magnitude;
-      q = qp % 8;
-      s = 18 + qp / 8;
-      magnitude = (longint'(abs_int(c)) * QTAB[q] + (longint'(85) << (s - 8))) >>> s;
+      magnitude = (longint'(abs_int(c)) * quant_constant(qp, v, u) + rounding_offset(qp)) >>> quant_shift(qp);
       return (c < 0) ? -int'(magnitude) : int'(magnitude);
     endfunction
 
@@ -285,6 +349,7 @@ package rdo_model;
       block_t best_coef [2];
       longint best_cost [2];
       int best_index [2];
+      rd_result best_rd [2];
       block_t w;
       block_t e;
       candidate win;
@@ -309,11 +374,13 @@ package rdo_model;
           best_cost[0] = rd_ord.cost;
           best_index[0] = k;
           best_coef[0] = coef_ord;
+          best_rd[0] = rd_ord;
         end
         if (k == 0 || rd_bd.cost < best_cost[1]) begin
           best_cost[1] = rd_bd.cost;
           best_index[1] = k;
           best_coef[1] = coef_bd;
+          best_rd[1] = rd_bd;
         end
       end
 
@@ -321,6 +388,8 @@ package rdo_model;
       r.form = (best_cost[1] < best_cost[0]) ? 1 : 0;
       r.winner = best_index[r.form];
       r.coef = best_coef[r.form];
+      r.estimated_count = best_rd[r.form].significant;
+      r.estimated_last = best_rd[r.form].last;
       win = cands[r.winner];
       r.mode = win.mode;
 
@@ -335,7 +404,7 @@ package rdo_model;
       r.last_zigzag = 0;
       for (int v = 0; v < 8; v++) begin
         for (int u = 0; u < 8; u++) begin
-          r.level[v][u] = quantize(r.coef[v][u], s.qp);
+          r.level[v][u] = quantize(r.coef[v][u], s.qp, v, u);
           if (r.level[v][u] != 0) begin
             int zz;
             zz = zigzag_index(v, u);
@@ -346,6 +415,7 @@ package rdo_model;
         end
       end
       inverse_transform(w, e);
+      r.residual = e;
 
       // RECONSTRUCTION
       for (int i = 0; i < 8; i++) begin
@@ -447,8 +517,7 @@ package rdo_model;
     endfunction
 
     static function bit is_settings(logic [11:0] addr);
-      return addr inside {ADDR_QP, ADDR_LAMBDA, ADDR_DZ_THRESHOLD, ADDR_DIST_SIG, ADDR_RATE_WEIGHTS,
-                          ADDR_STATIC_SAD, ADDR_BG_SHIFT};
+      return addr inside {ADDR_QP, ADDR_LAMBDA, ADDR_RATE_WEIGHTS, ADDR_STATIC_SAD, ADDR_BG_SHIFT};
     endfunction
 
     static function int counter_index(logic [11:0] addr);
@@ -485,8 +554,6 @@ package rdo_model;
         ADDR_STATUS: if (data[1]) core_reset_seen = 0;
         ADDR_QP: regs.qp = int'(data[5:0]);
         ADDR_LAMBDA: regs.lambda = int'(data[15:0]);
-        ADDR_DZ_THRESHOLD: regs.dz_threshold = int'(data[11:0]);
-        ADDR_DIST_SIG: regs.dist_sig = int'(data[15:0]);
         ADDR_RATE_WEIGHTS: begin
           regs.rate_w_count = int'(data[7:0]);
           regs.rate_w_last = int'(data[15:8]);
@@ -513,8 +580,6 @@ package rdo_model;
         end
         ADDR_QP: value[5:0] = 6'(regs.qp);
         ADDR_LAMBDA: value[15:0] = 16'(regs.lambda);
-        ADDR_DZ_THRESHOLD: value[11:0] = 12'(regs.dz_threshold);
-        ADDR_DIST_SIG: value[15:0] = 16'(regs.dist_sig);
         ADDR_RATE_WEIGHTS: begin
           value[7:0] = 8'(regs.rate_w_count);
           value[15:8] = 8'(regs.rate_w_last);
@@ -577,6 +642,7 @@ package rdo_model;
   // Mirrors the framing rules: alignment after reset, macroblock-start and
   // last-candidate flags, and the candidate limit.
   class intake_model;
+    int limit;                  // candidates per block, SAMPLES_PER_CYCLE
     bit aligned;
     int beat;
     int block;
@@ -594,7 +660,8 @@ package rdo_model;
     int done_block;
     int done_mb;
 
-    function new();
+    function new(int candidate_limit);
+      limit = candidate_limit;
       reset();
     endfunction
 
@@ -633,7 +700,7 @@ package rdo_model;
           mb++;
         end
         count++;
-        if (count > CANDIDATE_LIMIT) errors++;
+        if (count > limit) errors++;
         current = new();
         current.mode = int'(data[67:64]);
         last_flag = data[68];

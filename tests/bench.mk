@@ -1,0 +1,52 @@
+BENCH_BUILD ?= build/bench
+BENCH_VALUES = 2 4
+BENCH_FILES = tb/rdo_model.sv tb/cappadocia_rdo_tb.sv
+BENCH_PERIOD_NS = 7
+BENCH_RUN_SECONDS = 60
+BENCH_VERILATOR = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module cappadocia_rdo_tb -o bench
+
+# Runs as NAME:SEED, the sign-off list first. The sign-off list is full, so the
+# runs after it are run here only.
+BENCH_SIGNOFF_RUNS := $(shell jq -r '.bench.plusargs[] | capture("test=(?<t>[a-z_]+) [+]seed=(?<s>[0-9]+)") | "\(.t):\(.s)"' design.json)
+BENCH_EXTRA_RUNS = positions:13 apply_busy:14
+BENCH_RUNS = $(BENCH_SIGNOFF_RUNS) $(BENCH_EXTRA_RUNS)
+
+.PHONY: bench-runs bench-positions-fails
+
+bench-runs: $(foreach value,$(BENCH_VALUES),$(BENCH_BUILD)/spc$(value)/runs.log)
+bench-positions-fails: $(BENCH_BUILD)/positions_fails/positions.log
+
+# $(call bench_build,FOLDER,SAMPLES_PER_CYCLE,BENCH FILES)
+bench_build = $(BENCH_VERILATOR) -DRDO_SAMPLES_PER_CYCLE=$(2) -Mdir $(1)/obj $(addprefix -v ,$(CELL_MODELS)) \
+	$(SRAM_MODELS) $(RTL_FILES) $(3) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+
+# A run passes when it prints BENCH PASS and no failure.
+bench_passed = { grep -q '^BENCH PASS' $(1) && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(1); }
+
+# BENCH AT EACH VALUE
+$(BENCH_BUILD)/spc%/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS)
+	@mkdir -p $(BENCH_BUILD)/spc$*
+	$(call bench_build,$(BENCH_BUILD)/spc$*,$*,$(BENCH_FILES))
+
+$(BENCH_BUILD)/spc%/runs.log: $(BENCH_BUILD)/spc%/obj/bench
+	@status=0; for run in $(BENCH_RUNS); do name=$${run%%:*}; seed=$${run##*:}; log=$(@D)/$$name.log; \
+	timeout $(BENCH_RUN_SECONDS) $< +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if $(call bench_passed,$$log); then result=pass; else result=FAIL; status=1; fi; \
+	echo "$$result $$name SAMPLES_PER_CYCLE=$* $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done | tee $@.new; ! grep -q '^FAIL' $@.new && mv $@.new $@
+
+# UNNORMALIZED QUANTIZER
+# The model's position scale is flattened to 32768 in a copy of the bench, so the
+# amplitude bound of the positions run must fail.
+POSITIONS_CASE = tests/cases/flat_position_scale.patch
+
+$(BENCH_BUILD)/positions_fails/positions.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(POSITIONS_CASE)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents $(BENCH_FILES) $(@D)
+	patch -p1 -d $(@D) < $(POSITIONS_CASE)
+	$(call bench_build,$(@D),2,$(addprefix $(@D)/,$(BENCH_FILES)))
+	timeout $(BENCH_RUN_SECONDS) $(@D)/obj/bench +test=positions +seed=13 +period_ns=$(BENCH_PERIOD_NS) > $@.new 2>&1 || true
+	! $(call bench_passed,$@.new)
+	grep -m1 'beyond one step' $@.new && mv $@.new $@
