@@ -1282,6 +1282,76 @@ module cappadocia_rdo_tb;
       check_counters();
     endtask
 
+    // A write just behind a copy may still find APPLY set, so it is repeated
+    // until the register file takes it.
+    task automatic write_until_taken(logic [11:0] addr, logic [31:0] data);
+      int tries;
+      tries = 0;
+      do begin
+        reg_write(addr, data);
+        tries++;
+        if (tries > 8) fatal($sformatf("write %03h refused %0d times", addr, tries));
+      end while (last_bresp != RESP_OKAY);
+    endtask
+
+    task automatic wait_copy_seen();
+      logic [31:0] data;
+      logic [1:0] resp;
+      int start;
+      start = cycle;
+      do begin
+        axi_read(ADDR_CTRL, data, resp);
+        if (cycle - start > IDLE_TIMEOUT) fatal("APPLY never cleared");
+      end while (data[0]);
+    endtask
+
+    // DR-24: APPLY is set again at once behind the copy for macroblock B, so
+    // it is pending when macroblock C starts, while the bank of macroblock A
+    // may still serve A's last block in the winner path. One-candidate static
+    // blocks and stalls on the output ports keep that block late. C must take
+    // the new settings, whether the intake has to wait for A's bank or not.
+    task automatic test_apply_busy();
+      settings_t s;
+      s = typical_settings();
+      s.static_sad = 16383;
+      bring_up(s);
+      latency_checks = 1;
+      for (int round = 0; round < 8; round++) begin
+        int serial;
+        int qp;
+        serial = mb_serial + 1;
+        rec_ready_percent = (round % 4 == 0) ? 100 : ((round % 4 == 1) ? 50 : ((round % 4 == 2) ? 25 : 10));
+        lvl_ready_percent = (round < 4) ? 100 : 80;
+        latency_checks = (rec_ready_percent == 100 && lvl_ready_percent == 100);
+        for (int m = 0; m < 4; m++) push_macroblock(1, 1, (round % 2) ? 100 : 0);
+
+        // macroblock B loads the first set
+        wait_until_block(serial, 1);
+        s = random_settings();
+        s.static_sad = (round % 2) ? 16383 : s.static_sad;
+        write_settings(s);
+        reg_write(ADDR_CTRL, 32'h1);
+        while (regs.apply) @(posedge clk);
+        if (mb_serial != serial + 1) fail($sformatf("first set reached macroblock %0d of 4", mb_serial - serial));
+
+        // The intake may hold B's first beat while A's blocks enter the
+        // winner path, so CTRL is read until the copy has happened.
+        wait_copy_seen();
+
+        // macroblock C loads the second
+        qp = (s.qp + 19 + round) % 64;
+        write_until_taken(ADDR_QP, 32'(qp));
+        write_until_taken(ADDR_CTRL, 32'h1);
+        if (mb_serial != serial + 1) fail("second APPLY set after macroblock C started");
+        wait_apply_taken();
+        if (mb_serial != serial + 2) fail($sformatf("second set reached macroblock %0d of 4", mb_serial - serial));
+        wait_idle();
+      end
+      rec_ready_percent = 100;
+      lvl_ready_percent = 100;
+      check_counters();
+    endtask
+
     // DR-02: one-candidate blocks back to back
     task automatic test_single();
       settings_t s;
@@ -2694,6 +2764,7 @@ module cappadocia_rdo_tb;
       "static": sequences.test_static();
       "protocol": sequences.test_protocol();
       "positions": sequences.test_positions();
+      "apply_busy": sequences.test_apply_busy();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 
