@@ -13,6 +13,7 @@ BENCH_EXTRA_RUNS = positions:13 apply_busy:14
 BENCH_RUNS = $(BENCH_SIGNOFF_RUNS) $(BENCH_EXTRA_RUNS)
 
 .PHONY: bench-runs bench-positions-fails
+.PRECIOUS: $(BENCH_BUILD)/spc%/obj/bench
 
 bench-runs: $(foreach value,$(BENCH_VALUES),$(BENCH_BUILD)/spc$(value)/runs.log)
 bench-positions-fails: $(BENCH_BUILD)/positions_fails/positions.log
