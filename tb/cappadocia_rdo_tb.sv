@@ -19,7 +19,7 @@ module cappadocia_rdo_tb;
   localparam int CANDIDATE_LIMIT = SAMPLES_PER_CYCLE;
 
   // SPECIFICATION FIGURES
-  localparam int FWD_DEPTH = 31;
+  localparam int FWD_DEPTH = (SAMPLES_PER_CYCLE == 2) ? 52 : 31;
   localparam int HEADER_OFFSET = 2;
   localparam int LATENCY_LIMIT = 76;
   localparam int TURNAROUND_LIMIT = 500;
