@@ -12,10 +12,11 @@ BENCH_SIGNOFF_RUNS := $(shell jq -r '.bench.plusargs[] | capture("test=(?<t>[a-z
 BENCH_EXTRA_RUNS = positions:13 apply_busy:14
 BENCH_RUNS = $(BENCH_SIGNOFF_RUNS) $(BENCH_EXTRA_RUNS)
 
-.PHONY: bench-runs bench-positions-fails
+.PHONY: bench-runs bench-four-state bench-positions-fails
 .PRECIOUS: $(BENCH_BUILD)/spc%/obj/bench
 
 bench-runs: $(foreach value,$(BENCH_VALUES),$(BENCH_BUILD)/spc$(value)/runs.log)
+bench-four-state: $(foreach value,$(BENCH_VALUES),$(BENCH_BUILD)/four_state_spc$(value)/runs.log)
 bench-positions-fails: $(BENCH_BUILD)/positions_fails/positions.log
 
 # $(call bench_build,FOLDER,SAMPLES_PER_CYCLE,BENCH FILES)
@@ -34,6 +35,18 @@ $(BENCH_BUILD)/spc%/runs.log: $(BENCH_BUILD)/spc%/obj/bench
 	@status=0; for run in $(BENCH_RUNS); do name=$${run%%:*}; seed=$${run##*:}; log=$(@D)/$$name.log; \
 	timeout $(BENCH_RUN_SECONDS) $< +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	if $(call bench_passed,$$log); then result=pass; else result=FAIL; status=1; fi; \
+	echo "$$result $$name SAMPLES_PER_CYCLE=$* $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done | tee $@.new; ! grep -q '^FAIL' $@.new && mv $@.new $@
+
+# FOUR-STATE SIMULATION
+# The same runs in the team's simulator, which also stops on an unknown value
+# reaching an assertion.
+$(BENCH_BUILD)/four_state_spc%/runs.log: $(RTL_FILES) $(BENCH_FILES) $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@status=0; for run in $(BENCH_RUNS); do name=$${run%%:*}; seed=$${run##*:}; log=$(@D)/$$name.log; \
+	$(call four_state_sim,cappadocia_rdo_tb,+define+RDO_SAMPLES_PER_CYCLE=$* $(RTL_FILES) $(BENCH_FILES),$(KIT_MODELS),\
+	+test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; code=$$?; \
+	if [ $$code -eq 0 ] && $(call bench_passed,$$log); then result=pass; else result=FAIL; fi; \
 	echo "$$result $$name SAMPLES_PER_CYCLE=$* $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done | tee $@.new; ! grep -q '^FAIL' $@.new && mv $@.new $@
 
