@@ -2749,6 +2749,8 @@ module cappadocia_rdo_tb;
     intake = new(CANDIDATE_LIMIT);
     bank_options = 0;
     sequences = new();
+    if (reference::table_mismatch() != "")
+      fatal($sformatf("model tables disagree with the specification: %s", reference::table_mismatch()));
 
     case (test_name)
       "workload": sequences.test_workload();

@@ -261,6 +261,17 @@ package rdo_model;
       return dsig_table[qp][v % 4][u % 4];
     endfunction
 
+    // Figures that the specification quotes from these tables
+    static function automatic string table_mismatch();
+      if (threshold(0, 0, 0) != 6 || threshold(63, 0, 0) != 1255) return "threshold range";
+      if (threshold(24, 0, 0) != 43 || threshold(24, 1, 1) != 32) return "thresholds at QP 24";
+      if (significant_distortion(0, 0, 0) != 7 || significant_distortion(63, 0, 0) != 393413)
+        return "distortion constant range";
+      if (quant_step(63, 0, 0) != 30048 || quant_constant(0, 1, 1) != 43969) return "step or constant limit";
+      if (distortion_weight(0, 0) != 256 || distortion_weight(1, 1) != 344) return "distortion weights";
+      return "";
+    endfunction
+
     // RATE, DISTORTION AND COST
     static function automatic rd_result rate_distortion(input block_t c, input settings_t s);
       rd_result r;
