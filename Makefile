@@ -73,6 +73,7 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 TRIAL = build/trial
 TRIAL_VALUES = 2 4
 trial-synth: $(foreach value,$(TRIAL_VALUES),$(TRIAL)/spc$(value)/units.txt)
+.PRECIOUS: $(TRIAL)/spc%/inputs.sha
 
 $(TRIAL)/spc%/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) scripts/unit_table.py,$* $(SYNTH_THREADS) $(SYNTH_DONT_USE))
@@ -200,5 +201,6 @@ clean-flow:
 FORCE:
 
 include tests/checks.mk
+include tests/bench.mk
 include ci.mk
 include flow/handoff.mk

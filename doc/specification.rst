@@ -288,14 +288,28 @@ beat is in the SRAMs, a prediction region is free, a settings bank is current
 and at most one decided-pending block is ahead (see *Decision*). It reads the
 original and background words on port B of ``u_orig_ram`` and ``u_bg_ram``,
 writes both predictions to port A of the prediction SRAMs, and forms both
-residuals four samples a cycle. Each form then runs through its own
-``rdo_fwd_transform``: a row pass every two beats, a 64-entry transpose array
-of 16-bit registers written along rows and read along columns (the direction
-alternates from block to block, so one array serves a continuous stream), and
-a column pass that gives one storage word a cycle. ``rdo_coef_store`` writes
-that word across the form's two coefficient SRAMs (lanes 0 and 1 in
-``ram0``, 2 and 3 in ``ram1``) at the candidate's region. ``rdo_rd_estimate``
-accumulates ``N``, ``L`` and ``D`` from the same words and computes the cost.
+residuals. Each form then runs through its own ``rdo_fwd_transform``: a row
+pass, a 64-entry transpose array of 16-bit registers written along rows and
+read along columns (the direction alternates from block to block, so one
+array serves a continuous stream), and a column pass. ``rdo_coef_store``
+writes the column outputs across the form's two coefficient SRAMs (lanes 0
+and 1 in ``ram0``, 2 and 3 in ``ram1``) at the candidate's region.
+``rdo_rd_estimate`` accumulates ``N``, ``L`` and ``D`` from the same outputs
+and computes the cost six cycles after the last of them.
+
+======================  =================================  =================================
+``SAMPLES_PER_CYCLE``   4                                  2
+======================  =================================  =================================
+intake                  a beat every cycle, four samples   a beat every second cycle at
+                        of each form a cycle               most, two samples a cycle
+                                                           (lanes 0 and 1 first)
+row pass                a row every two cycles, four       a row every four cycles, two
+                        outputs a cycle                    outputs a cycle
+column pass             one storage word a cycle           half a storage word a cycle
+                                                           (lanes 0 and 1, then 2 and 3)
+coefficient writes      both SRAMs of the form each cycle  ``ram0``, then ``ram1``
+candidate block         16 cycles                          32 cycles
+======================  =================================  =================================
 
 The forward depth, from the cycle in which the last beat of a candidate is
 accepted at ``cand_valid``/``cand_ready`` to the cycle in which the decision

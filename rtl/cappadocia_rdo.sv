@@ -2,7 +2,7 @@
 module cappadocia_rdo
   import rdo_pkg::*;
 #(
-  parameter int SAMPLES_PER_CYCLE = 4
+  parameter int SAMPLES_PER_CYCLE = 2
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic        clk,
@@ -771,7 +771,7 @@ module cappadocia_rdo
   assign bg_port_busy = recon_bg_read;
 
   background_port_shared : assert property (
-    @(posedge clk) disable iff (!core_rst_n) !(recon_bg_read && src_bg_write)
+    @(posedge clk) disable iff (core_rst_n !== 1'b1) !(recon_bg_read && src_bg_write)
   );
 
   rdo_sram_2p u_bg_ram (

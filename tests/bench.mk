@@ -8,7 +8,7 @@ BENCH_VERILATOR = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fata
 
 # Runs as NAME:SEED, the sign-off list first. The sign-off list is full, so the
 # runs after it are run here only.
-BENCH_SIGNOFF_RUNS := $(shell jq -r '.bench.plusargs[] | capture("test=(?<t>[a-z_]+) [+]seed=(?<s>[0-9]+)") | "\(.t):\(.s)"' design.json)
+BENCH_SIGNOFF_RUNS := $(shell python3 -c 'import json, re; print(" ".join(":".join(re.match(r"[+]test=(\w+) [+]seed=(\d+)", p).groups()) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_EXTRA_RUNS = positions:13 apply_busy:14
 BENCH_RUNS = $(BENCH_SIGNOFF_RUNS) $(BENCH_EXTRA_RUNS)
 
