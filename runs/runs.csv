@@ -8,3 +8,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 006_scan_enable_slew,2026-12-25,8fb2ab7,final (scratch build),0.464,0.000,0.099,0,0,,"global route slacks; case analysis lifted on scan_en during repair: pins over 0.9 ns at slow from 18 to 0 (nominal RC); not signed off"
 007_third_signoff,2026-12-25,49c4482,sign-off,0.418,0.000,0.038,0,0,1319003,"all checks pass but record (no recorded figures yet); extra DRC rules left out; SRAM lead own check fails"
 008_recorded_signoff,2026-12-25,49c4482,sign-off,0.418,0.000,0.038,0,0,1319003,"same layout as 007 with --record: SIGNOFF PASS from the command; SRAM lead own check still fails"
+009_sizing,2026-12-25,b4face7,trial synthesis,-1.514,,,,,1072201,"SAMPLES_PER_CYCLE 2: 66,597 logic cells; 4: 72,409; default set to 2"
