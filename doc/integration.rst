@@ -33,9 +33,9 @@ Resets
 Streams
 -------
 
-* The prediction stage sends at most ``SAMPLES_PER_CYCLE`` (4) candidates per
-  block. A further candidate is evaluated but counted in ``CAND_ERRORS`` and
-  costs throughput.
+* The prediction stage sends at most ``SAMPLES_PER_CYCLE`` candidates per
+  block, two as built. A further candidate is evaluated but counted in
+  ``CAND_ERRORS`` and costs throughput.
 * The source stream may run one macroblock ahead of the candidates. The
   candidate stream for a block must follow its source beats; the block holds
   ``cand_ready`` low until they have arrived.
@@ -43,6 +43,11 @@ Streams
   reconstruction. With ``rec_ready`` and ``lvl_ready`` held high, the last
   reconstruction beat of a block comes at most 76 cycles after the block's
   decision.
+* A macroblock takes at most 500 cycles in this block from its first
+  candidate beat to its last reconstruction beat (496 measured), so the
+  prediction stage keeps 84 of the 584 cycles per macroblock at 1080p30 for
+  its own work between one macroblock's reconstruction and the next
+  macroblock's first candidate.
 
 Software
 --------

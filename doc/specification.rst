@@ -28,6 +28,18 @@ beats at either value: two candidates of 32 cycles at 2, or four of 16 cycles
 at 4. The winner path (quantizer to reconstruction) takes four samples a cycle
 at both values. The default is given with the planned size under *Size*.
 
+Size
+----
+
+The block is built at ``SAMPLES_PER_CYCLE = 2``, the value that comes nearer
+the planned size, and that figure corrects the plan's 33,000 cells. The
+synthesized netlist has about 66,600 logic cells and 2,700 buffers and ties,
+10,600 flip-flops, and 1.07 mm2 of standard cells before scan and layout,
+beside 0.77 mm2 of SRAM. The two 64-entry transpose arrays, the inverse
+transform and the rest of the winner path, which keep their size at either
+value, make up most of it. At 4 the same synthesis gives about 72,400 logic
+cells.
+
 Data formats
 ------------
 
@@ -365,19 +377,22 @@ Region, slot and bank release
 Latency
 ~~~~~~~
 
-=========================================  ================
-quantity                                   value (cycles)
-=========================================  ================
-``FWD_DEPTH``: last candidate beat to the  31
+=========================================  ================  ================
+quantity                                   at 2 (cycles)     at 4 (cycles)
+=========================================  ================  ================
+``FWD_DEPTH``: last candidate beat to the  51, up to 53      31
 decision of its block
-``HEADER_OFFSET``: decision to the header  2
+``HEADER_OFFSET``: decision to the header  2                 2
 beat at ``lvl_valid`` (FIFO empty)
-decision to the last reconstruction beat   at most 76
+decision to the last reconstruction beat   at most 76        at most 76
 (both output ports ready)
-=========================================  ================
+=========================================  ================  ================
 
 ``FWD_DEPTH`` holds when the intake takes the last beat straight from the
-port register; a stall at the intake lengthens it by its own length. The
+port register; a stall at the intake lengthens it by its own length. At 2 the
+intake takes a beat at most every second cycle, so on a stream without gaps
+the last beat waits up to two cycles in the port register, and the depth seen
+from the port is 51 to 53 cycles. The
 decision is not visible at a port. A testbench takes the cycle in which a
 block's header first shows on ``lvl_valid`` while the level FIFO was empty,
 subtracts ``HEADER_OFFSET``, and compares the cycle of the block's last
@@ -388,15 +403,18 @@ Throughput
 ----------
 
 At 1080p30 in 4:2:0 there are 1,468,800 blocks a second, 97 cycles per block
-at 143 MHz. With four candidates a block takes 64 cycles of candidate beats,
-which is 66% of the cycles. ``block_cycles`` is the mean number of core cycles
+at 143 MHz. With the full number of candidates (two of 32 cycles at 2, four
+of 16 at 4) a block takes 64 cycles of candidate beats, which is 66% of the
+cycles. ``block_cycles`` is the mean number of core cycles
 per block on a free-running candidate stream and must be 66 or fewer.
 
 In the system the next macroblock waits for this one's reconstruction, so the
 macroblock turnaround (first candidate beat to last reconstruction beat, with
 the next macroblock held back) must fit in the 584 cycles that 1080p30 allows
 per macroblock, together with the prediction stage's own time. Our share is
-at most 500 cycles.
+at most 500 cycles. The column pass starts a candidate only after its last
+row is written, so at 2 the decision comes about 20 cycles later than at 4,
+and the turnaround grows from 477 to 496 cycles (bench run ``turnaround``).
 
 Memories
 --------
