@@ -454,6 +454,31 @@ setup (up to 0.41 ns at slow), so their registers also sit next to the pins.
 With a lead of at least 0.3 ns at slow, one delay cell per driven data, mask
 and address pin meets hold (about 430 cells).
 
+Measured lead
+~~~~~~~~~~~~~
+
+``make sram-lead`` reports the lead at every macro clock pin on the routed
+layout with sign-off's parasitics: the mean clock arrival at the registers
+that exchange data with the macro, less the arrival at its clock pin. Sign-off
+run 010 (commit 12c03db) gave:
+
+======================  ===========  ===========
+macro                   slow (ns)    fast (ns)
+======================  ===========  ===========
+``u_orig_ram``          0.474        0.194
+``u_bg_ram``            0.466        0.191
+``u_coef_ord_ram0``     0.442        0.177
+``u_coef_ord_ram1``     0.440        0.176
+``u_coef_bd_ram0``      0.506        0.201
+``u_coef_bd_ram1``      0.467        0.171
+``u_pred_ord_ram``      0.424        0.166
+``u_pred_bd_ram``       0.415        0.165
+======================  ===========  ===========
+
+Both ports of a macro share one clock net, so A_CLK and B_CLK read the same.
+Hold at the macro inputs met at both corners in that run, with 0.27% of the
+cell area in hold cells.
+
 Clocks, resets and modes
 ------------------------
 
