@@ -93,17 +93,523 @@ module bank_ok_formal (
   // The state before the first core reset is left free, so checks start once
   // the core has been in reset.
   logic reset_seen = 1'b0;
+  logic core_reset;
+
+  assign core_reset = ~dut.core_rst_n;
 
   always_ff @(posedge clk) begin
-    if (!dut.core_rst_n) begin
+    if (core_reset) begin
       reset_seen <= 1'b1;
     end
+  end
+
+  // BLOCK EVENTS
+  logic start;
+  logic start_bank;
+  logic take;
+  logic take_bank;
+  logic done;
+  logic done_bank;
+
+  assign start = dut.block_start_pulse;
+  assign start_bank = dut.block_start_bank;
+  assign take = dut.win_take;
+  assign take_bank = dut.win.bank;
+  assign done = dut.block_done_pulse;
+  assign done_bank = dut.block_done_bank;
+
+  // BLOCK ORDER
+  // Banks of the open blocks (started, not yet in the winner path) and of the
+  // blocks in the winner path, oldest first.
+  localparam int DEPTH = 4;
+
+  logic [2:0] open_count;
+  logic       open_bank [DEPTH];
+  logic [2:0] path_count;
+  logic       path_bank [DEPTH];
+  logic [2:0] open_after_take;
+  logic [2:0] path_after_done;
+
+  assign open_after_take = open_count - 3'(take && open_count != 3'd0);
+  assign path_after_done = path_count - 3'(done && path_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      open_count <= 3'd0;
+      path_count <= 3'd0;
+    end else begin
+      open_count <= open_after_take + 3'(start && open_after_take != 3'(DEPTH));
+      path_count <= path_after_done + 3'(take && path_after_done != 3'(DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (take && open_count != 3'd0) begin
+        open_bank[i] <= (i == DEPTH - 1) ? 1'b0 : open_bank[i+1];
+      end
+      if (start && open_after_take == 3'(i)) begin
+        open_bank[i] <= start_bank;
+      end
+      if (done && path_count != 3'd0) begin
+        path_bank[i] <= (i == DEPTH - 1) ? 1'b0 : path_bank[i+1];
+      end
+      if (take && path_after_done == 3'(i)) begin
+        path_bank[i] <= take_bank;
+      end
+    end
+  end
+
+  // FRONT: the decision sends blocks in start order, two open at most
+  logic front_ok;
+
+  assign front_ok = open_count == 3'(dut.u_decision.open_blocks)
+                  && open_count <= 3'd2
+                  && (!take || (open_count != 3'd0 && take_bank == open_bank[0]));
+
+  // BACK: the winner path finishes blocks in order, three at most inside
+  logic back_ok;
+
+  assign back_ok = path_count <= 3'd3
+                 && (!done || (path_count != 3'd0 && done_bank == path_bank[0]));
+
+`ifdef CHECK_BACK
+  // WINNER PATH AGES
+  // The last three blocks that entered the winner path, youngest first, with
+  // their age in winner-path cycles. Every control register of the path is a
+  // function of these, so the stage checks below make the proof inductive.
+  localparam int SLOTS = 3;
+  localparam int AGE_MAX = 127;
+
+  logic       slot_valid [SLOTS];
+  logic [6:0] slot_age [SLOTS];
+  logic       slot_bank [SLOTS];
+  logic       slot_static [SLOTS];
+  logic       win_step;
+
+  assign win_step = dut.win_advance;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        slot_valid[i] <= 1'b0;
+        slot_age[i] <= 7'd0;
+      end
+    end else if (win_step) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_age[i] != 7'(AGE_MAX)) begin
+          slot_age[i] <= slot_age[i] + 7'd1;
+        end
+      end
+      if (take) begin
+        for (int i = 1; i < SLOTS; i++) begin
+          slot_valid[i] <= slot_valid[i-1];
+          slot_age[i] <= (slot_age[i-1] == 7'(AGE_MAX)) ? slot_age[i-1] : slot_age[i-1] + 7'd1;
+          slot_bank[i] <= slot_bank[i-1];
+          slot_static[i] <= slot_static[i-1];
+        end
+        slot_valid[0] <= 1'b1;
+        slot_age[0] <= 7'd1;
+        slot_bank[0] <= take_bank;
+        slot_static[0] <= dut.win.is_static;
+      end
+    end
+  end
+
+  function automatic logic aged(input logic valid, input logic [6:0] age, input int low, input int high);
+    return valid && age >= 7'(low) && age <= 7'(high);
+  endfunction
+
+  // Block i occupies a stage whose first age is low and last age is high
+  function automatic logic [SLOTS-1:0] occupants(input int low, input int high, input logic need_static);
+    logic [SLOTS-1:0] result;
+    for (int i = 0; i < SLOTS; i++) begin
+      result[i] = aged(slot_valid[i], slot_age[i], low, high) && (!need_static || slot_static[i]);
+    end
+    return result;
+  endfunction
+
+  logic [SLOTS-1:0] in_flight;
+  logic [2:0]       flight_count;
+
+  always_comb begin
+    flight_count = 3'd0;
+    for (int i = 0; i < SLOTS; i++) begin
+      in_flight[i] = slot_valid[i] && slot_age[i] <= (slot_static[i] ? 7'd78 : 7'd61);
+      flight_count = flight_count + 3'(in_flight[i]);
+    end
+  end
+
+  logic [63:0] stage_ok;
+
+  always_comb begin
+    stage_ok = '1;
+
+    // Slots are 34 cycles apart at least, and the path holds the youngest
+    stage_ok[0] = (!slot_valid[1] || (slot_valid[0] && (slot_age[1] == 7'(AGE_MAX) || slot_age[1] >= slot_age[0] + 7'd34)))
+               && (!slot_valid[2] || (slot_valid[1] && (slot_age[2] == 7'(AGE_MAX) || slot_age[2] >= slot_age[1] + 7'd34)))
+               && (!slot_valid[0] || slot_age[0] != 7'd0);
+    stage_ok[1] = (!in_flight[1] || in_flight[0]) && (!in_flight[2] || in_flight[1]) && flight_count == path_count;
+    stage_ok[2] = (path_count < 3'd1 || path_bank[0] == slot_bank[path_count - 3'd1])
+               && (path_count < 3'd2 || path_bank[1] == slot_bank[path_count - 3'd2])
+               && (path_count < 3'd3 || path_bank[2] == slot_bank[0]);
+
+    // Quantizer
+    stage_ok[3] = dut.u_quant.interval_count == ((slot_valid[0] && slot_age[0] < 7'd34) ? 6'(7'd34 - slot_age[0]) : 6'd0);
+    stage_ok[4] = dut.u_quant.read_active == aged(slot_valid[0], slot_age[0], 1, 16)
+               && (!dut.u_quant.read_active || dut.u_quant.coef_read_word == 4'(slot_age[0] - 7'd1));
+    stage_ok[5] = dut.u_quant.read_valid[0] == |occupants(2, 17, 1'b0)
+               && dut.u_quant.read_valid[1] == |occupants(3, 18, 1'b0)
+               && dut.u_quant.coef_valid == |occupants(4, 19, 1'b0)
+               && dut.u_quant.product_valid == |occupants(5, 20, 1'b0)
+               && dut.u_quant.q_valid == |occupants(6, 21, 1'b0);
+    for (int i = 0; i < SLOTS; i++) begin
+      if (aged(slot_valid[i], slot_age[i], 2, 17) && dut.u_quant.read_word[0] != 4'(slot_age[i] - 7'd2)) stage_ok[6] = 1'b0;
+      if (aged(slot_valid[i], slot_age[i], 3, 18) && dut.u_quant.read_word[1] != 4'(slot_age[i] - 7'd3)) stage_ok[6] = 1'b0;
+      if (aged(slot_valid[i], slot_age[i], 4, 19) && dut.u_quant.coef_word != 4'(slot_age[i] - 7'd4)) stage_ok[7] = 1'b0;
+      if (aged(slot_valid[i], slot_age[i], 5, 20) && dut.u_quant.product_word != 4'(slot_age[i] - 7'd5)) stage_ok[7] = 1'b0;
+      if (aged(slot_valid[i], slot_age[i], 6, 21)
+          && (dut.u_quant.q_word != 4'(slot_age[i] - 7'd6)
+              || dut.u_quant.q_first != (slot_age[i] == 7'd6)
+              || dut.u_quant.q_last != (slot_age[i] == 7'd21))) stage_ok[8] = 1'b0;
+    end
+    stage_ok[9] = !slot_valid[0] || (dut.u_quant.q_win.bank == slot_bank[0] && dut.u_quant.q_win.is_static == slot_static[0]);
+
+    // Dequantizer
+    stage_ok[10] = dut.u_dequant.product_valid == |occupants(7, 22, 1'b0)
+                && dut.u_dequant.d_valid == |occupants(8, 23, 1'b0);
+    for (int i = 0; i < SLOTS; i++) begin
+      if (aged(slot_valid[i], slot_age[i], 7, 22)
+          && (dut.u_dequant.product_first != (slot_age[i] == 7'd7)
+              || dut.u_dequant.product_last != (slot_age[i] == 7'd22))) stage_ok[11] = 1'b0;
+      if (aged(slot_valid[i], slot_age[i], 8, 23)
+          && (dut.u_dequant.d_first != (slot_age[i] == 7'd8)
+              || dut.u_dequant.d_last != (slot_age[i] == 7'd23))) stage_ok[11] = 1'b0;
+    end
+    stage_ok[12] = !(slot_valid[0] && slot_age[0] >= 7'd8)
+                || (dut.d_win.bank == slot_bank[0] && dut.d_win.is_static == slot_static[0]);
+    stage_ok[13] = !(slot_valid[0] && slot_age[0] < 7'd8 && slot_valid[1])
+                || (dut.d_win.bank == slot_bank[1] && dut.d_win.is_static == slot_static[1]);
+
+    // Inverse transform
+    stage_ok[14] = dut.u_inv_transform.beat_active == |occupants(24, 54, 1'b0)
+                && dut.u_inv_transform.sum_valid == |occupants(24, 55, 1'b0)
+                && dut.e_valid == |occupants(41, 56, 1'b0);
+    for (int i = 0; i < SLOTS; i++) begin
+      if (aged(slot_valid[i], slot_age[i], 24, 54) && dut.u_inv_transform.beat_count != 5'(slot_age[i] - 7'd23)) stage_ok[15] = 1'b0;
+      if (aged(slot_valid[i], slot_age[i], 24, 55)
+          && (dut.u_inv_transform.sum_vertical != (slot_age[i] >= 7'd40)
+              || dut.u_inv_transform.sum_beat != 4'(slot_age[i] - 7'd24))) stage_ok[16] = 1'b0;
+      if (aged(slot_valid[i], slot_age[i], 41, 56) && dut.e_last != (slot_age[i] == 7'd56)) stage_ok[17] = 1'b0;
+    end
+    stage_ok[18] = !(slot_valid[0] && slot_age[0] >= 7'd9)
+                || (dut.u_inv_transform.block_win.bank == slot_bank[0] && dut.u_inv_transform.block_win.is_static == slot_static[0]);
+    stage_ok[19] = !(slot_valid[0] && slot_age[0] < 7'd9 && slot_valid[1])
+                || (dut.u_inv_transform.block_win.bank == slot_bank[1] && dut.u_inv_transform.block_win.is_static == slot_static[1]);
+    stage_ok[20] = !(slot_valid[0] && slot_age[0] >= 7'd24)
+                || (dut.e_win.bank == slot_bank[0] && dut.e_win.is_static == slot_static[0]);
+    stage_ok[21] = !(slot_valid[0] && slot_age[0] < 7'd24 && slot_valid[1])
+                || (dut.e_win.bank == slot_bank[1] && dut.e_win.is_static == slot_static[1]);
+
+    // Reconstruction
+    stage_ok[22] = dut.u_recon.delay_valid[0] == |occupants(42, 57, 1'b0)
+                && dut.u_recon.delay_valid[1] == |occupants(43, 58, 1'b0)
+                && dut.u_recon.delay_valid[2] == |occupants(44, 59, 1'b0)
+                && dut.u_recon.base_valid == |occupants(45, 60, 1'b0)
+                && dut.u_recon.update_valid == |occupants(46, 61, 1'b1)
+                && dut.u_recon.drain_active == |occupants(62, 77, 1'b1)
+                && dut.u_recon.out_full == (|occupants(46, 61, 1'b0) || |occupants(63, 78, 1'b1));
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int s = 0; s < 3; s++) begin
+        if (aged(slot_valid[i], slot_age[i], 42 + s, 57 + s)
+            && (dut.u_recon.delay_last[s] != (slot_age[i] == 7'(57 + s))
+                || dut.u_recon.delay_static[s] != slot_static[i]
+                || dut.u_recon.delay_bank[s] != slot_bank[i])) stage_ok[23] = 1'b0;
+      end
+      if (aged(slot_valid[i], slot_age[i], 45, 60)
+          && (dut.u_recon.base_last != (slot_age[i] == 7'd60)
+              || dut.u_recon.base_static != slot_static[i]
+              || dut.u_recon.base_bank != slot_bank[i])) stage_ok[24] = 1'b0;
+      if (aged(slot_valid[i], slot_age[i], 46, 61) && slot_static[i]
+          && (dut.u_recon.update_last != (slot_age[i] == 7'd61)
+              || dut.u_recon.update_bank != slot_bank[i])) stage_ok[25] = 1'b0;
+      if (aged(slot_valid[i], slot_age[i], 62, 77) && slot_static[i]
+          && (dut.u_recon.drain_count != 4'(slot_age[i] - 7'd62)
+              || dut.u_recon.drain_bank != slot_bank[i])) stage_ok[26] = 1'b0;
+      if ((aged(slot_valid[i], slot_age[i], 46, 61) || (aged(slot_valid[i], slot_age[i], 63, 78) && slot_static[i]))
+          && (dut.u_recon.out_last != (slot_static[i] ? slot_age[i] == 7'd78 : slot_age[i] == 7'd61)
+              || dut.u_recon.out_bank != slot_bank[i])) stage_ok[27] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      back_order : assert (back_ok && &stage_ok);
+    end
+  end
+`endif
+
+`ifdef CHECK_FRONT
+  // CANDIDATES AFTER THEIR LAST BEAT
+  // The two youngest candidates whose last beat the intake has taken, with
+  // their age in core cycles, bank and last-candidate flag. The costs of a
+  // candidate arrive at age COST_AGE, and the checks below tie every stage of
+  // the forward path and the decision to these.
+  localparam int CANDIDATES = 2;
+  localparam int COST_AGE = 29;
+  localparam int CANDIDATE_AGE_MAX = 63;
+
+  logic       candidate_seen [CANDIDATES];
+  logic [5:0] candidate_age [CANDIDATES];
+  logic       candidate_bank [CANDIDATES];
+  logic       candidate_last [CANDIDATES];
+  logic       last_beat;
+
+  assign last_beat = dut.u_cand_intake.accept && dut.u_cand_intake.beat == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      for (int i = 0; i < CANDIDATES; i++) begin
+        candidate_seen[i] <= 1'b0;
+        candidate_age[i] <= 6'd0;
+      end
+    end else begin
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (candidate_age[i] != 6'(CANDIDATE_AGE_MAX)) begin
+          candidate_age[i] <= candidate_age[i] + 6'd1;
+        end
+      end
+      if (last_beat) begin
+        for (int i = 1; i < CANDIDATES; i++) begin
+          candidate_seen[i] <= candidate_seen[i-1];
+          candidate_age[i] <= (candidate_age[i-1] == 6'(CANDIDATE_AGE_MAX)) ? candidate_age[i-1] : candidate_age[i-1] + 6'd1;
+          candidate_bank[i] <= candidate_bank[i-1];
+          candidate_last[i] <= candidate_last[i-1];
+        end
+        candidate_seen[0] <= 1'b1;
+        candidate_age[0] <= 6'd1;
+        candidate_bank[0] <= dut.u_cand_intake.use_bank;
+        candidate_last[0] <= dut.u_cand_intake.last_candidate;
+      end
+    end
+  end
+
+  function automatic logic [CANDIDATES-1:0] at_age(input int age);
+    logic [CANDIDATES-1:0] result;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      result[i] = candidate_seen[i] && candidate_age[i] == 6'(age);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [CANDIDATES-1:0] aged_between(input int low, input int high);
+    logic [CANDIDATES-1:0] result;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      result[i] = candidate_seen[i] && candidate_age[i] >= 6'(low) && candidate_age[i] <= 6'(high);
+    end
+    return result;
+  endfunction
+
+  // Blocks by state, oldest first: decided and waiting, last candidate in the
+  // forward path, and the block in the intake
+  logic [1:0] decided;
+  logic [1:0] pending;
+  logic       in_intake;
+  logic [1:0] queued;
+  logic [1:0] queue_used;
+
+  always_comb begin
+    decided = 2'(dut.win_valid) + 2'(dut.u_decision.held_valid);
+    pending = 2'd0;
+    queued = 2'd0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      pending = pending + 2'(aged_between(1, COST_AGE)[i] && candidate_last[i]);
+      queued = queued + 2'(aged_between(5, COST_AGE)[i]);
+    end
+    in_intake = dut.u_cand_intake.candidates != 3'd0;
+    queue_used = dut.u_decision.queue_write - dut.u_decision.queue_read;
+  end
+
+  logic [31:0] front_stage_ok;
+  logic        fwd_beat_ok;
+
+  // Beats between the intake and each transform's row pass
+  logic [3:0] beats_in_flight;
+
+  assign beats_in_flight = 4'(dut.u_cand_intake.d1_valid) + 4'(dut.u_cand_intake.d2_valid) + 4'(dut.res_valid);
+
+  always_comb begin
+    front_stage_ok = '1;
+
+    // Spacing and the intake's own beat count
+    front_stage_ok[0] = (!candidate_seen[1] || (candidate_seen[0] && (candidate_age[1] == 6'(CANDIDATE_AGE_MAX) || candidate_age[1] >= candidate_age[0] + 6'd16)))
+                     && (!candidate_seen[0] || candidate_age[0] == 6'(CANDIDATE_AGE_MAX) || candidate_age[0] >= 6'(dut.u_cand_intake.beat) + 6'd1)
+                     && (!candidate_seen[0] || candidate_age[0] != 6'd0);
+
+    // Intake delay line
+    front_stage_ok[1] = (dut.u_cand_intake.d1_valid && dut.u_cand_intake.d1_last) == |at_age(1)
+                     && (dut.u_cand_intake.d2_valid && dut.u_cand_intake.d2_last) == |at_age(2)
+                     && (dut.u_cand_intake.d3_valid && dut.u_cand_intake.d3_last) == |at_age(3)
+                     && dut.candidate_valid == |at_age(4)
+                     && (dut.res_valid && dut.res_last) == |at_age(3);
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (at_age(1)[i] && (dut.u_cand_intake.d1_closing.bank != candidate_bank[i] || dut.u_cand_intake.d1_closing.last != candidate_last[i])) front_stage_ok[2] = 1'b0;
+      if (at_age(2)[i] && (dut.u_cand_intake.d2_closing.bank != candidate_bank[i] || dut.u_cand_intake.d2_closing.last != candidate_last[i])) front_stage_ok[2] = 1'b0;
+      if (at_age(3)[i] && (dut.u_cand_intake.d3_closing.bank != candidate_bank[i] || dut.u_cand_intake.d3_closing.last != candidate_last[i])) front_stage_ok[2] = 1'b0;
+      if (at_age(4)[i] && (dut.candidate.bank != candidate_bank[i] || dut.candidate.last != candidate_last[i])) front_stage_ok[2] = 1'b0;
+    end
+
+    // Forward transforms and estimates, both forms alike
+    front_stage_ok[3] = (dut.u_fwd_ord.row_phase[0] && dut.u_fwd_ord.row_last) == |at_age(4)
+                     && (dut.u_fwd_ord.row_phase[1] && dut.u_fwd_ord.row_last) == |at_age(5)
+                     && dut.u_fwd_ord.column_active == |aged_between(6, 21)
+                     && dut.u_fwd_ord.pair_last == |at_age(22)
+                     && dut.fwd_ord_last == |at_age(23)
+                     && (dut.u_rd_ord.s1_valid && dut.u_rd_ord.s1_last) == |at_age(24)
+                     && (dut.u_rd_ord.s2_valid && dut.u_rd_ord.s2_last) == |at_age(25)
+                     && dut.u_rd_ord.s3_done == |at_age(26)
+                     && dut.u_rd_ord.s4_valid == |at_age(27)
+                     && dut.u_rd_ord.s5_valid == |at_age(28)
+                     && dut.cost_ord_valid == |at_age(29);
+    front_stage_ok[4] = (dut.u_fwd_bd.row_phase[0] && dut.u_fwd_bd.row_last) == |at_age(4)
+                     && (dut.u_fwd_bd.row_phase[1] && dut.u_fwd_bd.row_last) == |at_age(5)
+                     && dut.u_fwd_bd.column_active == |aged_between(6, 21)
+                     && dut.u_fwd_bd.pair_last == |at_age(22)
+                     && dut.fwd_bd_last == |at_age(23)
+                     && (dut.u_rd_bd.s1_valid && dut.u_rd_bd.s1_last) == |at_age(24)
+                     && (dut.u_rd_bd.s2_valid && dut.u_rd_bd.s2_last) == |at_age(25)
+                     && dut.u_rd_bd.s3_done == |at_age(26)
+                     && dut.u_rd_bd.s4_valid == |at_age(27)
+                     && dut.u_rd_bd.s5_valid == |at_age(28)
+                     && dut.cost_bd_valid == |at_age(29);
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (aged_between(6, 21)[i] && (dut.u_fwd_ord.column_count != 4'(candidate_age[i] - 6'd6)
+                                     || dut.u_fwd_bd.column_count != 4'(candidate_age[i] - 6'd6))) front_stage_ok[5] = 1'b0;
+    end
+    front_stage_ok[6] = dut.u_fwd_ord.beat == 4'(dut.u_cand_intake.beat - beats_in_flight)
+                     && dut.u_fwd_bd.beat == 4'(dut.u_cand_intake.beat - beats_in_flight);
+
+    // Decision queue
+    front_stage_ok[7] = 2'(queued) == queue_used && queued <= 2'd2;
+    // The older queued candidate sits at the read pointer
+    if (queued == 2'd1) begin
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (aged_between(5, COST_AGE)[i]
+            && (dut.u_decision.queue[dut.u_decision.queue_read].bank != candidate_bank[i]
+                || dut.u_decision.queue[dut.u_decision.queue_read].last != candidate_last[i])) front_stage_ok[8] = 1'b0;
+      end
+    end
+    if (queued == 2'd2) begin
+      if (dut.u_decision.queue[dut.u_decision.queue_read].bank != candidate_bank[1]
+          || dut.u_decision.queue[dut.u_decision.queue_read].last != candidate_last[1]
+          || dut.u_decision.queue[dut.u_decision.queue_read + 2'd1].bank != candidate_bank[0]
+          || dut.u_decision.queue[dut.u_decision.queue_read + 2'd1].last != candidate_last[0]) front_stage_ok[8] = 1'b0;
+    end
+
+    // Open blocks: decided, pending in the forward path, in the intake
+    front_stage_ok[9] = 3'(dut.u_decision.open_blocks) == 3'(decided) + 3'(pending) + 3'(in_intake)
+                     && (!dut.u_decision.held_valid || dut.win_valid);
+    front_stage_ok[10] = (!dut.win_valid || dut.win.bank == open_bank[0])
+                      && (!dut.u_decision.held_valid || dut.u_decision.held.bank == open_bank[1]);
+    // Pending blocks follow the decided ones, the younger candidate last
+    if (pending == 2'd1) begin
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (aged_between(1, COST_AGE)[i] && candidate_last[i] && candidate_bank[i] != open_bank[decided]) front_stage_ok[11] = 1'b0;
+      end
+    end
+    if (pending == 2'd2 && (candidate_bank[1] != open_bank[decided] || candidate_bank[0] != open_bank[decided + 2'd1])) front_stage_ok[11] = 1'b0;
+    front_stage_ok[12] = !in_intake || (dut.u_cand_intake.mb_bank == open_bank[decided + pending]);
+    // A candidate that is not its block's last belongs to the next younger
+    // block in the path, or to the block in the intake
+    if (aged_between(1, COST_AGE)[0] && !candidate_last[0]
+        && !(in_intake && candidate_bank[0] == dut.u_cand_intake.mb_bank)) front_stage_ok[13] = 1'b0;
+    if (aged_between(1, COST_AGE)[1] && !candidate_last[1]
+        && !(candidate_last[0] ? candidate_bank[1] == candidate_bank[0]
+                               : (in_intake && candidate_bank[1] == dut.u_cand_intake.mb_bank))) front_stage_ok[13] = 1'b0;
+    front_stage_ok[14] = !dut.u_cand_intake.aligned || open_count == 3'd0 || dut.u_cand_intake.mb_bank == open_bank[open_count - 3'd1];
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      front_order : assert (front_ok && &front_stage_ok);
+    end
+  end
+`elsif CHECK_BACK
+`else
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      front_order : assume (front_ok);
+      back_order : assume (back_ok);
+    end
+  end
+
+  // BLOCKS OF THE OTHER BANK
+  // A bank switch happens at a macroblock start whose block takes the other
+  // bank. Blocks of the previous bank are then the oldest in flight, and the
+  // blocks started since the switch are counted up to seven.
+  logic [2:0] new_blocks;
+  logic       current_bank;
+
+  assign current_bank = dut.u_regs.current_bank;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      new_blocks <= 3'd7;
+    end else if (start && start_bank != current_bank) begin
+      new_blocks <= 3'd1;
+    end else if (start && new_blocks != 3'd7) begin
+      new_blocks <= new_blocks + 3'd1;
+    end
+  end
+
+  logic       flight_bank [2*DEPTH];
+  logic [3:0] flight_count;
+  logic [3:0] bank_count [2];
+  logic [3:0] old_count;
+  logic       old_first;
+
+  always_comb begin
+    flight_count = 4'(path_count) + 4'(open_count);
+    for (int i = 0; i < 2 * DEPTH; i++) begin
+      flight_bank[i] = (i < int'(path_count)) ? path_bank[i < DEPTH ? i : 0]
+                     : open_bank[(i - int'(path_count)) >= 0 && (i - int'(path_count)) < DEPTH ? i - int'(path_count) : 0];
+    end
+    bank_count[0] = 4'd0;
+    bank_count[1] = 4'd0;
+    old_count = 4'd0;
+    old_first = 1'b1;
+    for (int i = 0; i < 2 * DEPTH; i++) begin
+      if (i < int'(flight_count)) begin
+        bank_count[flight_bank[i]] = bank_count[flight_bank[i]] + 4'd1;
+        if (flight_bank[i] != current_bank) begin
+          old_count = old_count + 4'd1;
+          if (i > 0 && flight_bank[i-1] == current_bank) begin
+            old_first = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  logic [7:0] top_ok;
+
+  always_comb begin
+    top_ok = '1;
+    top_ok[0] = dut.u_regs.blocks_in_flight[0] == bank_count[0] && dut.u_regs.blocks_in_flight[1] == bank_count[1];
+    top_ok[1] = old_first;
+    top_ok[2] = old_count == 4'd0 || (new_blocks != 3'd7 && flight_count >= old_count + 4'(new_blocks));
+    top_ok[3] = new_blocks == 3'd7
+             || (dut.u_cand_intake.aligned
+                 && (dut.u_cand_intake.expect_mb ? new_blocks >= 3'd6
+                                                 : new_blocks == dut.u_cand_intake.block + 3'(dut.u_cand_intake.candidates != 3'd0)));
+    top_ok[4] = dut.u_cand_intake.aligned || flight_count == 4'd0;
   end
 
   // MACROBLOCK START HELD ONLY BY THE BANK TERM
   // Every other condition of the intake's in_ready holds for a macroblock
   // start. The term ~(apply_pending & other_busy) of bank_ok then decides
-  // in_ready, so it must be 1 for the design to equal its mutant.
+  // in_ready, so it must be 1 for the design to equal its mutant. The block
+  // accounting above is checked with it.
   logic start_open;
 
   assign start_open = dut.u_cand_intake.bank_valid
@@ -115,8 +621,9 @@ module bank_ok_formal (
 
   always @(posedge clk) begin
     if (reset_seen) begin
-      bank_term_inert : assert (!(start_open && dut.u_regs.apply_pending && dut.u_regs.other_busy));
+      bank_term_inert : assert (!(start_open && dut.u_regs.apply_pending && dut.u_regs.other_busy) && &top_ok);
     end
   end
+`endif
 
 endmodule
