@@ -360,7 +360,7 @@ module bank_ok_formal #(
   // candidate arrive at age COST_AGE, and the checks below tie every stage of
   // the forward path and the decision to these.
   localparam int CANDIDATES = 2;
-  localparam int COST_AGE = (SAMPLES_PER_CYCLE == 4) ? 29 : 61;
+  localparam int COST_AGE = (SAMPLES_PER_CYCLE == 4) ? 29 : 49;
   localparam int RESIDUAL_AGE = (SAMPLES_PER_CYCLE == 4) ? 3 : 4;
   localparam int CANDIDATE_AGE_MAX = 63;
 
