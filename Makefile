@@ -204,3 +204,4 @@ include tests/checks.mk
 include tests/bench.mk
 include ci.mk
 include flow/handoff.mk
+include formal/formal.mk
