@@ -1312,11 +1312,12 @@ module cappadocia_rdo_tb;
     // may still serve A's last block in the winner path. One-candidate static
     // blocks and stalls on the output ports keep that block late. C must take
     // the new settings, whether the intake has to wait for A's bank or not.
-    task automatic test_apply_busy();
+    task automatic check_apply_busy();
       settings_t s;
       s = typical_settings();
       s.static_sad = 16383;
-      bring_up(s);
+      write_settings(s);
+      apply_settings();
       latency_checks = 1;
       for (int round = 0; round < 8; round++) begin
         int serial;
@@ -1347,6 +1348,11 @@ module cappadocia_rdo_tb;
         if (mb_serial != serial + 1) fail("second APPLY set after macroblock C started");
         wait_apply_taken();
         if (mb_serial != serial + 2) fail($sformatf("second set reached macroblock %0d of 4", mb_serial - serial));
+
+        // The stall has served once C holds its bank, so the rest drains at
+        // full rate.
+        rec_ready_percent = 100;
+        lvl_ready_percent = 100;
         wait_idle();
       end
       rec_ready_percent = 100;
@@ -1454,7 +1460,7 @@ module cappadocia_rdo_tb;
       check_counters();
     endtask
 
-    // DR-03: settings banks, and APPLY refused until the copy
+    // DR-03 and DR-24: settings banks, and APPLY refused until the copy
     task automatic test_settings();
       settings_t s;
       int refused;
@@ -1519,6 +1525,8 @@ module cappadocia_rdo_tb;
 
       wait_idle();
       check_counters();
+
+      check_apply_busy();
     endtask
 
     // DR-05 and DR-06: core reset alone, banks cleared until APPLY
@@ -2221,7 +2229,8 @@ module cappadocia_rdo_tb;
 
     // DR-12: extreme residuals of both forms, the sign pattern of every basis
     // product in both polarities. DR-01: a single nonzero level in every
-    // position.
+    // position. The positions check goes first, so that a model fault shows
+    // in its amplitude bound before any level comparison stops the run.
     task automatic test_extremes();
       macroblock_plan plans [$];
       settings_t plan_settings [$];
@@ -2230,10 +2239,14 @@ module cappadocia_rdo_tb;
       int blocks;
       int overshoot_high;
       int overshoot_low;
+      int wins_before [2];
 
       s = settings_zero();
       bring_up(s);
       latency_checks = 1;
+      check_positions();
+
+      wins_before = wins_form;
 
       blocks = 0;
       while (blocks < 132) begin
@@ -2302,8 +2315,10 @@ module cappadocia_rdo_tb;
         blocks++;
       end
       run_plan(plans, plan_settings);
-      $display("extreme patterns: ordinary wins %0d, difference wins %0d", wins_form[0], wins_form[1]);
-      if (wins_form[0] < 20 || wins_form[1] < 20) fail("extreme patterns did not reach the output in both forms");
+      $display("extreme patterns: ordinary wins %0d, difference wins %0d", wins_form[0] - wins_before[0],
+               wins_form[1] - wins_before[1]);
+      if (wins_form[0] - wins_before[0] < 20 || wins_form[1] - wins_before[1] < 20)
+        fail("extreme patterns did not reach the output in both forms");
 
       // The exact basis product has one nonzero coefficient, so the winner
       // carries a single level; the other form gets a noisy prediction.
@@ -2469,15 +2484,14 @@ module cappadocia_rdo_tb;
       return error * reference::quant_constant(qp, v, u) <= step;
     endfunction
 
-    task automatic test_positions();
+    task automatic check_positions();
       macroblock_plan plans [$];
       settings_t plan_settings [$];
       int qps [3];
       int checked;
       qps = '{4, 28, 51};
       checked = 0;
-      bring_up(typical_settings());
-      latency_checks = 1;
+      single_level_blocks = 0;
 
       for (int n = 0; n < 3; n++) begin
         for (int k = 0; k < 66; k++) begin
@@ -2767,8 +2781,6 @@ module cappadocia_rdo_tb;
       "extremes": sequences.test_extremes();
       "static": sequences.test_static();
       "protocol": sequences.test_protocol();
-      "positions": sequences.test_positions();
-      "apply_busy": sequences.test_apply_busy();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 

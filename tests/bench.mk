@@ -6,11 +6,8 @@ BENCH_RUN_SECONDS = 60
 BENCH_VERILATOR = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module cappadocia_rdo_tb -o bench
 
-# Runs as NAME:SEED, the sign-off list first. The sign-off list is full, so the
-# runs after it are run here only.
-BENCH_SIGNOFF_RUNS := $(shell python3 -c 'import json, re; print(" ".join(":".join(re.match(r"[+]test=(\w+) [+]seed=(\d+)", p).groups()) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_EXTRA_RUNS = positions:13 apply_busy:14
-BENCH_RUNS = $(BENCH_SIGNOFF_RUNS) $(BENCH_EXTRA_RUNS)
+# Runs as NAME:SEED, the same list as the sign-off bench
+BENCH_RUNS := $(shell python3 -c 'import json, re; print(" ".join(":".join(re.match(r"[+]test=(\w+) [+]seed=(\d+)", p).groups()) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 .PHONY: bench-runs bench-four-state bench-positions-fails
 .PRECIOUS: $(BENCH_BUILD)/spc%/obj/bench
@@ -52,8 +49,9 @@ $(BENCH_BUILD)/four_state_spc%/runs.log: $(RTL_FILES) $(BENCH_FILES) $(KIT_MODEL
 
 # UNNORMALIZED QUANTIZER
 # The model's position scale is flattened to 32768 in a copy of the bench, so the
-# amplitude bound of the positions run must fail.
+# amplitude bound of the positions check, which opens the extremes run, must fail.
 POSITIONS_CASE = tests/cases/flat_position_scale.patch
+POSITIONS_RUN = +test=extremes +seed=10
 
 $(BENCH_BUILD)/positions_fails/positions.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(POSITIONS_CASE)
 	rm -rf $(@D)
@@ -61,6 +59,6 @@ $(BENCH_BUILD)/positions_fails/positions.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM
 	cp --parents $(BENCH_FILES) $(@D)
 	patch -p1 -d $(@D) < $(POSITIONS_CASE)
 	$(call bench_build,$(@D),2,$(addprefix $(@D)/,$(BENCH_FILES)))
-	timeout $(BENCH_RUN_SECONDS) $(@D)/obj/bench +test=positions +seed=13 +period_ns=$(BENCH_PERIOD_NS) > $@.new 2>&1 || true
+	timeout $(BENCH_RUN_SECONDS) $(@D)/obj/bench $(POSITIONS_RUN) +period_ns=$(BENCH_PERIOD_NS) > $@.new 2>&1 || true
 	! $(call bench_passed,$@.new)
 	grep -m1 'beyond one step' $@.new && mv $@.new $@
