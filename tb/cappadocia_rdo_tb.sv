@@ -80,6 +80,89 @@ module cappadocia_rdo_tb;
     endfunction
   endclass
 
+  // PORT REGISTER MIRROR
+  // Finds from the port alone the rising edge at which the logic behind a
+  // port register takes each beat. Ready is low exactly while the register's
+  // second entry is full, so a take shows in every cycle in which a beat
+  // arrives or the second entry is full. In a cycle with neither it is only
+  // bounded, and the bound closes when the next beat arrives.
+  localparam int NEVER = 32'h7FFF_FFFF;
+
+  class port_mirror;
+    int transfer_cycle [$];
+    int take_first [$];         // earliest edge at which each beat can have been taken
+    int take_last [$];          // latest such edge, NEVER where it can still be later
+    bit lost_step = 0;
+    int held;                   // beats in the register
+    int front;                  // log index of the oldest held beat
+    bit maybe_taken;            // the oldest held beat may be gone already
+    int maybe_edge;
+    bit last_transfer;
+    bit running = 0;
+
+    // The register is empty when its logic leaves reset.
+    function void start();
+      held = 0;
+      front = take_first.size();
+      maybe_taken = 0;
+      last_transfer = 0;
+      running = 1;
+    endfunction
+
+    // At the edge where the reset takes hold every held beat is lost, except
+    // that the oldest may have been taken at or before that edge.
+    function void stop(int reset_edge);
+      if (!running) return;
+      held += last_transfer;
+      for (int j = front; j < front + held; j++) begin
+        take_first[j] = (j == front && maybe_taken) ? maybe_edge : reset_edge;
+        take_last[j] = NEVER;
+      end
+      running = 0;
+    endfunction
+
+    function void take(int taken_edge);
+      take_first[front] = maybe_taken ? maybe_edge : taken_edge;
+      take_last[front] = taken_edge;
+      if (take_first[front] < transfer_cycle[front] + 2) lost_step = 1;
+      front++;
+      held--;
+      maybe_taken = 0;
+    endfunction
+
+    // Called at the falling edge of each cycle with the port's ready and
+    // transfer; settles the cycle before. Returns 0 where ready disagrees, or
+    // where a beat would be taken before the edge after its transfer.
+    function bit step(int cycle_now, bit ready, bit transfer);
+      bit full;
+      bit agrees;
+      agrees = 1;
+      if (running) begin
+        full = !ready;
+        if (held > 0) begin
+          if (held == 2 || last_transfer) begin
+            if (!full) take(cycle_now);
+            else maybe_taken = 0;
+          end else if (!maybe_taken) begin
+            maybe_taken = 1;
+            maybe_edge = cycle_now;
+          end
+        end
+        held += last_transfer;
+        if (held > 0 && (held == 2) != full) agrees = 0;
+        if (lost_step) agrees = 0;
+        lost_step = 0;
+        last_transfer = transfer;
+      end
+      if (transfer) begin
+        transfer_cycle.push_back(cycle_now);
+        take_first.push_back(NEVER);
+        take_last.push_back(NEVER);
+      end
+      return agrees;
+    endfunction
+  endclass
+
   // EXPECTED BLOCK
   class choice_group;
     int choice = -1;
@@ -272,7 +355,21 @@ module cappadocia_rdo_tb;
   int cand_release_cycle = 0;
   int src_accepted = 0;
   int src_accept_cycle [$];
-  int cand_accept_cycle [$];
+
+  // EVENT LOG
+  // Events per beat, in the order of the mirrors' logs, and per decided block
+  // the edge at which it entered the winner path.
+  port_mirror src_mirror = new();
+  port_mirror cand_mirror = new();
+  int src_error_log [$];
+  int cand_error_log [$];
+  int cand_start_log [$];
+  int cand_block_end_log [$];
+  int block_edge_log [$];
+  bit block_exact_log [$];
+  bit block_static_log [$];
+  bit block_bd_log [$];
+  bit level_port_free = 0;      // lvl_ready high since the last core reset
   int lvl_ready_percent = 100;
   bit lvl_ready_low = 0;
   int rec_ready_percent = 100;
@@ -422,8 +519,13 @@ module cappadocia_rdo_tb;
 
   always @(negedge clk) begin
     src_take = monitors_on && src_valid && src_ready;
+    if (!rst_n && cycle >= core_reset_edge) src_mirror.stop(core_reset_edge);
+    if (!src_mirror.step(cycle, src_ready, src_take)) fail("src_ready disagrees with the port register's fill");
     if (src_take) begin
-      if (source.accept(src_data, src_last)) regs.count(CNT_SRC_ERRORS);
+      bit error;
+      error = source.accept(src_data, src_last);
+      if (error) regs.count(CNT_SRC_ERRORS);
+      src_error_log.push_back(error);
       src_accepted++;
       src_accept_cycle.push_back(cycle);
     end
@@ -452,10 +554,14 @@ module cappadocia_rdo_tb;
 
   always @(negedge clk) begin
     cand_take = monitors_on && cand_valid && cand_ready;
-    if (cand_take) cand_accept_cycle.push_back(cycle);
+    if (!rst_n && cycle >= core_reset_edge) cand_mirror.stop(core_reset_edge);
+    if (!cand_mirror.step(cycle, cand_ready, cand_take)) fail("cand_ready disagrees with the port register's fill");
     if (cand_take) begin
       if (rst_n && !regs.has_bank) fail("candidate beat accepted while the core holds no settings bank");
       intake.accept(cand_data);
+      cand_error_log.push_back(intake.errors);
+      cand_start_log.push_back(intake.candidate_start);
+      cand_block_end_log.push_back(intake.block_done);
       if (intake.errors > 0) regs.count(CNT_CAND_ERRORS, intake.errors);
       if (intake.mb_start) on_macroblock_start();
       if (intake.candidate_done) regs.count(CNT_CANDIDATES);
@@ -494,6 +600,7 @@ module cappadocia_rdo_tb;
   int core_reset_length = 0;
   bit core_reset_busy = 0;
   int core_reset_fall_cycle = 0;
+  int core_reset_edge = 0;      // R, where the core's registers take the reset
   bit axil_reset_request = 0;
   bit axil_reset_odd = 0;
   real axil_reset_fraction = 0.5;
@@ -506,6 +613,9 @@ module cappadocia_rdo_tb;
       #(period_ns * core_reset_fraction);
       rst_n = 0;
       core_reset_fall_cycle = cycle;
+
+      // test mode bypasses the synchronizer
+      core_reset_edge = cycle + (test_mode ? 1 : 3);
       flush_streams();
       regs.core_reset();
       if (regs.has_bank) copy_bank();
@@ -618,6 +728,10 @@ module cappadocia_rdo_tb;
         end
 
         if (lvl_index == 0) begin
+          block_edge_log.push_back(entry.header_cycle - 1);
+          block_exact_log.push_back(level_port_free && entry.header_cycle == cycle && entry.option_count == 1);
+          block_static_log.push_back(entry.option[0].is_static);
+          block_bd_log.push_back(entry.option[0].form);
           header_cycles.push_back(entry.header_cycle);
           if (latency_checks && entry.header_idle) begin
             int decision;
@@ -792,6 +906,9 @@ module cappadocia_rdo_tb;
   endfunction
 
   function automatic void core_reset_released();
+    src_mirror.start();
+    cand_mirror.start();
+    level_port_free = 0;
     lvl_queue.delete();
     rec_queue.delete();
     lvl_index = 0;
@@ -1610,47 +1727,114 @@ module cappadocia_rdo_tb;
       check_counters();
 
       reset_against_events();
+      reset_against_traffic();
       push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT, 25);
       wait_idle();
       check_counters();
     endtask
 
-    // DR-25: a protocol error counts when its beat is taken one edge after its
-    // transfer, and is handed over at the next rising axil_clk edge A with
-    // A - 2 <= taken <= A - 1. It reaches the counter when A + 2 <= R, where R
-    // is the third rising clk edge after rst_n falls. Rising axil_clk edges
-    // are the odd values of cycle.
-    function automatic int events_before_reset(int accept_cycles [$], int first, int reset_edge);
+    // DR-25: an event at edge t is handed over at the next rising axil_clk
+    // edge A with A - 2 <= t <= A - 1, and reaches its counter when
+    // A + 2 <= R, where R is the third rising clk edge after rst_n falls.
+    // Rising axil_clk edges are the odd values of cycle.
+    function automatic bit counted_at(int event_edge, int reset_edge);
+      int handover;
+      handover = (event_edge % 2 == 0) ? event_edge + 1 : event_edge + 2;
+      return handover + 2 <= reset_edge;
+    endfunction
+
+    // Events whose edge lies just inside or just outside the cut, by kind
+    localparam string EVENT_KINDS [4] = '{"source error", "candidate error", "candidate", "block"};
+    int cut_inside [4] = '{default: 0};
+    int cut_outside [4] = '{default: 0};
+
+    function automatic void note_cut(int kind, int event_edge, int reset_edge);
+      if (counted_at(event_edge, reset_edge) && !counted_at(event_edge + 1, reset_edge)) cut_inside[kind]++;
+      if (!counted_at(event_edge, reset_edge) && counted_at(event_edge - 1, reset_edge)) cut_outside[kind]++;
+    endfunction
+
+    // Events of the beats logged from index first on that reach their counter.
+    function automatic int beat_events_counted(port_mirror port, int events [$], int first, int reset_edge, int kind,
+                                               string name);
       int count;
       count = 0;
-      for (int j = first; j < accept_cycles.size(); j++) begin
-        int taken;
-        int handover;
-        taken = accept_cycles[j] + 2;
-        handover = (taken % 2 == 0) ? taken + 1 : taken + 2;
-        if (handover + 2 <= reset_edge) count++;
+      for (int j = first; j < events.size(); j++) begin
+        if (events[j] == 0) continue;
+        if (port.take_last[j] != NEVER && counted_at(port.take_last[j], reset_edge)) begin
+          count += events[j];
+        end else if (counted_at(port.take_first[j], reset_edge)) begin
+          fatal($sformatf("%s: beat %0d was taken between edges %0d and %0d, too loosely known for a reset at %0d",
+                          name, j - first, port.take_first[j], port.take_last[j], reset_edge));
+        end
+        if (port.take_first[j] == port.take_last[j]) note_cut(kind, port.take_first[j], reset_edge);
       end
       return count;
     endfunction
 
-    task automatic reset_against_events();
+    // Decided, static and difference-form blocks from header first on.
+    function automatic void block_events_counted(int first, int reset_edge, output int blocks, output int statics,
+                                                 output int differences);
+      blocks = 0;
+      statics = 0;
+      differences = 0;
+      for (int j = first; j < block_edge_log.size(); j++) begin
+        if (!block_exact_log[j]) fatal($sformatf("header %0d left the level port late, so its edge is not known", j));
+        note_cut(3, block_edge_log[j], reset_edge);
+        if (!counted_at(block_edge_log[j], reset_edge)) continue;
+        blocks++;
+        statics += block_static_log[j];
+        differences += block_bd_log[j];
+      end
+    endfunction
+
+    task automatic expect_counter(logic [11:0] addr, int index, longint unsigned expected, int reset_edge);
       logic [31:0] value;
       logic [1:0] resp;
+      axi_read(addr, value, resp);
+      if (value != 32'(expected))
+        fail($sformatf("counter %03h is %0d after a core reset at edge %0d, expected %0d", addr, value, reset_edge,
+                       expected));
+      regs.counter[index] = 32'(expected);
+    endtask
+
+    // Reads all six counters against the events counted before the reset,
+    // on top of what they held when the logs were marked.
+    task automatic expect_counters(longint unsigned base [6], int src_first, int cand_first, int block_first,
+                                   int reset_edge);
+      int blocks;
+      int statics;
+      int differences;
+      block_events_counted(block_first, reset_edge, blocks, statics, differences);
+      expect_counter(ADDR_SRC_ERRORS, CNT_SRC_ERRORS,
+                     base[CNT_SRC_ERRORS] + beat_events_counted(src_mirror, src_error_log, src_first, reset_edge, 0,
+                                                                "source"), reset_edge);
+      expect_counter(ADDR_CAND_ERRORS, CNT_CAND_ERRORS,
+                     base[CNT_CAND_ERRORS] + beat_events_counted(cand_mirror, cand_error_log, cand_first, reset_edge,
+                                                                 1, "candidate"), reset_edge);
+      expect_counter(ADDR_CANDIDATES, CNT_CANDIDATES,
+                     base[CNT_CANDIDATES] + beat_events_counted(cand_mirror, cand_start_log, cand_first, reset_edge,
+                                                                2, "candidate"), reset_edge);
+      expect_counter(ADDR_BLOCKS, CNT_BLOCKS, base[CNT_BLOCKS] + blocks, reset_edge);
+      expect_counter(ADDR_STATIC_BLOCKS, CNT_STATIC_BLOCKS, base[CNT_STATIC_BLOCKS] + statics, reset_edge);
+      expect_counter(ADDR_BD_WINS, CNT_BD_WINS, base[CNT_BD_WINS] + differences, reset_edge);
+      counters_known = 1;
+    endtask
+
+    task automatic reset_against_events();
       for (int k = 0; k < 8; k++) begin
+        longint unsigned base [6];
         int src_first;
         int cand_first;
-        int reset_edge;
-        int expected_src;
-        int expected_cand;
+        int block_first;
         core_reset_pulse(CORE_RESET_CYCLES, 0.5, 0);
         apply_settings();
-        reg_write(ADDR_SRC_ERRORS, 0);
-        reg_write(ADDR_CAND_ERRORS, 0);
         wait_cycles(8);
 
         // bad source beats and unaligned candidate beats, one of each a cycle
-        src_first = src_accept_cycle.size();
-        cand_first = cand_accept_cycle.size();
+        base = regs.counter;
+        src_first = src_error_log.size();
+        cand_first = cand_error_log.size();
+        block_first = block_edge_log.size();
         push_bad_sources(60);
         for (int j = 0; j < 60; j++) begin
           logic [71:0] junk;
@@ -1658,26 +1842,120 @@ module cappadocia_rdo_tb;
           junk[69] = 0;
           cand_queue.push_back(junk);
         end
-        while (src_accept_cycle.size() < src_first + 20) @(posedge clk);
+        while (src_error_log.size() < src_first + 20) @(posedge clk);
         wait_cycles(k % 4);
         core_reset_pulse(CORE_RESET_CYCLES, 0.15 + 0.1 * k, k / 4);
-        reset_edge = core_reset_fall_cycle + 3;
-        expected_src = events_before_reset(src_accept_cycle, src_first, reset_edge);
-        expected_cand = events_before_reset(cand_accept_cycle, cand_first, reset_edge);
         wait_cycles(20);
+        expect_counters(base, src_first, cand_first, block_first, core_reset_edge);
+      end
+      apply_settings();
+    endtask
 
-        axi_read(ADDR_SRC_ERRORS, value, resp);
-        if (value != 32'(expected_src))
-          fail($sformatf("SRC_ERRORS %0d after a core reset at edge %0d, expected %0d of %0d beats", value, reset_edge,
-                         expected_src, src_accept_cycle.size() - src_first));
-        axi_read(ADDR_CAND_ERRORS, value, resp);
-        if (value != 32'(expected_cand))
-          fail($sformatf("CAND_ERRORS %0d after a core reset at edge %0d, expected %0d of %0d beats", value,
-                         reset_edge, expected_cand, cand_accept_cycle.size() - cand_first));
-        regs.counter[CNT_SRC_ERRORS] = expected_src;
-        regs.counter[CNT_CAND_ERRORS] = expected_cand;
-        reg_check(ADDR_BLOCKS);
-        reg_check(ADDR_CANDIDATES);
+    // Waits for the count-th candidate beat from log index first on that
+    // starts a candidate, or with block_end set, that ends a block.
+    task automatic wait_for_beat(bit block_end, int first, int count, output int index);
+      int seen;
+      int scanned;
+      int start;
+      seen = 0;
+      scanned = first;
+      start = cycle;
+      forever begin
+        while (scanned < cand_start_log.size()) begin
+          if (block_end ? cand_block_end_log[scanned] : cand_start_log[scanned]) begin
+            seen++;
+            if (seen == count) begin
+              index = scanned;
+              return;
+            end
+          end
+          scanned++;
+        end
+        @(negedge clk);
+        #(period_ns * SKEW);
+        if (cycle - start > IDLE_TIMEOUT) fatal("the candidate stream stopped before the reset's trigger");
+      end
+    endtask
+
+    // Starts a core reset of minimum length at the given rising edge.
+    task automatic core_reset_at(int fall_cycle, real fraction);
+      if (cycle > fall_cycle - 1) fatal($sformatf("core reset at edge %0d asked for too late", fall_cycle));
+      while (cycle < fall_cycle - 1) @(negedge clk);
+      core_reset_length = CORE_RESET_CYCLES;
+      core_reset_fraction = away_from_sampling(fraction);
+      core_reset_odd = fall_cycle % 2;
+      core_reset_busy = 1;
+      core_reset_request = 1;
+      while (core_reset_busy) @(negedge clk);
+      if (core_reset_fall_cycle != fall_cycle) fatal("core reset started at the wrong edge");
+    endtask
+
+    // Blocks and candidates on their way to the counters when a core reset
+    // lands. The candidate stream runs without a gap up to the reset, so that
+    // cand_ready shows each edge at which the intake takes a beat, and the
+    // level port never stalls, so that each header leaves one edge after its
+    // block enters the winner path. The reset is aimed at the cut: even trials
+    // at a block, which enters the winner path FWD_DEPTH - 1 edges after the
+    // intake takes its last beat, odd ones at a candidate, whose first beat is
+    // taken one edge after its transfer, plus the pacing's wait in a full port
+    // register. The aim only sets where the cut falls; the counts come from
+    // the edges seen.
+    task automatic reset_against_traffic();
+      for (int k = 0; k < 8; k++) begin
+        longint unsigned base [6];
+        int src_first;
+        int cand_first;
+        int block_first;
+        int predicted;
+        int reset_edge;
+        core_reset_pulse(CORE_RESET_CYCLES, 0.5, 0);
+        apply_settings();
+        level_port_free = 1;
+        base = regs.counter;
+        src_first = src_error_log.size();
+        cand_first = cand_error_log.size();
+        block_first = block_edge_log.size();
+
+        // a cycle's shift in every other pair of trials puts the events on the
+        // other parity of edges
+        wait_cycles((k / 2) % 2);
+        for (int m = 0; m < 2; m++) push_macroblock(CANDIDATE_LIMIT, CANDIDATE_LIMIT + 1, 40);
+        // The trigger beat is found in the logs, which a sequence sees in the
+        // cycle of the transfer. A counter kept beside them was seen up to two
+        // cycles late in this simulator.
+        if (k % 2 == 0) begin
+          int index;
+          int start;
+          wait_for_beat(1, cand_first, 1 + (k / 2) % 2, index);
+          start = cycle;
+          while (cand_mirror.take_last[index] == NEVER) begin
+            @(negedge clk);
+            if (cycle - start > 8) fatal("the last beat of a block was not seen taken");
+          end
+          predicted = cand_mirror.take_last[index] + FWD_DEPTH - 1;
+        end else begin
+          int index;
+          wait_for_beat(0, cand_first, 3 + k / 2, index);
+          predicted = cand_mirror.transfer_cycle[index] + 2 + FWD_DEPTH_WAIT;
+        end
+
+        // An even edge is the last counted for R three or four edges later,
+        // an odd edge the first dropped for R two or three edges later. The
+        // candidate aim leaves a cycle, because this process may only see the
+        // transfer at the next falling edge.
+        if (k % 2 == 0) reset_edge = predicted + ((predicted % 2) ? 2 : 3) + (k / 4);
+        else reset_edge = predicted + ((predicted % 2) ? 3 : 3 + (k / 4));
+        core_reset_at(reset_edge - 3, 0.2 + 0.08 * k);
+        level_port_free = 0;
+        wait_cycles(20);
+        expect_counters(base, src_first, cand_first, block_first, core_reset_edge);
+      end
+      $display("events next to the cut, inside and outside: source errors %0d %0d, candidate errors %0d %0d, candidates %0d %0d, blocks %0d %0d",
+               cut_inside[0], cut_outside[0], cut_inside[1], cut_outside[1], cut_inside[2], cut_outside[2],
+               cut_inside[3], cut_outside[3]);
+      for (int kind = 0; kind < 4; kind++) begin
+        if (cut_inside[kind] == 0 || cut_outside[kind] == 0)
+          fail($sformatf("no %s fell on each side of a reset's cut", EVENT_KINDS[kind]));
       end
       apply_settings();
     endtask

@@ -665,6 +665,7 @@ package rdo_model;
 
     // events of the latest beat
     int errors;
+    bit candidate_start;
     bit mb_start;
     bit candidate_done;
     bit block_done;
@@ -687,6 +688,7 @@ package rdo_model;
 
     function void accept(logic [71:0] data);
       errors = 0;
+      candidate_start = 0;
       mb_start = 0;
       candidate_done = 0;
       block_done = 0;
@@ -712,6 +714,7 @@ package rdo_model;
         end
         count++;
         if (count > limit) errors++;
+        candidate_start = 1;
         current = new();
         current.mode = int'(data[67:64]);
         last_flag = data[68];
@@ -734,6 +737,9 @@ package rdo_model;
         end
       end
       beat = (beat + 1) % BEATS_PER_BLOCK;
+
+      // at most one error is counted per beat
+      if (errors > 1) errors = 1;
     endfunction
 
     function void take_candidates(output candidate list [$]);

@@ -9,12 +9,13 @@ BENCH_VERILATOR = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fata
 # Runs as NAME:SEED, the same list as the sign-off bench
 BENCH_RUNS := $(shell python3 -c 'import json, re; print(" ".join(":".join(re.match(r"[+]test=(\w+) [+]seed=(\d+)", p).groups()) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench-runs bench-four-state bench-positions-fails
+.PHONY: bench-runs bench-four-state bench-positions-fails bench-reset-rule-fails
 .PRECIOUS: $(BENCH_BUILD)/spc%/obj/bench
 
 bench-runs: $(foreach value,$(BENCH_VALUES),$(BENCH_BUILD)/spc$(value)/runs.log)
 bench-four-state: $(foreach value,$(BENCH_VALUES),$(BENCH_BUILD)/four_state_spc$(value)/runs.log)
 bench-positions-fails: $(BENCH_BUILD)/positions_fails/positions.log
+bench-reset-rule-fails: $(BENCH_BUILD)/reset_rule_fails/core_reset.log
 
 # $(call bench_build,FOLDER,SAMPLES_PER_CYCLE,BENCH FILES)
 bench_build = $(BENCH_VERILATOR) -DRDO_SAMPLES_PER_CYCLE=$(2) -Mdir $(1)/obj $(addprefix -v ,$(CELL_MODELS)) \
@@ -62,3 +63,22 @@ $(BENCH_BUILD)/positions_fails/positions.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM
 	timeout $(BENCH_RUN_SECONDS) $(@D)/obj/bench $(POSITIONS_RUN) +period_ns=$(BENCH_PERIOD_NS) > $@.new 2>&1 || true
 	! $(call bench_passed,$@.new)
 	grep -m1 'beyond one step' $@.new && mv $@.new $@
+
+# SHIFTED HAND-OVER RULE
+# The bench's rule for events at a core reset is moved by one cycle (the core
+# handing over the cycles that begin at A - 1 and A) in a copy of the bench,
+# which also reports every error. The core_reset run must then fail on the
+# BLOCKS and CANDIDATES counters as well as on the error counters.
+RESET_RULE_CASE = tests/cases/handover_window_shifted.patch
+RESET_RULE_RUN = +test=core_reset +seed=6
+
+$(BENCH_BUILD)/reset_rule_fails/core_reset.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(RESET_RULE_CASE)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents $(BENCH_FILES) $(@D)
+	patch -p1 -d $(@D) < $(RESET_RULE_CASE)
+	$(call bench_build,$(@D),2,$(addprefix $(@D)/,$(BENCH_FILES)))
+	timeout $(BENCH_RUN_SECONDS) $(@D)/obj/bench $(RESET_RULE_RUN) +period_ns=$(BENCH_PERIOD_NS) > $@.new 2>&1 || true
+	! $(call bench_passed,$@.new)
+	grep -m1 'counter 040 is' $@.new
+	grep -m1 'counter 044 is' $@.new && mv $@.new $@
