@@ -370,6 +370,7 @@ module cappadocia_rdo_tb;
   bit block_static_log [$];
   bit block_bd_log [$];
   bit level_port_free = 0;      // lvl_ready high since the last core reset
+  int core_reset_edge = 0;      // R, where the core's registers take the reset
   int lvl_ready_percent = 100;
   bit lvl_ready_low = 0;
   int rec_ready_percent = 100;
@@ -600,7 +601,6 @@ module cappadocia_rdo_tb;
   int core_reset_length = 0;
   bit core_reset_busy = 0;
   int core_reset_fall_cycle = 0;
-  int core_reset_edge = 0;      // R, where the core's registers take the reset
   bit axil_reset_request = 0;
   bit axil_reset_odd = 0;
   real axil_reset_fraction = 0.5;
