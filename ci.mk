@@ -15,11 +15,12 @@ ci_step = @echo "ci: $(1)"; start=$$(date +%s); $(MAKE) --no-print-directory $(2
 
 ci:
 	$(call ci_step,sign-off of the sources,ci-signoff)
+	$(call ci_step,bench at both sample rates,bench-runs bench-four-state)
 	$(call ci_step,flow through stitching,ci-flow)
 	$(call ci_step,equivalence of the stitched netlist,equivalence)
 	$(call ci_step,early sign-off of the stitched layout,ci-early)
 	$(call ci_step,floorplan and scan check,$(BUILD)/stitch/floorplan_check.log)
-	$(call ci_step,checks on bad inputs,test-checks equivalence-fails)
+	$(call ci_step,checks on bad inputs,test-checks equivalence-fails bench-positions-fails bench-reset-rule-fails)
 
 # SIGN-OFF
 ci-signoff:

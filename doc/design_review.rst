@@ -180,3 +180,112 @@ Second review
      - While ``APPLY`` reads 1, writes to the settings and to ``CTRL`` are
        refused with SLVERR and change nothing.
      - ``settings`` (writes while pending, a write in the copy cycle).
+
+Review after the first full pass
+--------------------------------
+
+The first full pass closed at four samples a cycle with a quantizer that had
+no position scale. The plan was changed in three places (sizing, quantizer
+normalization, SRAM clock lead) and the changes were reviewed again by a
+reviewer who had only the requirements and the plan. DR-17 to DR-19 come
+from reading what had landed, the rest from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-17
+     - The first synthesis at four samples a cycle counted 66,779 logic cells
+       against about 33,000, and the value 2 had never been built although
+       the plan sets the parameter to come nearest that size.
+     - high
+     - The forward path was built at 2. Both values were synthesized with
+       the same settings and the default became 2 (66,597 against 72,409
+       logic cells with the normalized quantizer). The specification states
+       that size as the corrected planned size.
+     - Run record 009 (trial syntheses by unit); ``make bench-runs`` runs
+       every bench run at both values.
+   * - DR-18
+     - The quantizer had no position scale while the decoder's dequantizer is
+       flat, so a lone (1, 1) coefficient came back at (442/512)^2, about 75%
+       of its amplitude, at every QP.
+     - high
+     - The quantizer constant combines the QP step with the position scale
+       of the class pair, from a table registered ahead of the multiplier.
+     - ``extremes``, which opens with a single-basis residual at every
+       position at QP 4, 28 and 51 in both forms, bit-exact against the model
+       and within one quantizer step; ``make bench-positions-fails`` shows the
+       bound failing at 180 of 192 positions with the scale taken out of the
+       model.
+   * - DR-19
+     - The SRAM clock lead window of 0.3 to 0.5 ns at both corners cannot
+       hold, because the lead is buffer delay and falls about 2.3 times from
+       slow to fast. It stood as a failing own check and kept the block from
+       sign-off.
+     - medium
+     - The lead is a design setting aimed at 0.45 ns at the slow corner.
+       Setup and hold at the macro pins are timed at both corners by
+       sign-off, and the lead is reported at both corners as a figure.
+     - Sign-off setup at slow and hold at fast on the SRAM pins;
+       ``make sram-lead`` reports the lead (specification, *Measured lead*).
+   * - DR-20
+     - A first draft of the normalization took the norms of rows 4 to 7 as
+       mirrored. They repeat rows 0 to 3, so the mirrored table puts the
+       wrong scale on 44 of 64 positions, brings (4, 4) back at 1.34 times
+       and overflows the 13-bit level at QP 0.
+     - high
+     - The class of an index is its value mod 4; the full 8x8 scale table is
+       in the specification. The largest level is 3064 (DC at QP 0).
+     - ``extremes`` (all 64 positions); the bench checks the model's tables
+       against the figures that the specification quotes at every start.
+   * - DR-21
+     - With a position scale, one threshold and one distortion constant per
+       QP fit only one class. At QP 24 the first nonzero level comes at 43
+       for DC but at 32 for (1, 1), so the estimate miscounts the coded
+       coefficients and the last position.
+     - medium
+     - The threshold, the distortion weight and the distortion constant are
+       tables by QP and class pair derived from the quantizer's constant and
+       offset, so a coefficient is significant exactly when its level is
+       nonzero. ``DZ_THRESHOLD`` and ``DIST_SIG`` left the register map.
+     - Every block of every run: the model's count and last position of the
+       winner equal the level trailer.
+   * - DR-22
+     - At two samples a cycle the column pass takes 32 cycles, so the
+       decision comes later and the macroblock turnaround grows.
+     - medium
+     - Forward depth 51 to 53 cycles and turnaround 496 of the 500 cycles
+       that are this block's share are stated; the integration notes give
+       the prediction stage 84 cycles of the 584.
+     - ``turnaround`` at 2 (496 cycles) and at 4 (477); the forward depth is
+       checked on every block that meets a free winner path.
+   * - DR-23
+     - A table of cells by unit at both values in the specification would be
+       a comparison of methods, which the requirements exclude.
+     - low
+     - The trial syntheses are kept as a run record; the specification gives
+       the chosen value's size only.
+     - Run record 009.
+   * - DR-24
+     - A mutant of ``bank_ok`` (the term ``~(apply_pending & other_busy)``
+       stuck at 1) survives, and was left as looking unreachable.
+     - medium
+     - PROOF-PENDING
+     - ``settings`` includes the former ``apply_busy`` sequence, which holds
+       APPLY pending at macroblock starts under output stalls.
+   * - DR-25
+     - Core event counts lose one to three events in the last core cycles
+       before a core reset, and the interface did not say which.
+     - low
+     - The interface gives the rule by clock edge: an event is counted when
+       the AXI edge that adds it comes no later than the edge at which the
+       core takes the reset.
+     - ``core_reset`` checks all six counters exactly across core resets
+       aimed so that candidates and blocks fall on both sides of the cut;
+       ``make bench-reset-rule-fails`` shows the check failing with the
+       hand-over window moved by one cycle.
