@@ -166,10 +166,11 @@ doc/layout.png: $(BUILD)/final/final.gds scripts/layout_picture.py
 # which read the parasitics that it extracted.
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_THREADS = 8
+SIGNOFF_FLAGS =                           # --record in a release run
 OWN_CHECKS = xcheck xcheck-fails scan-shift scan-shift-fails
 
 signoff: $(BUILD)/final/final.odb $(BUILD)/final/final.gds
-	status=0; signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) || status=$$?; \
+	status=0; signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) sram-lead || status=1; exit $$status
 
 # SRAM CLOCK LEAD
