@@ -119,15 +119,6 @@ if {[dict get $before hold_near]} {
     }
 }
 
-# BUDGET
-lassign [eco_changes] added resized
-set changed [expr {[llength $added] + [llength $resized]}]
-puts [format "eco: %d cells added, %d resized, %.2f%% of %d instances" [llength $added] [llength $resized] \
-    [expr {100.0 * $changed / $instances}] $instances]
-if {$changed > $cell_limit} {
-    error "eco: $changed cells changed, over the limit of $cell_limit"
-}
-
 set figures [eco_figures]
 print_figures "after repair" $figures
 if {[dict get $figures hold_violations] || [dict get $figures slew_violations]} {
@@ -137,94 +128,282 @@ if {[dict get $figures hold_violations] || [dict get $figures slew_violations]} 
 # LEGALIZATION
 # Only new and resized cells may move, so every other placed cell is locked while
 # the placer legalizes and unlocked after it.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && $name ni $resized} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize {} {
+    global block masters places
+    lassign [eco_changes] added resized
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && $name ni $resized} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $locked {
+        if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+            error "eco: locked cell [$inst getName] moved"
+        }
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
+# ROUTING
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+set touched [dict create]
+proc route_cells {cells round} {
+    global block touched signal_layers stage_dir
+    set nets [dict create]
+    foreach name $cells {
+        foreach term [[$block findInst $name] getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        dict set touched $name 1
+    }
+    puts "eco: [dict size $nets] nets routed again"
+    global_route -end_incremental
+
+    set layers [split $signal_layers -]
+    if {[info exists ::env(ECO_ROUTE_THREADS)]} {
+        set_thread_count $::env(ECO_ROUTE_THREADS)
+    }
+    detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
+        -output_drc [file join $stage_dir route_drc_$round.rpt] -verbose 1
+    set_thread_count $::env(FLOW_THREADS)
+
+    set drc_file [file join $stage_dir route_check_$round.rpt]
+    detailed_route -check_only -output_drc $drc_file
+    set file [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    set antennas [check_antennas -report_file [file join $stage_dir antenna_$round.rpt]]
+    puts "eco: $markers router violations, $antennas antenna violations"
+    if {$markers || $antennas} {
+        error "eco: violations left after routing"
+    }
+    return $markers
+}
+
+# FILL AND SUPPLIES
+proc fill_and_connect {} {
+    global fill_cells
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    check_power_grid -net VDD
+    check_power_grid -net VSS
+}
+
+lassign [eco_changes] added resized
+legalize
+set markers [route_cells [concat $added $resized] 1]
+fill_and_connect
+
+# NAMES
+# New cells take a prefix, so that the record and the netlist tell them from
+# the commercial revision's own.
+set prefix eco_
+foreach name $added {
+    [$block findInst $name] rename $prefix$name
+}
+
+# ROUTED SETUP
+# A rerouted wire adds load to the untouched nets beside it, which no estimate
+# before routing shows. So the routed layout is extracted and timed as the record
+# does, and where a mode has lost setup, the driver on each late path whose stage
+# delay rose most is made one size larger and its nets are routed again.
+proc routed_figures {round} {
+    global stage_dir eco_modes eco_corners corner_libs
+    set layout [file join $stage_dir routed_$round]
+    write_db $layout.odb
+    write_def $layout.def
+    set spef_dir [file join $stage_dir spef_$round]
+    file mkdir $spef_dir
+    exec env EXTRACT_DEF=$layout.def EXTRACT_OUT_DIR=$spef_dir sh -c $::env(ECO_EXTRACT) \
+        > [file join $stage_dir extract_$round.log] 2>@1
+    exec env STAGE_INPUT=$layout.odb ECO_SPEF_DIR=$spef_dir FIGURES_LABEL=routed_$round \
+        FIGURES_OUT=$layout.txt sh -c $::env(ECO_FIGURES) > [file join $stage_dir figures_$round.log] 2>@1
+    set file [open $layout.txt]
+    set figures [dict create]
+    foreach line [split [read $file] "\n"] {
+        if {[llength $line] == 2} {
+            dict set figures {*}$line
+        }
+    }
+    close $file
+    print_figures "routed $round" $figures
+
+    # The unrouted scenes stay, for the stage delays before routing.
+    foreach corner $eco_corners {
+        read_spef -name ${corner}_routed_$round [file join $spef_dir $corner.spef]
+    }
+    foreach mode $eco_modes {
+        foreach corner $eco_corners {
+            define_scene ${mode}_${corner}_routed_$round -mode $mode -liberty $corner_libs($corner) \
+                -spef ${corner}_routed_$round
+        }
+    }
+    return $figures
+}
+
+proc point_arrivals {path} {
+    set arrivals {}
+    foreach point [get_property $path points] {
+        lappend arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    return $arrivals
+}
+
+# The next drive strength of the same cell, or nothing.
+proc larger_master {master} {
+    global db
+    if {![regexp {^(.*_)(\d+)$} [$master getName] -> family drive]} {
+        return ""
+    }
+    set best ""
+    foreach lib [$db getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {[regexp {^(.*_)(\d+)$} [$candidate getName] -> other size] && $other eq $family
+                && $size > $drive && ($best eq "" || $size < [lindex $best 1])} {
+                set best [list $candidate $size]
+            }
+        }
+    }
+    lindex $best 0
+}
+
+proc sizeable {inst} {
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        return 0
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc size_late_drivers {round} {
+    global before eco_modes block
+    set sized {}
+    foreach mode $eco_modes {
+        set aim [dict get $before setup_wns_$mode]
+        set ends [find_timing_paths -path_delay max -scenes ${mode}_slow_routed_$round -slack_max [expr {$aim - 1e-4}] \
+            -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        foreach path $ends {
+            set endpoint [get_property $path endpoint]
+            set routed [point_arrivals $path]
+            set unrouted {}
+            set before_paths [find_timing_paths -path_delay max -scenes ${mode}_slow -to $endpoint \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+            if {[llength $before_paths]} {
+                set unrouted [point_arrivals [lindex $before_paths 0]]
+            }
+            set choices {}
+            for {set i 1} {$i < [llength $routed] / 2 - 1} {incr i} {
+                set pin_name [lindex $routed [expr {2 * $i}]]
+                set pin [get_pins -quiet $pin_name]
+                if {$pin eq "" || [get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+                set input [lindex $routed [expr {2 * $i - 2}]]
+                set load [lindex $routed [expr {2 * $i + 2}]]
+                if {![dict exists $unrouted $input] || ![dict exists $unrouted $load]} {
+                    continue
+                }
+                set rise [expr {([lindex $routed [expr {2 * $i + 3}]] - [dict get $unrouted $load])
+                    - ([lindex $routed [expr {2 * $i - 1}]] - [dict get $unrouted $input])}]
+                lappend choices [list $name $rise]
+            }
+            set choice ""
+            foreach entry [lsort -real -decreasing -index 1 $choices] {
+                lassign $entry name rise
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                if {$name in $sized || [sizeable $inst] && [larger_master [$inst getMaster]] ne ""} {
+                    set choice $name
+                    break
+                }
+            }
+            if {$choice eq ""} {
+                puts "eco: no driver to size on the path to [get_full_name $endpoint] ($mode)"
+                continue
+            }
+            if {$choice ni $sized} {
+                set inst [$block findInst $choice]
+                set master [larger_master [$inst getMaster]]
+                puts [format "eco: %s (%s) from %s to %s, its stage %.1f ps slower after routing, on the path to %s" \
+                    $choice $mode [[$inst getMaster] getName] [$master getName] [expr {1000 * $rise}] \
+                    [get_full_name $endpoint]]
+                $inst swapMaster $master
+                lappend sized $choice
+            }
+        }
+    }
+    return $sized
+}
+
+set recovery_rounds 3
+set round 1
+set figures [routed_figures $round]
+while {[llength [set lost [setup_lost $figures]]]} {
+    puts "eco: routed layout loses setup: [join $lost {, }]"
+    if {$round > $recovery_rounds} {
+        error "eco: setup still lost after $recovery_rounds rounds of sizing"
+    }
+    remove_fillers
+    global_route -start_incremental
+    set sized [size_late_drivers $round]
+    if {![llength $sized]} {
+        error "eco: setup lost and no driver left to size"
+    }
+    legalize
+    incr round
+    incr markers [route_cells $sized $round]
+    fill_and_connect
+    set figures [routed_figures $round]
+}
+if {[dict get $figures hold_violations] || [dict get $figures slew_violations]} {
+    error "eco: routed layout misses [dict get $figures hold_violations] hold endpoints and [dict get $figures slew_violations] nets over a slew limit"
+}
+
+# BUDGET
+lassign [eco_changes] added resized
+set changed [expr {[llength $added] + [llength $resized]}]
+puts [format "eco: %d cells added, %d resized, %.2f%% of %d instances" [llength $added] [llength $resized] \
+    [expr {100.0 * $changed / $instances}] $instances]
+if {$changed > $cell_limit} {
+    error "eco: $changed cells changed, over the limit of $cell_limit"
+}
 set moved {}
 foreach name $resized {
     if {[[$block findInst $name] getLocation] ne [dict get $places $name]} {
         lappend moved $name
     }
 }
-foreach inst $locked {
-    if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
-        error "eco: locked cell [$inst getName] moved"
-    }
-}
 puts "eco: [llength $moved] resized cells moved to legalize"
-
-# ROUTING
-# Nets on a new, resized or moved cell lose their wires and are routed again.
-set touched [dict create]
-foreach name [concat $added $resized] {
-    foreach term [[$block findInst $name] getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-
-set layers [split $signal_layers -]
-if {[info exists ::env(ECO_ROUTE_THREADS)]} {
-    set_thread_count $::env(ECO_ROUTE_THREADS)
-}
-detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
-    -output_drc [file join $stage_dir route_drc.rpt] -verbose 1
-set_thread_count $::env(FLOW_THREADS)
-
-set drc_file [file join $stage_dir route_check.rpt]
-detailed_route -check_only -output_drc $drc_file
-set file [open $drc_file]
-set markers [regexp -all -line {^\s*violation type} [read $file]]
-close $file
-set antennas [check_antennas -report_file [file join $stage_dir antenna.rpt]]
-puts "eco: $markers router violations, $antennas antenna violations"
-if {$markers || $antennas} {
-    error "eco: violations left after routing"
-}
-
-# FILL AND SUPPLIES
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
-
-# NAMES
-# New cells take a prefix, so that the record and the netlist tell them from
-# the commercial revision's own.
-set prefix eco_
-set renamed {}
-foreach name $added {
-    set inst [$block findInst $name]
-    $inst rename $prefix$name
-    lappend renamed $prefix$name
-}
 
 # CHANGE LIST
 set file [open [file join $stage_dir changes.txt] w]
 puts $file "instances $instances"
-foreach name $renamed {
+foreach name $added {
     set inst [$block findInst $name]
     puts $file "added $name [[$inst getMaster] getName]"
 }
@@ -236,6 +415,7 @@ foreach name $moved {
 }
 puts $file "nets [dict size $touched]"
 puts $file "router_violations $markers"
+puts $file "routing_rounds $round"
 puts $file "seconds [expr {[clock seconds] - $start_seconds}]"
 close $file
 

@@ -84,12 +84,15 @@ $(eval $(call revision_views,industrial,$(ECO_BUILD)/eco,$(SDC_FUNC) $(SDC_ECO_F
 ECO_INPUT = $(BUILD)/final/final.odb
 ECO_SPEF = $(foreach corner,slow fast,$(HANDOFF)/commercial/spef/$(corner).spef)
 ECO_SDC = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_ECO_FUNC) $(SDC_ECO_SHIFT)
-ECO_SCRIPTS = eco/eco.tcl eco/load.tcl flow/settings.tcl
+ECO_SCRIPTS = eco/eco.tcl eco/load.tcl eco/figures.tcl scripts/extract_parasitics.tcl flow/settings.tcl
 ECO_LIBS = $(SLOW_LIB) $(SLOW_MACRO_LIBS) $(FAST_LIB) $(FAST_MACRO_LIBS)
 
-# $(call eco_run,FOLDER,FUNC SDC) runs the ECO stage into FOLDER.
+# $(call eco_run,FOLDER,FUNC SDC) runs the ECO stage into FOLDER. The stage
+# extracts and times its routed layout with the record's own commands.
 eco_run = STAGE_DIR=$(1) STAGE_INPUT=$(ECO_INPUT) ECO_SPEF_DIR=$(HANDOFF)/commercial/spef SDC_ECO_FUNC=$(2) \
-	ECO_ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) eco/eco.tcl
+	ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
+	ECO_EXTRACT="$(OPENROAD) -threads $(FLOW_THREADS) scripts/extract_parasitics.tcl" \
+	ECO_FIGURES="$(PNR) eco/figures.tcl" $(PNR) eco/eco.tcl
 
 $(eval $(call stamped,$(addprefix $(ECO_BUILD)/,eco.odb eco.def before.txt changes.txt),$(ECO_INPUT) $(ECO_SPEF),\
 	$(ECO_INPUT) $(ECO_SPEF) $(ECO_SDC) $(ECO_SCRIPTS) $(PNR_TOOL_FILES) $(ECO_LIBS),\
