@@ -35,6 +35,47 @@ What the script does
 - Unchanged cells are locked while the placer legalizes, so only new and resized
   cells move. The nets on changed cells lose their wires and are routed again.
 - New cells are renamed with the prefix ``eco_``.
+- The routed layout is extracted and timed as the record does. If a mode's setup
+  WNS or TNS at the slow corner is worse than before the ECO, each endpoint under
+  that mode's old WNS is traced, and the driver whose stage slowed most since
+  routing is made one drive strength larger. Its nets are routed again and the
+  layout is extracted and timed once more. After three such rounds, or with no
+  driver left to size, the run stops with an error.
+
+Setup lost to a rerouted neighbour
+----------------------------------
+
+With two samples a cycle, the first run of the ECO passed its own checks but
+failed the record: shift setup WNS fell from 1.2778 to 1.2692 ns. The worst shift
+path runs from ``rst_n`` through the reset synchronizer's test bypass to
+``u_regs.bank1[86]``, and 9 ps of it sat on net ``_001066_`` (driver ``_059608_``,
+``sg13g2_inv_2``), whose wires were not touched.
+
+We compared both extractions and both DEFs. Only the 23 nets on changed cells had
+new wires. The extra load of ``_001066_`` (2.3 fF, 0.107 to 0.109 pF at the slow
+corner) sat on the two nodes of its 126 um Metal5 run at y = 1124.34 um. Net
+``net26653`` (``load_slew27503/X`` to the enable of ``u_regs.u_bank0_gate``) lost
+its wires when slew repair resized its driver, and was routed again with a
+593 um Metal5 run on the next track, beside ``_001066_`` for 92 um. Its old route
+lay 3.8 um away. The extraction grounds that coupling, so it shows only as
+ground capacitance on ``_001066_``.
+
+A wire that is routed again can land beside any net, and the estimate before
+routing does not see the load it adds there. Instead of steering the router, the
+ECO now times its routed layout and sizes the driver of the slowed stage. Here
+that was ``_059608_``, from ``sg13g2_inv_2`` to ``sg13g2_inv_4``, in one round.
+
+=====================================  ==========  ===========  ===========
+figure                                 before ECO  first route  after sizing
+=====================================  ==========  ===========  ===========
+setup WNS, func, slow (ns)             0.4057      0.4057       0.4057
+setup WNS, shift, slow (ns)            1.2778      1.2692       1.4565
+setup TNS, both modes (ns)             0           0            0
+hold WNS (ns)                          0.047       0.047        0.047
+worst transition (ns)                  0.993       0.854        0.854
+cells added / resized                  n/a         8 / 3        8 / 4
+nets routed again                      n/a         23           25
+=====================================  ==========  ===========  ===========
 
 No RTL or testbench change is needed for this ECO, so ``eco/`` holds no patch.
 
