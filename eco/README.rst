@@ -86,3 +86,16 @@ Checks on bad inputs
 (``tests/cases/hold_uncertainty.sdc``), where hold repair costs setup and must
 be refused. ``make eco-record-fails`` gives the record figures with setup lost
 (``tests/cases/eco_setup_lost.txt``), which it must fail.
+
+Open
+----
+
+Sign-off of this layout (``--only slack,electrical,frozen``) passes slack and
+frozen but fails electrical at the slow corner in both modes: 18 pins are over
+the 0.9 ns transition limit, the worst at ``u_regs.u_bank0_gate.u_cell/SCE``
+(1.079 ns). These are the test enables of the clock gates, on the buffered
+``test_mode`` nets (``net12668`` and its siblings), which the ECO does not touch.
+Both modes hold ``test_mode`` by case analysis, so the ECO's timer finds no
+transition on them and its figures show no violation, while sign-off checks
+them. The slew repair must also cover these nets before the industrial revision
+can pass.
