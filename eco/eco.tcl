@@ -107,7 +107,7 @@ global_route -start_incremental
 # Slew is repaired with 5% in hand, because rerouted nets and the neighbours
 # that make way for them move the extracted slew by a few percent.
 set slew_margin_eco 5
-if {[dict get $before slew_violations]} {
+if {[dict get $before slew_pins]} {
     checked_step transition [list repair_design -slew_margin $slew_margin_eco]
 }
 
@@ -121,8 +121,8 @@ if {[dict get $before hold_near]} {
 
 set figures [eco_figures]
 print_figures "after repair" $figures
-if {[dict get $figures hold_violations] || [dict get $figures slew_violations]} {
-    error "eco: repair leaves [dict get $figures hold_violations] hold endpoints and [dict get $figures slew_violations] nets over a slew limit"
+if {[dict get $figures hold_violations] || [dict get $figures slew_pins]} {
+    error "eco: repair leaves [dict get $figures hold_violations] hold endpoints and [dict get $figures slew_pins] pins over a slew limit"
 }
 
 # LEGALIZATION
@@ -380,8 +380,8 @@ while {[llength [set lost [setup_lost $figures]]]} {
     fill_and_connect
     set figures [routed_figures $round]
 }
-if {[dict get $figures hold_violations] || [dict get $figures slew_violations]} {
-    error "eco: routed layout misses [dict get $figures hold_violations] hold endpoints and [dict get $figures slew_violations] nets over a slew limit"
+if {[dict get $figures hold_violations] || [dict get $figures slew_pins]} {
+    error "eco: routed layout misses [dict get $figures hold_violations] hold endpoints and [dict get $figures slew_pins] pins over a slew limit"
 }
 
 # BUDGET

@@ -37,6 +37,36 @@ foreach mode $eco_modes {
     set_propagated_clock [all_clocks]
 }
 
+# HELD INPUTS
+# The modes hold test_mode, and scan_en in the functional one, by case analysis,
+# so the timer sees no transition on their nets. Sign-off checks slew there all
+# the same, so slew repair and the slew figures lift the case analysis in every
+# mode and set it again before any timing.
+set held_inputs {}
+foreach mode $eco_modes {
+    set_mode $mode
+    foreach port [all_inputs] {
+        set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+        if {$value in {0 1}} {
+            lappend held_inputs $mode [get_full_name $port] $value
+        }
+    }
+}
+
+proc without_case_analysis {script} {
+    global held_inputs
+    foreach {mode name value} $held_inputs {
+        set_mode $mode
+        unset_case_analysis [get_ports $name]
+    }
+    catch {uplevel 1 $script} result options
+    foreach {mode name value} $held_inputs {
+        set_mode $mode
+        set_case_analysis $value [get_ports $name]
+    }
+    return -options $options $result
+}
+
 # PARASITICS
 # Each corner reads the routed layout's extraction, in which the slow corner's wire
 # capacitance is scaled up and the fast one's down. Nets that the ECO changes are
@@ -107,26 +137,26 @@ proc eco_figures {} {
     dict set figures hold_near [dict size $near]
 
     # Slew limits are the SDC's and Liberty's, as the timer checks them in every
-    # scene. The worst slew is over all pins.
-    with_output_to_variable report { report_check_types -max_slew -violators }
-    set nets [dict create]
-    foreach line [split $report "\n"] {
-        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-            set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-            if {$net ne ""} {
-                dict set nets [get_full_name $net] 1
+    # scene. Like sign-off, this counts pins, held inputs' nets included. The
+    # worst slew is over all pins.
+    without_case_analysis {
+        with_output_to_variable report { report_check_types -max_slew -violators }
+        set pins [dict create]
+        foreach line [split $report "\n"] {
+            if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+                dict set pins $pin_name 1
+            }
+        }
+        set worst 0.0
+        foreach pin [get_pins -hierarchical *] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
             }
         }
     }
-    set worst 0.0
-    foreach pin [get_pins -hierarchical *] {
-        set slew [get_property $pin slew_max]
-        if {$slew ne "" && $slew > $worst} {
-            set worst $slew
-        }
-    }
     dict set figures slew_worst $worst
-    dict set figures slew_violations [dict size $nets]
+    dict set figures slew_pins [dict size $pins]
     return $figures
 }
 
@@ -134,9 +164,9 @@ proc print_figures {label figures} {
     puts [format "%s: setup WNS %.3f ns TNS %.3f ns (func), WNS %.3f ns TNS %.3f ns (shift), slow corner" $label \
         [dict get $figures setup_wns_func] [dict get $figures setup_tns_func] \
         [dict get $figures setup_wns_shift] [dict get $figures setup_tns_shift]]
-    puts [format "%s: hold WNS %.3f ns, %d endpoints missed, %d under %.0f ps; worst slew %.3f ns, %d nets over a limit" \
+    puts [format "%s: hold WNS %.3f ns, %d endpoints missed, %d under %.0f ps; worst slew %.3f ns, %d pins over a limit" \
         $label [dict get $figures hold_wns] [dict get $figures hold_violations] [dict get $figures hold_near] \
-        [expr {$::eco_hold_aim * 1000}] [dict get $figures slew_worst] [dict get $figures slew_violations]]
+        [expr {$::eco_hold_aim * 1000}] [dict get $figures slew_worst] [dict get $figures slew_pins]]
 }
 
 proc write_figures {path figures} {

@@ -31,8 +31,8 @@ set faults {}
 if {[figure $after hold_violations] > 0} {
     lappend faults "[figure $after hold_violations] hold endpoints missed"
 }
-if {[figure $after slew_violations] > 0} {
-    lappend faults "[figure $after slew_violations] nets over a slew limit"
+if {[figure $after slew_pins] > 0} {
+    lappend faults "[figure $after slew_pins] pins over a slew limit"
 }
 foreach key {setup_wns_func setup_tns_func setup_wns_shift setup_tns_shift} {
     if {[figure $after $key] < [figure $before $key] - 1e-4} {
@@ -88,7 +88,7 @@ foreach {label key} {
 foreach {label key} {
     "hold endpoints missed" hold_violations
     "hold endpoints under 20 ps" hold_near
-    "nets over a slew limit" slew_violations
+    "pins over a slew limit" slew_pins
 } {
     lappend rows [list $label [figure $before $key] [figure $after $key]]
 }
