@@ -105,10 +105,11 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 
 # Slew is repaired with 5% in hand, because rerouted nets and the neighbours
-# that make way for them move the extracted slew by a few percent.
+# that make way for them move the extracted slew by a few percent. The held
+# inputs' nets are repaired with the rest, with their case analysis lifted.
 set slew_margin_eco 5
 if {[dict get $before slew_pins]} {
-    checked_step transition [list repair_design -slew_margin $slew_margin_eco]
+    checked_step transition [list without_case_analysis [list repair_design -slew_margin $slew_margin_eco]]
 }
 
 # Hold is repaired to 20 ps over the 60 ps uncertainty, which covers the
