@@ -118,7 +118,8 @@ $(ECO_BUILD)/eco_record.rst: $(ECO_BUILD)/before.txt $(ECO_BUILD)/after.txt $(EC
 	@cat $@
 
 # The ECO must stop on constraints with 1 ns of hold uncertainty, whose hold
-# repair costs setup, and the record must fail on figures with setup lost.
+# repair costs setup, and the record must fail on figures with setup lost or with
+# pins over the slew limit.
 ECO_CASE_SDC = tests/cases/hold_uncertainty.sdc
 ECO_CASES = $(ECO_BUILD)/cases
 
@@ -128,8 +129,12 @@ eco-fails: $(ECO_INPUT) $(ECO_SPEF) $(ECO_CASE_SDC) $(ECO_SCRIPTS)
 	! $(call eco_run,$(ECO_CASES)/hold_uncertainty,$(ECO_CASE_SDC)) > $(ECO_CASES)/hold_uncertainty/eco.log 2>&1
 	grep -E '^eco: hold loses setup|^Error: .*hold repair refused' $(ECO_CASES)/hold_uncertainty/eco.log
 
-eco-record-fails: $(ECO_BUILD)/before.txt $(ECO_BUILD)/changes.txt eco/record.tcl tests/cases/eco_setup_lost.txt
+eco-record-fails: $(ECO_BUILD)/before.txt $(ECO_BUILD)/changes.txt eco/record.tcl tests/cases/eco_setup_lost.txt \
+	tests/cases/eco_slew_over.txt
 	@mkdir -p $(ECO_CASES)
 	! tclsh eco/record.tcl $(ECO_BUILD)/before.txt tests/cases/eco_setup_lost.txt $(ECO_BUILD)/changes.txt \
 	$(ECO_CASES)/setup_lost.rst > $(ECO_CASES)/setup_lost.log
 	grep '^FAIL eco-record: setup_wns_func fell' $(ECO_CASES)/setup_lost.log
+	! tclsh eco/record.tcl $(ECO_BUILD)/before.txt tests/cases/eco_slew_over.txt $(ECO_BUILD)/changes.txt \
+	$(ECO_CASES)/slew_over.rst > $(ECO_CASES)/slew_over.log
+	grep '^FAIL eco-record: 18 pins over a slew limit' $(ECO_CASES)/slew_over.log
