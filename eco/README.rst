@@ -27,7 +27,9 @@ What the script does
 - It times both modes at the slow and fast corner on the commercial layout's
   own extraction, which agreed with the sign-off's hold slack to 0.1 ps.
 - It repairs slew with 5% in hand, then hold to 20 ps over the uncertainty,
-  only at the ends under that.
+  only at the ends under that. The slew repair and every slew figure run with
+  the case analysis on held inputs lifted in both modes (see below), and it is
+  set again before any timing.
 - Each repair is timed again. If setup WNS or TNS at the slow corner falls in
   either mode, the repair's cells are taken out and its resized cells restored,
   and a refused hold repair stops the run.
@@ -77,6 +79,51 @@ cells added / resized                  n/a         8 / 3        8 / 4
 nets routed again                      n/a         23           25
 =====================================  ==========  ===========  ===========
 
+Slew on held inputs
+-------------------
+
+The first layout of this ECO passed its own record (no net over a slew limit),
+but sign-off failed electrical at the slow corner in both modes, with 18 pins
+over the 0.9 ns limit:
+
+.. code-block:: text
+
+   slew/func/slow_1p08V_125C   18 pins over; worst u_regs.u_bank0_gate.u_cell/SCE 1.079 ns (at most 0.9)
+   slew/shift/slow_1p08V_125C  18 pins over; worst u_regs.u_bank0_gate.u_cell/SCE 1.079 ns (at most 0.9)
+
+They were the test enables of 15 clock gates and the three buffers that drive
+them from ``test_mode`` (``rebuffer12668``, ``rebuffer12680``, ``rebuffer12689``).
+The functional mode holds ``test_mode`` and ``scan_en`` at 0 by case analysis,
+and shift mode holds ``test_mode`` at 1, so the ECO's timer found no transition
+on these nets in any mode. Its repair left them alone and its slew figure did
+not count them, while sign-off checks slew on them anyway.
+
+The ECO now finds the inputs that each mode holds by case analysis, lifts it
+for the slew repair and for every slew figure, and sets it again before timing.
+This is what the commercial flow does for ``scan_en`` during its own repair.
+The slew figure counts pins, as sign-off does, not nets. On the first layout it
+now reads 18 pins, worst 1.078 ns, against sign-off's 18 pins and 1.079 ns.
+The repair made the three ``test_mode`` buffers one size larger.
+
+=====================================  ==========  ===========  ==========
+figure                                 before ECO  first ECO    this ECO
+=====================================  ==========  ===========  ==========
+pins over 0.9 ns, ECO figures          40          18           0
+worst transition, ECO figures (ns)     1.091       1.078        0.854
+pins over 0.9 ns, sign-off slow        n/a         18           0
+worst transition, sign-off slow (ns)   n/a         1.079        0.855
+setup WNS, func, slow (ns)             0.4057      0.4057       0.4057
+setup WNS, shift, slow (ns)            1.2778      1.4565       1.4549
+hold WNS, sign-off (ns)                n/a         0.0644       0.0642
+cells added / resized                  n/a         8 / 4        8 / 7
+nets routed again                      n/a         25           31
+=====================================  ==========  ===========  ==========
+
+Sign-off of this layout (``--only slack,electrical,frozen``) passes all three
+groups. The ECO's figures cover the slow and fast corners only, while sign-off
+also checks slew at the typical corner, where the worst pin reads 0.200 ns
+against its limit of 0.476 ns.
+
 No RTL or testbench change is needed for this ECO, so ``eco/`` holds no patch.
 
 Checks on bad inputs
@@ -85,17 +132,6 @@ Checks on bad inputs
 ``make eco-fails`` runs the ECO with 1 ns of hold uncertainty
 (``tests/cases/hold_uncertainty.sdc``), where hold repair costs setup and must
 be refused. ``make eco-record-fails`` gives the record figures with setup lost
-(``tests/cases/eco_setup_lost.txt``), which it must fail.
-
-Open
-----
-
-Sign-off of this layout (``--only slack,electrical,frozen``) passes slack and
-frozen but fails electrical at the slow corner in both modes: 18 pins are over
-the 0.9 ns transition limit, the worst at ``u_regs.u_bank0_gate.u_cell/SCE``
-(1.079 ns). These are the test enables of the clock gates, on the buffered
-``test_mode`` nets (``net12668`` and its siblings), which the ECO does not touch.
-Both modes hold ``test_mode`` by case analysis, so the ECO's timer finds no
-transition on them and its figures show no violation, while sign-off checks
-them. The slew repair must also cover these nets before the industrial revision
-can pass.
+(``tests/cases/eco_setup_lost.txt``) and the figures of the first ECO layout
+with 18 pins over the slew limit (``tests/cases/eco_slew_over.txt``), and the
+record must fail on both.
