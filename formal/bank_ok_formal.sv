@@ -1,6 +1,6 @@
 // Formal top for the settings bank condition at a macroblock start.
 module bank_ok_formal #(
-  parameter int SAMPLES_PER_CYCLE = 4
+  parameter int SAMPLES_PER_CYCLE = 2
 ) (
   input  logic        clk,
   input  logic        axil_clk,
@@ -362,6 +362,7 @@ module bank_ok_formal #(
   localparam int CANDIDATES = 2;
   localparam int COST_AGE = (SAMPLES_PER_CYCLE == 4) ? 29 : 49;
   localparam int RESIDUAL_AGE = (SAMPLES_PER_CYCLE == 4) ? 3 : 4;
+  localparam int BEAT_CYCLES = 4 / SAMPLES_PER_CYCLE;   // least cycles per intake beat
   localparam int CANDIDATE_AGE_MAX = 63;
 
   logic       candidate_seen [CANDIDATES];
@@ -438,17 +439,131 @@ module bank_ok_formal #(
   logic [31:0] front_stage_ok;
   logic        fwd_beat_ok;
 
-  // Beats between the intake and each transform's row pass
-  logic [3:0] beats_in_flight;
+  // FORWARD PATH
+  // Both forms run in lockstep behind the same residuals, so they share the
+  // candidate ages.
+  logic [15:0] forward_ok;
 
-  assign beats_in_flight = 4'(dut.u_cand_intake.d1_valid) + 4'(dut.u_cand_intake.d2_valid) + 4'(dut.res_valid);
+  if (SAMPLES_PER_CYCLE == 4) begin : g_four_forward
+    // Beats between the intake and each transform's row pass
+    logic [3:0] beats_in_flight;
+
+    assign beats_in_flight = 4'(dut.u_cand_intake.d1_valid) + 4'(dut.u_cand_intake.d2_valid) + 4'(dut.res_valid);
+
+    always_comb begin
+      forward_ok = '1;
+      forward_ok[0] = (dut.u_fwd_ord.row_phase[0] && dut.u_fwd_ord.row_last) == |at_age(4)
+                   && (dut.u_fwd_ord.row_phase[1] && dut.u_fwd_ord.row_last) == |at_age(5)
+                   && dut.u_fwd_ord.column_active == |aged_between(6, 21)
+                   && dut.u_fwd_ord.pair_last == |at_age(22)
+                   && dut.fwd_ord_last == |at_age(23)
+                   && (dut.u_rd_ord.s1_valid && dut.u_rd_ord.s1_last) == |at_age(24)
+                   && (dut.u_rd_ord.s2_valid && dut.u_rd_ord.s2_last) == |at_age(25)
+                   && dut.u_rd_ord.s3_done == |at_age(26)
+                   && dut.u_rd_ord.s4_valid == |at_age(27)
+                   && dut.u_rd_ord.s5_valid == |at_age(28)
+                   && dut.cost_ord_valid == |at_age(29);
+      forward_ok[1] = (dut.u_fwd_bd.row_phase[0] && dut.u_fwd_bd.row_last) == |at_age(4)
+                   && (dut.u_fwd_bd.row_phase[1] && dut.u_fwd_bd.row_last) == |at_age(5)
+                   && dut.u_fwd_bd.column_active == |aged_between(6, 21)
+                   && dut.u_fwd_bd.pair_last == |at_age(22)
+                   && dut.fwd_bd_last == |at_age(23)
+                   && (dut.u_rd_bd.s1_valid && dut.u_rd_bd.s1_last) == |at_age(24)
+                   && (dut.u_rd_bd.s2_valid && dut.u_rd_bd.s2_last) == |at_age(25)
+                   && dut.u_rd_bd.s3_done == |at_age(26)
+                   && dut.u_rd_bd.s4_valid == |at_age(27)
+                   && dut.u_rd_bd.s5_valid == |at_age(28)
+                   && dut.cost_bd_valid == |at_age(29);
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (aged_between(6, 21)[i] && (dut.u_fwd_ord.column_count != 4'(candidate_age[i] - 6'd6)
+                                       || dut.u_fwd_bd.column_count != 4'(candidate_age[i] - 6'd6))) forward_ok[2] = 1'b0;
+      end
+      forward_ok[3] = dut.u_fwd_ord.beat == 4'(dut.u_cand_intake.beat - beats_in_flight)
+                   && dut.u_fwd_bd.beat == 4'(dut.u_cand_intake.beat - beats_in_flight);
+    end
+  end else begin : g_two_forward
+    // Each intake beat leaves as two half beats, lanes 0 and 1 from d2 and
+    // lanes 2 and 3 from d3. The pacing keeps accepted beats two cycles
+    // apart, so d1 and d2, or d2 and d3, never hold beats at once.
+    logic [4:0] halves_in_flight;
+
+    assign halves_in_flight = 5'(2 * dut.u_cand_intake.d1_valid) + 5'(2 * dut.u_cand_intake.d2_valid)
+                            + 5'(dut.u_cand_intake.d3_valid) + 5'(dut.res_valid);
+
+    function automatic logic one_at_most(input logic [3:0] phase);
+      return (phase & (phase - 4'd1)) == 4'd0;
+    endfunction
+
+    always_comb begin
+      forward_ok = '1;
+
+      // Intake pacing
+      forward_ok[0] = dut.u_cand_intake.g_two_pace.pace_hold == dut.u_cand_intake.d1_valid
+                   && !(dut.u_cand_intake.d1_valid && dut.u_cand_intake.d2_valid)
+                   && !(dut.u_cand_intake.d2_valid && dut.u_cand_intake.d3_valid)
+                   && (!dut.u_cand_intake.d3_valid || dut.res_valid);
+
+      // Row pass: rows load four cycles apart at least, a candidate's last row
+      // at age 4
+      forward_ok[1] = dut.u_fwd_ord.beat == 5'({dut.u_cand_intake.beat, 1'b0} - halves_in_flight)
+                   && dut.u_fwd_bd.beat == 5'({dut.u_cand_intake.beat, 1'b0} - halves_in_flight);
+      forward_ok[2] = one_at_most(dut.u_fwd_ord.row_phase) && one_at_most(dut.u_fwd_ord.array_phase)
+                   && dut.u_fwd_ord.array_phase[2:0] == dut.u_fwd_ord.row_phase[3:1]
+                   && (!(|dut.u_fwd_ord.row_phase[3:1]) || dut.u_fwd_ord.array_last == dut.u_fwd_ord.row_last)
+                   && one_at_most(dut.u_fwd_bd.row_phase) && one_at_most(dut.u_fwd_bd.array_phase)
+                   && dut.u_fwd_bd.array_phase[2:0] == dut.u_fwd_bd.row_phase[3:1]
+                   && (!(|dut.u_fwd_bd.row_phase[3:1]) || dut.u_fwd_bd.array_last == dut.u_fwd_bd.row_last);
+      for (int k = 0; k < 4; k++) begin
+        if ((dut.u_fwd_ord.row_phase[k] && dut.u_fwd_ord.row_last) != |at_age(5 + k)) forward_ok[3] = 1'b0;
+        if ((dut.u_fwd_bd.row_phase[k] && dut.u_fwd_bd.row_last) != |at_age(5 + k)) forward_ok[3] = 1'b0;
+      end
+      forward_ok[4] = (dut.u_fwd_ord.array_phase[3] && dut.u_fwd_ord.array_last) == |at_age(9)
+                   && (dut.u_fwd_bd.array_phase[3] && dut.u_fwd_bd.array_last) == |at_age(9);
+
+      // Column pass of 32 cycles from age 10
+      forward_ok[5] = dut.u_fwd_ord.column_active == |aged_between(10, 41)
+                   && dut.u_fwd_ord.pair_valid == |aged_between(11, 42)
+                   && dut.u_fwd_ord.pair_last == |at_age(42)
+                   && dut.fwd_ord_valid == |aged_between(12, 43)
+                   && dut.fwd_ord_last == |at_age(43)
+                   && dut.u_fwd_bd.column_active == |aged_between(10, 41)
+                   && dut.u_fwd_bd.pair_valid == |aged_between(11, 42)
+                   && dut.u_fwd_bd.pair_last == |at_age(42)
+                   && dut.fwd_bd_valid == |aged_between(12, 43)
+                   && dut.fwd_bd_last == |at_age(43);
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (aged_between(10, 41)[i] && (dut.u_fwd_ord.column_count != 5'(candidate_age[i] - 6'd10)
+                                        || dut.u_fwd_bd.column_count != 5'(candidate_age[i] - 6'd10))) forward_ok[6] = 1'b0;
+      end
+
+      // Estimates
+      forward_ok[7] = dut.u_rd_ord.s1_valid == |aged_between(13, 44)
+                   && (dut.u_rd_ord.s1_valid && dut.u_rd_ord.s1_last) == |at_age(44)
+                   && dut.u_rd_ord.s2_valid == |aged_between(14, 45)
+                   && (dut.u_rd_ord.s2_valid && dut.u_rd_ord.s2_last) == |at_age(45)
+                   && dut.u_rd_ord.s3_done == |at_age(46)
+                   && dut.u_rd_ord.s4_valid == |at_age(47)
+                   && dut.u_rd_ord.s5_valid == |at_age(48)
+                   && dut.cost_ord_valid == |at_age(49);
+      forward_ok[8] = dut.u_rd_bd.s1_valid == |aged_between(13, 44)
+                   && (dut.u_rd_bd.s1_valid && dut.u_rd_bd.s1_last) == |at_age(44)
+                   && dut.u_rd_bd.s2_valid == |aged_between(14, 45)
+                   && (dut.u_rd_bd.s2_valid && dut.u_rd_bd.s2_last) == |at_age(45)
+                   && dut.u_rd_bd.s3_done == |at_age(46)
+                   && dut.u_rd_bd.s4_valid == |at_age(47)
+                   && dut.u_rd_bd.s5_valid == |at_age(48)
+                   && dut.cost_bd_valid == |at_age(49);
+    end
+  end
 
   always_comb begin
     front_stage_ok = '1;
 
     // Spacing and the intake's own beat count
-    front_stage_ok[0] = (!candidate_seen[1] || (candidate_seen[0] && (candidate_age[1] == 6'(CANDIDATE_AGE_MAX) || candidate_age[1] >= candidate_age[0] + 6'd16)))
-                     && (!candidate_seen[0] || candidate_age[0] == 6'(CANDIDATE_AGE_MAX) || candidate_age[0] >= 6'(dut.u_cand_intake.beat) + 6'd1)
+    front_stage_ok[0] = (!candidate_seen[1] || (candidate_seen[0] && (candidate_age[1] == 6'(CANDIDATE_AGE_MAX)
+                                                                      || 7'(candidate_age[1]) >= 7'(candidate_age[0]) + 7'(16 * BEAT_CYCLES))))
+                     && (!candidate_seen[0] || candidate_age[0] == 6'(CANDIDATE_AGE_MAX)
+                         || 7'(candidate_age[0]) >= 7'(BEAT_CYCLES) * 7'(dut.u_cand_intake.beat) + 7'd1)
                      && (!candidate_seen[0] || candidate_age[0] != 6'd0);
 
     // Intake delay line
@@ -464,38 +579,8 @@ module bank_ok_formal #(
       if (at_age(4)[i] && (dut.candidate.bank != candidate_bank[i] || dut.candidate.last != candidate_last[i])) front_stage_ok[2] = 1'b0;
     end
 
-    // Forward transforms and estimates, both forms alike. The checks are
-    // written for four lanes. At two lanes the proof finds its own.
-    if (SAMPLES_PER_CYCLE == 4) begin
-    front_stage_ok[3] = (dut.u_fwd_ord.row_phase[0] && dut.u_fwd_ord.row_last) == |at_age(4)
-                     && (dut.u_fwd_ord.row_phase[1] && dut.u_fwd_ord.row_last) == |at_age(5)
-                     && dut.u_fwd_ord.column_active == |aged_between(6, 21)
-                     && dut.u_fwd_ord.pair_last == |at_age(22)
-                     && dut.fwd_ord_last == |at_age(23)
-                     && (dut.u_rd_ord.s1_valid && dut.u_rd_ord.s1_last) == |at_age(24)
-                     && (dut.u_rd_ord.s2_valid && dut.u_rd_ord.s2_last) == |at_age(25)
-                     && dut.u_rd_ord.s3_done == |at_age(26)
-                     && dut.u_rd_ord.s4_valid == |at_age(27)
-                     && dut.u_rd_ord.s5_valid == |at_age(28)
-                     && dut.cost_ord_valid == |at_age(29);
-    front_stage_ok[4] = (dut.u_fwd_bd.row_phase[0] && dut.u_fwd_bd.row_last) == |at_age(4)
-                     && (dut.u_fwd_bd.row_phase[1] && dut.u_fwd_bd.row_last) == |at_age(5)
-                     && dut.u_fwd_bd.column_active == |aged_between(6, 21)
-                     && dut.u_fwd_bd.pair_last == |at_age(22)
-                     && dut.fwd_bd_last == |at_age(23)
-                     && (dut.u_rd_bd.s1_valid && dut.u_rd_bd.s1_last) == |at_age(24)
-                     && (dut.u_rd_bd.s2_valid && dut.u_rd_bd.s2_last) == |at_age(25)
-                     && dut.u_rd_bd.s3_done == |at_age(26)
-                     && dut.u_rd_bd.s4_valid == |at_age(27)
-                     && dut.u_rd_bd.s5_valid == |at_age(28)
-                     && dut.cost_bd_valid == |at_age(29);
-    for (int i = 0; i < CANDIDATES; i++) begin
-      if (aged_between(6, 21)[i] && (dut.u_fwd_ord.column_count != 4'(candidate_age[i] - 6'd6)
-                                     || dut.u_fwd_bd.column_count != 4'(candidate_age[i] - 6'd6))) front_stage_ok[5] = 1'b0;
-    end
-    front_stage_ok[6] = dut.u_fwd_ord.beat == 4'(dut.u_cand_intake.beat - beats_in_flight)
-                     && dut.u_fwd_bd.beat == 4'(dut.u_cand_intake.beat - beats_in_flight);
-    end
+    // Forward transforms and estimates
+    front_stage_ok[3] = &forward_ok;
 
     // Decision queue
     front_stage_ok[7] = 2'(queued) == queue_used && queued <= 2'd2;
