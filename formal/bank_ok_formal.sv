@@ -579,9 +579,6 @@ module bank_ok_formal #(
       if (at_age(4)[i] && (dut.candidate.bank != candidate_bank[i] || dut.candidate.last != candidate_last[i])) front_stage_ok[2] = 1'b0;
     end
 
-    // Forward transforms and estimates
-    front_stage_ok[3] = &forward_ok;
-
     // Decision queue
     front_stage_ok[7] = 2'(queued) == queue_used && queued <= 2'd2;
     // The older queued candidate sits at the read pointer
@@ -624,7 +621,7 @@ module bank_ok_formal #(
 
   always @(posedge clk) begin
     if (reset_seen) begin
-      front_order : assert (front_ok && &front_stage_ok);
+      front_order : assert (front_ok && &front_stage_ok && &forward_ok);
     end
   end
 `elsif CHECK_BACK
