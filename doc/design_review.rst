@@ -275,9 +275,15 @@ from reading what had landed, the rest from that review.
      - A mutant of ``bank_ok`` (the term ``~(apply_pending & other_busy)``
        stuck at 1) survives, and was left as looking unreachable.
      - medium
-     - PROOF-PENDING
-     - ``settings`` includes the former ``apply_busy`` sequence, which holds
-       APPLY pending at macroblock starts under output stalls.
+     - None in the design. The term cannot decide a macroblock start: at
+       most two blocks are open and at most three are in the winner path,
+       and after a bank switch six blocks of the new bank come before the
+       next start, so the other bank is always free by then. The mutant is
+       listed as a survivor that no port can tell apart.
+     - ``make formal`` proves it at both sample rates (front, back and top
+       tasks on abc pdr); ``make formal-fails`` sees the proof fail when the
+       decision limit is lifted. ``settings`` ends with APPLY pending at
+       macroblock starts while the other bank drains under output stalls.
    * - DR-25
      - Core event counts lose one to three events in the last core cycles
        before a core reset, and the interface did not say which.

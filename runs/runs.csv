@@ -10,3 +10,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 008_recorded_signoff,2026-12-25,49c4482,sign-off,0.418,0.000,0.038,0,0,1319003,"same layout as 007 with --record: SIGNOFF PASS from the command; SRAM lead own check still fails"
 009_sizing,2026-12-25,b4face7,trial synthesis,-1.514,,,,,1072201,"SAMPLES_PER_CYCLE 2: 66,597 logic cells; 4: 72,409; default set to 2"
 010_signoff_two_samples,2026-12-25,12c03db,sign-off,0.406,0.000,0.084,0,0,1325628,"SAMPLES_PER_CYCLE 2 with the normalized quantizer: every check passes but record, whose figures are the layout at 4"
+011_release_signoff,2026-12-25,0b942fe,sign-off (clean checkout),0.406,0.000,0.084,0,0,1325628,"make signoff with --record from a clean clone: SIGNOFF PASS, every own check passes"
