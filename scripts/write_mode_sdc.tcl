@@ -1,4 +1,4 @@
-# The committed constraints use a helper for the port delays and read the
+# The committed constraints take the port delays from a procedure of the sign-off installation and read the
 # commercial file, so the view is written out from a timing session, with the
 # port delays resolved against the built clock tree.
 read_liberty $::env(SLOW_LIB)
