@@ -123,7 +123,7 @@ gds = "build/eco/eco.gds"
 [[coverage.exclude]]
 module = "rdo_dequant"
 text = ["if (shifted[l] > 24'sd32767) begin", "end else if (shifted[l] < -24'sd32768) begin"]
-reason = "the dequantizer only sees levels that the quantizer made at the same QP from coefficients of at most 24512 in magnitude, and over every QP and every such coefficient the dequantized value stays within 6155, so the clip to 16 bits never acts"
+reason = "the dequantizer only sees levels that the quantizer made at the same QP from coefficients of at most 24512 in magnitude, and over every QP and position scale and every such coefficient the dequantized value stays within 8327, so the clip to 16 bits never acts"
 
 # DECKS
 # The kit's extra DRC rules run on one core each and took over an hour on this
