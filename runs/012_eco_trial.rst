@@ -47,7 +47,20 @@ pins over a slew limit                 40      0
 The sign-off command's slack, electrical and frozen checks passed on this
 result (``--only slack,electrical,frozen`` with
 ``signoff/cappadocia_rdo_eco.toml``): hold +0.064 ns at fast, 0 pins over
-0.9 ns (worst 0.855 ns), 8 cells added, 7 resized, 0 moved. The other checks
-of the industrial configuration, the equivalence proof of the ECO netlist
-against the base netlist among them, have not been run, so the industrial
-revision is not signed off.
+0.9 ns (worst 0.855 ns), 8 cells added, 7 resized, 0 moved. The full run below
+covers the other checks.
+
+A full run of the industrial configuration on the same result
+(``signoff run signoff/cappadocia_rdo_eco.toml``, 25 minutes on 8 threads)
+then passed 30 checks, the equivalence of the ECO netlist with the base
+netlist, ``frozen``, DRC and LVS among them, with setup +0.406 ns (func) and
++1.455 ns (shift) at slow, hold +0.064 ns at fast under 60 ps, and IR 0.08%.
+Only ``record`` failed, because ``runs/signoff.csv`` has no recorded figures
+for the industrial revision yet::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cappadocia_rdo_eco: run once with --record, and commit it
+    SIGNOFF FAIL cappadocia_rdo_eco (not signed off): 30 passed; failed: record
+
+The figures are not recorded here, so the industrial revision is not signed
+off.
