@@ -12,3 +12,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 010_signoff_two_samples,2026-12-25,12c03db,sign-off,0.406,0.000,0.084,0,0,1325628,"SAMPLES_PER_CYCLE 2 with the normalized quantizer: every check passes but record, whose figures are the layout at 4"
 011_release_signoff,2026-12-25,0b942fe,sign-off (clean checkout),0.406,0.000,0.084,0,0,1325628,"make signoff with --record from a clean clone: SIGNOFF PASS, every own check passes"
 012_eco_trial,2026-12-25,7f0ec78,industrial ECO and its sign-off,0.406,0.000,0.064,0,0,,"8 cells added, 7 resized (0.02%); routed setup check and held-input slew repair added after the first two rounds; full sign-off passes all but record (figures not recorded)"
+013_final_signoff,2026-12-25,775b593,sign-off (clean checkout),0.406,0.000,0.084,0,0,1325628,"make signoff from a clean clone, figures compared with the record: SIGNOFF PASS, every own check passes"
