@@ -90,3 +90,10 @@ top_supply_layer = "TopMetal1"    # TopMetal2 belongs to the chip
 [[goal]]
 figure = "bench_block_cycles"
 max = 66
+
+# OUTLINE
+# Frozen at the resized RTL: 2312.16 x 1780.38 um (1.3:1), which gives 52%
+# utilization of the core less the south-east keep-out.
+[[goal]]
+figure = "die_area_um2"
+max = 4117000
