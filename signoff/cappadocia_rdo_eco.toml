@@ -1,4 +1,4 @@
-include = "signoff/cappadocia_rdo.limits.toml"
+include = "signoff/cappadocia_rdo_eco.limits.toml"
 name = "cappadocia_rdo_eco"
 design = "design.json"
 
@@ -15,27 +15,6 @@ sdc = ["constraints/cappadocia_rdo_eco_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cappadocia_rdo_eco_shift.sdc"]
-
-# INDUSTRIAL TARGETS
-# Hold uncertainty rises to 60 ps in every mode. The divided AXI clock comes
-# first, because the first entry that matches binds.
-[[timing.clock]]
-name = "axil_clk"
-modes = ["func"]
-period_ns = 14.0
-uncertainty_ns = [0.06, 0.21]
-
-[[timing.clock]]
-name = "core_clk"
-modes = ["func"]
-period_ns = 7.0
-uncertainty_ns = [0.06, 0.21]
-
-[[timing.clock]]
-name = "*_clk"
-modes = ["shift"]
-period_ns = 40.0
-uncertainty_ns = [0.06, 0.21]
 
 # FROZEN DESIGN
 # The ECO only adds buffers and resizes cells of the commercial layout, which
