@@ -182,6 +182,23 @@ sram-lead:
 	$(OPENROAD) scripts/report_sram_lead.tcl > $(BUILD)/checks/sram_lead.log 2>&1; status=$$?; \
 	grep -E '^(FAIL|lead)' $(BUILD)/checks/sram_lead.log; exit $$status
 
+# EXTRA DRC RULES
+# The kit's extra rule sets, which both sign-off configurations leave out as at
+# a release of a block this size, run on demand on each revision's GDS: a copy
+# of the revision's configuration switches them on, and only drc runs.
+EXTRA_DRC = build/extra_drc
+EXTRA_DRC_THREADS = 4
+EXTRA_DRC_CONFIG_commercial = signoff/$(DESIGN_TOP).toml
+EXTRA_DRC_CONFIG_industrial = signoff/$(DESIGN_TOP)_eco.toml
+.PHONY: extra-drc extra-drc-commercial extra-drc-industrial
+extra-drc: extra-drc-commercial extra-drc-industrial
+extra-drc-commercial extra-drc-industrial: extra-drc-%: $(BUILD)/final/final.gds build/eco/eco.gds
+	@mkdir -p $(EXTRA_DRC)
+	sed 's/^extra_rules = false/extra_rules = true/' $(EXTRA_DRC_CONFIG_$*) > $(EXTRA_DRC)/$*.toml
+	grep -q '^extra_rules = true' $(EXTRA_DRC)/$*.toml
+	signoff run $(EXTRA_DRC)/$*.toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC)/$* \
+	> $(EXTRA_DRC)/$*.log 2>&1; status=$$?; tail -5 $(EXTRA_DRC)/$*.log; exit $$status
+
 # The checks must fail on these inputs.
 $(BUILD)/tests/rotated_macro.log: $(BUILD)/place/place.odb tests/cases/rotated_macro.tcl scripts/check_floorplan.tcl
 	@mkdir -p $(@D)
