@@ -12,7 +12,7 @@ proc flow_hook {stage} {
 set hold_repair_options {}
 
 # LIBRARIES
-set eco_corners {slow fast}
+set eco_corners {slow typ fast}
 set eco_modes {func shift}
 foreach corner $eco_corners {
     set corner_name [string toupper $corner]
@@ -38,34 +38,8 @@ foreach mode $eco_modes {
 }
 
 # HELD INPUTS
-# The modes hold test_mode, and scan_en in the functional one, by case analysis,
-# so the timer sees no transition on their nets. Sign-off checks slew there all
-# the same, so slew repair and the slew figures lift the case analysis in every
-# mode and set it again before any timing.
-set held_inputs {}
-foreach mode $eco_modes {
-    set_mode $mode
-    foreach port [all_inputs] {
-        set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
-        if {$value in {0 1}} {
-            lappend held_inputs $mode [get_full_name $port] $value
-        }
-    }
-}
-
-proc without_case_analysis {script} {
-    global held_inputs
-    foreach {mode name value} $held_inputs {
-        set_mode $mode
-        unset_case_analysis [get_ports $name]
-    }
-    catch {uplevel 1 $script} result options
-    foreach {mode name value} $held_inputs {
-        set_mode $mode
-        set_case_analysis $value [get_ports $name]
-    }
-    return -options $options $result
-}
+source [file join [file dirname [info script]] timing.tcl]
+set held_inputs [held_inputs $eco_modes]
 
 # PARASITICS
 # Each corner reads the routed layout's extraction, in which the slow corner's wire
@@ -84,31 +58,20 @@ set_thread_count $::env(FLOW_THREADS)
 flow_hook eco
 
 # FIGURES
-# Setup at the slow corner for each mode, and hold and transition over every mode
-# and corner. An endpoint or net counts once, however many scenes it misses in.
-set eco_hold_aim 0.02                    ;# hold slack that the repair aims for, ns
-proc scene_paths {scene delay slack_max} {
-    find_timing_paths -path_delay $delay -scenes $scene -slack_max $slack_max \
-        -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint
-}
-proc eco_figures {} {
-    global eco_modes eco_corners eco_hold_aim
-    set figures [dict create]
+# Setup at the slow corner for each mode, as a whole and by group, and hold and
+# transition over every mode and corner. An endpoint or pin counts once, however
+# many scenes it misses in.
+set setup_groups [setup_groups]
 
+proc eco_figures {} {
+    global eco_modes eco_corners setup_groups
+    set figures [dict create]
     foreach mode $eco_modes {
-        set worst ""
-        foreach path [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 1 -endpoint_path_count 1] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
+        dict for {key value} [scene_figures ${mode}_slow $setup_groups] {
+            if {[string match setup_* $key]} {
+                dict set figures [regsub {^(setup_[wt]ns)} $key "\\1_$mode"] $value
             }
         }
-        set total 0.0
-        foreach path [scene_paths ${mode}_slow max 0.0] {
-            set total [expr {$total + [get_property $path slack]}]
-        }
-        dict set figures setup_wns_$mode $worst
-        dict set figures setup_tns_$mode $total
     }
 
     set worst ""
@@ -116,19 +79,15 @@ proc eco_figures {} {
     set near [dict create]
     foreach mode $eco_modes {
         foreach corner $eco_corners {
-            foreach path [scene_paths ${mode}_$corner min $eco_hold_aim] {
-                set slack [get_property $path slack]
-                set name [get_full_name [get_property $path endpoint]]
+            dict for {name slack} [ends_under min ${mode}_$corner $::eco_hold_aim] {
                 dict set near $name 1
                 if {$slack < 0.0} {
                     dict set missed $name 1
                 }
             }
-            foreach path [find_timing_paths -path_delay min -scenes ${mode}_$corner -group_path_count 1 -endpoint_path_count 1] {
-                set slack [get_property $path slack]
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
-                }
+            set slack [worst_slack min ${mode}_$corner]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
             }
         }
     }
@@ -136,27 +95,9 @@ proc eco_figures {} {
     dict set figures hold_violations [dict size $missed]
     dict set figures hold_near [dict size $near]
 
-    # Slew limits are the SDC's and Liberty's, as the timer checks them in every
-    # scene. Like sign-off, this counts pins, held inputs' nets included. The
-    # worst slew is over all pins.
-    without_case_analysis {
-        with_output_to_variable report { report_check_types -max_slew -violators }
-        set pins [dict create]
-        foreach line [split $report "\n"] {
-            if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-                dict set pins $pin_name 1
-            }
-        }
-        set worst 0.0
-        foreach pin [get_pins -hierarchical *] {
-            set slew [get_property $pin slew_max]
-            if {$slew ne "" && $slew > $worst} {
-                set worst $slew
-            }
-        }
-    }
-    dict set figures slew_worst $worst
-    dict set figures slew_pins [dict size $pins]
+    set slew [slew_figures ""]
+    dict set figures slew_worst [dict get $slew slew_worst]
+    dict set figures slew_pins [dict get $slew slew_pins]
     return $figures
 }
 
@@ -167,12 +108,9 @@ proc print_figures {label figures} {
     puts [format "%s: hold WNS %.3f ns, %d endpoints missed, %d under %.0f ps; worst slew %.3f ns, %d pins over a limit" \
         $label [dict get $figures hold_wns] [dict get $figures hold_violations] [dict get $figures hold_near] \
         [expr {$::eco_hold_aim * 1000}] [dict get $figures slew_worst] [dict get $figures slew_pins]]
-}
-
-proc write_figures {path figures} {
-    set file [open $path w]
     dict for {key value} $figures {
-        puts $file "$key $value"
+        if {[regexp {^setup_wns_(func|shift)_(\w+)$} $key -> mode group]} {
+            puts [format "%s: setup WNS %.3f ns on %s (%s), slow corner" $label $value $group $mode]
+        }
     }
-    close $file
 }
