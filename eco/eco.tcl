@@ -4,9 +4,20 @@ set stage_dir $::env(STAGE_DIR)
 set start_seconds [clock seconds]
 
 # BEFORE
-set before [eco_figures]
-print_figures before $before
-write_figures [file join $stage_dir before.txt] $before
+# The session's own figures judge each repair step. The figure sessions of the
+# unchanged layout, one mode and corner each, judge the routed result.
+set session_before [eco_figures]
+print_figures before $session_before
+set scenes {}
+foreach mode $eco_modes {
+    foreach corner $eco_corners {
+        lappend scenes ${mode}_$corner
+    }
+}
+set before [dict create]
+foreach scene $scenes {
+    dict set before $scene [read_figures [file join $::env(ECO_BEFORE_DIR) $scene.txt]]
+}
 
 # The unchanged design, cell by cell, without fill.
 set masters [dict create]
@@ -43,17 +54,16 @@ proc eco_changes {} {
     list $added $resized
 }
 
-# A step must not take setup slack at the slow corner in either mode, so it is
-# checked against the figures before the ECO and taken back if it does. Slacks
-# count to a tenth of a picosecond.
+# A step must not take setup slack at the slow corner in either mode, neither
+# over all paths nor on the SRAM and transpose groups, so it is checked against
+# the figures before the ECO and taken back if it does. Slacks count to a tenth
+# of a picosecond.
 proc setup_lost {figures} {
-    global before eco_modes
+    global session_before
     set lost {}
-    foreach mode $eco_modes {
-        foreach key [list setup_wns_$mode setup_tns_$mode] {
-            if {[dict get $figures $key] < [dict get $before $key] - 1e-4} {
-                lappend lost [format "%s %.4f ns from %.4f ns" $key [dict get $figures $key] [dict get $before $key]]
-            }
+    dict for {key value} $session_before {
+        if {[string match setup_* $key] && [dict get $figures $key] < $value - 1e-4} {
+            lappend lost [format "%s %.4f ns from %.4f ns" $key [dict get $figures $key] $value]
         }
     }
     return $lost
@@ -81,6 +91,19 @@ proc take_back {step known} {
     puts "eco: $step taken back, [llength $added] cells added and [llength $resized] resized remain"
 }
 
+# Each added or resized cell keeps the step that changed it.
+set purposes [dict create]
+proc note_purpose {known step} {
+    global purposes
+    lassign $known known_added known_resized
+    lassign [eco_changes] added resized
+    foreach name [concat $added $resized] {
+        if {$name ni $known_added && $name ni $known_resized} {
+            dict set purposes $name $step
+        }
+    }
+}
+
 proc checked_step {step command} {
     set known [eco_changes]
     uplevel #0 $command
@@ -92,6 +115,7 @@ proc checked_step {step command} {
         take_back $step $known
         return 0
     }
+    note_purpose $known $step
     return 1
 }
 
@@ -108,13 +132,13 @@ global_route -start_incremental
 # that make way for them move the extracted slew by a few percent. The held
 # inputs' nets are repaired with the rest, with their case analysis lifted.
 set slew_margin_eco 5
-if {[dict get $before slew_pins]} {
+if {[dict get $session_before slew_pins]} {
     checked_step transition [list without_case_analysis [list repair_design -slew_margin $slew_margin_eco]]
 }
 
 # Hold is repaired to 20 ps over the 60 ps uncertainty, which covers the
 # difference between the placement estimate of new wires and their extraction.
-if {[dict get $before hold_near]} {
+if {[dict get $session_before hold_near]} {
     if {![checked_step hold [list repair_timing -hold -hold_margin $eco_hold_aim {*}$hold_repair_options]]} {
         error "eco: hold repair refused, it loses setup"
     }
@@ -155,6 +179,20 @@ proc legalize {} {
 # ROUTING
 # Nets on a new, resized or moved cell lose their wires and are routed again.
 set touched [dict create]
+proc unchanged_pins {net} {
+    global masters places
+    if {![llength [$net getGuides]]} {
+        return 0
+    }
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [$inst getLocation] ne [dict get $places $name]} {
+            return 0
+        }
+    }
+    return 1
+}
 proc route_cells {cells round} {
     global block touched signal_layers stage_dir
     set nets [dict create]
@@ -166,6 +204,19 @@ proc route_cells {cells round} {
             }
         }
     }
+    # A net whose cells are all of the commercial layout and in their old places
+    # keeps the routing guides of the commercial layout, so that its new wires
+    # follow the old ones and leave the neighbouring nets' coupling as it was.
+    set kept [dict create]
+    dict for {name net} $nets {
+        if {[unchanged_pins $net]} {
+            dict set kept $name [lmap guide [$net getGuides] {
+                set box [$guide getBox]
+                list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+            }]
+        }
+    }
     dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -173,8 +224,20 @@ proc route_cells {cells round} {
         }
         dict set touched $name 1
     }
-    puts "eco: [dict size $nets] nets routed again"
+    puts "eco: [dict size $nets] nets routed again, [dict size $kept] of them in their old guides"
     global_route -end_incremental
+    dict for {name guides} $kept {
+        set net [$block findNet $name]
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach entry $guides {
+            lassign $entry layer via_layer x_min y_min x_max y_max congested jumper connected
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $connected
+        }
+    }
 
     set layers [split $signal_layers -]
     if {[info exists ::env(ECO_ROUTE_THREADS)]} {
@@ -218,15 +281,34 @@ fill_and_connect
 set prefix eco_
 foreach name $added {
     [$block findInst $name] rename $prefix$name
+    dict set purposes $prefix$name [dict get $purposes $name]
+    dict unset purposes $name
 }
 
 # ROUTED SETUP
 # A rerouted wire adds load to the untouched nets beside it, which no estimate
-# before routing shows. So the routed layout is extracted and timed as the record
-# does, and where a mode has lost setup, the driver on each late path whose stage
-# delay rose most is made one size larger and its nets are routed again.
+# before routing shows. So the routed layout is extracted and timed by the
+# record's own figure sessions, and where a mode has lost setup at the slow
+# corner, over all paths or on a group, gates on the late paths are made larger
+# and their nets are routed again.
+proc corner_figures {layout spef_dir log_dir} {
+    global scenes
+    set jobs {}
+    foreach scene $scenes {
+        lassign [split $scene _] mode corner
+        lappend jobs "FIGURES_MODE=$mode FIGURES_CORNER=$corner FIGURES_DB=$layout FIGURES_SPEF_DIR=$spef_dir\
+            FIGURES_OUT=$log_dir/$scene.txt $::env(ECO_FIGURES) > $log_dir/$scene.log 2>&1 & pids=\"\$pids \$!\""
+    }
+    exec sh -c "pids=; [join $jobs {; }]; status=0; for pid in \$pids; do wait \$pid || status=1; done; exit \$status"
+    set figures [dict create]
+    foreach scene $scenes {
+        dict set figures $scene [read_figures $log_dir/$scene.txt]
+    }
+    return $figures
+}
+
 proc routed_figures {round} {
-    global stage_dir eco_modes eco_corners corner_libs
+    global stage_dir corner_libs
     set layout [file join $stage_dir routed_$round]
     write_db $layout.odb
     write_def $layout.def
@@ -234,37 +316,49 @@ proc routed_figures {round} {
     file mkdir $spef_dir
     exec env EXTRACT_DEF=$layout.def EXTRACT_OUT_DIR=$spef_dir sh -c $::env(ECO_EXTRACT) \
         > [file join $stage_dir extract_$round.log] 2>@1
-    exec env STAGE_INPUT=$layout.odb ECO_SPEF_DIR=$spef_dir FIGURES_LABEL=routed_$round \
-        FIGURES_OUT=$layout.txt sh -c $::env(ECO_FIGURES) > [file join $stage_dir figures_$round.log] 2>@1
-    set file [open $layout.txt]
-    set figures [dict create]
-    foreach line [split [read $file] "\n"] {
-        if {[llength $line] == 2} {
-            dict set figures {*}$line
-        }
-    }
-    close $file
-    print_figures "routed $round" $figures
+    set figures_dir [file join $stage_dir figures_$round]
+    file mkdir $figures_dir
+    set figures [corner_figures $layout.odb $spef_dir $figures_dir]
 
     # The unrouted scenes stay, for the stage delays before routing.
-    foreach corner $eco_corners {
-        read_spef -name ${corner}_routed_$round [file join $spef_dir $corner.spef]
-    }
-    foreach mode $eco_modes {
-        foreach corner $eco_corners {
-            define_scene ${mode}_${corner}_routed_$round -mode $mode -liberty $corner_libs($corner) \
-                -spef ${corner}_routed_$round
-        }
+    read_spef -name slow_routed_$round [file join $spef_dir slow.spef]
+    foreach mode {func shift} {
+        define_scene ${mode}_slow_routed_$round -mode $mode -liberty $corner_libs(slow) -spef slow_routed_$round
     }
     return $figures
 }
 
-proc point_arrivals {path} {
-    set arrivals {}
-    foreach point [get_property $path points] {
-        lappend arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+# Setup figures at the slow corner that fell below their value before the ECO,
+# as a list of mode, group (empty for all paths) and text. Routed figures are
+# compared to the picosecond, the resolution of the record: every wire routed
+# again moves the coupling of the unchanged nets beside it, clock nets among
+# them, by a fraction of a picosecond that no sizing can aim at.
+set setup_resolution 0.001
+proc routed_loss {figures} {
+    global before eco_modes setup_resolution
+    set lost {}
+    foreach mode $eco_modes {
+        dict for {key value} [dict get $before ${mode}_slow] {
+            if {![regexp {^setup_(wns|tns)(_(\w+))?$} $key -> kind - group]} {
+                continue
+            }
+            set routed [dict get $figures ${mode}_slow $key]
+            if {$routed <= $value - $setup_resolution} {
+                lappend lost [list $mode $group [format "%s %s %.4f ns from %.4f ns" $mode $key $routed $value]]
+            }
+        }
     }
-    return $arrivals
+    return $lost
+}
+
+proc routed_misses {figures} {
+    set hold 0
+    set slew 0
+    dict for {scene values} $figures {
+        incr hold [dict get $values hold_violations]
+        incr slew [dict get $values slew_pins]
+    }
+    list $hold $slew
 }
 
 # The next drive strength of the same cell, or nothing.
@@ -298,92 +392,114 @@ proc sizeable {inst} {
     return 1
 }
 
-proc size_late_drivers {round} {
-    global before eco_modes block
+# For each endpoint under the figure that it lost, the gates of its worst path
+# are tried one size larger in the routed scene, and the swap that gains most is
+# kept, as long as no setup figure of the mode falls by it. An endpoint gets up
+# to three swaps, until it is 2 ps over its old figure.
+set sizing_headroom 0.002
+proc mode_figures {scene} {
+    global setup_groups
+    set figures [list all [worst_slack max $scene]]
+    dict for {group selection} $setup_groups {
+        lappend figures $group [worst_slack max $scene {*}$selection]
+    }
+    return $figures
+}
+
+proc endpoint_slack {scene endpoint} {
+    get_property [lindex [find_timing_paths -path_delay max -scenes $scene -to $endpoint -group_path_count 1] 0] slack
+}
+
+proc size_late_gates {round losses} {
+    global session_before setup_groups block sizing_headroom setup_resolution
     set sized {}
-    foreach mode $eco_modes {
-        set aim [dict get $before setup_wns_$mode]
-        set ends [find_timing_paths -path_delay max -scenes ${mode}_slow_routed_$round -slack_max [expr {$aim - 1e-4}] \
-            -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-        foreach path $ends {
+    foreach loss $losses {
+        lassign $loss mode group
+        set scene ${mode}_slow_routed_$round
+        set selection [expr {$group eq "" ? {} : [dict get $setup_groups $group]}]
+        set aim [dict get $session_before [expr {$group eq "" ? "setup_wns_$mode" : "setup_wns_${mode}_$group"}]]
+        foreach path [find_timing_paths -path_delay max -scenes $scene {*}$selection -slack_max [expr {$aim - $setup_resolution}] \
+            -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
             set endpoint [get_property $path endpoint]
-            set routed [point_arrivals $path]
-            set unrouted {}
-            set before_paths [find_timing_paths -path_delay max -scenes ${mode}_slow -to $endpoint \
-                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-            if {[llength $before_paths]} {
-                set unrouted [point_arrivals [lindex $before_paths 0]]
-            }
-            set choices {}
-            for {set i 1} {$i < [llength $routed] / 2 - 1} {incr i} {
-                set pin_name [lindex $routed [expr {2 * $i}]]
-                set pin [get_pins -quiet $pin_name]
-                if {$pin eq "" || [get_property $pin direction] ne "output"} {
-                    continue
-                }
-                set name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-                set input [lindex $routed [expr {2 * $i - 2}]]
-                set load [lindex $routed [expr {2 * $i + 2}]]
-                if {![dict exists $unrouted $input] || ![dict exists $unrouted $load]} {
-                    continue
-                }
-                set rise [expr {([lindex $routed [expr {2 * $i + 3}]] - [dict get $unrouted $load])
-                    - ([lindex $routed [expr {2 * $i - 1}]] - [dict get $unrouted $input])}]
-                lappend choices [list $name $rise]
-            }
-            set choice ""
-            foreach entry [lsort -real -decreasing -index 1 $choices] {
-                lassign $entry name rise
-                set inst [$block findInst $name]
-                if {$inst eq "NULL"} {
-                    continue
-                }
-                if {$name in $sized || [sizeable $inst] && [larger_master [$inst getMaster]] ne ""} {
-                    set choice $name
+            set end_name [get_full_name $endpoint]
+            for {set swap 0} {$swap < 3} {incr swap} {
+                set slack [endpoint_slack $scene $endpoint]
+                if {$slack >= $aim + $sizing_headroom} {
                     break
                 }
-            }
-            if {$choice eq ""} {
-                puts "eco: no driver to size on the path to [get_full_name $endpoint] ($mode)"
-                continue
-            }
-            if {$choice ni $sized} {
-                set inst [$block findInst $choice]
-                set master [larger_master [$inst getMaster]]
-                puts [format "eco: %s (%s) from %s to %s, its stage %.1f ps slower after routing, on the path to %s" \
-                    $choice $mode [[$inst getMaster] getName] [$master getName] [expr {1000 * $rise}] \
-                    [get_full_name $endpoint]]
-                $inst swapMaster $master
-                lappend sized $choice
+                set figures [mode_figures $scene]
+                set best ""
+                set best_gain 0.0
+                set worst_path [lindex [find_timing_paths -path_delay max -scenes $scene -to $endpoint -group_path_count 1] 0]
+                foreach point [get_property $worst_path points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                        continue
+                    }
+                    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+                    if {$inst eq "NULL" || ![sizeable $inst] || [set larger [larger_master [$inst getMaster]]] eq ""} {
+                        continue
+                    }
+                    set master [$inst getMaster]
+                    $inst swapMaster $larger
+                    set gain [expr {[endpoint_slack $scene $endpoint] - $slack}]
+                    if {$gain > $best_gain + 1e-5} {
+                        set fell 0
+                        foreach {name value} [mode_figures $scene] {
+                            if {$value < [dict get $figures $name] - 1e-5 && $value < $aim} {
+                                set fell 1
+                            }
+                        }
+                        if {!$fell} {
+                            set best [list $inst $larger]
+                            set best_gain $gain
+                        }
+                    }
+                    $inst swapMaster $master
+                }
+                if {$best eq ""} {
+                    puts "eco: no gate to size on the path to $end_name ($mode)"
+                    break
+                }
+                lassign $best inst larger
+                puts [format "eco: %s (%s) from %s to %s gains %.1f ps on the path to %s" [$inst getName] $mode \
+                    [[$inst getMaster] getName] [$larger getName] [expr {1000 * $best_gain}] $end_name]
+                $inst swapMaster $larger
+                lappend sized [$inst getName]
             }
         }
     }
-    return $sized
+    lsort -unique $sized
 }
 
 set recovery_rounds 3
 set round 1
 set figures [routed_figures $round]
-while {[llength [set lost [setup_lost $figures]]]} {
-    puts "eco: routed layout loses setup: [join $lost {, }]"
+while {[llength [set losses [routed_loss $figures]]]} {
+    puts "eco: routed layout loses setup: [join [lmap loss $losses {lindex $loss 2}] {, }]"
     if {$round > $recovery_rounds} {
         error "eco: setup still lost after $recovery_rounds rounds of sizing"
     }
     remove_fillers
     global_route -start_incremental
-    set sized [size_late_drivers $round]
+    set known [eco_changes]
+    set sized [size_late_gates $round $losses]
     if {![llength $sized]} {
         error "eco: setup lost and no driver left to size"
     }
+    note_purpose $known "setup after routing"
     legalize
     incr round
     incr markers [route_cells $sized $round]
     fill_and_connect
     set figures [routed_figures $round]
 }
-if {[dict get $figures hold_violations] || [dict get $figures slew_pins]} {
-    error "eco: routed layout misses [dict get $figures hold_violations] hold endpoints and [dict get $figures slew_pins] pins over a slew limit"
+lassign [routed_misses $figures] hold_misses slew_misses
+if {$hold_misses || $slew_misses} {
+    error "eco: routed layout misses hold at $hold_misses endpoints and slew at $slew_misses pins, over all scenes"
 }
+file delete -force [file join $stage_dir after]
+file copy [file join $stage_dir figures_$round] [file join $stage_dir after]
 
 # BUDGET
 lassign [eco_changes] added resized
@@ -402,22 +518,39 @@ foreach name $resized {
 puts "eco: [llength $moved] resized cells moved to legalize"
 
 # CHANGE LIST
+# An added cell is given with its place in um and the net that it buffers, the
+# net on its input.
+set dbu [[$db getTech] getDbUnitsPerMicron]
+proc microns {location} {
+    global dbu
+    lmap value $location { format %.2f [expr {double($value) / $dbu}] }
+}
 set file [open [file join $stage_dir changes.txt] w]
-puts $file "instances $instances"
+puts $file [list instances $instances]
 foreach name $added {
     set inst [$block findInst $name]
-    puts $file "added $name [[$inst getMaster] getName]"
+    set served ""
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            set served [[$term getNet] getName]
+        }
+    }
+    puts $file [list added $name [[$inst getMaster] getName] {*}[microns [$inst getLocation]] $served \
+        [dict get $purposes $name]]
 }
 foreach name $resized {
-    puts $file "resized $name [dict get $masters $name] [[[$block findInst $name] getMaster] getName]"
+    puts $file [list resized $name [dict get $masters $name] [[[$block findInst $name] getMaster] getName] \
+        [dict get $purposes $name]]
 }
 foreach name $moved {
-    puts $file "moved $name"
+    lassign [dict get $places $name] x y
+    lassign [[$block findInst $name] getLocation] new_x new_y
+    puts $file [list moved $name [format %.2f [expr {hypot($new_x - $x, $new_y - $y) / $dbu}]]]
 }
-puts $file "nets [dict size $touched]"
-puts $file "router_violations $markers"
-puts $file "routing_rounds $round"
-puts $file "seconds [expr {[clock seconds] - $start_seconds}]"
+puts $file [list nets [dict size $touched]]
+puts $file [list router_violations $markers]
+puts $file [list routing_rounds $round]
+puts $file [list seconds [expr {[clock seconds] - $start_seconds}]]
 close $file
 
 write_db [file join $stage_dir eco.odb]
