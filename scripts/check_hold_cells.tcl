@@ -9,7 +9,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # TARGET
 set hold_area_limit 8.0                   ;# percent of the standard-cell area
-set repair_name {(^|[/.])hold[0-9]+$}     ;# cells that hold repair inserts
+set repair_name {(^|[/.])(eco_)?hold[0-9]+$} ;# cells that hold repair inserts, in the ECO too
 set delay_cells {sg13g2_dlygate*}         ;# synthesis never uses these
 
 # Standard cells are every core cell but fill and decap. A cell counts as a hold
