@@ -1,5 +1,6 @@
 DESIGN_TOP = cappadocia_rdo
 BUILD = build/flow
+ECO_BUILD = build/eco
 FLOW_THREADS = 4
 ROUTE_THREADS = 8
 
@@ -148,7 +149,10 @@ CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MACRO_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 PYTHON_EXE ?= python3
 
-$(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/merge_gds.py
+$(BUILD)/final/gds.sha: $(BUILD)/final/final.odb FORCE
+	$(call stamp,$(BUILD)/final/final.def flow/merge_gds.py)
+
+$(BUILD)/final/final.gds: $(BUILD)/final/gds.sha
 	CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(MACRO_GDS)" $(PYTHON_EXE) flow/merge_gds.py $(@D)/final.def $@ \
 	> $(@D)/merge_gds.log 2>&1 || { tail -20 $(@D)/merge_gds.log; exit 1; }
 	@tail -1 $(@D)/merge_gds.log
@@ -162,16 +166,41 @@ doc/layout.png: $(BUILD)/final/final.gds scripts/layout_picture.py
 	@tail -1 $(BUILD)/final/picture.log
 
 # SIGN-OFF
-# The sign-off command runs on the final views, then the layout checks of our own,
-# which read the parasitics that it extracted.
+# Both revisions are built, and the sign-off command runs on each side by side.
+# Then come the checks of our own, on the commercial layout first, which read the
+# parasitics that its sign-off extracted, and then on the industrial one.
 SIGNOFF_OUT = build/signoff/full
-SIGNOFF_THREADS = 8
-SIGNOFF_FLAGS =                           # --record in a release run
+SIGNOFF_ECO_OUT = build/signoff/eco
+SIGNOFF_THREADS = 7
+SIGNOFF_FLAGS =
+SIGNOFF_ECO_FLAGS = $(SIGNOFF_FLAGS)
 OWN_CHECKS = xcheck xcheck-fails scan-shift scan-shift-fails
+ECO_CHECKS = eco-changes eco-record eco-fails eco-record-fails eco-changes-fails
+INDUSTRIAL_LAYOUT_CHECKS = check-hold-cells check-utilization check-pin-sides check-gds-layers
 
-signoff: $(BUILD)/final/final.odb $(BUILD)/final/final.gds
-	status=0; signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) sram-lead || status=1; exit $$status
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) --out $(3) > $(3).log 2>&1
+
+.PHONY: industrial-checks industrial-layout-checks industrial-scan-shift
+signoff: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.gds
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	status=0; \
+	$(call signoff_run,$(DESIGN_TOP),$(SIGNOFF_FLAGS),$(SIGNOFF_OUT)) & commercial=$$!; \
+	$(call signoff_run,$(DESIGN_TOP)_eco,$(SIGNOFF_ECO_FLAGS),$(SIGNOFF_ECO_OUT)) & industrial=$$!; \
+	wait $$commercial || status=1; wait $$industrial || status=1; \
+	grep -h -E '^(SIGNOFF|ERROR|FAIL)' $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) sram-lead || status=1; \
+	$(MAKE) --no-print-directory -k industrial-checks || status=1; exit $$status
+
+# The industrial layout's own checks, on its DEF, GDS and extraction. The RTL and
+# its reset check are the same for both revisions.
+industrial-checks: industrial-layout-checks industrial-scan-shift $(ECO_CHECKS)
+
+industrial-layout-checks:
+	$(MAKE) --no-print-directory -k $(INDUSTRIAL_LAYOUT_CHECKS) FINAL_DEF=$(ECO_BUILD)/eco.def \
+	FINAL_GDS=$(ECO_BUILD)/eco.gds SIGNOFF_OUT=$(SIGNOFF_ECO_OUT)
+
+industrial-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(ECO_BUILD)/eco.def SCAN_CHECKS=$(CHECKS)/scan_eco
 
 # SRAM CLOCK LEAD
 # A figure, not a check: the report fails only where it cannot measure.
@@ -192,7 +221,7 @@ EXTRA_DRC_CONFIG_commercial = signoff/$(DESIGN_TOP).toml
 EXTRA_DRC_CONFIG_industrial = signoff/$(DESIGN_TOP)_eco.toml
 .PHONY: extra-drc extra-drc-commercial extra-drc-industrial
 extra-drc: extra-drc-commercial extra-drc-industrial
-extra-drc-commercial extra-drc-industrial: extra-drc-%: $(BUILD)/final/final.gds build/eco/eco.gds
+extra-drc-commercial extra-drc-industrial: extra-drc-%: $(BUILD)/final/final.gds $(ECO_BUILD)/eco.gds
 	@mkdir -p $(EXTRA_DRC)
 	sed 's/^extra_rules = false/extra_rules = true/' $(EXTRA_DRC_CONFIG_$*) > $(EXTRA_DRC)/$*.toml
 	grep -q '^extra_rules = true' $(EXTRA_DRC)/$*.toml
@@ -221,5 +250,6 @@ FORCE:
 include tests/checks.mk
 include tests/bench.mk
 include ci.mk
+include eco/eco.mk
 include flow/handoff.mk
 include formal/formal.mk

@@ -1,4 +1,6 @@
 CHECKS = build/checks
+SCAN_DEF = $(BUILD)/final/final.def
+SCAN_CHECKS = $(CHECKS)/scan
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS = $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -8,7 +10,7 @@ KIT_MODELS = $(CELL_MODELS) $(SRAM_MODELS)
 
 xcheck: $(CHECKS)/xcheck/xcheck.log
 xcheck-fails: $(CHECKS)/xcheck_fails/xcheck.log
-scan-shift: $(CHECKS)/scan/scan_shift.log
+scan-shift: $(SCAN_CHECKS)/scan_shift.log
 scan-shift-fails: $(CHECKS)/scan_fails/scan_shift.log
 
 # RESET X CHECK
@@ -34,23 +36,23 @@ $(CHECKS)/xcheck_fails/xcheck.log: $(RTL_FILES) $(XCHECK_BENCH) $(XCHECK_CASE)
 	grep -m1 'src_ready is x' $@.new && mv $@.new $@
 
 # SCAN SHIFT
-# The netlist is written from the routed layout's DEF (SCAN_STAGE), and the
-# chain lengths come from the stitching stage's report of its chains.
-SCAN_STAGE = final
+# The netlist is written from a routed layout's DEF (SCAN_DEF, the commercial one
+# unless given), and the chain lengths come from the stitching stage's report of
+# its chains.
 SCAN_BENCH = tests/scan/cappadocia_rdo_scan_tb.sv
-SCAN_NETLIST = $(CHECKS)/scan/$(SCAN_STAGE).v
-SCAN_CHAINS = $(CHECKS)/scan/chains.txt
+SCAN_NETLIST = $(SCAN_CHECKS)/netlist.v
+SCAN_CHAINS = $(SCAN_CHECKS)/chains.txt
 
-$(CHECKS)/scan/$(SCAN_STAGE).v: $(BUILD)/$(SCAN_STAGE)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
+$(SCAN_NETLIST): $(SCAN_DEF) tests/scan/write_netlist.tcl
 	@mkdir -p $(@D)
-	NETLIST_DEF=$(BUILD)/$(SCAN_STAGE)/$(SCAN_STAGE).def NETLIST_OUT=$@ $(OPENROAD) tests/scan/write_netlist.tcl \
+	NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$@ $(OPENROAD) tests/scan/write_netlist.tcl \
 	> $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
-$(CHECKS)/scan/chains.txt: $(BUILD)/stitch/stitch.odb $(SCAN_NETLIST) tests/scan/chains.tcl
+$(SCAN_CHAINS): $(BUILD)/stitch/stitch.odb $(SCAN_NETLIST) tests/scan/chains.tcl
 	@mkdir -p $(@D)
 	tclsh tests/scan/chains.tcl $(BUILD)/stitch/stitch.log $(SCAN_NETLIST) $@
 
-$(CHECKS)/scan/scan_shift.log: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH)
+$(SCAN_CHECKS)/scan_shift.log: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH)
 	$(call four_state_sim,cappadocia_rdo_scan_tb,$(SCAN_BENCH) $(SCAN_NETLIST),$(KIT_MODELS),+chains=$(SCAN_CHAINS)) \
 	> $@.new 2>&1; status=$$?; grep -E '^(scan|SCAN|ERROR)' $@.new; mv $@.new $@.out; \
 	[ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $@.out && mv $@.out $@
