@@ -153,10 +153,10 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/merge_gds.py
 	> $(@D)/merge_gds.log 2>&1 || { tail -20 $(@D)/merge_gds.log; exit 1; }
 	@tail -1 $(@D)/merge_gds.log
 
-# The committed picture is drawn from the GDS in KLayout. At 900 pixels across
-# it stays near 200 kB, where OpenROAD's picture of the routed DEF takes 1 MB.
-doc/layout.png: $(BUILD)/final/final.gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $< $(BUILD)/final/layout.png 900 > $(BUILD)/final/picture.log 2>&1 \
+# The committed picture is drawn from the routed DEF in KLayout, with the cells
+# coloured by unit and without fill or power grid, so that it stays near 80 kB.
+doc/layout.png: $(BUILD)/final/final.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final/final.def $(BUILD)/final/layout.png 900 > $(BUILD)/final/picture.log 2>&1 \
 	|| { tail -5 $(BUILD)/final/picture.log; exit 1; }
 	cp $(BUILD)/final/layout.png $@
 	@tail -1 $(BUILD)/final/picture.log
