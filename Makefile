@@ -223,3 +223,4 @@ include tests/bench.mk
 include ci.mk
 include flow/handoff.mk
 include formal/formal.mk
+include flow/check_views.mk
