@@ -17,8 +17,8 @@ VIEW_CHECK_INPUTS = src_valid s_axil_awaddr[3]
 VIEW_CHECK_OUTPUTS = lvl_data[9] s_axil_rvalid
 
 # The model is written by the router's timer and checked here by OpenROAD's,
-# which differ by up to 3 ps on these paths. A wrong corner, a lost derate or
-# an arc off by 1% at 0.5 ns or more lies beyond 5 ps.
+# which differ by up to 3 ps on these paths. An arc 1% off at 0.5 ns or more,
+# a lost derate or a wrong corner lies beyond 5 ps.
 VIEW_CHECK_TOLERANCE_PS = 5
 
 TYP_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib

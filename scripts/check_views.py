@@ -476,7 +476,8 @@ wrong = [name for name in common
 wrong += [name for name in lef_supplies & def_supplies
           if lef["pins"][name]["direction"] != layout["pins"][name]["direction"]]
 counts = Counter(ports[name] for name in common)
-differences = [f"{name} LEF {lef['pins'][name]['direction']} DEF {layout['pins'][name]['direction']}" for name in wrong]
+differences = [f"{name} LEF {lef['pins'][name]['direction']} DEF {layout['pins'][name]['direction']} netlist {ports.get(name)}"
+               for name in wrong]
 verdict("pin directions", not wrong,
         ", ".join(f"{count} {direction}" for direction, count in sorted(counts.items()))
         + (f"; differ: {listing(differences)}" if wrong else ""))
@@ -532,8 +533,9 @@ for corner in corners:
         verdict(f"liberty {corner}", False, f"unparsed: {error}")
         continue
     libraries[corner] = (library, pins)
-    units = (library.attributes.get("time_unit"), library.attributes.get("capacitive_load_unit"))
-    verdict(f"liberty {corner} units", units == ("1ns", [["1", "pF"]]), f"time {units[0]}, load {units[1]}")
+    load_unit = "".join(sum(library.attributes.get("capacitive_load_unit", []), []))
+    time_unit = library.attributes.get("time_unit")
+    verdict(f"liberty {corner} units", (time_unit, load_unit) == ("1ns", "1pF"), f"time {time_unit}, load {load_unit}")
     wrong = [name for name in set(pins) & set(ports) if pins[name].attributes.get("direction") != ports[name]]
     supplies = {group.names[0] for group in cell.find("pg_pin")}
     verdict(f"liberty {corner} pins", set(pins) == set(ports) and not wrong and supplies == lef_supplies,
