@@ -138,7 +138,7 @@ proc output_delays {label} {
                 }
             }
         }
-        if {!$found} {
+        if {!$found && $label eq "arc"} {
             puts $::table "missing port=$port"
         }
     }
