@@ -253,3 +253,4 @@ include ci.mk
 include eco/eco.mk
 include flow/handoff.mk
 include formal/formal.mk
+include flow/check_views.mk
