@@ -21,7 +21,7 @@ VIEW_CHECK_TOLERANCE_PS = 5
 
 handoff-check: $(foreach revision,$(REVISIONS),$(HANDOFF)/$(revision)/check/views.log)
 handoff-check-fails: $(foreach revision,$(REVISIONS),$(HANDOFF)/$(revision)/check/cases/lef_pin_west.log \
-	$(HANDOFF)/$(revision)/check/cases/liberty_setup_scaled.log)
+	$(HANDOFF)/$(revision)/check/cases/lef_chip_layer.log $(HANDOFF)/$(revision)/check/cases/liberty_setup_scaled.log)
 
 # OWN TIMING
 # One corner a session, on the routed DEF with the view's SPEF and functional
@@ -64,14 +64,20 @@ $(HANDOFF)/%/check/views.log: $(VIEW_CHECK_INPUT_FILES)
 
 # FAILING CASES
 # The check must fail on a copy of the LEF with lvl_last moved from the east
-# edge to the west, and on a copy of the slow Liberty with the first input's
-# setup arc made 3% longer.
+# edge to the west, on one that obstructs TopMetal2, and on a copy of the slow
+# Liberty with the first input's setup arc made 3% longer.
 $(HANDOFF)/%/check/cases/lef_pin_west.log: $(VIEW_CHECK_INPUT_FILES) tests/cases/lef_pin_west.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/lef_pin_west.sed $(HANDOFF)/$*/$(DESIGN_TOP).lef > $(@D)/lef_pin_west.lef
 	! cmp -s $(@D)/lef_pin_west.lef $(HANDOFF)/$*/$(DESIGN_TOP).lef
 	! $(call view_check,--lef $(@D)/lef_pin_west.lef) > $@.new 2>&1
 	grep '^FAIL pin sides .*lvl_last LEF west DEF east' $@.new && mv $@.new $@
+
+$(HANDOFF)/%/check/cases/lef_chip_layer.log: $(VIEW_CHECK_INPUT_FILES) tests/cases/lef_chip_layer.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/lef_chip_layer.sed $(HANDOFF)/$*/$(DESIGN_TOP).lef > $(@D)/lef_chip_layer.lef
+	! $(call view_check,--lef $(@D)/lef_chip_layer.lef) > $@.new 2>&1
+	grep '^FAIL lef chip layer .*TopMetal2' $@.new && mv $@.new $@
 
 $(HANDOFF)/%/check/cases/liberty_setup_scaled.log: $(VIEW_CHECK_INPUT_FILES) tests/cases/liberty_setup_scaled.py
 	@mkdir -p $(@D)

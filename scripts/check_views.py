@@ -19,6 +19,7 @@ arguments = parser.parse_args()
 
 passed = 0
 failed = 0
+CHIP_LAYER = "TopMetal2"
 
 
 def verdict(name, ok, detail):
@@ -119,7 +120,9 @@ def read_lef(path):
                 else:
                     raise Unparsed
             elif section == "obs":
-                if keyword in ("LAYER", "RECT"):
+                if keyword == "LAYER":
+                    macro.setdefault("obstructed", set()).add(words[1])
+                elif keyword == "RECT":
                     pass
                 elif line == "END":
                     section = "macro"
@@ -517,6 +520,10 @@ differences = [f"{name} LEF {'+'.join(lef_layers[name])} DEF {'+'.join(def_layer
 verdict("pin layers", not wrong,
         ", ".join(f"{layers} {count}" for layers, count in sorted(counts.items()))
         + (f"; differ: {listing(differences)}" if wrong else ""))
+
+# TopMetal2 belongs to the chip, so the abstract must leave it free.
+obstructed = sorted(lef.get("obstructed", set()))
+verdict("lef chip layer", CHIP_LAYER not in obstructed, f"obstructions on {', '.join(obstructed) or 'no layer'}")
 
 wrong = [name for name in both if sorted(lef["pins"][name]["shapes"]) != sorted(layout["pins"][name]["shapes"])]
 verdict("pin shapes", not wrong,

@@ -7,3 +7,17 @@ write_verilog -remove_cells $fill_cells $::env(VIEW_NETLIST)
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+
+# TopMetal2 belongs to the chip, but the abstract obstructs every layer over the
+# whole block. The block draws nothing there (the GDS check holds it to that),
+# so that obstruction is taken out of the written LEF.
+set file [open $::env(VIEW_LEF)]
+set text [read $file]
+close $file
+set count [regsub {\n    LAYER TopMetal2 ;\n     RECT [^;\n]+;} $text "" text]
+if {$count != 1} {
+    error "views: no single TopMetal2 obstruction in $::env(VIEW_LEF)"
+}
+set file [open $::env(VIEW_LEF) w]
+puts -nonewline $file $text
+close $file
