@@ -80,3 +80,53 @@ Test
   synchronizers and opens every clock gate.
 * Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. The
   AXI-domain registers form a chain of their own, so no chain crosses clocks.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions, the commercial one into
+``build/handoff/commercial`` and the industrial one into
+``build/handoff/industrial``, and ``make handoff-check`` checks them as an
+integrator reads them. Nothing built is kept in the repository. The release run
+(the README names it) built and checked them from a clean checkout.
+
+=============================  ===========================  ==================================================
+view                           serves                       leaves out
+=============================  ===========================  ==================================================
+``cappadocia_rdo.gds``         the chip's GDS merge         nothing of the block: kit cells and the SRAM
+                                                            layouts are merged in. No seal ring or metal fill
+                                                            beyond the filler cells.
+``cappadocia_rdo.v``           gate-level simulation and    filler cells, which have no function, and the
+                               the chip's netlist           supply connections.
+``cappadocia_rdo.lef``         floorplan and routing at     the interior. Metal1 to Metal5 are blocked over
+                               the chip                     the block; the supply pins ``VDD`` and ``VSS`` are
+                                                            on TopMetal1, and TopMetal2 is left free for the
+                                                            chip. The keep-out for the process and temperature
+                                                            monitor is not an obstruction in the abstract,
+                                                            since the block draws nothing there; the chip
+                                                            places the monitor in it.
+``spef/{slow,typ,fast}.spef``  flat timing at the chip      one nominal extraction with the kit's rules,
+                                                            whose wire capacitance is scaled by 1.12 (slow),
+                                                            1.00 (typical) and 0.88 (fast). Resistance stays
+                                                            nominal.
+``cappadocia_rdo_func.sdc``,   the block's own timing in    nothing of the block's constraints. The port
+``cappadocia_rdo_shift.sdc``   each mode                    budgets are written against a reference register
+                                                            chosen at the slow corner.
+``cappadocia_rdo_{slow,typ,    timing of the block as one   the shift mode, power, and every path inside the
+fast}.lib``                    cell at the chip             block, the SRAM paths among them. The SRAMs are
+                                                            timed at block level only, and their inputs and
+                                                            outputs never reach a port without a register.
+=============================  ===========================  ==================================================
+
+The timing models are written from the functional constraints without
+``set_driving_cell``, one corner a session. Their arcs fold in the block's
+clock tree, so the chip must time the block with propagated clocks. Their
+setup and hold arcs carry the block's 5% OCV derate, and their clock-to-output
+arcs carry none, so the chip must derate the block's delay arcs as it derates
+its own cells. At the slow corner ``lvl_data[9]`` reads 2.927 ns in the model
+and 3.072 ns with the derate.
+
+Each revision has its own views. The industrial revision differs only by the
+ECO's cells (``doc/eco_record.rst``), so both have the same LEF, the same pins
+and the same ports.
+

@@ -10,39 +10,91 @@ commercial database and the ECO runs on it as a script.
 Running it
 ----------
 
-``make eco`` extracts the commercial layout, runs ``eco/eco.tcl`` in the router
-and merges the GDS, all under ``build/eco``. ``make eco-record`` extracts the
-new layout, times it and writes ``build/eco/eco_record.rst`` with the cells
-added, resized and moved and the figures before and after. ``make handoff``
-writes the views of both revisions into ``build/handoff``.
+``make eco`` extracts the commercial layout, times it under the industrial
+constraints one mode and corner a session (``build/eco/before``), runs
+``eco/eco.tcl`` in the router and merges the GDS, all under ``build/eco``. The
+stage writes the figures of its routed result into ``build/eco/after``.
+``make eco-record`` writes the record from the two sets of figures and the
+change list into ``doc/eco_record.rst``, which is committed as the hand-off
+document. ``make eco-changes`` compares the two DEFs. ``make signoff`` does all
+of this and signs off both revisions, and ``make handoff`` writes the views of
+both revisions into ``build/handoff``.
 
 The constraints are ``constraints/cappadocia_rdo_eco_func.sdc`` and
 ``constraints/cappadocia_rdo_eco_shift.sdc``, which read the commercial ones
 unchanged and override the hold uncertainty and the transition limit. Sign-off
-uses ``signoff/cappadocia_rdo_eco.toml``.
+uses ``signoff/cappadocia_rdo_eco.toml``, which includes the industrial limits.
 
 What the script does
 --------------------
 
-- It times both modes at the slow and fast corner on the commercial layout's
-  own extraction, which agreed with the sign-off's hold slack to 0.1 ps.
+- It loads both modes at the slow, typical and fast corners on the commercial
+  layout's extraction. This session judges each repair step. The figure
+  sessions (``eco/figures.tcl``) judge the routed result: each reads one
+  corner's libraries, the layout, its parasitics and then one mode's
+  constraints, in the order that sign-off reads them.
 - It repairs slew with 5% in hand, then hold to 20 ps over the uncertainty,
   only at the ends under that. The slew repair and every slew figure run with
-  the case analysis on held inputs lifted in both modes (see below), and it is
-  set again before any timing.
+  the case analysis on held inputs lifted (see below).
 - Each repair is timed again. If setup WNS or TNS at the slow corner falls in
-  either mode, the repair's cells are taken out and its resized cells restored,
-  and a refused hold repair stops the run.
+  either mode, over all paths or on one of the four groups (into and out of
+  the SRAMs, into and out of the transpose arrays of the forward and inverse
+  transforms), the repair's cells are taken out and its resized cells
+  restored. A refused hold repair stops the run.
 - It stops if more than 2% of the instances are added or resized.
-- Unchanged cells are locked while the placer legalizes, so only new and resized
-  cells move. The nets on changed cells lose their wires and are routed again.
+- Unchanged cells are locked while the placer legalizes, so only new and
+  resized cells move. The nets on changed cells lose their wires and are
+  routed again. A net whose cells are all of the commercial layout and in
+  their old places is routed inside its old guides.
 - New cells are renamed with the prefix ``eco_``.
-- The routed layout is extracted and timed as the record does. If a mode's setup
-  WNS or TNS at the slow corner is worse than before the ECO, each endpoint under
-  that mode's old WNS is traced, and the driver whose stage slowed most since
-  routing is made one drive strength larger. Its nets are routed again and the
-  layout is extracted and timed once more. After three such rounds, or with no
-  driver left to size, the run stops with an error.
+- The routed layout is extracted and timed by the figure sessions. Where a
+  setup figure at the slow corner fell by 1 ps or more, each gate of the late
+  path is tried one size larger in a timing scene of the routed layout, and the
+  swap that gains most is kept if no other setup figure of the mode falls
+  with it. The nets are routed again and the layout is timed once more, at
+  most three rounds.
+- The change list gives each added cell's place, the net that it buffers and
+  the step that added it, each resized cell's masters and step, and each moved
+  cell's distance.
+
+Two hold figures
+----------------
+
+Run 012 gave two hold figures for the same layout: 0.047 ns in the ECO's own
+table and +0.064 ns from sign-off. Both are the functional mode at the fast
+corner. The ECO's figure came from its one session with every mode and corner
+loaded, where the port budgets (``at_mean_arrival`` in the constraints) take as
+their reference the register nearest the mean clock arrival over all corners,
+``u_fwd_ord.g_line[0].g_entry[6].value[10]``. Its worst hold end was the output
+``rec_data[30]``, 0.047 ns against that reference. Sign-off times one corner a
+session and takes ``u_recon.update_buffer[9][11]`` at the fast corner, whose
+clock arrives earlier, so ``rec_data[30]`` is not its worst end and its worst
+is 0.064157 ns on a register path. The figure sessions now read the constraints
+after the parasitics for one corner, and give 0.064158 ns.
+
+Setup by group
+--------------
+
+With the groups judged separately, the first routed result lost 0.7 ps on the
+SRAM outputs (``u_coef_ord_ram1.b_read_data[0]``), 2.8 ps on the transpose
+outputs (``u_fwd_ord.column_even[67]``) and 8.6 ps on the shift mode's worst
+path. None of these paths holds a changed cell. The SRAM path lost its time in
+the capture clock: ``clknet_2_1_0__000513_`` lost 1.9 fF of coupling when
+``net17720``, whose driver was resized for slew, was routed again elsewhere,
+so the capture edge came 1 ps earlier. The transpose path lost it in the
+launch clock, where a rerouted net added 4.7 fF beside
+``clknet_leaf_1__000636_``.
+
+Routing the unchanged-cell nets inside their old guides brought the SRAM loss
+to 0.7 ps but did not remove it, since the router picks other tracks inside
+the same guides. The driver-sizing rule of the first ECO then made the
+transpose loss worse (to 50 ps over three rounds), because a larger gate loads
+the stage before it and the slowed stage lay in the clock, not the data path.
+Trying each gate of the late path and keeping the best measured gain recovered
+the transpose and shift losses in one round (four gates). The SRAM path has no
+gate between the macro and its capture register, and its 0.7 ps loss lies in
+the frozen clock tree. Setup figures after routing are therefore compared to
+the picosecond, and the record lists every figure that fell by less.
 
 Setup lost to a rerouted neighbour
 ----------------------------------
@@ -120,9 +172,8 @@ nets routed again                      n/a         25           31
 =====================================  ==========  ===========  ==========
 
 Sign-off of this layout (``--only slack,electrical,frozen``) passes all three
-groups. The ECO's figures cover the slow and fast corners only, while sign-off
-also checks slew at the typical corner, where the worst pin reads 0.200 ns
-against its limit of 0.476 ns.
+groups. At that time the ECO's figures covered the slow and fast corners only; they
+now cover the typical corner too.
 
 No RTL or testbench change is needed for this ECO, so ``eco/`` holds no patch.
 
@@ -131,7 +182,8 @@ Checks on bad inputs
 
 ``make eco-fails`` runs the ECO with 1 ns of hold uncertainty
 (``tests/cases/hold_uncertainty.sdc``), where hold repair costs setup and must
-be refused. ``make eco-record-fails`` gives the record figures with setup lost
-(``tests/cases/eco_setup_lost.txt``) and the figures of the first ECO layout
-with 18 pins over the slew limit (``tests/cases/eco_slew_over.txt``), and the
-record must fail on both.
+be refused. ``make eco-record-fails`` edits a copy of the figures after the ECO
+with ``tests/cases/eco_sram_setup_lost.sed`` (the SRAM output group at -0.5 ns)
+and ``tests/cases/eco_slew_over.sed`` (18 pins over the limit at the typical
+corner), and the record must fail on both. ``make eco-changes-fails`` moves one
+flip-flop in a copy of the ECO's DEF, and the change check must fail on it.
