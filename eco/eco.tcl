@@ -410,6 +410,36 @@ proc endpoint_slack {scene endpoint} {
     get_property [lindex [find_timing_paths -path_delay max -scenes $scene -to $endpoint -group_path_count 1] 0] slack
 }
 
+# A larger cell that fits at its own origin, on free sites of its row, stays in
+# place. Others are moved by the placer to legalize, so they are taken only
+# where no cell that fits gains anything.
+proc fits_in_place {inst master} {
+    global block
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [expr {$x0 + [$master getWidth]}]
+    set y1 [expr {$y0 + [$master getHeight]}]
+    set inside 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == $y0 && [$row_box xMin] <= $x0 && $x1 <= [$row_box xMax]} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] < $x1 && $x0 < [$other_box xMax]
+            && [$other_box yMin] < $y1 && $y0 < [$other_box yMax]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc size_late_gates {round losses} {
     global session_before setup_groups block sizing_headroom setup_resolution
     set sized {}
@@ -430,6 +460,7 @@ proc size_late_gates {round losses} {
                 set figures [mode_figures $scene]
                 set best ""
                 set best_gain 0.0
+                set best_fits 0
                 set worst_path [lindex [find_timing_paths -path_delay max -scenes $scene -to $endpoint -group_path_count 1] 0]
                 foreach point [get_property $worst_path points] {
                     set pin [get_property $point pin]
@@ -443,7 +474,8 @@ proc size_late_gates {round losses} {
                     set master [$inst getMaster]
                     $inst swapMaster $larger
                     set gain [expr {[endpoint_slack $scene $endpoint] - $slack}]
-                    if {$gain > $best_gain + 1e-5} {
+                    set fits [fits_in_place $inst $larger]
+                    if {($fits > $best_fits || $fits == $best_fits && $gain > $best_gain + 1e-5) && $gain > 1e-5} {
                         set fell 0
                         foreach {name value} [mode_figures $scene] {
                             if {$value < [dict get $figures $name] - 1e-5 && $value < $aim} {
@@ -453,6 +485,7 @@ proc size_late_gates {round losses} {
                         if {!$fell} {
                             set best [list $inst $larger]
                             set best_gain $gain
+                            set best_fits $fits
                         }
                     }
                     $inst swapMaster $master
