@@ -177,6 +177,123 @@ module bank_ok_formal #(
   assign back_ok = path_count <= 3'd3
                  && (!done || (path_count != 3'd0 && done_bank == path_bank[0]));
 
+`ifdef CHECK_COEF
+  // WATCHED COEFFICIENT WORD
+  // One word of one form's ram1 is followed. The solver picks it, so a
+  // proof covers every word.
+  logic       watch_form;      // 1: background difference
+  logic [2:0] watch_region;
+  logic [3:0] watch_word;
+  logic [7:0] watch_address;
+
+  free_constant u_watch (
+    .value ({watch_form, watch_region, watch_word})
+  );
+
+  assign watch_address = {1'b0, watch_region, watch_word};
+
+  // Form of the watched word
+  logic       col_valid;
+  logic       col_half;
+  logic       ram0_write;
+  logic       ram1_write;
+  logic [7:0] write_address;
+  logic       ram1_read;
+  logic [7:0] read_address;
+
+  assign col_valid = watch_form ? dut.fwd_bd_valid : dut.fwd_ord_valid;
+  assign col_half = watch_form ? dut.fwd_bd_half : dut.fwd_ord_half;
+  assign ram0_write = watch_form ? dut.coef_bd_ram0_a_write : dut.coef_ord_ram0_a_write;
+  assign ram1_write = watch_form ? dut.coef_bd_ram1_a_write : dut.coef_ord_ram1_a_write;
+  assign write_address = watch_form ? dut.coef_bd_ram1_a_address : dut.coef_ord_ram1_a_address;
+  assign ram1_read = watch_form ? dut.coef_bd_ram1_b_read : dut.coef_ord_ram1_b_read;
+  assign read_address = watch_form ? dut.coef_bd_ram1_b_address : dut.coef_ord_ram1_b_address;
+
+  // ram1 write of the unchanged store, whatever the RTL under proof does
+  logic intended_write;
+
+  always_ff @(posedge clk) begin
+    intended_write <= col_valid & (SAMPLES_PER_CYCLE == 4 || col_half);
+  end
+
+  // WORD AGAINST THE UNCHANGED STORE
+  // Both stores write the same data register at the same address, so the
+  // word can differ only after a write that one of them makes alone. The
+  // stores start equal and keep their contents through a core reset.
+  logic design_at_watch;
+  logic intended_at_watch;
+  logic differs = 1'b0;
+
+  assign design_at_watch = ram1_write && write_address == watch_address;
+  assign intended_at_watch = intended_write && write_address == watch_address;
+
+  always_ff @(posedge clk) begin
+    if (design_at_watch || intended_at_watch) begin
+      differs <= design_at_watch != intended_at_watch;
+    end
+  end
+
+  // LIFE OF THE WATCHED REGION
+  // Open from its allocation at a candidate's first beat until the decision
+  // takes that candidate's costs, then decided until the next allocation.
+  // The word counts as written once the unchanged store has written it
+  // since the allocation.
+  localparam logic [1:0] REGION_FREE = 2'd0;
+  localparam logic [1:0] REGION_OPEN = 2'd1;
+  localparam logic [1:0] REGION_DECIDED = 2'd2;
+
+  logic [1:0] region_phase;
+  logic       allocate;
+  logic       decide;
+  logic       written;
+
+  assign allocate = dut.region_take && dut.region_id == watch_region;
+  assign decide = dut.u_decision.cost_valid && dut.u_decision.head.region == watch_region;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      region_phase <= REGION_FREE;
+    end else if (allocate) begin
+      region_phase <= REGION_OPEN;
+    end else if (decide) begin
+      region_phase <= REGION_DECIDED;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || allocate) begin
+      written <= 1'b0;
+    end else if (intended_at_watch) begin
+      written <= 1'b1;
+    end
+  end
+
+  // The form choice is left free, but with no best so far the design takes
+  // the candidate in both forms, and a free choice there would name a stale
+  // region.
+  always @(posedge clk) begin
+    first_candidate_taken : assume (dut.u_decision.have_best || (dut.u_decision.take_ord && dut.u_decision.take_bd));
+  end
+
+  // RESULTS PASSED BETWEEN THE TASKS
+  // The front task proves coef_front_ok, the back task assumes it and proves
+  // coef_back_ok, and the top task assumes both.
+  logic watch_read_active;
+  logic coef_front_ok;
+  logic coef_back_ok;
+
+  assign watch_read_active = dut.u_quant.read_active && dut.u_quant.q_win.region == watch_region;
+
+  assign coef_front_ok = (!(dut.win_valid && dut.win.region == watch_region)
+                          || (region_phase == REGION_DECIDED
+                              && (dut.u_decision.hold_ord[watch_region] || dut.u_decision.hold_bd[watch_region])
+                              && !dut.u_decision.hold_win[watch_region]))
+                       && (region_phase != REGION_DECIDED || (written && !differs))
+                       && (!(design_at_watch || intended_at_watch) || region_phase != REGION_DECIDED);
+
+  assign coef_back_ok = !watch_read_active || dut.u_decision.hold_win[watch_region];
+`endif
+
 `ifdef CHECK_BACK
   // WINNER PATH AGES
   // The last three blocks that entered the winner path, youngest first, with
@@ -189,6 +306,7 @@ module bank_ok_formal #(
   logic [6:0] slot_age [SLOTS];
   logic       slot_bank [SLOTS];
   logic       slot_static [SLOTS];
+  logic [2:0] slot_region [SLOTS];
   logic       win_step;
 
   assign win_step = dut.win_advance;
@@ -211,11 +329,13 @@ module bank_ok_formal #(
           slot_age[i] <= (slot_age[i-1] == 7'(AGE_MAX)) ? slot_age[i-1] : slot_age[i-1] + 7'd1;
           slot_bank[i] <= slot_bank[i-1];
           slot_static[i] <= slot_static[i-1];
+          slot_region[i] <= slot_region[i-1];
         end
         slot_valid[0] <= 1'b1;
         slot_age[0] <= 7'd1;
         slot_bank[0] <= take_bank;
         slot_static[0] <= dut.win.is_static;
+        slot_region[0] <= dut.win.region;
       end
     end
   end
@@ -346,11 +466,49 @@ module bank_ok_formal #(
     end
   end
 
+`ifdef CHECK_COEF
+  // REGIONS IN THE WINNER PATH
+  // A block holds its region from its entry until the reconstruction has
+  // read its last prediction word at age 57. The front task proves that an
+  // entering block's region is not held by the path, so no two blocks inside
+  // share a region and a release never frees the region being read.
+  logic [7:0] region_ok;
+  logic [1:0] holders;
+
+  always_comb begin
+    region_ok = '1;
+    holders = 2'd0;
+    region_ok[0] = !slot_valid[0] || dut.u_quant.q_win.region == slot_region[0];
+    region_ok[1] = (!(slot_valid[0] && slot_age[0] >= 7'd8) || dut.d_win.region == slot_region[0])
+                && (!(slot_valid[0] && slot_age[0] < 7'd8 && slot_valid[1]) || dut.d_win.region == slot_region[1])
+                && (!(slot_valid[0] && slot_age[0] >= 7'd9) || dut.u_inv_transform.block_win.region == slot_region[0])
+                && (!(slot_valid[0] && slot_age[0] < 7'd9 && slot_valid[1]) || dut.u_inv_transform.block_win.region == slot_region[1])
+                && (!(slot_valid[0] && slot_age[0] >= 7'd24) || dut.e_win.region == slot_region[0])
+                && (!(slot_valid[0] && slot_age[0] < 7'd24 && slot_valid[1]) || dut.e_win.region == slot_region[1]);
+    for (int i = 0; i < SLOTS; i++) begin
+      if (aged(slot_valid[i], slot_age[i], 42, 57) && dut.u_recon.pred_address[6:4] != slot_region[i]) region_ok[2] = 1'b0;
+      if (aged(slot_valid[i], slot_age[i], 1, 57) && slot_region[i] == watch_region) begin
+        holders = holders + 2'd1;
+        if (!dut.u_decision.hold_win[watch_region]) region_ok[3] = 1'b0;
+      end
+    end
+    region_ok[4] = holders <= 2'd1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      back_order : assert (back_ok && &stage_ok);
+      coef_front : assume (coef_front_ok);
+      coef_back : assert (coef_back_ok && &region_ok);
+    end
+  end
+`else
   always @(posedge clk) begin
     if (reset_seen) begin
       back_order : assert (back_ok && &stage_ok);
     end
   end
+`endif
 `endif
 
 `ifdef CHECK_FRONT
@@ -369,6 +527,7 @@ module bank_ok_formal #(
   logic [5:0] candidate_age [CANDIDATES];
   logic       candidate_bank [CANDIDATES];
   logic       candidate_last [CANDIDATES];
+  logic [2:0] candidate_region [CANDIDATES];
   logic       last_beat;
 
   assign last_beat = dut.u_cand_intake.accept && dut.u_cand_intake.beat == 4'd15;
@@ -391,11 +550,13 @@ module bank_ok_formal #(
           candidate_age[i] <= (candidate_age[i-1] == 6'(CANDIDATE_AGE_MAX)) ? candidate_age[i-1] : candidate_age[i-1] + 6'd1;
           candidate_bank[i] <= candidate_bank[i-1];
           candidate_last[i] <= candidate_last[i-1];
+          candidate_region[i] <= candidate_region[i-1];
         end
         candidate_seen[0] <= 1'b1;
         candidate_age[0] <= 6'd1;
         candidate_bank[0] <= dut.u_cand_intake.use_bank;
         candidate_last[0] <= dut.u_cand_intake.last_candidate;
+        candidate_region[0] <= dut.u_cand_intake.use_region;
       end
     end
   end
@@ -619,12 +780,221 @@ module bank_ok_formal #(
     front_stage_ok[14] = !dut.u_cand_intake.aligned || open_count == 3'd0 || dut.u_cand_intake.mb_bank == open_bank[open_count - 3'd1];
   end
 
+`ifdef CHECK_COEF
+  // COEFFICIENT WRITES OF EACH CANDIDATE
+  // The column pass writes a candidate's words from age STORE_AGE, one a
+  // cycle at four lanes and half 0 then half 1 of each at two. Every stage
+  // from the intake on carries the candidate's region with it.
+  localparam int COLUMN_AGE = (SAMPLES_PER_CYCLE == 4) ? 6 : 10;
+  localparam int PASS_CYCLES = 64 / SAMPLES_PER_CYCLE;
+  localparam int STORE_AGE = COLUMN_AGE + 3;
+
+  logic reset_last;
+
+  always_ff @(posedge clk) begin
+    reset_last <= core_reset;
+  end
+
+  function automatic logic [3:0] pass_word(input logic [5:0] age, input int first);
+    logic [5:0] beat;
+    beat = age - 6'(first);
+    return (SAMPLES_PER_CYCLE == 4) ? beat[3:0] : beat[4:1];
+  endfunction
+
+  function automatic logic pass_half(input logic [5:0] age, input int first);
+    logic [5:0] beat;
+    beat = age - 6'(first);
+    return (SAMPLES_PER_CYCLE == 4) ? 1'b0 : beat[0];
+  endfunction
+
+  logic pair_half_ok;
+
+  if (SAMPLES_PER_CYCLE == 2) begin : g_two_pair
+    always_comb begin
+      pair_half_ok = 1'b1;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (aged_between(COLUMN_AGE + 1, COLUMN_AGE + PASS_CYCLES)[i]
+            && (dut.u_fwd_ord.g_two_column.pair_half != pass_half(candidate_age[i], COLUMN_AGE + 1)
+                || dut.u_fwd_bd.g_two_column.pair_half != pass_half(candidate_age[i], COLUMN_AGE + 1))) pair_half_ok = 1'b0;
+      end
+    end
+  end else begin : g_four_pair
+    assign pair_half_ok = 1'b1;
+  end
+
+  logic [CANDIDATES-1:0] low_store;
+  logic [CANDIDATES-1:0] high_store;
+  logic [15:0]           coef_stage_ok;
+
+  always_comb begin
+    coef_stage_ok = '1;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      low_store[i] = aged_between(STORE_AGE, STORE_AGE + PASS_CYCLES - 1)[i] && !pass_half(candidate_age[i], STORE_AGE);
+      high_store[i] = aged_between(STORE_AGE, STORE_AGE + PASS_CYCLES - 1)[i]
+                   && (SAMPLES_PER_CYCLE == 4 || pass_half(candidate_age[i], STORE_AGE));
+    end
+
+    // Intake to the transforms
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (at_age(1)[i] && (dut.u_cand_intake.d1_tag[2:0] != candidate_region[i]
+                           || dut.u_cand_intake.d1_closing.region != candidate_region[i])) coef_stage_ok[0] = 1'b0;
+      if (at_age(2)[i] && (dut.u_cand_intake.d2_tag[2:0] != candidate_region[i]
+                           || dut.u_cand_intake.d2_closing.region != candidate_region[i])) coef_stage_ok[0] = 1'b0;
+      if (at_age(3)[i] && dut.u_cand_intake.d3_closing.region != candidate_region[i]) coef_stage_ok[0] = 1'b0;
+      if (at_age(4)[i] && dut.candidate.region != candidate_region[i]) coef_stage_ok[0] = 1'b0;
+      if (aged_between(3, RESIDUAL_AGE)[i] && dut.res_tag[2:0] != candidate_region[i]) coef_stage_ok[1] = 1'b0;
+      if (aged_between(RESIDUAL_AGE + 1, 5)[i]
+          && (dut.u_fwd_ord.row_tag[2:0] != candidate_region[i] || dut.u_fwd_bd.row_tag[2:0] != candidate_region[i])) coef_stage_ok[2] = 1'b0;
+      if (aged_between(COLUMN_AGE - 4, COLUMN_AGE - 1)[i] && SAMPLES_PER_CYCLE == 2
+          && (dut.u_fwd_ord.array_tag[2:0] != candidate_region[i] || dut.u_fwd_bd.array_tag[2:0] != candidate_region[i])) coef_stage_ok[2] = 1'b0;
+    end
+
+    // Column pass, pair and output stages of both forms
+    coef_stage_ok[3] = dut.u_fwd_ord.pair_valid == |aged_between(COLUMN_AGE + 1, COLUMN_AGE + PASS_CYCLES)
+                    && dut.u_fwd_bd.pair_valid == |aged_between(COLUMN_AGE + 1, COLUMN_AGE + PASS_CYCLES)
+                    && dut.fwd_ord_valid == |aged_between(COLUMN_AGE + 2, COLUMN_AGE + PASS_CYCLES + 1)
+                    && dut.fwd_bd_valid == |aged_between(COLUMN_AGE + 2, COLUMN_AGE + PASS_CYCLES + 1);
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (aged_between(COLUMN_AGE, COLUMN_AGE + PASS_CYCLES - 1)[i]
+          && (dut.u_fwd_ord.column_tag[2:0] != candidate_region[i] || dut.u_fwd_bd.column_tag[2:0] != candidate_region[i])) coef_stage_ok[4] = 1'b0;
+      if (aged_between(COLUMN_AGE + 1, COLUMN_AGE + PASS_CYCLES)[i]
+          && (dut.u_fwd_ord.pair_tag[2:0] != candidate_region[i] || dut.u_fwd_bd.pair_tag[2:0] != candidate_region[i]
+              || dut.u_fwd_ord.pair_word != pass_word(candidate_age[i], COLUMN_AGE + 1)
+              || dut.u_fwd_bd.pair_word != pass_word(candidate_age[i], COLUMN_AGE + 1))) coef_stage_ok[5] = 1'b0;
+      if (aged_between(COLUMN_AGE + 2, COLUMN_AGE + PASS_CYCLES + 1)[i]
+          && (dut.fwd_ord_tag[2:0] != candidate_region[i] || dut.fwd_bd_tag[2:0] != candidate_region[i]
+              || dut.fwd_ord_word != pass_word(candidate_age[i], COLUMN_AGE + 2)
+              || dut.fwd_bd_word != pass_word(candidate_age[i], COLUMN_AGE + 2)
+              || dut.fwd_ord_half != pass_half(candidate_age[i], COLUMN_AGE + 2)
+              || dut.fwd_bd_half != pass_half(candidate_age[i], COLUMN_AGE + 2))) coef_stage_ok[6] = 1'b0;
+    end
+    coef_stage_ok[11] = pair_half_ok;
+
+    // Store writes, skipped in the cycle after a core reset because the
+    // store's write registers have no reset
+    if (!reset_last) begin
+      coef_stage_ok[7] = dut.coef_ord_ram0_a_write == |low_store
+                      && dut.coef_bd_ram0_a_write == |low_store
+                      && intended_write == |high_store;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (aged_between(STORE_AGE, STORE_AGE + PASS_CYCLES - 1)[i]
+            && (dut.coef_ord_ram0_a_address != {1'b0, candidate_region[i], pass_word(candidate_age[i], STORE_AGE)}
+                || dut.coef_bd_ram0_a_address != {1'b0, candidate_region[i], pass_word(candidate_age[i], STORE_AGE)}
+                || write_address != {1'b0, candidate_region[i], pass_word(candidate_age[i], STORE_AGE)})) coef_stage_ok[8] = 1'b0;
+      end
+    end
+
+    // The RTL under proof writes ram1 only where ram0 or the unchanged store
+    // write
+    coef_stage_ok[9] = !ram1_write || ram0_write || intended_write;
+
+    // Decision queue
+    if (queued == 2'd1) begin
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (aged_between(5, COST_AGE)[i] && dut.u_decision.queue[dut.u_decision.queue_read].region != candidate_region[i]) coef_stage_ok[10] = 1'b0;
+      end
+    end
+    if (queued == 2'd2
+        && (dut.u_decision.queue[dut.u_decision.queue_read].region != candidate_region[1]
+            || dut.u_decision.queue[dut.u_decision.queue_read + 2'd1].region != candidate_region[0])) coef_stage_ok[10] = 1'b0;
+  end
+
+  // OWNER AND POINTERS OF THE WATCHED REGION
+  // The region is open exactly while one candidate owns it: the one in the
+  // intake or one whose costs have not yet arrived. A decided region is
+  // named by the best so far, the winner or the held winner, one of them at
+  // most, and each keeps the form's hold bit.
+  logic [2:0] owners;
+  logic       owned;
+  logic       best_ord;
+  logic       best_bd;
+  logic       win_ord;
+  logic       win_bd;
+  logic       held_ord;
+  logic       held_bd;
+  logic [2:0] classes;
+  logic [7:0] region_ok;
+
+  always_comb begin
+    owners = 3'(dut.u_cand_intake.beat != 4'd0 && dut.u_cand_intake.region == watch_region);
+    for (int i = 0; i < CANDIDATES; i++) begin
+      owners = owners + 3'(aged_between(1, COST_AGE)[i] && candidate_region[i] == watch_region);
+    end
+    owned = owners != 3'd0;
+    best_ord = dut.u_decision.have_best && dut.u_decision.best_ord_region == watch_region;
+    best_bd = dut.u_decision.have_best && dut.u_decision.best_bd_region == watch_region;
+    win_ord = dut.win_valid && dut.u_decision.win_ord_region == watch_region;
+    win_bd = dut.win_valid && dut.u_decision.win_bd_region == watch_region;
+    held_ord = dut.u_decision.held_valid && dut.u_decision.held_win_ord_region == watch_region;
+    held_bd = dut.u_decision.held_valid && dut.u_decision.held_win_bd_region == watch_region;
+    classes = 3'(owned) + 3'(best_ord || best_bd) + 3'(win_ord || win_bd) + 3'(held_ord || held_bd);
+
+    region_ok = '1;
+    region_ok[0] = region_phase != 2'd3 && (region_phase == REGION_OPEN) == owned && owners <= 3'd1 && classes <= 3'd1;
+    region_ok[1] = !owned || (dut.u_decision.hold_ord[watch_region] && dut.u_decision.hold_bd[watch_region]
+                              && !dut.u_decision.hold_win[watch_region]);
+    region_ok[2] = !(best_ord || win_ord || held_ord)
+                || (dut.u_decision.hold_ord[watch_region] && region_phase == REGION_DECIDED && !dut.u_decision.hold_win[watch_region]);
+    region_ok[3] = !(best_bd || win_bd || held_bd)
+                || (dut.u_decision.hold_bd[watch_region] && region_phase == REGION_DECIDED && !dut.u_decision.hold_win[watch_region]);
+    region_ok[4] = (!dut.win_valid
+                    || dut.win.region == (dut.win.form ? dut.u_decision.win_bd_region : dut.u_decision.win_ord_region))
+                && (!dut.u_decision.held_valid
+                    || dut.u_decision.held.region == (dut.u_decision.held.form ? dut.u_decision.held_win_bd_region
+                                                                               : dut.u_decision.held_win_ord_region));
+  end
+
+  // WATCHED WORD OF ITS OWNER
+  // From the cycle after its half-1 write the word is written and equal to
+  // the unchanged store's.
+  logic word_ok;
+
+  always_comb begin
+    word_ok = 1'b1;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (candidate_seen[i] && candidate_region[i] == watch_region
+          && 7'(candidate_age[i]) >= 7'(STORE_AGE) + ((SAMPLES_PER_CYCLE == 4) ? 7'(watch_word) + 7'd1 : 7'(2 * watch_word) + 7'd2)
+          && candidate_age[i] <= 6'(COST_AGE)
+          && !(written && !differs)) word_ok = 1'b0;
+    end
+  end
+
+  // The bank term's front task proves front_order, on the mutated copy too,
+  // and needs pdr for it. Here it is assumed, so that k-induction suffices.
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      front_order : assume (front_ok && &front_stage_ok && &forward_ok);
+      coef_stages : assert (&coef_stage_ok);
+      coef_regions : assert (&region_ok);
+      coef_word : assert (word_ok);
+      coef_front : assert (coef_front_ok);
+    end
+  end
+`else
   always @(posedge clk) begin
     if (reset_seen) begin
       front_order : assert (front_ok && &front_stage_ok && &forward_ok);
     end
   end
+`endif
 `elsif CHECK_BACK
+`elsif CHECK_COEF
+  // RAM1 READS OF THE WATCHED WORD
+  // A block is read from its entry into the winner path, when its region is
+  // decided, and the region stays held by the path through the reads. The
+  // word then equals the unchanged store's, and no write meets the read.
+  logic read_at_watch;
+
+  assign read_at_watch = ram1_read && read_address == watch_address;
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      coef_front : assume (coef_front_ok);
+      coef_back : assume (coef_back_ok);
+      coef_read : assert ((!watch_read_active || region_phase == REGION_DECIDED)
+                          && (!read_at_watch || (!differs && !design_at_watch && !intended_at_watch)));
+    end
+  end
 `else
   always @(posedge clk) begin
     if (reset_seen) begin
