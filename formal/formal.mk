@@ -2,6 +2,8 @@ FORMAL_BUILD ?= build/formal
 FORMAL_TIMEOUT = 900
 FORMAL_FILES = formal/bank_ok.sby formal/bank_ok_formal.sv formal/kit_models.v formal/gated_clocks.tcl
 FORMAL_TASKS = front back top
+COEF_FILES = formal/coef_half.sby formal/bank_ok_formal.sv formal/kit_models.v formal/free_constant.v formal/gated_clocks.tcl
+COEF_TASKS = front back top
 FORMAL_VALUES = 2 4
 FORMAL_DEFAULT := $(shell sed -n 's/^ *parameter int SAMPLES_PER_CYCLE = \([0-9]\).*/\1/p' rtl/cappadocia_rdo.sv)
 
@@ -12,7 +14,10 @@ endif
 .PHONY: formal formal-fails
 
 formal: $(foreach value,$(FORMAL_VALUES),$(foreach task,$(FORMAL_TASKS),$(FORMAL_BUILD)/bank_ok_$(task)_$(value)/status))
+formal: $(foreach value,$(FORMAL_VALUES),$(foreach task,$(COEF_TASKS),$(FORMAL_BUILD)/coef_half_$(task)_$(value)/status))
+formal: $(foreach value,$(FORMAL_VALUES),$(FORMAL_BUILD)/coef_half_order_$(value)/status)
 formal-fails: $(FORMAL_BUILD)/no_decision_limit_front_$(FORMAL_DEFAULT)/status
+formal-fails: $(FORMAL_BUILD)/coef_no_repair_front_$(FORMAL_DEFAULT)/status
 
 # BANK TERM OF THE MACROBLOCK START
 # Each task runs at every value of SAMPLES_PER_CYCLE (task front_2 is front at
@@ -38,4 +43,34 @@ $(FORMAL_BUILD)/no_decision_limit_front_%/status: $(RTL_FILES) $(FORMAL_FILES) $
 	sed 's|^\.\./rtl/|$(abspath $(FORMAL_CASE_RTL))/rtl/|' formal/bank_ok.sby > $(FORMAL_CASE_RTL)/bank_ok.sby
 	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $(FORMAL_CASE_RTL))/bank_ok.sby front_$* \
 	> $(abspath $(@D)).log 2>&1; tail -2 $(abspath $(@D)).log
+	grep -q '^FAIL' $@ && ls $(@D)/engine_0/trace.vcd
+
+# HALF SELECT OF THE RAM1 WRITE
+# The surviving mutant holds the half select of ram1's write enable at 1.
+# Each task runs on a copy of the RTL with the mutant applied, at every value
+# of SAMPLES_PER_CYCLE, and so does the bank term's front task, whose results
+# the front task assumes. Anything but a proof fails, a timeout included.
+$(FORMAL_BUILD)/coef_%_rtl/coef_half.sby: $(RTL_FILES) $(COEF_FILES) $(FORMAL_FILES) tests/cases/coef_%.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents $(RTL_FILES) $(@D)
+	patch -p1 -d $(@D) < tests/cases/coef_$*.patch
+	sed 's|^\.\./rtl/|$(abspath $(@D))/rtl/|' formal/bank_ok.sby > $(@D)/bank_ok.sby
+	sed 's|^\.\./rtl/|$(abspath $(@D))/rtl/|' formal/coef_half.sby > $@
+
+$(FORMAL_BUILD)/coef_half_order_%/status: $(FORMAL_BUILD)/coef_half_mutant_rtl/coef_half.sby
+	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $(<D))/bank_ok.sby front_$* \
+	> $(abspath $(@D)).log 2>&1; status=$$?; tail -2 $(abspath $(@D)).log; [ $$status -eq 0 ] && grep -q '^PASS' $(abspath $@)
+
+$(FORMAL_BUILD)/coef_half_%/status: $(FORMAL_BUILD)/coef_half_mutant_rtl/coef_half.sby
+	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) $* > $(abspath $(@D)).log 2>&1; \
+	status=$$?; tail -2 $(abspath $(@D)).log; [ $$status -eq 0 ] && grep -q '^PASS' $(abspath $@)
+
+# With the half-1 write removed as well, the half-0 data stays in ram1. The
+# front checks at the design's own SAMPLES_PER_CYCLE must fail with a trace,
+# which the search task looks for with pdr.
+$(FORMAL_BUILD)/coef_no_repair_front_%/status: $(FORMAL_BUILD)/coef_half_no_repair_rtl/coef_half.sby
+	rm -rf $(@D)
+	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) front_search_$* > $(abspath $(@D)).log 2>&1; \
+	tail -2 $(abspath $(@D)).log
 	grep -q '^FAIL' $@ && ls $(@D)/engine_0/trace.vcd
