@@ -18,11 +18,12 @@ sdc = ["constraints/cappadocia_rdo_eco_shift.sdc"]
 
 # FROZEN DESIGN
 # The ECO only adds buffers and resizes cells of the commercial layout, which
-# the logic and placement items allow, so nothing is excepted. Its new cells
-# carry the prefix eco_.
+# the logic item allows. Its new cells carry the prefix eco_.
 [frozen]
 start = "build/flow/final/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["_071960_", "rebuffer20471"]
+reason = "the ECO made these two inverters one size larger to win back setup that rerouting cost the transpose outputs, and no larger cell fitted in place, so the placer moved them 4.24 and 3.90 um to legalize (doc/eco_record.rst); no other cell of the commercial layout moved"
 
 # MACROS
 [[macro]]
