@@ -295,3 +295,97 @@ from reading what had landed, the rest from that review.
        aimed so that candidates and blocks fall on both sides of the cut;
        ``make bench-reset-rule-fails`` shows the check failing with the
        hand-over window moved by one cycle.
+
+Review of the industrial revision and the hand-off
+--------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-26
+     - The industrial configuration included the commercial limits, so the
+       command held the industrial revision to 1.2 ns and 40 ps. Its own
+       60 ps clock entries came after the included ones, where the first
+       matching entry binds, and the 0.9 ns limit reached the check only
+       through the constraints.
+     - high
+     - The configuration includes the industrial limits file and no longer
+       repeats the clock entries.
+     - The industrial sign-off run reads 60 ps in its ``sdc`` item and 0.9 ns
+       in its ``electrical`` item (run record 015).
+   * - DR-27
+     - The ECO judged setup only by the worst path of each mode, so a loss on
+       the SRAM or transpose paths, where the extra hold margin lands, could
+       hide behind it. Its own hold figure (0.047 ns) also differed from
+       sign-off's (+0.064 ns) on the same layout, because its one session
+       with every corner loaded chose other reference registers for the
+       port budgets.
+     - medium
+     - The ECO keeps setup for four groups (into and out of the SRAMs and the
+       transpose arrays) and refuses a step that lowers any of them. Its
+       figures come from sessions of one mode and corner, read as sign-off
+       reads them. Losses after routing are recovered by sizing gates by
+       measured gain, and the routed figures are compared to the picosecond.
+     - ``doc/eco_record.rst`` (hold, transition and setup by mode and corner,
+       and the four groups); ``make eco-record-fails`` fails on a lowered SRAM
+       group; run record 014.
+   * - DR-28
+     - A mutant of the coefficient store that holds the half select of
+       ``ram1``'s write enable at 1 (``write_high <= col_valid``) survives.
+       It writes the half-0 data into ``ram1`` one cycle before the half-1
+       write replaces it, and a core reset between the two writes leaves it
+       there, because neither the write registers nor the SRAM are reset.
+     - low
+     - None in the design. No read can see it: a region is read only after
+       its decision, and a region left in that state by a reset is allocated
+       and written again before any read.
+     - ``make formal`` proves at both sample rates, on a copy patched with
+       ``tests/cases/coef_half_mutant.patch``, that every ``ram1`` read after
+       the first core reset finds the word that the unchanged store holds,
+       with no write in the same cycle; ``make formal-fails`` sees the proof
+       fail with a trace when the half-1 write is dropped too. The step from
+       equal reads to equal ports is argued, since the proof does not model
+       the SRAM's contents.
+   * - DR-29
+     - The rules for the ECO and the hand-off views were nested ``eval`` and
+       ``call`` macros that a reader could not follow.
+     - low
+     - ``eco/eco.mk`` and ``flow/handoff.mk`` are plain and pattern rules
+       whose stem is the revision, and each revision's views are written
+       again when its layout, extraction, constraints or scripts change in
+       content.
+     - ``make handoff`` and ``make handoff-check`` from a clean checkout in
+       the release run.
+   * - DR-30
+     - The layout picture was dominated by the power grid, so the placement,
+       the unit regions and the pin bands could not be read.
+     - low
+     - The picture is drawn from the routed DEF with the cells coloured by
+       unit, the macros, the pin bands and the keep-out outlined, and no
+       grid or fill.
+     - ``make picture`` (``doc/layout.png``).
+   * - DR-31
+     - The LEF abstract obstructed every layer over the whole block,
+       TopMetal2 too, so the chip's top grid could not pass over the block
+       although TopMetal2 belongs to the chip.
+     - high
+     - The view writer takes the TopMetal2 obstruction out of the abstract.
+     - ``make handoff-check`` fails on an abstract that obstructs TopMetal2,
+       seen on a copy with the obstruction put back.
+   * - DR-32
+     - The timing models carry the block's 5% derate in their setup and hold
+       arcs but not in their clock-to-output arcs, and fold in the clock
+       tree, which the integration notes did not say. Timed without a derate
+       on the block, ``lvl_data[9]`` reads 145 ps early at slow.
+     - medium
+     - The integration notes say that the chip must time the block with
+       propagated clocks and derate its delay arcs as its own cells.
+     - ``make handoff-check`` compares the arcs of four boundary paths with
+       the block's own timing at every corner, and fails if either
+       convention changes.

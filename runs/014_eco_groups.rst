@@ -40,17 +40,19 @@ it. The transpose path (``u_fwd_ord.g_line[6].g_entry[4].value[1]`` to
 ``clknet_leaf_1__000636_`` rose from 0.1231 to 0.1278 pF beside a net routed
 again.
 
-Three changes followed, each tried on the full ECO.
+Four changes followed, each tried on the full ECO.
 
-===================================  ===========  ==========  ===========  ==========
-figure at slow (ns)                  before ECO   first try   old guides   sizing
-===================================  ===========  ==========  ===========  ==========
-setup WNS, func, SRAM outputs        1.2225       1.2215      1.2218       1.2218
-setup WNS, func, transpose outputs   1.2928       1.2910      1.2900       1.2961
-setup WNS, func, transpose inputs    0.8147       0.8138      not lower    0.8166
-setup WNS, shift                     1.2778       1.2691      1.2692       1.4670
-result                               n/a          stopped     not met      passed
-===================================  ===========  ==========  ===========  ==========
+===================================  ==========  =========  ==========  =========  ==========
+figure at slow (ns)                  before ECO  first try  old guides  sizing     in place
+===================================  ==========  =========  ==========  =========  ==========
+setup WNS, func, SRAM outputs        1.2225      1.2215     1.2218      1.2218     1.2218
+setup WNS, func, transpose outputs   1.2928      1.2910     1.2900      1.2961     1.2961
+setup WNS, func, transpose inputs    0.8147      0.8138     not lower   0.8166     0.8166
+setup WNS, shift                     1.2778      1.2691     1.2692      1.4670     1.4450
+existing cells moved                 n/a         n/a        n/a         4          2
+result                               n/a         stopped    not met     frozen     passed
+                                                                         failed
+===================================  ==========  =========  ==========  =========  ==========
 
 - First try: the old driver-sizing rule sized the driver whose stage slowed
   most since routing. The slowed stage lay in the clock, so it picked gates
@@ -65,26 +67,32 @@ result                               n/a          stopped     not met      passe
   no other setup figure of the mode falls. Four gates recovered the transpose
   and shift losses in one round. The SRAM path has no gate between the macro
   and its register, and its loss lies in the frozen clock tree.
+- In place first: the four larger gates did not fit where they stood, so the
+  placer moved them up to 4.75 um, and sign-off's ``frozen`` check failed on
+  the four moved cells. A gate that fits on free sites at its own origin is
+  now preferred, and one that does not is taken only where no fitting gate
+  gains. On the shift path a larger input buffer fitted (``input21980``,
+  184 ps), and on the transpose path two inverters still had to move (4.24
+  and 3.90 um), which the industrial configuration lists under
+  ``[frozen] except`` with its reason.
 
 Routed setup figures are now compared to the picosecond, the resolution of the
-record, and the record lists every figure that fell by less. In this result
-they are the SRAM outputs (1.2225 to 1.2218 ns, both modes), the SRAM inputs
-(1.8694 to 1.8693 ns) and the transpose inputs in shift mode (18.8686 to
-18.8684 ns).
+record, and the record lists every figure that fell by less. In the final
+result that is the SRAM output group in both modes, 1.2225 to 1.2218 ns.
 
 Result
 ------
 
 ::
 
-    eco: 8 cells added, 10 resized, 0.02% of 80269 instances
-    eco: 4 resized cells moved to legalize
-    eco: done in 152 s
+    eco: 8 cells added, 11 resized, 0.02% of 80269 instances
+    eco: 2 resized cells moved to legalize
+    eco: done in 191 s
 
 ``doc/eco_record.rst`` holds the cells and the figures by mode and corner:
 hold WNS 0.064 ns at fast in both modes before and after, no pin over 0.9 ns
 after (40 before, worst 1.091 ns at slow), setup 0.406 ns (func) unchanged and
-1.278 to 1.467 ns (shift). ``make eco-changes`` reads the same from the two
+1.278 to 1.445 ns (shift). ``make eco-changes`` reads the same from the two
 DEFs. ``make eco-record-fails`` and ``make eco-changes-fails`` saw the record
 fail on an SRAM group at -0.5 ns and on 18 pins over the limit, and the change
 check fail on a moved flip-flop.
