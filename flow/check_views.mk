@@ -21,7 +21,8 @@ VIEW_CHECK_TOLERANCE_PS = 5
 
 handoff-check: $(foreach revision,$(REVISIONS),$(HANDOFF)/$(revision)/check/views.log)
 handoff-check-fails: $(foreach revision,$(REVISIONS),$(HANDOFF)/$(revision)/check/cases/lef_pin_west.log \
-	$(HANDOFF)/$(revision)/check/cases/lef_chip_layer.log $(HANDOFF)/$(revision)/check/cases/liberty_setup_scaled.log)
+	$(HANDOFF)/$(revision)/check/cases/lef_chip_layer.log $(HANDOFF)/$(revision)/check/cases/lef_keepout.log \
+	$(HANDOFF)/$(revision)/check/cases/liberty_setup_scaled.log)
 
 # OWN TIMING
 # One corner a session, on the routed DEF with the view's SPEF and functional
@@ -53,7 +54,7 @@ view_check = $(PYTHON_EXE) scripts/check_views.py --top $(DESIGN_TOP) --lef $(HA
 	$(foreach corner,$(CORNERS),--liberty $(corner)=$(HANDOFF)/$*/$(DESIGN_TOP)_$(corner).lib \
 	--timing $(corner)=$(HANDOFF)/$*/check/timing_$(corner).txt) \
 	--inputs $(foreach port,$(VIEW_CHECK_INPUTS),'$(port)') --outputs $(foreach port,$(VIEW_CHECK_OUTPUTS),'$(port)') \
-	--tolerance-ps $(VIEW_CHECK_TOLERANCE_PS) $(1)
+	--tolerance-ps $(VIEW_CHECK_TOLERANCE_PS) --keepout-um $(KEEPOUT_SIZE) $(1)
 
 VIEW_CHECK_INPUT_FILES = $(foreach corner,$(CORNERS),$(HANDOFF)/%/check/timing_$(corner).txt \
 	$(HANDOFF)/%/$(DESIGN_TOP)_$(corner).lib) $(HANDOFF)/%/$(DESIGN_TOP).lef $(HANDOFF)/%/$(DESIGN_TOP).v \
@@ -64,8 +65,8 @@ $(HANDOFF)/%/check/views.log: $(VIEW_CHECK_INPUT_FILES)
 
 # FAILING CASES
 # The check must fail on a copy of the LEF with lvl_last moved from the east
-# edge to the west, on one that obstructs TopMetal2, and on a copy of the slow
-# Liberty with the first input's setup arc made 3% longer.
+# edge to the west, on one that obstructs TopMetal2 or the keep-out, and on a
+# copy of the slow Liberty with the first input's setup arc made 3% longer.
 $(HANDOFF)/%/check/cases/lef_pin_west.log: $(VIEW_CHECK_INPUT_FILES) tests/cases/lef_pin_west.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/lef_pin_west.sed $(HANDOFF)/$*/$(DESIGN_TOP).lef > $(@D)/lef_pin_west.lef
@@ -78,6 +79,12 @@ $(HANDOFF)/%/check/cases/lef_chip_layer.log: $(VIEW_CHECK_INPUT_FILES) tests/cas
 	sed -f tests/cases/lef_chip_layer.sed $(HANDOFF)/$*/$(DESIGN_TOP).lef > $(@D)/lef_chip_layer.lef
 	! $(call view_check,--lef $(@D)/lef_chip_layer.lef) > $@.new 2>&1
 	grep '^FAIL lef chip layer .*TopMetal2' $@.new && mv $@.new $@
+
+$(HANDOFF)/%/check/cases/lef_keepout.log: $(VIEW_CHECK_INPUT_FILES) tests/cases/lef_keepout.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/lef_keepout.sed $(HANDOFF)/$*/$(DESIGN_TOP).lef > $(@D)/lef_keepout.lef
+	! $(call view_check,--lef $(@D)/lef_keepout.lef) > $@.new 2>&1
+	grep '^FAIL lef keep-out .*obstructed on Metal1' $@.new && mv $@.new $@
 
 $(HANDOFF)/%/check/cases/liberty_setup_scaled.log: $(VIEW_CHECK_INPUT_FILES) tests/cases/liberty_setup_scaled.py
 	@mkdir -p $(@D)

@@ -15,6 +15,7 @@ parser.add_argument("--timing", action="append", default=[], metavar="CORNER=FIL
 parser.add_argument("--inputs", nargs="+", required=True, help="input ports whose checks are compared")
 parser.add_argument("--outputs", nargs="+", required=True, help="output ports whose delays are compared")
 parser.add_argument("--tolerance-ps", type=float, required=True)
+parser.add_argument("--keepout-um", type=float, required=True, help="side of the south-east keep-out")
 arguments = parser.parse_args()
 
 passed = 0
@@ -78,6 +79,7 @@ def read_lef(path):
     dbu = None
     pin = None
     port_layer = None
+    obs_layer = None
     section = None
     for number, raw in enumerate(open(path), 1):
         line = raw.split("#", 1)[0].strip()
@@ -121,9 +123,11 @@ def read_lef(path):
                     raise Unparsed
             elif section == "obs":
                 if keyword == "LAYER":
-                    macro.setdefault("obstructed", set()).add(words[1])
-                elif keyword == "RECT":
-                    pass
+                    obs_layer = words[1]
+                    macro.setdefault("obstructed", set()).add(obs_layer)
+                elif keyword == "RECT" and len(words) == 5:
+                    box = tuple(round(float(value) * 1000) for value in words[1:5])
+                    macro.setdefault("obstructions", []).append((obs_layer, box))
                 elif line == "END":
                     section = "macro"
                 else:
@@ -524,6 +528,16 @@ verdict("pin layers", not wrong,
 # TopMetal2 belongs to the chip, so the abstract must leave it free.
 obstructed = sorted(lef.get("obstructed", set()))
 verdict("lef chip layer", CHIP_LAYER not in obstructed, f"obstructions on {', '.join(obstructed) or 'no layer'}")
+
+# The chip places its process and temperature monitor in the south-east
+# keep-out, so no obstruction may reach into that square.
+width, height = layout["size"]
+keepout = round(arguments.keepout_um * 1000)
+inside = sorted({layer for layer, (x0, y0, x1, y1) in lef.get("obstructions", [])
+                 if x1 > width - keepout and y0 < keepout})
+verdict("lef keep-out", bool(obstructed) and not inside,
+        f"{arguments.keepout_um:g} um square at the south-east corner: "
+        + (f"obstructed on {', '.join(inside)}" if inside else "free on every layer"))
 
 wrong = [name for name in both if sorted(lef["pins"][name]["shapes"]) != sorted(layout["pins"][name]["shapes"])]
 verdict("pin shapes", not wrong,

@@ -18,6 +18,23 @@ set count [regsub {\n    LAYER TopMetal2 ;\n     RECT [^;\n]+;} $text "" text]
 if {$count != 1} {
     error "views: no single TopMetal2 obstruction in $::env(VIEW_LEF)"
 }
+
+# KEEP-OUT
+# The chip places its process and temperature monitor in the south-east
+# keep-out, where the block draws nothing either, so each layer's obstruction
+# becomes the block less that square.
+set layers [regexp -all {\n    LAYER \S+ ;\n     RECT  0 0 \S+ \S+ ;} $text]
+if {![regexp {\n     RECT  0 0 (\S+) (\S+) ;} $text -> width height] || $layers == 0} {
+    error "views: no whole-block obstruction in $::env(VIEW_LEF)"
+}
+set corner [format %.3f [expr {$width - $keepout_size}]]
+set keepout [format %.3f $keepout_size]
+set count [regsub -all "\n     RECT  0 0 [string map {. \\.} "$width $height"] ;" $text \
+    "\n     RECT  0 0 $corner $height ;\n     RECT  $corner $keepout $width $height ;" text]
+if {$count != $layers} {
+    error "views: $count of $layers obstructions cut around the keep-out"
+}
+
 set file [open $::env(VIEW_LEF) w]
 puts -nonewline $file $text
 close $file
