@@ -373,11 +373,13 @@ Review of the industrial revision and the hand-off
    * - DR-31
      - The LEF abstract obstructed every layer over the whole block,
        TopMetal2 too, so the chip's top grid could not pass over the block
-       although TopMetal2 belongs to the chip.
+       although TopMetal2 belongs to the chip, and the chip could not route
+       to a monitor in the south-east keep-out.
      - high
-     - The view writer takes the TopMetal2 obstruction out of the abstract.
-     - ``make handoff-check`` fails on an abstract that obstructs TopMetal2,
-       seen on a copy with the obstruction put back.
+     - The view writer takes the TopMetal2 obstruction out of the abstract
+       and cuts the keep-out square out of every other layer's obstruction.
+     - ``make handoff-check`` fails on an abstract that obstructs TopMetal2
+       or the keep-out, seen on copies with the obstructions put back.
    * - DR-32
      - The timing models carry the block's 5% derate in their setup and hold
        arcs but not in their clock-to-output arcs, and fold in the clock

@@ -98,13 +98,12 @@ view                           serves                       leaves out
                                                             beyond the filler cells.
 ``cappadocia_rdo.v``           gate-level simulation and    filler cells, which have no function, and the
                                the chip's netlist           supply connections.
-``cappadocia_rdo.lef``         floorplan and routing at     the interior. Metal1 to Metal5 are blocked over
-                               the chip                     the block; the supply pins ``VDD`` and ``VSS`` are
-                                                            on TopMetal1, and TopMetal2 is left free for the
-                                                            chip. The keep-out for the process and temperature
-                                                            monitor is not an obstruction in the abstract,
-                                                            since the block draws nothing there; the chip
-                                                            places the monitor in it.
+``cappadocia_rdo.lef``         floorplan and routing at     the interior. Metal1 to TopMetal1 are obstructed
+                               the chip                     over the block less the south-east keep-out, where
+                                                            the chip places its process and temperature
+                                                            monitor; the block draws nothing there. The supply
+                                                            pins ``VDD`` and ``VSS`` are on TopMetal1, and
+                                                            TopMetal2 is left free for the chip.
 ``spef/{slow,typ,fast}.spef``  flat timing at the chip      one nominal extraction with the kit's rules,
                                                             whose wire capacitance is scaled by 1.12 (slow),
                                                             1.00 (typical) and 0.88 (fast). Resistance stays
@@ -112,8 +111,9 @@ view                           serves                       leaves out
 ``cappadocia_rdo_func.sdc``,   the block's own timing in    nothing of the block's constraints. The port
 ``cappadocia_rdo_shift.sdc``   each mode                    budgets are written against a reference register
                                                             chosen at the slow corner.
-``cappadocia_rdo_{slow,typ,    timing of the block as one   the shift mode, power, and every path inside the
-fast}.lib``                    cell at the chip             block, the SRAM paths among them. The SRAMs are
+``cappadocia_rdo_slow.lib``,   timing of the block as one   the shift mode, power, and every path inside the
+``cappadocia_rdo_typ.lib``,    cell at the chip             block, the SRAM paths among them. The SRAMs are
+``cappadocia_rdo_fast.lib``
                                                             timed at block level only, and their inputs and
                                                             outputs never reach a port without a register.
 =============================  ===========================  ==================================================

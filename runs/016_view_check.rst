@@ -15,23 +15,30 @@ found the LEF abstract obstructing TopMetal2 over the whole block::
 
 TopMetal2 belongs to the chip, and the block draws nothing on it, so the view
 writer now takes that obstruction out and the check fails on an abstract that
-has it (DR-31). The block's own obstructions stay on Metal1 to TopMetal1.
+has it (DR-31). The obstructions on Metal1 to TopMetal1 also covered the
+south-east keep-out, where the chip places its process and temperature
+monitor, so the writer cuts that square out of each of them::
 
-With that fixed, both revisions passed 62 of 62 items::
+    LAYER Metal1 ;
+     RECT  0 0 2052.160 1780.38 ;
+     RECT  2052.160 260.000 2312.16 1780.38 ;
+
+With both fixed, both revisions passed 63 of 63 items::
 
     pass lef size                     LEF 2312.16 x 1780.38 um, DEF die 2312.16 x 1780.38 um
     pass pin names                    340 signal pins in the LEF, 340 in the DEF, 340 netlist port bits, supplies VDD, VSS
     pass pin sides                    east 35, north 106, south 22, west 177
     pass lef chip layer               obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+    pass lef keep-out                 260 um square at the south-east corner: free on every layer
     pass liberty slow pins            340 pins, supplies VDD, VSS
-    views: 62 passed, 0 failed
+    views: 63 passed, 0 failed
 
 What was compared
 -----------------
 
 - The LEF against the routed DEF and the netlist: macro size, every pin's
   name, direction, side, layer and rectangle, the netlist's port bits, and
-  the layers that the abstract obstructs.
+  the layers and area that the abstract obstructs.
 - Each Liberty (slow, typical, fast) against the ports: pin names, directions
   and the supply pins.
 - Four boundary paths at each corner: a west input (``src_valid``) and an
@@ -60,11 +67,13 @@ clock-to-output arcs carry none (``lvl_data[9]`` takes 3.0724 ns at slow with
 the derate), which the integration notes now state (DR-32).
 
 ``make handoff-check-fails`` saw the check fail on each revision on a LEF with
-``lvl_last`` moved to the west edge, on a LEF that obstructs TopMetal2 and on a
-slow Liberty whose ``src_valid`` setup arc is 3% longer::
+``lvl_last`` moved to the west edge, on a LEF that obstructs TopMetal2, on one
+whose Metal1 obstruction covers the keep-out, and on a slow Liberty whose
+``src_valid`` setup arc is 3% longer::
 
     FAIL pin sides                    east 35, north 106, south 22, west 177; differ: lvl_last LEF west DEF east
     FAIL lef chip layer               obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+    FAIL lef keep-out                 260 um square at the south-east corner: obstructed on Metal1
     FAIL timing slow src_valid setup rise Liberty 0.58841 ns, own 0.57194 ns, +16.5 ps
 
 What was not compared
