@@ -13,3 +13,7 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 011_release_signoff,2026-12-25,0b942fe,sign-off (clean checkout),0.406,0.000,0.084,0,0,1325628,"make signoff with --record from a clean clone: SIGNOFF PASS, every own check passes"
 012_eco_trial,2026-12-25,7f0ec78,industrial ECO and its sign-off,0.406,0.000,0.064,0,0,,"8 cells added, 7 resized (0.02%); routed setup check and held-input slew repair added after the first two rounds; full sign-off passes all but record (figures not recorded)"
 013_final_signoff,2026-12-25,775b593,sign-off (clean checkout),0.406,0.000,0.084,0,0,1325628,"make signoff from a clean clone, figures compared with the record: SIGNOFF PASS, every own check passes"
+014_eco_groups,2026-12-25,5d79126,industrial ECO,0.406,0.000,0.064,0,0,,"figure sessions one mode and corner each (hold reconciled at 0.064 ns); SRAM and transpose groups kept; losses after routing recovered by sizing in place first; 8 added, 11 resized, 2 moved"
+015_industrial_record,2026-12-25,846cf1d,sign-off of both revisions,0.406,0.000,0.064,0,0,1325730,"industrial --record run: SIGNOFF PASS at 60 ps and 0.9 ns after the two moved inverters were listed under frozen except; the first side-by-side run ran out of memory beside the extra DRC runs"
+016_view_check,2026-12-25,dccd655,hand-off views,,,,,,,"63 of 63 items on each revision; abstract obstructed TopMetal2 and the keep-out, both fixed; arcs within 3.0 ps of the block's own timing"
+018_release,2026-12-25,dccd655,sign-off of both revisions and views (clean checkout),0.406,0.000,0.064,0,0,1325628,"make signoff with --release on both configurations: SIGNOFF PASS for cappadocia_rdo and cappadocia_rdo_eco, every own check passes; views 63 of 63 on each revision; hold column is the industrial revision (commercial +0.084)"
