@@ -51,8 +51,10 @@ What the script does
   setup figure at the slow corner fell by 1 ps or more, each gate of the late
   path is tried one size larger in a timing scene of the routed layout, and the
   swap that gains most is kept if no other setup figure of the mode falls
-  with it. The nets are routed again and the layout is timed once more, at
-  most three rounds.
+  with it. A larger cell that fits on free sites at its own origin is
+  preferred, so that it stays in place; one that the placer must move is taken
+  only where no fitting cell gains. The nets are routed again and the layout
+  is timed once more, at most three rounds.
 - The change list gives each added cell's place, the net that it buffers and
   the step that added it, each resized cell's masters and step, and each moved
   cell's distance.
@@ -95,6 +97,12 @@ the transpose and shift losses in one round (four gates). The SRAM path has no
 gate between the macro and its capture register, and its 0.7 ps loss lies in
 the frozen clock tree. Setup figures after routing are therefore compared to
 the picosecond, and the record lists every figure that fell by less.
+
+The larger gates on the transpose path did not fit where they stood, and
+sign-off's ``frozen`` check failed on the cells that the placer moved. With
+the preference for cells that fit in place, two inverters still had to move
+(4.24 and 3.90 um), and the industrial configuration lists them under
+``[frozen] except`` with its reason.
 
 Setup lost to a rerouted neighbour
 ----------------------------------
