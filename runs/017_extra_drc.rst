@@ -33,15 +33,21 @@ metal fill)
 extra set 0 (seal       0             0
 ring, pSD, contacts,
 NWell, npn, pads)
-extra set 4 (latch-up)  not finished  not finished
+extra set 4 (latch-up)  0             0
 ======================  ============  ============
 
-Every set that finished found no marker on either revision. Extra set 0
-took 2 hours 10 minutes on one core. Extra set 4, the second half of the
-latch-up rules, had run for more than 2 hours 40 minutes on one core on each
-revision, and for 2 hours 48 minutes in the first start, without finishing
-when this record was written, so it is not judged here. The sign-off command
-itself gave no verdict, since its ``drc`` check waits for every set.
+Every set found no marker on either revision, and the command's ``drc``
+check passed on both::
+
+    PASS  drc          3 of 3 items passed, 10041 s
+    SIGNOFF PARTIAL commercial (not signed off): 1 passed; not run: lock, design, ...
+    PASS  drc          3 of 3 items passed, 10086 s
+    SIGNOFF PARTIAL cappadocia_rdo_eco (not signed off): 1 passed; not run: lock, design, ...
+
+The verdict is PARTIAL because only ``drc`` ran. Extra set 0 took 2 hours
+10 minutes on one core and extra set 4, the second half of the latch-up
+rules, 2 hours 47 minutes, which sets the run's length. The density rules
+were not checked (``[decks] density`` is off).
 
 ``make signoff`` leaves the extra rules out, as the command does at a release
 of a block this size (run 018 notes it on both configurations).

@@ -16,5 +16,5 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 014_eco_groups,2026-12-25,5d79126,industrial ECO,0.406,0.000,0.064,0,0,,"figure sessions one mode and corner each (hold reconciled at 0.064 ns); SRAM and transpose groups kept; losses after routing recovered by sizing in place first; 8 added, 11 resized, 2 moved"
 015_industrial_record,2026-12-25,846cf1d,sign-off of both revisions,0.406,0.000,0.064,0,0,1325730,"industrial --record run: SIGNOFF PASS at 60 ps and 0.9 ns after the two moved inverters were listed under frozen except; the first side-by-side run ran out of memory beside the extra DRC runs"
 016_view_check,2026-12-25,dccd655,hand-off views,,,,,,,"63 of 63 items on each revision; abstract obstructed TopMetal2 and the keep-out, both fixed; arcs within 3.0 ps of the block's own timing"
-017_extra_drc,2026-12-25,dccd655,extra DRC rule sets on both GDS,,,,,0,,"main deck and extra sets 0, 1, 2, 3 and 5 found no marker on either revision; extra set 4 (latch-up) not finished after 2 h 40 min; two earlier starts stopped by the kernel for memory"
+017_extra_drc,2026-12-25,dccd655,extra DRC rule sets on both GDS,,,,,0,,"drc with the extra rule sets passed on both revisions, no marker in any set; 2 h 47 min on one core a set; two earlier starts stopped by the kernel for memory"
 018_release,2026-12-25,dccd655,sign-off of both revisions and views (clean checkout),0.406,0.000,0.064,0,0,1325628,"make signoff with --release on both configurations: SIGNOFF PASS for cappadocia_rdo and cappadocia_rdo_eco, every own check passes; views 63 of 63 on each revision; hold column is the industrial revision (commercial +0.084)"
