@@ -351,13 +351,50 @@ form's coefficient SRAMs, one word a cycle, through the SRAM capture
 registers, and quantizes four lanes with a 16x16 multiply split over two
 register stages. Levels go to ``rdo_level_out`` (header, 34-level FIFO,
 trailer) and straight to ``rdo_dequant`` (four lanes, multiply over two
-stages). ``rdo_inv_transform`` gathers the 16 dequantized words into a
-64-entry array, runs the horizontal pass four values a cycle into a second 64-entry
-array, and runs the vertical pass in raster order, four samples a cycle.
-``rdo_recon`` reads the prediction (port B of the winner form's prediction
+stages). ``rdo_inv_transform`` holds one 64-entry array of 19-bit
+registers. The 16 dequantized words are gathered into it, the horizontal pass
+writes each row's results over that row's coefficients, and the vertical pass
+reads the results in raster order, four samples a cycle (*Inverse transform
+schedule* below). ``rdo_recon`` reads the prediction (port B of the winner form's prediction
 SRAM) and the background (port A of ``u_bg_ram``, which has priority there
 over source writes), adds, clips, computes the background update and sends
 the beats to the reconstruction port.
+
+Inverse transform schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles here are ``win_clk`` cycles, counted from the cycle in which the
+quantizer takes a block (cycle 0). Storage word ``w`` holds column ``w / 2``
+of ``W``, rows ``4 * (w % 2)`` to ``4 * (w % 2) + 3``, and reaches the inverse
+transform in cycle ``8 + w``. Array entry ``A[u][v]`` first takes ``W[v][u]``
+and later ``G[v][u]``.
+
+==============  ==========  ==============================================
+step            cycles      reads and writes
+==============  ==========  ==============================================
+gather          8 to 23     word ``w`` writes ``A[w / 2][4 * (w % 2) + l]``
+horizontal      23 to 38    beat ``b`` reads row ``r = b / 2`` of ``W``
+                            (``A[0..7][r]``) and gives ``G[r][4 * (b % 2)
+                            + l]``, written at the end of the next cycle
+vertical        39 to 54    beat ``16 + 2i + h`` reads columns ``4h`` to
+                            ``4h + 3`` of ``G`` (``A[4h + l][0..7]``) and
+                            gives ``E[i][4h + l]``
+==============  ==========  ==============================================
+
+Rows 0 to 3 of ``W`` are complete after word 14 and rows 4 to 7 after word
+15, so every beat reads a complete row. Row ``r`` is read in beats ``2r`` and
+``2r + 1``. Its first four results are written at the end of beat ``2r + 1``
+and its last four one cycle later, so no result replaces a coefficient that a
+later beat still reads. The vertical pass reads columns 0 to 3 first, and row
+7's first four results are written one cycle before that. The next block's
+word 0 writes ``A[0][0..3]``, which the current block reads last in cycle
+53. The quantizer therefore takes blocks at least 45 cycles apart. With a
+full set of candidates, blocks are decided 64 cycles apart and the bound does
+not act. It sets the rate only where blocks are decided faster than the level
+port drains them (about 40 cycles a block, for blocks of one candidate), and
+after a stall in which the level FIFO drained while the winner path stood.
+One block every 45 cycles is still well inside the 97 cycles that 1080p30
+allows (*Throughput*).
 
 Region, slot and bank release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
