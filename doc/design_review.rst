@@ -391,3 +391,79 @@ Review of the industrial revision and the hand-off
      - ``make handoff-check`` compares the arcs of four boundary paths with
        the block's own timing at every corner, and fails if either
        convention changes.
+
+Review of the area recovery
+---------------------------
+
+The inverse transform's two arrays became one, and the quantizer's block
+interval grew from 34 to 45 cycles. The specification was changed first and
+reviewed by a reviewer who had only the specification and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-33
+     - The decision rule still let a block enter when the quantizer was idle
+       and the level FIFO empty. One-candidate blocks at 4 would then be
+       taken 40 cycles apart, and word 0 of the next block would land in
+       ``A[0][0..3]`` at the end of cycle 48, before the vertical beats of
+       cycles 49 to 53 read it, so ``E[5..7][0..3]`` would be wrong.
+     - high
+     - *Decision* states that the winner path is free only 45 ``win_clk``
+       cycles after the previous block entered. The quantizer's interval
+       count, which already ran on ``win_clk``, holds the rule.
+     - The assertion ``next_block_after_reads`` in every bench run. With a
+       44-cycle interval it fires in ``single``, ``backpressure`` and
+       ``static``, and ``make bench-interval-fails`` sees ``single`` fail on
+       it and, without it, on the reconstruction check.
+   * - DR-34
+     - The schedule said its cycles were ``win_clk`` cycles and then gave
+       core-cycle figures (64, 40, 97). Counted in core cycles, a stall from
+       core cycle 21 to 60 would let the next block in at cycle 21.
+     - low
+     - The rule names ``win_clk`` cycles, the core-cycle figures are
+       labelled, and the text says that the count stops with ``win_clk``.
+     - The text. The bench's stall runs (``backpressure``, ``static``)
+       reach the bound.
+   * - DR-35
+     - The text said that the bound acts only for one-candidate blocks and
+       after a drained FIFO, but blocks of two candidates at 4, of one
+       candidate at 2, and a full set after a reconstruction stall are also
+       paced by it.
+     - low
+     - The text names every case. All of them stay within the 97 cycles of
+       1080p30, and a full set of candidates is not paced.
+     - ``workload`` keeps ``block_cycles`` at 64.00 and ``turnaround`` at
+       496 and 477 at 2 and 4.
+   * - DR-36
+     - The schedule did not say when a gathered word is written. Read as
+       "written at the end of cycle 9 + w", beat 0 would read the previous
+       block's ``G[0][7]`` from ``A[7][0]``, and the bound would be 44.
+     - low
+     - Word ``w`` is written at the end of cycle ``8 + w``. The bound of 45 is
+       exact: at 44 the next block's word 0 corrupts ``E[7][0..3]``.
+     - ``make bench-interval-fails`` (44 cycles fails); every run passes at
+       45.
+   * - DR-37
+     - The vertical pass was said to read the results in raster order,
+       while it reads four columns of ``G`` a beat and only its output is in
+       raster order. ``A[u][v]`` reused ``u``, the frequency index of
+       *Arithmetic*, for a sample column.
+     - low
+     - The text says that the output leaves in raster order and names the
+       entry ``A[j][v]``. It also says that ``rdo_recon`` keeps a static
+       block's update samples, since the vertical pass runs once.
+     - The text. ``static`` compares every update beat with the model.
+   * - DR-38
+     - The figures under *Size* (10,600 flip-flops, 66,600 logic cells)
+       still counted the 1,024-bit gather array.
+     - low
+     - *Size* gives the synthesis figures after the area recovery, with the
+       run that made them.
+     - The trial synthesis of the area recovery, recorded in ``runs/``.

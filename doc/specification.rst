@@ -333,10 +333,12 @@ Decision
 ``rdo_decision`` keeps the best cost of each form for up to two blocks: the
 block whose candidates are being evaluated and one completed block that
 waits. A completed block is sent into the winner path (the *decision*) when
-the winner path is free: the quantizer is idle and the level FIFO is empty.
-The intake does not start a block while two earlier blocks have not yet
-entered the winner path, so a waiting decision holds ``cand_ready`` low at the
-next block boundary.
+the winner path is free: the quantizer is idle, the level FIFO is empty, the
+winner path's clock is running, and at least 45 ``win_clk`` cycles have passed
+since the previous block entered (*Inverse transform schedule*). The intake
+does not start a block while two earlier blocks have not yet entered the
+winner path, so a waiting decision holds ``cand_ready`` low at the next block
+boundary.
 
 Winner path
 ~~~~~~~~~~~
@@ -365,9 +367,9 @@ Inverse transform schedule
 
 Cycles here are ``win_clk`` cycles, counted from the cycle in which the
 quantizer takes a block (cycle 0). Storage word ``w`` holds column ``w / 2``
-of ``W``, rows ``4 * (w % 2)`` to ``4 * (w % 2) + 3``, and reaches the inverse
-transform in cycle ``8 + w``. Array entry ``A[u][v]`` first takes ``W[v][u]``
-and later ``G[v][u]``.
+of ``W``, rows ``4 * (w % 2)`` to ``4 * (w % 2) + 3``, and is written into the
+array at the end of cycle ``8 + w``. Entry ``A[j][v]`` first takes
+``W[v][j]`` and later ``G[v][j]``.
 
 ==============  ==========  ==============================================
 step            cycles      reads and writes
@@ -377,24 +379,30 @@ horizontal      23 to 38    beat ``b`` reads row ``r = b / 2`` of ``W``
                             (``A[0..7][r]``) and gives ``G[r][4 * (b % 2)
                             + l]``, written at the end of the next cycle
 vertical        39 to 54    beat ``16 + 2i + h`` reads columns ``4h`` to
-                            ``4h + 3`` of ``G`` (``A[4h + l][0..7]``) and
-                            gives ``E[i][4h + l]``
+                            ``4h + 3`` of ``G`` (``A[4h + l][0..7]``, 32
+                            entries) and gives ``E[i][4h + l]``
 ==============  ==========  ==============================================
 
 Rows 0 to 3 of ``W`` are complete after word 14 and rows 4 to 7 after word
 15, so every beat reads a complete row. Row ``r`` is read in beats ``2r`` and
 ``2r + 1``. Its first four results are written at the end of beat ``2r + 1``
 and its last four one cycle later, so no result replaces a coefficient that a
-later beat still reads. The vertical pass reads columns 0 to 3 first, and row
-7's first four results are written one cycle before that. The next block's
-word 0 writes ``A[0][0..3]``, which the current block reads last in cycle
-53. The quantizer therefore takes blocks at least 45 cycles apart. With a
-full set of candidates, blocks are decided 64 cycles apart and the bound does
-not act. It sets the rate only where blocks are decided faster than the level
-port drains them (about 40 cycles a block, for blocks of one candidate), and
-after a stall in which the level FIFO drained while the winner path stood.
-One block every 45 cycles is still well inside the 97 cycles that 1080p30
-allows (*Throughput*).
+later beat still reads. The vertical pass reads columns 0 to 3 of ``G``
+first, and row 7's first four results are written one cycle before that. Its
+output ``E`` leaves in raster order, and ``rdo_recon`` keeps the update
+samples of a static block, since the vertical pass runs once.
+
+The next block's word 0 writes ``A[0][0..3]``, which the current block reads
+last in cycle 53, so the next block may be taken 45 ``win_clk`` cycles after
+the current one and no earlier (at 44, its word 0 would corrupt
+``E[7][0..3]``). The count stops with ``win_clk``, so a level FIFO that
+drains while the winner path stands does not shorten it. The bound sets the
+pace whenever blocks are decided less than 45 cycles apart: blocks of one or
+two candidates at ``SAMPLES_PER_CYCLE = 4`` and of one candidate at 2 arrive
+every 16 or 32 core cycles, and blocks waiting after a reconstruction stall
+enter back to back. A full set of candidates gives one block every 64 core
+cycles, where the bound does not act. One block every 45 cycles is well
+inside the 97 core cycles that 1080p30 allows (*Throughput*).
 
 Region, slot and bank release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
