@@ -18,3 +18,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 016_view_check,2026-12-25,dccd655,hand-off views,,,,,,,"63 of 63 items on each revision; abstract obstructed TopMetal2 and the keep-out, both fixed; arcs within 3.0 ps of the block's own timing"
 017_extra_drc,2026-12-25,dccd655,extra DRC rule sets on both GDS,,,,,0,,"drc with the extra rule sets passed on both revisions, no marker in any set; 2 h 47 min on one core a set; two earlier starts stopped by the kernel for memory"
 018_release,2026-12-25,dccd655,sign-off of both revisions and views (clean checkout),0.406,0.000,0.064,0,0,1325628,"make signoff with --release on both configurations: SIGNOFF PASS for cappadocia_rdo and cappadocia_rdo_eco, every own check passes; views 63 of 63 on each revision; hold column is the industrial revision (commercial +0.084)"
+019_area_study,2026-12-25,dccd655,area study,-1.514,,,,,1072201,"bottom-up estimate by unit against synthesis at 2: inverse transform +48% (gather array, hold multiplexers), level output +38% (32-bit FIFO entries); 81,909 um2 of hold multiplexers on 4,702 load-enable bits; inverse arrays gated -47,015 um2; area goal within 0.1%"
