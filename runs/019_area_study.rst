@@ -245,10 +245,12 @@ Changes
 2. One 64-entry array of 19-bit entries in the inverse transform in place of
    two, with the horizontal pass writing each row's results over that row's
    inputs once the row is read. This removes the 1,024-bit gather array
-   (50,165 um2). Every output of a row reads the whole row, so the results
-   that a row gives before its last read must wait (76 bits if a row is
-   computed in two beats of four). With that and the select of the array's
-   write data, the saving after change 1 should be about 45,000 um2. The next
+   (50,165 um2). Every output of a row reads the whole row, so a row's
+   results may replace it only after its last read. With the horizontal pass
+   taking one row in two beats of four outputs, the register after the
+   weighted sums already holds the first four for that one cycle. With the
+   select of the array's write data, the saving after change 1 should be
+   about 45,000 um2. The next
    block's first word can then be written only after the vertical pass has
    read column 0 for the last time, 45 cycles after the previous block's
    first word, where free-running traffic now spaces blocks 40 cycles apart.
