@@ -652,19 +652,20 @@ module cappadocia_rdo
   );
 
   rdo_inv_transform u_inv_transform (
-    .win_clk  (win_clk),
-    .rst_n    (core_rst_n),
-    .d_valid  (d_valid),
-    .d_word   (d_word),
-    .d_coef   (d_coef),
-    .d_first  (d_first),
-    .d_last   (d_last),
-    .d_win    (d_win),
-    .e_valid  (e_valid),
-    .e_beat   (e_beat),
-    .e_sample (e_sample),
-    .e_last   (e_last),
-    .e_win    (e_win)
+    .win_clk     (win_clk),
+    .rst_n       (core_rst_n),
+    .test_enable (gate_test_enable),
+    .d_valid     (d_valid),
+    .d_word      (d_word),
+    .d_coef      (d_coef),
+    .d_first     (d_first),
+    .d_last      (d_last),
+    .d_win       (d_win),
+    .e_valid     (e_valid),
+    .e_beat      (e_beat),
+    .e_sample    (e_sample),
+    .e_last      (e_last),
+    .e_win       (e_win)
   );
 
   rdo_recon u_recon (

@@ -4,6 +4,7 @@ module rdo_inv_transform
 (
   input  logic        win_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        d_valid,
   input  logic [3:0]  d_word,
@@ -103,47 +104,29 @@ module rdo_inv_transform
   };
 
   // ---------------------------------------------------------------------
-  // ARRAYS
-  // ---------------------------------------------------------------------
-
-  // The gathering array holds W[v][u] at [u][v], so that both passes read
-  // eight values down one array column per lane. A horizontal beat gives
-  // G[4h+k][j] in lane k from the W of row 4h+k, a vertical beat gives
-  // E[i][4h+k] from G column 4h+k, and both use the weights of one row of
-  // the plan.
-  logic signed [15:0] gather [8][8];
-  logic signed [18:0] g_array [8][8];
-
-  always_ff @(posedge win_clk) begin
-    if (d_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        gather[d_word[3:1]][{d_word[0], 2'(l)}] <= d_coef[16*l +: 16];
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------
   // BEAT SEQUENCE
   // ---------------------------------------------------------------------
 
-  // Beats 0 to 15 are the horizontal pass, h = beat[3] and j = beat[2:0].
-  // Rows 0 to 3 are complete once word 14 is in, so beat 0 runs as word 15
-  // arrives and rows 4 to 7 follow from beat 8. Beats 16 to 31 are the
-  // vertical pass in raster order, i = beat[3:1] and h = beat[0].
+  // Beats 0 to 15 are the horizontal pass and beats 16 to 31 the vertical
+  // pass, both with row_index = beat[3:1] and half = beat[0]. A horizontal
+  // beat reads row row_index of W and gives outputs 4 * half to 4 * half + 3
+  // of that row. Rows 0 to 3 are complete once word 14 is in, so beat 0 runs
+  // as word 15 arrives. A vertical beat gives row row_index of E, columns
+  // 4 * half to 4 * half + 3, in raster order.
   logic       beat_active;
   logic [4:0] beat_count;
   logic       beat_valid;
   logic [4:0] beat;
   logic       vertical;
   logic       half;
-  logic [2:0] plan_index;
+  logic [2:0] row_index;
   winner_t    block_win;
 
   assign beat_valid = (d_valid & d_last) | beat_active;
   assign beat = beat_active ? beat_count : 5'd0;
   assign vertical = beat[4];
-  assign half = vertical ? beat[0] : beat[3];
-  assign plan_index = vertical ? beat[3:1] : beat[2:0];
+  assign half = beat[0];
+  assign row_index = beat[3:1];
 
   always_ff @(posedge win_clk) begin
     if (!rst_n) begin
@@ -165,10 +148,50 @@ module rdo_inv_transform
   end
 
   // ---------------------------------------------------------------------
+  // ARRAY
+  // ---------------------------------------------------------------------
+
+  // Entry [u][v] takes W[v][u] from the gathered words and later G[v][u]
+  // from the horizontal pass. A row's results are written only after its
+  // second beat has read it, so they never replace a coefficient that is
+  // still needed. The quantizer's block interval keeps the next block's
+  // words off the entries until the vertical pass has read them.
+  logic signed [18:0] entry [8][8];
+  logic               result_write;
+  logic [3:0]         result_beat;
+  logic signed [18:0] result [4];
+
+  for (genvar u = 0; u < 8; u++) begin : g_column
+    for (genvar v = 0; v < 8; v++) begin : g_entry
+      logic entry_clk;
+      logic word_write;
+      logic row_write;
+
+      assign word_write = d_valid & (d_word == 4'(2 * u + v / 4));
+      assign row_write = result_write & (result_beat == 4'(2 * v + u / 4));
+
+      rdo_clock_gate u_entry_gate (
+        .clk        (win_clk),
+        .enable     (word_write | row_write),
+        .test_enable(test_enable),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (result_write) begin
+          entry[u][v] <= result[u % 4];
+        end else begin
+          entry[u][v] <= 19'($signed(d_coef[16 * (v % 4) +: 16]));
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
   // WEIGHTED SUMS
   // ---------------------------------------------------------------------
 
-  row_plan_t          plan;
+  row_plan_t          plan [4];
   logic signed [18:0] x [4][8];
   logic signed [23:0] row0 [4];
   logic signed [23:0] row4 [4];
@@ -178,32 +201,27 @@ module rdo_inv_transform
   logic signed [23:0] odd9 [4];
   logic signed [23:0] odd6 [4];
   logic signed [23:0] odd2 [4];
-  logic signed [23:0] constant;
   logic signed [23:0] even_part [4];
   logic signed [23:0] odd_part [4];
 
-  assign plan = ROW_PLAN[plan_index];
-  assign constant = $signed({18'd0, plan.correction}) + (vertical ? 24'sd64 : 24'sd4);
-
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      // Horizontal lanes share one row of W and each take their own output;
+      // vertical lanes take one column of G each and share the output row.
+      plan[k] = vertical ? ROW_PLAN[row_index] : ROW_PLAN[{half, 2'(k)}];
       for (int v = 0; v < 8; v++) begin
-        if (vertical) begin
-          x[k][v] = g_array[v][{half, 2'(k)}];
-        end else begin
-          x[k][v] = 19'(gather[v][{half, 2'(k)}]);
-        end
+        x[k][v] = vertical ? entry[{half, 2'(k)}][v] : entry[v][row_index];
       end
       row0[k] = 24'(x[k][0]);
-      row4[k] = 24'($signed(x[k][4] ^ {19{plan.negate_8}}));
-      even10[k] = 24'($signed((plan.swap_even ? x[k][6] : x[k][2]) ^ {19{plan.negate_even10}}));
-      even4[k] = 24'($signed((plan.swap_even ? x[k][2] : x[k][6]) ^ {19{plan.negate_even4}}));
-      odd10[k] = 24'($signed(x[k][{plan.pick_10, 1'b1}] ^ {19{plan.negate_10}}));
-      odd9[k] = 24'($signed(x[k][{plan.pick_9, 1'b1}] ^ {19{plan.negate_9}}));
-      odd6[k] = 24'($signed(x[k][{plan.pick_6, 1'b1}] ^ {19{plan.negate_6}}));
-      odd2[k] = 24'($signed(x[k][{plan.pick_2, 1'b1}] ^ {19{plan.negate_2}}));
+      row4[k] = 24'($signed(x[k][4] ^ {19{plan[k].negate_8}}));
+      even10[k] = 24'($signed((plan[k].swap_even ? x[k][6] : x[k][2]) ^ {19{plan[k].negate_even10}}));
+      even4[k] = 24'($signed((plan[k].swap_even ? x[k][2] : x[k][6]) ^ {19{plan[k].negate_even4}}));
+      odd10[k] = 24'($signed(x[k][{plan[k].pick_10, 1'b1}] ^ {19{plan[k].negate_10}}));
+      odd9[k] = 24'($signed(x[k][{plan[k].pick_9, 1'b1}] ^ {19{plan[k].negate_9}}));
+      odd6[k] = 24'($signed(x[k][{plan[k].pick_6, 1'b1}] ^ {19{plan[k].negate_6}}));
+      odd2[k] = 24'($signed(x[k][{plan[k].pick_2, 1'b1}] ^ {19{plan[k].negate_2}}));
       even_part[k] = ((row0[k] + row4[k]) <<< 3) + even10[k] * 24'sd10 + (even4[k] <<< 2)
-                     + constant;
+                     + $signed({18'd0, plan[k].correction}) + (vertical ? 24'sd64 : 24'sd4);
       odd_part[k] = odd10[k] * 24'sd10 + odd9[k] * 24'sd9 + odd6[k] * 24'sd6 + (odd2[k] <<< 1);
     end
   end
@@ -233,21 +251,16 @@ module rdo_inv_transform
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       total[k] = 25'(sum_even[k]) + 25'(sum_odd[k]);
+      result[k] = 19'(total[k] >>> 3);
     end
   end
+
+  assign result_write = sum_valid & ~sum_vertical;
+  assign result_beat = sum_beat;
 
   // ---------------------------------------------------------------------
   // RESULTS
   // ---------------------------------------------------------------------
-
-  // Horizontal beats write G[4h+k][j], h = sum_beat[3] and j = sum_beat[2:0]
-  always_ff @(posedge win_clk) begin
-    if (sum_valid && !sum_vertical) begin
-      for (int k = 0; k < 4; k++) begin
-        g_array[{sum_beat[3], 2'(k)}][sum_beat[2:0]] <= 19'(total[k] >>> 3);
-      end
-    end
-  end
 
   always_ff @(posedge win_clk) begin
     if (!rst_n) begin
@@ -264,5 +277,13 @@ module rdo_inv_transform
     e_beat <= sum_beat;
     e_last <= sum_beat == 4'd15;
   end
+
+  // A word of the next block may only land on an entry that no vertical
+  // beat of this block reads again. Entry column u is read last in beat
+  // 30 + u / 4.
+  next_block_after_reads : assert property (
+    @(posedge win_clk) disable iff (rst_n !== 1'b1)
+    !(d_valid && beat_active) || (vertical && beat >= 5'd30 + 5'(d_word[3]))
+  );
 
 endmodule

@@ -37,13 +37,14 @@ module rdo_quant
   localparam int READ_LATENCY = 2;
   localparam quant_table_t QUANT_TABLE = build_quant_table();
 
-  // Blocks enter at least this many win_clk cycles apart, one more than the
-  // 33 that the inverse transform's output and the reconstruction output
-  // need to finish a block (a static block holds the output for 16 beats,
-  // one idle cycle and 16 update beats). Free-running traffic is 40 cycles
-  // apart through level_empty anyway; the interval matters after a stall in
-  // which the level FIFO drained while the winner path stood.
-  localparam int BLOCK_INTERVAL = 34;
+  // Blocks enter at least this many win_clk cycles apart. The inverse
+  // transform keeps one array, and the next block's first word lands in
+  // cycle 53 of the current one, after the vertical pass has read that entry
+  // for the last time. Free-running traffic is 40 cycles apart through
+  // level_empty at the most, so the interval sets the pace only for
+  // one-candidate blocks and after a stall in which the level FIFO drained
+  // while the winner path stood.
+  localparam int BLOCK_INTERVAL = 45;
 
   // BLOCK ADMISSION
   logic [5:0]  interval_count;
