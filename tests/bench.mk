@@ -9,13 +9,14 @@ BENCH_VERILATOR = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fata
 # Runs as NAME:SEED, the same list as the sign-off bench
 BENCH_RUNS := $(shell python3 -c 'import json, re; print(" ".join(":".join(re.match(r"[+]test=(\w+) [+]seed=(\d+)", p).groups()) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench-runs bench-four-state bench-positions-fails bench-reset-rule-fails
+.PHONY: bench-runs bench-four-state bench-positions-fails bench-reset-rule-fails bench-interval-fails
 .PRECIOUS: $(BENCH_BUILD)/spc%/obj/bench
 
 bench-runs: $(foreach value,$(BENCH_VALUES),$(BENCH_BUILD)/spc$(value)/runs.log)
 bench-four-state: $(foreach value,$(BENCH_VALUES),$(BENCH_BUILD)/four_state_spc$(value)/runs.log)
 bench-positions-fails: $(BENCH_BUILD)/positions_fails/positions.log
 bench-reset-rule-fails: $(BENCH_BUILD)/reset_rule_fails/core_reset.log
+bench-interval-fails: $(BENCH_BUILD)/interval_fails/single.log
 
 # $(call bench_build,FOLDER,SAMPLES_PER_CYCLE,BENCH FILES)
 bench_build = $(BENCH_VERILATOR) -DRDO_SAMPLES_PER_CYCLE=$(2) -Mdir $(1)/obj $(addprefix -v ,$(CELL_MODELS)) \
@@ -82,3 +83,35 @@ $(BENCH_BUILD)/reset_rule_fails/core_reset.log: $(RTL_FILES) $(BENCH_FILES) $(SR
 	! $(call bench_passed,$@.new)
 	grep -m1 'counter 040 is' $@.new
 	grep -m1 'counter 044 is' $@.new && mv $@.new $@
+
+# SHORT BLOCK INTERVAL
+# The quantizer's block interval is cut to 44 cycles in a copy of the RTL, one
+# less than the schedule allows. One-candidate blocks then enter the winner path 44
+# cycles apart, and the next block's word 0 lands on entries that the inverse
+# transform's vertical pass still reads. The assertion must fire, and in a second
+# copy without it the reconstruction check must fail.
+INTERVAL_CASE = tests/cases/short_block_interval.sed
+INTERVAL_NO_ASSERTION = tests/cases/no_interval_assertion.sed
+INTERVAL_RUN = +test=single +seed=4
+
+# $(call interval_bench,FOLDER,SED SCRIPTS FOR THE INVERSE TRANSFORM)
+define interval_bench
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp --parents $(RTL_FILES) $(1)
+	sed -i -f $(INTERVAL_CASE) $(1)/rtl/rdo_quant.sv
+	! cmp -s rtl/rdo_quant.sv $(1)/rtl/rdo_quant.sv
+	$(foreach script,$(2),sed -i -f $(script) $(1)/rtl/rdo_inv_transform.sv;)
+	$(BENCH_VERILATOR) -DRDO_SAMPLES_PER_CYCLE=2 -Mdir $(1)/obj $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODELS) \
+	$(addprefix $(1)/,$(RTL_FILES)) $(BENCH_FILES) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	timeout $(BENCH_RUN_SECONDS) $(1)/obj/bench $(INTERVAL_RUN) +period_ns=$(BENCH_PERIOD_NS) > $(1)/single.log 2>&1 || true
+	! $(call bench_passed,$(1)/single.log)
+endef
+
+$(BENCH_BUILD)/interval_fails/single.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(INTERVAL_CASE) $(INTERVAL_NO_ASSERTION)
+	$(call interval_bench,$(@D)/asserted,)
+	grep -m1 'next_block_after_reads' $(@D)/asserted/single.log
+	$(call interval_bench,$(@D)/unasserted,$(INTERVAL_NO_ASSERTION))
+	! grep -q 'next_block_after_reads' $(@D)/unasserted/rtl/rdo_inv_transform.sv
+	grep -m1 'reconstruction mismatch' $(@D)/unasserted/single.log
+	cat $(@D)/asserted/single.log $(@D)/unasserted/single.log > $@

@@ -1,0 +1,1 @@
+/next_block_after_reads : assert property/,/);/d
