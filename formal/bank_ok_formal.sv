@@ -369,9 +369,9 @@ module bank_ok_formal #(
   always_comb begin
     stage_ok = '1;
 
-    // Slots are 34 cycles apart at least, and the path holds the youngest
-    stage_ok[0] = (!slot_valid[1] || (slot_valid[0] && (slot_age[1] == 7'(AGE_MAX) || slot_age[1] >= slot_age[0] + 7'd34)))
-               && (!slot_valid[2] || (slot_valid[1] && (slot_age[2] == 7'(AGE_MAX) || slot_age[2] >= slot_age[1] + 7'd34)))
+    // Slots are 45 cycles apart at least, and the path holds the youngest
+    stage_ok[0] = (!slot_valid[1] || (slot_valid[0] && (slot_age[1] == 7'(AGE_MAX) || slot_age[1] >= slot_age[0] + 7'd45)))
+               && (!slot_valid[2] || (slot_valid[1] && (slot_age[2] == 7'(AGE_MAX) || slot_age[2] >= slot_age[1] + 7'd45)))
                && (!slot_valid[0] || slot_age[0] != 7'd0);
     stage_ok[1] = (!in_flight[1] || in_flight[0]) && (!in_flight[2] || in_flight[1]) && flight_count == path_count;
     stage_ok[2] = (path_count < 3'd1 || path_bank[0] == slot_bank[path_count - 3'd1])
@@ -379,7 +379,7 @@ module bank_ok_formal #(
                && (path_count < 3'd3 || path_bank[2] == slot_bank[0]);
 
     // Quantizer
-    stage_ok[3] = dut.u_quant.interval_count == ((slot_valid[0] && slot_age[0] < 7'd34) ? 6'(7'd34 - slot_age[0]) : 6'd0);
+    stage_ok[3] = dut.u_quant.interval_count == ((slot_valid[0] && slot_age[0] < 7'd45) ? 6'(7'd45 - slot_age[0]) : 6'd0);
     stage_ok[4] = dut.u_quant.read_active == aged(slot_valid[0], slot_age[0], 1, 16)
                && (!dut.u_quant.read_active || dut.u_quant.coef_read_word == 4'(slot_age[0] - 7'd1));
     stage_ok[5] = dut.u_quant.read_valid[0] == |occupants(2, 17, 1'b0)

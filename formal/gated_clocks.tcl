@@ -20,18 +20,39 @@ proc select_names {selection} {
   return $names
 }
 
-foreach gate [select_names {t:$dlatch %co:+[Q] %co:+[A,B] t:$and %i}] {
-  set latch [select_names [list c:$gate %ci:+\[A,B\] %ci:+\[Q\] t:\$dlatch %i]]
-  set enable [select_names [list c:$latch %ci:+\[D\] w:* %i]]
-  set clock [select_names [list c:$gate %ci:+\[A,B\] w:* %i c:$latch %co:+\[Q\] w:* %i %d]]
-  set flops [select_names [list c:$gate %co:+\[Y\] %co:+\[CLK\] t:\$dff %i]]
-  yosys log "clock gate $gate (latch $latch): [llength $flops] flip-flops, enable $enable, clock $clock"
-  foreach flop $flops {
-    yosys chtype -set \$dffe $top/$flop
-    yosys setparam -set EN_POLARITY 1 $top/$flop
-    yosys connect -port $flop EN $enable
-    yosys connect -port $flop CLK $clock
+# A gate behind another gate is taken first. Its flip-flops then load with its
+# enable on the outer gate's clock, and once their enable has become a
+# multiplexer the outer gate is taken like any other.
+while {1} {
+  set gates [select_names {t:$dlatch %co:+[Q] %co:+[A,B] t:$and %i}]
+  if {[llength $gates] == 0} {
+    break
   }
+  set taken 0
+  foreach gate $gates {
+    set inner [select_names [list c:$gate %co:+\[Y\] %co:+\[A,B\] t:\$and %i c:$gate %d]]
+    if {[llength $inner] > 0} {
+      continue
+    }
+    set latch [select_names [list c:$gate %ci:+\[A,B\] %ci:+\[Q\] t:\$dlatch %i]]
+    set enable [select_names [list c:$latch %ci:+\[D\] w:* %i]]
+    set clock [select_names [list c:$gate %ci:+\[A,B\] w:* %i c:$latch %co:+\[Q\] w:* %i %d]]
+    set flops [select_names [list c:$gate %co:+\[Y\] %co:+\[CLK\] t:\$dff %i]]
+    yosys log "clock gate $gate (latch $latch): [llength $flops] flip-flops, enable $enable, clock $clock"
+    foreach flop $flops {
+      yosys chtype -set \$dffe $top/$flop
+      yosys setparam -set EN_POLARITY 1 $top/$flop
+      yosys connect -port $flop EN $enable
+      yosys connect -port $flop CLK $clock
+    }
+    yosys delete $top/$gate $top/$latch
+    incr taken
+  }
+  if {$taken == 0} {
+    error "clock gates feed each other in a loop"
+  }
+  yosys dffunmap -ce-only
+  yosys opt_clean
 }
 
 yosys opt_clean
