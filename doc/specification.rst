@@ -86,7 +86,10 @@ The AVS 8x8 integer matrix ``T`` (row ``k`` is basis vector ``k``):
     2  -6   9 -10  10  -9   6  -2
 
 The row pass computes ``H[i][u] = sum_j X[i][j] * T[u][j]`` with no rounding.
-Its outputs fit 16 bits exactly (at most 383 * 64 = 24512). The column pass
+No row of ``T`` weighs its samples by more than 64 in all, so its outputs fit
+16 bits in the background-difference form (at most 383 * 64 = 24512) and 15
+bits in the ordinary form (at most 255 * 64 = 16320), and the transpose array
+of each form keeps entries of that width. The column pass
 computes ``C[v][u] = (sum_i T[v][i] * H[i][u] + 32) >> 6``. Its outputs also
 fit 16 bits (at most 24512). A shift of 5 would overflow on a flat
 background-difference residual of 260 or more.
@@ -301,7 +304,7 @@ and at most one decided-pending block is ahead (see *Decision*). It reads the
 original and background words on port B of ``u_orig_ram`` and ``u_bg_ram``,
 writes both predictions to port A of the prediction SRAMs, and forms both
 residuals. Each form then runs through its own ``rdo_fwd_transform``: a row
-pass, a 64-entry transpose array of 16-bit registers written along rows and
+pass, a 64-entry transpose array written along rows and
 read along columns (the direction alternates from block to block, so one
 array serves a continuous stream), and a column pass. ``rdo_coef_store``
 writes the column outputs across the form's two coefficient SRAMs (lanes 0
