@@ -368,7 +368,13 @@ module rdo_fwd_transform #(
   // TRANSPOSE ARRAY
   // An even block writes its row r into entries (r, u), an odd block into
   // entries (u, r). The column pass reads the other way, and each entry has its
-  // own clock gate in place of a hold multiplexer.
+  // own clock gate in place of a hold multiplexer. A row output is at most 64
+  // times the largest sample, so an entry keeps IN_WIDTH + 6 bits and the read
+  // extends the sign.
+  localparam int ENTRY_WIDTH = IN_WIDTH + 6;
+
+  typedef logic signed [ENTRY_WIDTH-1:0] entry_t;
+
   logic [15:0] entry [8][8];
 
   for (genvar p = 0; p < 8; p++) begin : g_line
@@ -380,7 +386,7 @@ module rdo_fwd_transform #(
       logic                entry_clk;
       logic                entry_write;
       logic [15:0]         entry_data;
-      logic [15:ZERO_BITS] value;
+      logic [ENTRY_WIDTH-1:ZERO_BITS] value;
 
       assign entry_write = array_parity ? (array_phase[p/LANES] & array_select[q])
                                         : (array_phase[q/LANES] & array_select[p]);
@@ -394,11 +400,18 @@ module rdo_fwd_transform #(
       );
 
       always_ff @(posedge entry_clk) begin
-        value <= (16 - ZERO_BITS)'(entry_data >> ZERO_BITS);
+        value <= entry_data[ENTRY_WIDTH-1:ZERO_BITS];
       end
 
-      assign entry[p][q] = 16'(value) << ZERO_BITS;
+      assign entry[p][q] = 16'(entry_t'(ENTRY_WIDTH'(value) << ZERO_BITS));
     end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_result_range
+    row_result_fits : assert property (
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+      !(|array_phase) || 16'(entry_t'(array_result[l][ENTRY_WIDTH-1:0])) == array_result[l]
+    );
   end
 
   // COLUMN SCHEDULE

@@ -9,7 +9,7 @@ BENCH_VERILATOR = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fata
 # Runs as NAME:SEED, the same list as the sign-off bench
 BENCH_RUNS := $(shell python3 -c 'import json, re; print(" ".join(":".join(re.match(r"[+]test=(\w+) [+]seed=(\d+)", p).groups()) for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench-runs bench-four-state bench-positions-fails bench-reset-rule-fails bench-interval-fails
+.PHONY: bench-runs bench-four-state bench-positions-fails bench-reset-rule-fails bench-interval-fails bench-entry-width-fails
 .PRECIOUS: $(BENCH_BUILD)/spc%/obj/bench
 
 bench-runs: $(foreach value,$(BENCH_VALUES),$(BENCH_BUILD)/spc$(value)/runs.log)
@@ -17,6 +17,7 @@ bench-four-state: $(foreach value,$(BENCH_VALUES),$(BENCH_BUILD)/four_state_spc$
 bench-positions-fails: $(BENCH_BUILD)/positions_fails/positions.log
 bench-reset-rule-fails: $(BENCH_BUILD)/reset_rule_fails/core_reset.log
 bench-interval-fails: $(BENCH_BUILD)/interval_fails/single.log
+bench-entry-width-fails: $(BENCH_BUILD)/entry_width_fails/extremes.log
 
 # $(call bench_build,FOLDER,SAMPLES_PER_CYCLE,BENCH FILES)
 bench_build = $(BENCH_VERILATOR) -DRDO_SAMPLES_PER_CYCLE=$(2) -Mdir $(1)/obj $(addprefix -v ,$(CELL_MODELS)) \
@@ -84,34 +85,55 @@ $(BENCH_BUILD)/reset_rule_fails/core_reset.log: $(RTL_FILES) $(BENCH_FILES) $(SR
 	grep -m1 'counter 040 is' $@.new
 	grep -m1 'counter 044 is' $@.new && mv $@.new $@
 
+# RTL CASES
+# $(call bad_rtl_bench,FOLDER,EDITS,RUN) builds the bench at 2 on a copy of the RTL
+# with each edit (FILE=SED SCRIPT) applied, checks that each edited file differs,
+# runs one run and requires it to fail.
+bad_rtl_file = $(word 1,$(subst =, ,$(1)))
+bad_rtl_script = $(word 2,$(subst =, ,$(1)))
+
+define bad_rtl_bench
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp --parents $(RTL_FILES) $(1)
+	$(foreach edit,$(2),sed -i -f $(call bad_rtl_script,$(edit)) $(1)/$(call bad_rtl_file,$(edit));)
+	$(foreach edit,$(2),! cmp -s $(call bad_rtl_file,$(edit)) $(1)/$(call bad_rtl_file,$(edit));)
+	$(BENCH_VERILATOR) -DRDO_SAMPLES_PER_CYCLE=2 -Mdir $(1)/obj $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODELS) \
+	$(addprefix $(1)/,$(RTL_FILES)) $(BENCH_FILES) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	timeout $(BENCH_RUN_SECONDS) $(1)/obj/bench $(3) +period_ns=$(BENCH_PERIOD_NS) > $(1)/run.log 2>&1 || true
+	! $(call bench_passed,$(1)/run.log)
+endef
+
 # SHORT BLOCK INTERVAL
 # The quantizer's block interval is cut to 44 cycles in a copy of the RTL, one
 # less than the schedule allows. One-candidate blocks then enter the winner path 44
 # cycles apart, and the next block's word 0 lands on entries that the inverse
 # transform's vertical pass still reads. The assertion must fire, and in a second
 # copy without it the reconstruction check must fail.
-INTERVAL_CASE = tests/cases/short_block_interval.sed
-INTERVAL_NO_ASSERTION = tests/cases/no_interval_assertion.sed
+INTERVAL_EDIT = rtl/rdo_quant.sv=tests/cases/short_block_interval.sed
+INTERVAL_NO_ASSERTION = rtl/rdo_inv_transform.sv=tests/cases/no_interval_assertion.sed
 INTERVAL_RUN = +test=single +seed=4
 
-# $(call interval_bench,FOLDER,SED SCRIPTS FOR THE INVERSE TRANSFORM)
-define interval_bench
-	rm -rf $(1)
-	mkdir -p $(1)
-	cp --parents $(RTL_FILES) $(1)
-	sed -i -f $(INTERVAL_CASE) $(1)/rtl/rdo_quant.sv
-	! cmp -s rtl/rdo_quant.sv $(1)/rtl/rdo_quant.sv
-	$(foreach script,$(2),sed -i -f $(script) $(1)/rtl/rdo_inv_transform.sv;)
-	$(BENCH_VERILATOR) -DRDO_SAMPLES_PER_CYCLE=2 -Mdir $(1)/obj $(addprefix -v ,$(CELL_MODELS)) $(SRAM_MODELS) \
-	$(addprefix $(1)/,$(RTL_FILES)) $(BENCH_FILES) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
-	timeout $(BENCH_RUN_SECONDS) $(1)/obj/bench $(INTERVAL_RUN) +period_ns=$(BENCH_PERIOD_NS) > $(1)/single.log 2>&1 || true
-	! $(call bench_passed,$(1)/single.log)
-endef
+$(BENCH_BUILD)/interval_fails/single.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) \
+		tests/cases/short_block_interval.sed tests/cases/no_interval_assertion.sed
+	$(call bad_rtl_bench,$(@D)/asserted,$(INTERVAL_EDIT),$(INTERVAL_RUN))
+	grep -m1 'next_block_after_reads' $(@D)/asserted/run.log
+	$(call bad_rtl_bench,$(@D)/unasserted,$(INTERVAL_EDIT) $(INTERVAL_NO_ASSERTION),$(INTERVAL_RUN))
+	grep -m1 'reconstruction mismatch' $(@D)/unasserted/run.log
+	cat $(@D)/asserted/run.log $(@D)/unasserted/run.log > $@
 
-$(BENCH_BUILD)/interval_fails/single.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(INTERVAL_CASE) $(INTERVAL_NO_ASSERTION)
-	$(call interval_bench,$(@D)/asserted,)
-	grep -m1 'next_block_after_reads' $(@D)/asserted/single.log
-	$(call interval_bench,$(@D)/unasserted,$(INTERVAL_NO_ASSERTION))
-	! grep -q 'next_block_after_reads' $(@D)/unasserted/rtl/rdo_inv_transform.sv
-	grep -m1 'reconstruction mismatch' $(@D)/unasserted/single.log
-	cat $(@D)/asserted/single.log $(@D)/unasserted/single.log > $@
+# NARROW TRANSPOSE ENTRY
+# The forward transform's entries lose one more bit in a copy of the RTL. The
+# extremes run, whose flat blocks reach 64 times the largest sample, must fire the
+# range assertion, and in a second copy without it the level check must fail.
+ENTRY_EDIT = rtl/rdo_fwd_transform.sv=tests/cases/narrow_transpose_entry.sed
+ENTRY_NO_ASSERTION = rtl/rdo_fwd_transform.sv=tests/cases/no_entry_assertion.sed
+ENTRY_RUN = +test=extremes +seed=10
+
+$(BENCH_BUILD)/entry_width_fails/extremes.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) \
+		tests/cases/narrow_transpose_entry.sed tests/cases/no_entry_assertion.sed
+	$(call bad_rtl_bench,$(@D)/asserted,$(ENTRY_EDIT),$(ENTRY_RUN))
+	grep -m1 'row_result_fits' $(@D)/asserted/run.log
+	$(call bad_rtl_bench,$(@D)/unasserted,$(ENTRY_EDIT) $(ENTRY_NO_ASSERTION),$(ENTRY_RUN))
+	grep -m1 'level mismatch' $(@D)/unasserted/run.log
+	cat $(@D)/asserted/run.log $(@D)/unasserted/run.log > $@

@@ -1,0 +1,1 @@
+/row_result_fits : assert property/,/);/d
