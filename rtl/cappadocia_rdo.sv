@@ -294,6 +294,7 @@ module cappadocia_rdo
   ) u_src_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_enable (gate_test_enable),
     .in_enable (1'b1),
     .in_valid  (src_valid),
     .in_ready  (src_ready),
@@ -310,6 +311,7 @@ module cappadocia_rdo
   ) u_cand_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_enable (gate_test_enable),
     .in_enable (bank_valid),
     .in_valid  (cand_valid),
     .in_ready  (cand_ready),
@@ -324,6 +326,7 @@ module cappadocia_rdo
   ) u_rec_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_enable (gate_test_enable),
     .in_enable (1'b1),
     .in_valid  (rec_out_valid),
     .in_ready  (rec_out_ready),
@@ -338,6 +341,7 @@ module cappadocia_rdo
   ) u_lvl_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_enable (gate_test_enable),
     .in_enable (1'b1),
     .in_valid  (lvl_out_valid),
     .in_ready  (lvl_out_ready),

@@ -4,6 +4,7 @@ module rdo_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             in_enable,        // in_ready follows it a cycle later
   input  logic             in_valid,
@@ -52,18 +53,33 @@ module rdo_skid_buffer #(
   // DATA
   // The output side is reset too, so that no port shows an unknown value
   // once the reset has acted.
-  always_ff @(posedge clk) begin
+  logic out_clk;
+  logic skid_clk;
+
+  rdo_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_free | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       out_data <= '0;
-    end else if (out_free) begin
+    end else begin
       out_data <= skid_valid ? skid_data : in_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!out_free && in_take) begin
-      skid_data <= in_data;
-    end
+  rdo_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (~out_free & in_take),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule
