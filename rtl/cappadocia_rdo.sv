@@ -381,6 +381,7 @@ module cappadocia_rdo
   ) u_cand_intake (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_enable        (gate_test_enable),
     .in_valid           (cand_in_valid),
     .in_data            (cand_in_data),
     .in_ready           (cand_in_ready),

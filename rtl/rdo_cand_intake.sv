@@ -6,6 +6,7 @@ module rdo_cand_intake
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        in_valid,
   // Tag bits 71:70 are reserved and ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -197,12 +198,19 @@ module rdo_cand_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && first_beat) begin
-      region <= region_id;
-      mode <= tag_mode;
-      last_candidate <= tag_last;
-    end
+  logic candidate_clk;
+
+  rdo_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (accept & first_beat),
+    .test_enable (test_enable),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    region <= region_id;
+    mode <= tag_mode;
+    last_candidate <= tag_last;
   end
 
   // PROTOCOL ERRORS
@@ -312,10 +320,17 @@ module rdo_cand_intake
     sad_next = (d3_first ? 14'd0 : sad) + 14'(beat_sad);
   end
 
-  always_ff @(posedge clk) begin
-    if (d3_valid) begin
-      sad <= sad_next;
-    end
+  logic sad_clk;
+
+  rdo_clock_gate u_sad_gate (
+    .clk         (clk),
+    .enable      (d3_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sad_clk)
+  );
+
+  always_ff @(posedge sad_clk) begin
+    sad <= sad_next;
   end
 
   // RESIDUALS
@@ -378,6 +393,7 @@ module rdo_cand_intake
     // and last half beats.
     logic [17:0] upper_ord;
     logic [19:0] upper_bd;
+    logic        tag_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -390,13 +406,21 @@ module rdo_cand_intake
     always_ff @(posedge clk) begin
       res_first <= d2_valid & d2_first;
       res_last <= ~d2_valid & d3_last;
-      if (d2_valid) begin
-        res_tag <= d2_tag;
-      end
       res_ord <= d2_valid ? beat_ord[17:0] : upper_ord;
       res_bd <= d2_valid ? beat_bd[19:0] : upper_bd;
       upper_ord <= beat_ord[35:18];
       upper_bd <= beat_bd[39:20];
+    end
+
+    rdo_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (d2_valid),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      res_tag <= d2_tag;
     end
   end
 
