@@ -525,6 +525,7 @@ module cappadocia_rdo
   ) u_rd_ord (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_enable (gate_test_enable),
     .col_valid  (fwd_ord_valid),
     .col_word   (fwd_ord_word),
     .col_half   (fwd_ord_half),
@@ -542,6 +543,7 @@ module cappadocia_rdo
   ) u_rd_bd (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_enable (gate_test_enable),
     .col_valid  (fwd_bd_valid),
     .col_word   (fwd_bd_word),
     .col_half   (fwd_bd_half),

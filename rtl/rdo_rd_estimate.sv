@@ -6,6 +6,7 @@ module rdo_rd_estimate
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   input  logic                col_valid,
   input  logic [3:0]          col_word,
   // col_half is always 0 at four lanes, and only the bank bit of the tag and
@@ -174,15 +175,31 @@ module rdo_rd_estimate
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_bank <= s2_bank;
-      distortion <= (s2_first ? 27'd0 : distortion) + beat_distortion;
-      count <= (s2_first ? 7'd0 : count) + 7'(s2_count);
-      if (s2_first || s2_end > last_position) begin
-        last_position <= s2_end;
-      end
-    end
+  logic s3_clk;
+  logic position_clk;
+
+  rdo_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (test_enable),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_bank <= s2_bank;
+    distortion <= (s2_first ? 27'd0 : distortion) + beat_distortion;
+    count <= (s2_first ? 7'd0 : count) + 7'(s2_count);
+  end
+
+  rdo_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (s2_valid & (s2_first | (s2_end > last_position))),
+    .test_enable (test_enable),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    last_position <= s2_end;
   end
 
   // STAGE 4: RATE
@@ -206,12 +223,19 @@ module rdo_rd_estimate
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_done) begin
-      s4_bank <= s3_bank;
-      rate <= 16'(rate_w_count * count) + 16'(rate_w_last * last_position);
-      s4_distortion <= distortion;
-    end
+  logic s4_clk;
+
+  rdo_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_done),
+    .test_enable (test_enable),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_bank <= s3_bank;
+    rate <= 16'(rate_w_count * count) + 16'(rate_w_last * last_position);
+    s4_distortion <= distortion;
   end
 
   // STAGE 5: LAMBDA TIMES RATE, IN TWO HALVES
@@ -231,12 +255,19 @@ module rdo_rd_estimate
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      s5_distortion <= s4_distortion;
-      rate_low_product <= lambda * rate[7:0];
-      rate_high_product <= lambda * rate[15:8];
-    end
+  logic s5_clk;
+
+  rdo_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (test_enable),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5_distortion <= s4_distortion;
+    rate_low_product <= lambda * rate[7:0];
+    rate_high_product <= lambda * rate[15:8];
   end
 
   // STAGE 6: COST
@@ -248,10 +279,17 @@ module rdo_rd_estimate
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s5_valid) begin
-      cost <= 32'(s5_distortion) + 32'(rate_low_product) + {rate_high_product, 8'd0};
-    end
+  logic cost_clk;
+
+  rdo_clock_gate u_cost_gate (
+    .clk         (clk),
+    .enable      (s5_valid),
+    .test_enable (test_enable),
+    .gated_clk   (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    cost <= 32'(s5_distortion) + 32'(rate_low_product) + {rate_high_product, 8'd0};
   end
 
 endmodule
