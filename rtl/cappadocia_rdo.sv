@@ -564,6 +564,7 @@ module cappadocia_rdo
   rdo_decision u_decision (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_enable          (gate_test_enable),
     .block_start_pulse    (block_start_pulse),
     .candidate_valid      (candidate_valid),
     .candidate            (candidate),

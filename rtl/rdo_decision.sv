@@ -4,6 +4,7 @@ module rdo_decision
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        block_start_pulse,
   input  logic        candidate_valid,
   input  candidate_t  candidate,
@@ -43,10 +44,22 @@ module rdo_decision
 
   assign head = queue[queue_read];
 
-  always_ff @(posedge clk) begin
-    if (candidate_valid) begin
-      queue[queue_write] <= candidate;
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic       entry_clk;
+    candidate_t entry;
+
+    rdo_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (candidate_valid & (queue_write == 2'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= candidate;
     end
+
+    assign queue[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -135,19 +148,33 @@ module rdo_decision
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cost_valid) begin
-      if (take_ord) begin
-        best_ord_cost <= cost_ord;
-        best_ord_region <= head.region;
-        best_ord_mode <= head.mode;
-      end
-      if (take_bd) begin
-        best_bd_cost <= cost_bd;
-        best_bd_region <= head.region;
-        best_bd_mode <= head.mode;
-      end
-    end
+  logic best_ord_clk;
+  logic best_bd_clk;
+
+  rdo_clock_gate u_best_ord_gate (
+    .clk         (clk),
+    .enable      (cost_valid & take_ord),
+    .test_enable (test_enable),
+    .gated_clk   (best_ord_clk)
+  );
+
+  always_ff @(posedge best_ord_clk) begin
+    best_ord_cost <= cost_ord;
+    best_ord_region <= head.region;
+    best_ord_mode <= head.mode;
+  end
+
+  rdo_clock_gate u_best_bd_gate (
+    .clk         (clk),
+    .enable      (cost_valid & take_bd),
+    .test_enable (test_enable),
+    .gated_clk   (best_bd_clk)
+  );
+
+  always_ff @(posedge best_bd_clk) begin
+    best_bd_cost <= cost_bd;
+    best_bd_region <= head.region;
+    best_bd_mode <= head.mode;
   end
 
   assign complete = cost_valid & head.last;
@@ -157,6 +184,15 @@ module rdo_decision
   logic [2:0] win_bd_region;
   logic [2:0] held_win_ord_region;
   logic [2:0] held_win_bd_region;
+  logic       win_free;
+  logic       win_load;
+  logic       held_load;
+  logic       winner_clk;
+  logic       held_clk;
+
+  assign win_free = ~win_valid | win_take;
+  assign win_load = win_free & (complete | held_valid);
+  assign held_load = complete & win_valid & ~win_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,21 +214,36 @@ module rdo_decision
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (complete && (!win_valid || win_take) && !held_valid) begin
-      win <= decided;
-      win_ord_region <= final_ord_region;
-      win_bd_region <= final_bd_region;
-    end else if (held_valid && (!win_valid || win_take)) begin
+  rdo_clock_gate u_winner_gate (
+    .clk         (clk),
+    .enable      (win_load),
+    .test_enable (test_enable),
+    .gated_clk   (winner_clk)
+  );
+
+  always_ff @(posedge winner_clk) begin
+    if (held_valid) begin
       win <= held;
       win_ord_region <= held_win_ord_region;
       win_bd_region <= held_win_bd_region;
+    end else begin
+      win <= decided;
+      win_ord_region <= final_ord_region;
+      win_bd_region <= final_bd_region;
     end
-    if (complete && win_valid && !win_take) begin
-      held <= decided;
-      held_win_ord_region <= final_ord_region;
-      held_win_bd_region <= final_bd_region;
-    end
+  end
+
+  rdo_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= decided;
+    held_win_ord_region <= final_ord_region;
+    held_win_bd_region <= final_bd_region;
   end
 
   // REGION ALLOCATOR
