@@ -599,6 +599,7 @@ module cappadocia_rdo
     .clk              (clk),
     .win_clk          (win_clk),
     .rst_n            (core_rst_n),
+    .test_enable      (gate_test_enable),
     .win_advance      (win_advance),
     .win_valid        (win_valid),
     .win              (win),
@@ -643,6 +644,7 @@ module cappadocia_rdo
   rdo_dequant u_dequant (
     .win_clk (win_clk),
     .rst_n   (core_rst_n),
+    .test_enable (gate_test_enable),
     .bank0   (bank0),
     .bank1   (bank1),
     .q_valid (q_valid),
@@ -679,6 +681,7 @@ module cappadocia_rdo
     .clk                  (clk),
     .win_clk              (win_clk),
     .rst_n                (core_rst_n),
+    .test_enable          (gate_test_enable),
     .win_advance          (win_advance),
     .bank0                (bank0),
     .bank1                (bank1),

@@ -4,6 +4,7 @@ module rdo_dequant
 (
   input  logic        win_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   /* verilator lint_off UNUSEDSIGNAL */
   input  settings_t   bank0,
   input  settings_t   bank1,
@@ -87,9 +88,19 @@ module rdo_dequant
     d_word <= product_word;
     d_first <= product_first;
     d_last <= product_last;
-    if (product_valid && product_first) begin
-      d_win <= q_win;
-    end
+  end
+
+  logic descriptor_clk;
+
+  rdo_clock_gate u_descriptor_gate (
+    .clk         (win_clk),
+    .enable      (product_valid & product_first),
+    .test_enable (test_enable),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    d_win <= q_win;
   end
 
   // VALID PIPELINE

@@ -8,6 +8,7 @@ module rdo_quant
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        win_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        win_advance,
 
   input  logic        win_valid,
@@ -92,22 +93,37 @@ module rdo_quant
   assign coef_read_form = q_win.form;
   assign coef_read_region = q_win.region;
 
-  always_ff @(posedge win_clk) begin
+  logic winner_clk;
+  logic block_clk;
+
+  rdo_clock_gate u_winner_gate (
+    .clk         (win_clk),
+    .enable      (win_take | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (winner_clk)
+  );
+
+  always_ff @(posedge winner_clk) begin
     if (!rst_n) begin
       q_win <= '0;
-    end else if (win_take) begin
+    end else begin
       q_win <= win;
     end
   end
 
-  always_ff @(posedge win_clk) begin
-    if (win_take) begin
-      block_q <= qp[2:0];
-      shift_select <= qp[5:3];
-      rounding_positive <= 25'(85) << (5'd10 + 5'(qp[5:3]));
-      rounding_negative <= (25'(1) << (5'd18 + 5'(qp[5:3]))) - 25'd1
-                           - (25'(85) << (5'd10 + 5'(qp[5:3])));
-    end
+  rdo_clock_gate u_block_gate (
+    .clk         (win_clk),
+    .enable      (win_take),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_q <= qp[2:0];
+    shift_select <= qp[5:3];
+    rounding_positive <= 25'(85) << (5'd10 + 5'(qp[5:3]));
+    rounding_negative <= (25'(1) << (5'd18 + 5'(qp[5:3]))) - 25'd1
+                         - (25'(85) << (5'd10 + 5'(qp[5:3])));
   end
 
   // READ DATA ALIGNMENT

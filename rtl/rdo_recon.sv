@@ -8,6 +8,7 @@ module rdo_recon
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        win_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        win_advance,
   /* verilator lint_off UNUSEDSIGNAL */
   input  settings_t   bank0,
@@ -250,13 +251,20 @@ module rdo_recon
     end
   end
 
-  always_ff @(posedge win_clk) begin
-    if (update_valid || drain_active) begin
-      for (int k = 0; k < 15; k++) begin
-        update_buffer[k] <= update_buffer[k+1];
-      end
-      update_buffer[15] <= update_data;
+  logic update_clk;
+
+  rdo_clock_gate u_update_gate (
+    .clk         (win_clk),
+    .enable      (update_valid | drain_active),
+    .test_enable (test_enable),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    for (int k = 0; k < 15; k++) begin
+      update_buffer[k] <= update_buffer[k+1];
     end
+    update_buffer[15] <= update_data;
   end
 
   always_ff @(posedge win_clk) begin
