@@ -315,17 +315,32 @@ module rdo_axil_regs
     if (!axil_rst_n) begin
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
-      s_axil_rresp <= RESP_OKAY;
-      s_axil_rdata <= 32'd0;
     end else begin
       s_axil_arready <= s_axil_arvalid & ~s_axil_arready & ~s_axil_rvalid;
       if (read_accept) begin
         s_axil_rvalid <= 1'b1;
-        s_axil_rresp <= read_known ? RESP_OKAY : RESP_SLVERR;
-        s_axil_rdata <= read_value;
       end else if (s_axil_rready) begin
         s_axil_rvalid <= 1'b0;
       end
+    end
+  end
+
+  logic read_data_clk;
+
+  rdo_clock_gate u_read_data_gate (
+    .clk         (axil_clk),
+    .enable      (read_accept | ~axil_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (!axil_rst_n) begin
+      s_axil_rresp <= RESP_OKAY;
+      s_axil_rdata <= 32'd0;
+    end else begin
+      s_axil_rresp <= read_known ? RESP_OKAY : RESP_SLVERR;
+      s_axil_rdata <= read_value;
     end
   end
 
