@@ -21,7 +21,8 @@ ci:
 	$(call ci_step,early sign-off of the stitched layout,ci-early)
 	$(call ci_step,floorplan and scan check,$(BUILD)/stitch/floorplan_check.log)
 	$(call ci_step,formal proofs of the surviving mutants,-j 6 formal)
-	$(call ci_step,checks on bad inputs,test-checks equivalence-fails bench-positions-fails bench-reset-rule-fails formal-fails)
+	$(call ci_step,checks on bad inputs,test-checks equivalence-fails bench-positions-fails bench-reset-rule-fails formal-fails \
+	level-fit-fails)
 
 # SIGN-OFF
 ci-signoff:

@@ -624,6 +624,7 @@ module cappadocia_rdo
   rdo_level_out u_level_out (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_enable (gate_test_enable),
     .win_advance (win_advance),
     .win_take    (win_take),
     .win         (win),

@@ -4,6 +4,7 @@ module rdo_level_out
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        win_advance,
 
   input  logic        win_take,
@@ -28,6 +29,7 @@ module rdo_level_out
 );
 
   localparam int DEPTH = 17;
+  localparam int LEVEL_BITS = 13;
 
   // WRITE AND READ DECISIONS
   // A word is written only in a cycle in which the winner path advances.
@@ -52,6 +54,8 @@ module rdo_level_out
   assign count_next = count + 5'(push_count) - 5'(pop);
 
   // FIFO
+  // An entry keeps each level of its pair in 13 bits, the width that every
+  // quantized level fits, and is sign-extended back to 16 bits on reading.
   logic [31:0] fifo [DEPTH];
   logic [4:0]  write_pointer;
   logic [4:0]  write_pointer_second;
@@ -74,15 +78,30 @@ module rdo_level_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (level_write && write_pointer == 5'(i)) begin
-        fifo[i] <= bypass ? q_level[63:32] : q_level[31:0];
-      end
-      if (level_write && !bypass && write_pointer_second == 5'(i)) begin
-        fifo[i] <= q_level[63:32];
-      end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic                    entry_clk;
+    logic                    first_write;
+    logic                    second_write;
+    logic [2*LEVEL_BITS-1:0] entry_data;
+    logic [2*LEVEL_BITS-1:0] entry;
+
+    assign first_write = level_write & (write_pointer == 5'(i));
+    assign second_write = level_write & ~bypass & (write_pointer_second == 5'(i));
+    assign entry_data = (first_write & ~bypass) ? {q_level[16 +: LEVEL_BITS], q_level[0 +: LEVEL_BITS]}
+                                                : {q_level[48 +: LEVEL_BITS], q_level[32 +: LEVEL_BITS]};
+
+    rdo_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (first_write | second_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= entry_data;
     end
+
+    assign fifo[i] = {16'($signed(entry[LEVEL_BITS +: LEVEL_BITS])), 16'($signed(entry[0 +: LEVEL_BITS]))};
   end
 
   always_ff @(posedge clk) begin
@@ -102,6 +121,20 @@ module rdo_level_out
       count <= count_next;
     end
   end
+
+  // Narrowing the entries rests on this bound
+  logic levels_fit;
+
+  always_comb begin
+    levels_fit = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      levels_fit &= $signed(q_level[16*l +: 16]) == 16'($signed(q_level[16*l +: LEVEL_BITS]));
+    end
+  end
+
+  levels_fit_entry : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1) !level_write || levels_fit
+  );
 
   // Room for a word of two beats, counting the beat that the output
   // register takes in the same cycle. The last word of a block then fits
@@ -134,15 +167,36 @@ module rdo_level_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic nonzero_clk;
+  logic position_clk;
+
+  rdo_clock_gate u_nonzero_gate (
+    .clk         (clk),
+    .enable      (win_take | level_write),
+    .test_enable (test_enable),
+    .gated_clk   (nonzero_clk)
+  );
+
+  always_ff @(posedge nonzero_clk) begin
     if (win_take) begin
       nonzero_count <= 7'd0;
-      last_position <= 6'd0;
-    end else if (level_write) begin
+    end else begin
       nonzero_count <= nonzero_count + 7'(word_nonzero);
-      if (word_last > last_position) begin
-        last_position <= word_last;
-      end
+    end
+  end
+
+  rdo_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (win_take | (level_write & (word_last > last_position))),
+    .test_enable (test_enable),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (win_take) begin
+      last_position <= 6'd0;
+    end else begin
+      last_position <= word_last;
     end
   end
 
@@ -198,17 +252,24 @@ module rdo_level_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic out_clk;
+
+  rdo_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (win_take | out_free),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (win_take) begin
       out_data <= header;
-    end else if (out_free) begin
-      if (pop) begin
-        out_data <= fifo_head;
-      end else if (bypass) begin
-        out_data <= q_level[31:0];
-      end else begin
-        out_data <= trailer;
-      end
+    end else if (pop) begin
+      out_data <= fifo_head;
+    end else if (bypass) begin
+      out_data <= q_level[31:0];
+    end else begin
+      out_data <= trailer;
     end
   end
 

@@ -6,10 +6,11 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 SRAM_MODELS = $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_MODELS = $(CELL_MODELS) $(SRAM_MODELS)
 
-.PHONY: xcheck xcheck-fails scan-shift scan-shift-fails
+.PHONY: xcheck xcheck-fails level-fit-fails scan-shift scan-shift-fails
 
 xcheck: $(CHECKS)/xcheck/xcheck.log
 xcheck-fails: $(CHECKS)/xcheck_fails/xcheck.log
+level-fit-fails: $(CHECKS)/level_fit_fails/level_out.log
 scan-shift: $(SCAN_CHECKS)/scan_shift.log
 scan-shift-fails: $(CHECKS)/scan_fails/scan_shift.log
 
@@ -34,6 +35,18 @@ $(CHECKS)/xcheck_fails/xcheck.log: $(RTL_FILES) $(XCHECK_BENCH) $(XCHECK_CASE)
 	! $(call four_state_sim,cappadocia_rdo_xcheck_tb,$(addprefix $(@D)/,$(RTL_FILES)) $(XCHECK_BENCH),$(KIT_MODELS)) \
 	> $@.new 2>&1
 	grep -m1 'src_ready is x' $@.new && mv $@.new $@
+
+# LEVEL WIDTH BOUND
+# A unit bench passes levels of -4096 and 4095 through the level FIFO, which must
+# keep them, and then writes a level of 4096. The assertion on the 13-bit bound
+# must stop that run.
+LEVEL_FIT_CASE = tests/cases/level_out_wide_level_tb.sv
+
+$(CHECKS)/level_fit_fails/level_out.log: $(RTL_FILES) $(LEVEL_FIT_CASE)
+	@mkdir -p $(@D)
+	! $(call four_state_sim,level_out_wide_level_tb,$(RTL_FILES) $(LEVEL_FIT_CASE),$(KIT_MODELS)) > $@.new 2>&1
+	grep -m1 'passed through the FIFO unchanged' $@.new
+	grep -m1 'levels_fit_entry' $@.new && mv $@.new $@
 
 # SCAN SHIFT
 # The netlist is written from a routed layout's DEF (SCAN_DEF, the commercial one
