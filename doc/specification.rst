@@ -520,7 +520,13 @@ Clock gates
 ~~~~~~~~~~~
 
 ``sg13g2_slgcp_1`` behind ``rdo_clock_gate`` gates each forward transform, the
-winner path and the settings registers of both domains.
+winner path, the settings registers of both domains and the groups of
+data registers with a shared load enable (port slices, level FIFO entries,
+update buffer, decision queue and winner, rate estimation stages, block
+parameters, candidate fields and AXI read data), in place of their hold
+multiplexers. Gates on ``win_clk`` stand behind the winner path's gate, and
+counters, pointers and block state keep their multiplexers, because
+``test_mode`` opens every gate and must not move them.
 
 Floorplan
 ---------
