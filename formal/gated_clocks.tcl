@@ -1,6 +1,9 @@
 # Flip-flops behind a clock gate become flip-flops on the free clock with the
 # gate's enable. The gate's latch passes the enable of the rising edge, and every
 # enable here comes from core registers, so both forms load in the same cycles.
+# A gate behind another gate (on win_clk) loads only when both enables are high,
+# so its own AND cell is rewired to form that product, and its flip-flops move to
+# the first gate's clock.
 set top [lindex $argv 0]
 yosys memory_map
 yosys opt_clean
@@ -20,39 +23,42 @@ proc select_names {selection} {
   return $names
 }
 
-# A gate behind another gate is taken first. Its flip-flops then load with its
-# enable on the outer gate's clock, and once their enable has become a
-# multiplexer the outer gate is taken like any other.
-while {1} {
-  set gates [select_names {t:$dlatch %co:+[Q] %co:+[A,B] t:$and %i}]
-  if {[llength $gates] == 0} {
-    break
+# GATES
+set gates [select_names {t:$dlatch %co:+[Q] %co:+[A,B] t:$and %i}]
+foreach gate $gates {
+  set latch($gate) [select_names [list c:$gate %ci:+\[A,B\] %ci:+\[Q\] t:\$dlatch %i]]
+  set enable($gate) [lindex [select_names [list c:$latch($gate) %ci:+\[D\] w:* %i]] 0]
+  set clock($gate) [lindex [select_names [list c:$gate %ci:+\[A,B\] w:* %i c:$latch($gate) %co:+\[Q\] w:* %i %d]] 0]
+  set flops($gate) [select_names [list c:$gate %co:+\[Y\] %co:+\[CLK\] t:\$dff %i]]
+}
+
+# GATES BEHIND GATES
+foreach gate $gates {
+  set parent [select_names [list w:$clock($gate) %ci:+\[Y\] t:\$and %i]]
+  if {[lsearch -exact $gates $parent] < 0} {
+    continue
   }
-  set taken 0
-  foreach gate $gates {
-    set inner [select_names [list c:$gate %co:+\[Y\] %co:+\[A,B\] t:\$and %i c:$gate %d]]
-    if {[llength $inner] > 0} {
-      continue
-    }
-    set latch [select_names [list c:$gate %ci:+\[A,B\] %ci:+\[Q\] t:\$dlatch %i]]
-    set enable [select_names [list c:$latch %ci:+\[D\] w:* %i]]
-    set clock [select_names [list c:$gate %ci:+\[A,B\] w:* %i c:$latch %co:+\[Q\] w:* %i %d]]
-    set flops [select_names [list c:$gate %co:+\[Y\] %co:+\[CLK\] t:\$dff %i]]
-    yosys log "clock gate $gate (latch $latch): [llength $flops] flip-flops, enable $enable, clock $clock"
-    foreach flop $flops {
-      yosys chtype -set \$dffe $top/$flop
-      yosys setparam -set EN_POLARITY 1 $top/$flop
-      yosys connect -port $flop EN $enable
-      yosys connect -port $flop CLK $clock
-    }
-    yosys delete $top/$gate $top/$latch
-    incr taken
+  if {[llength [select_names [list w:$clock($parent) %ci:+\[Y\] t:\$and %i]]] != 0} {
+    error "clock gate $gate is more than two gates from the free clock"
   }
-  if {$taken == 0} {
-    error "clock gates feed each other in a loop"
+  set product ${gate}_enable
+  yosys add -wire $product 1 $top
+  yosys connect -port $gate A $enable($parent)
+  yosys connect -port $gate B $enable($gate)
+  yosys connect -port $gate Y $product
+  yosys log "clock gate $gate is behind $parent"
+  set enable($gate) $product
+  set clock($gate) $clock($parent)
+}
+
+foreach gate $gates {
+  yosys log "clock gate $gate (latch $latch($gate)): [llength $flops($gate)] flip-flops, enable $enable($gate), clock $clock($gate)"
+  foreach flop $flops($gate) {
+    yosys chtype -set \$dffe $top/$flop
+    yosys setparam -set EN_POLARITY 1 $top/$flop
+    yosys connect -port $flop EN $enable($gate)
+    yosys connect -port $flop CLK $clock($gate)
   }
-  yosys dffunmap -ce-only
-  yosys opt_clean
 }
 
 yosys opt_clean

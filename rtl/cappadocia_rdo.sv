@@ -294,6 +294,7 @@ module cappadocia_rdo
   ) u_src_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_enable (gate_test_enable),
     .in_enable (1'b1),
     .in_valid  (src_valid),
     .in_ready  (src_ready),
@@ -310,6 +311,7 @@ module cappadocia_rdo
   ) u_cand_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_enable (gate_test_enable),
     .in_enable (bank_valid),
     .in_valid  (cand_valid),
     .in_ready  (cand_ready),
@@ -324,6 +326,7 @@ module cappadocia_rdo
   ) u_rec_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_enable (gate_test_enable),
     .in_enable (1'b1),
     .in_valid  (rec_out_valid),
     .in_ready  (rec_out_ready),
@@ -338,6 +341,7 @@ module cappadocia_rdo
   ) u_lvl_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_enable (gate_test_enable),
     .in_enable (1'b1),
     .in_valid  (lvl_out_valid),
     .in_ready  (lvl_out_ready),
@@ -377,6 +381,7 @@ module cappadocia_rdo
   ) u_cand_intake (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_enable        (gate_test_enable),
     .in_valid           (cand_in_valid),
     .in_data            (cand_in_data),
     .in_ready           (cand_in_ready),
@@ -520,6 +525,7 @@ module cappadocia_rdo
   ) u_rd_ord (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_enable (gate_test_enable),
     .col_valid  (fwd_ord_valid),
     .col_word   (fwd_ord_word),
     .col_half   (fwd_ord_half),
@@ -537,6 +543,7 @@ module cappadocia_rdo
   ) u_rd_bd (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_enable (gate_test_enable),
     .col_valid  (fwd_bd_valid),
     .col_word   (fwd_bd_word),
     .col_half   (fwd_bd_half),
@@ -557,6 +564,7 @@ module cappadocia_rdo
   rdo_decision u_decision (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_enable          (gate_test_enable),
     .block_start_pulse    (block_start_pulse),
     .candidate_valid      (candidate_valid),
     .candidate            (candidate),
@@ -591,6 +599,7 @@ module cappadocia_rdo
     .clk              (clk),
     .win_clk          (win_clk),
     .rst_n            (core_rst_n),
+    .test_enable      (gate_test_enable),
     .win_advance      (win_advance),
     .win_valid        (win_valid),
     .win              (win),
@@ -615,6 +624,7 @@ module cappadocia_rdo
   rdo_level_out u_level_out (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_enable (gate_test_enable),
     .win_advance (win_advance),
     .win_take    (win_take),
     .win         (win),
@@ -635,6 +645,7 @@ module cappadocia_rdo
   rdo_dequant u_dequant (
     .win_clk (win_clk),
     .rst_n   (core_rst_n),
+    .test_enable (gate_test_enable),
     .bank0   (bank0),
     .bank1   (bank1),
     .q_valid (q_valid),
@@ -672,6 +683,7 @@ module cappadocia_rdo
     .clk                  (clk),
     .win_clk              (win_clk),
     .rst_n                (core_rst_n),
+    .test_enable          (gate_test_enable),
     .win_advance          (win_advance),
     .bank0                (bank0),
     .bank1                (bank1),
