@@ -354,9 +354,10 @@ entered.
 ``rdo_quant`` reads the winner's 16 storage words from port B of the winning
 form's coefficient SRAMs, one word a cycle, through the SRAM capture
 registers, and quantizes four lanes with a 16x16 multiply split over two
-register stages. Levels go to ``rdo_level_out`` (header, 34-level FIFO,
-trailer) and straight to ``rdo_dequant`` (four lanes, multiply over two
-stages). ``rdo_inv_transform`` holds one 64-entry array of 19-bit
+register stages. Levels go to ``rdo_level_out`` (header, a FIFO of 34
+levels, trailer) and straight to ``rdo_dequant`` (four lanes, multiply over
+two stages). Since a level fits 13 bits signed (*Quantizer*), the FIFO keeps
+13 bits a level and the dequantizer multiplies 13-bit levels. ``rdo_inv_transform`` holds one 64-entry array of 19-bit
 registers. The 16 dequantized words are gathered into it, the horizontal pass
 writes each row's results over that row's coefficients, and the vertical pass
 reads the results in raster order, four samples a cycle (*Inverse transform
