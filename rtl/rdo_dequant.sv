@@ -44,8 +44,9 @@ module rdo_dequant
   end
 
   // STAGE 1: PARTIAL PRODUCTS
-  // A quantized level never exceeds 4096 in magnitude, so the multiply
-  // takes the low 14 bits of each 16-bit lane.
+  // A level is at most 3064 in magnitude, so the multiply takes the low 13
+  // bits of each 16-bit lane. The level FIFO asserts that range on every
+  // level.
   logic               product_valid;
   logic [3:0]         product_word;
   logic               product_first;
@@ -55,9 +56,9 @@ module rdo_dequant
 
   always_ff @(posedge win_clk) begin
     for (int l = 0; l < 4; l++) begin
-      product_low[l] <= 25'($signed(q_level[16*l +: 14])) * $signed({17'd0, scale[7:0]})
+      product_low[l] <= 25'($signed(q_level[16*l +: 13])) * $signed({17'd0, scale[7:0]})
                         + $signed({11'd0, rounding});
-      product_high[l] <= 25'($signed(q_level[16*l +: 14])) * $signed({17'd0, scale[15:8]});
+      product_high[l] <= 25'($signed(q_level[16*l +: 13])) * $signed({17'd0, scale[15:8]});
     end
     product_word <= q_word;
     product_first <= q_first;

@@ -59,8 +59,6 @@ module rdo_quant
   // Block parameters
   logic [2:0]  block_q;          // QP % 8
   logic [2:0]  shift_select;
-  logic [24:0] rounding_positive;
-  logic [24:0] rounding_negative;
 
   logic        read_active;
 
@@ -122,9 +120,6 @@ module rdo_quant
   always_ff @(posedge block_clk) begin
     block_q <= qp[2:0];
     shift_select <= qp[5:3];
-    rounding_positive <= 25'(85) << (5'd10 + 5'(qp[5:3]));
-    rounding_negative <= (25'(1) << (5'd18 + 5'(qp[5:3]))) - 25'd1
-                         - (25'(85) << (5'd10 + 5'(qp[5:3])));
   end
 
   // READ DATA ALIGNMENT
@@ -166,31 +161,38 @@ module rdo_quant
   // STAGE 2: PARTIAL PRODUCTS
   // The level is sign(C) * ((|C| * K + r) >> s). For a negative C this
   // equals (C * K + 2^s - 1 - r) >> s with a floor shift, so the product
-  // is taken signed and split on the byte of K. The rounding term that
-  // matches the sign is only selected here and added in the next stage,
-  // which keeps this stage to the multiplier array.
+  // is taken signed and split on the byte of K. Only the sign goes on to
+  // the next stage, which adds the rounding term for that sign and the
+  // block's shift.
   logic               product_valid;
   logic [3:0]         product_word;
   logic signed [23:0] product_low [4];
   logic signed [23:0] product_high [4];
-  logic [24:0]        product_rounding [4];
+  logic [3:0]         product_negative;
 
   always_ff @(posedge win_clk) begin
     for (int l = 0; l < 4; l++) begin
       product_low[l] <= 24'($signed(coef[16*l +: 16])) * $signed({16'd0, scale[l][7:0]});
       product_high[l] <= 24'($signed(coef[16*l +: 16])) * $signed({16'd0, scale[l][15:8]});
-      product_rounding[l] <= coef[16*l+15] ? rounding_negative : rounding_positive;
+      product_negative[l] <= coef[16*l+15];
     end
     product_word <= coef_word;
   end
 
   // STAGE 3: SUM AND SHIFT
+  logic [24:0]        rounding_positive;
+  logic [24:0]        rounding_negative;
+  logic [24:0]        rounding [4];
   logic signed [31:0] product_sum [4];
   logic signed [13:0] level [4];
 
+  assign rounding_positive = 25'(85) << (5'd10 + 5'(shift_select));
+  assign rounding_negative = (25'(1) << (5'd18 + 5'(shift_select))) - 25'd1 - rounding_positive;
+
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      product_sum[l] = 32'(product_low[l]) + (32'(product_high[l]) <<< 8) + $signed({7'd0, product_rounding[l]});
+      rounding[l] = product_negative[l] ? rounding_negative : rounding_positive;
+      product_sum[l] = 32'(product_low[l]) + (32'(product_high[l]) <<< 8) + $signed({7'd0, rounding[l]});
       level[l] = $signed(product_sum[l][31:18]) >>> shift_select;
     end
   end
