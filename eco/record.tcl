@@ -219,7 +219,7 @@ lappend lines "Hold" "----" "" \
     "Setup on the SRAM and transpose paths" "-------------------------------------" "" \
     [wrap "Slack in ns at the slow corner, on paths into and out of the eight SRAMs and the transpose\
         arrays of the forward and inverse transforms (``u_fwd_ord`` and ``u_fwd_bd`` lines,\
-        ``u_inv_transform`` gather and array registers)."] "" \
+        ``u_inv_transform`` array entries)."] "" \
     [table $group_rows] "" \
     [wrap "Setup figures are compared to the picosecond. Every wire routed again changes the coupling\
         of the unchanged nets beside it, clock nets among them, so a few figures move by a fraction\

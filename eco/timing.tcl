@@ -15,8 +15,9 @@ proc scene_args {scene} {
 # SRAM AND TRANSPOSE PATHS
 # The extra hold margin lands on the paths into and out of the eight SRAMs and
 # the transpose arrays of the forward and inverse transforms, so setup on those
-# paths is kept as groups of its own. A group that finds no cells stops the run.
-set transpose_patterns {u_fwd_ord.g_line* u_fwd_bd.g_line* u_inv_transform.g_array* u_inv_transform.gather*}
+# paths is kept as groups of its own. An array whose pattern finds no register
+# stops the run.
+set transpose_patterns {u_fwd_ord.g_line* u_fwd_bd.g_line* u_inv_transform.entry*}
 
 proc setup_groups {} {
     global transpose_patterns
@@ -26,15 +27,22 @@ proc setup_groups {} {
             lappend macros $inst
         }
     }
-    set transpose [get_cells -quiet -hierarchical $transpose_patterns]
+    set all_registers [all_registers -cells]
     set registers {}
-    foreach inst [all_registers -cells] {
-        if {$inst in $transpose} {
-            lappend registers $inst
+    foreach pattern $transpose_patterns {
+        set found 0
+        foreach inst [get_cells -quiet -hierarchical $pattern] {
+            if {$inst in $all_registers} {
+                lappend registers $inst
+                incr found
+            }
+        }
+        if {!$found} {
+            error "timing: no transpose register matches $pattern"
         }
     }
-    if {[llength $macros] != 8 || ![llength $registers]} {
-        error "timing: found [llength $macros] SRAMs and [llength $registers] transpose registers"
+    if {[llength $macros] != 8} {
+        error "timing: found [llength $macros] SRAMs"
     }
     dict create sram_in [list -to $macros] sram_out [list -from $macros] \
         transpose_in [list -to $registers] transpose_out [list -from $registers]
