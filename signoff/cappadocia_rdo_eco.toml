@@ -22,8 +22,8 @@ sdc = ["constraints/cappadocia_rdo_eco_shift.sdc"]
 [frozen]
 start = "build/flow/final/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_071960_", "rebuffer20471"]
-reason = "the ECO made these two inverters one size larger to win back setup that rerouting cost the transpose outputs, and no larger cell fitted in place, so the placer moved them 4.24 and 3.90 um to legalize (doc/eco_record.rst); no other cell of the commercial layout moved"
+except = ["rebuffer12288"]
+reason = "the ECO made this inverter one size larger for the 0.9 ns transition limit, and no larger cell fitted in place, so the placer moved it 3.78 um to legalize (doc/eco_record.rst); no other cell of the commercial layout moved"
 
 # MACROS
 [[macro]]
