@@ -42,6 +42,13 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_
 puts "clock gates kept: [llength $clock_gates]"
 set_dont_touch $clock_gates
 
+# The reset synchronizers keep their own cells. Merged into the logic that reads
+# them, the scan bypass had become a redundant term of the asynchronous reset
+# input beside the second stage, which the reset crossing check rightly flags.
+set reset_syncs [get_cells {u_core_reset_sync u_axil_reset_sync}]
+puts "reset synchronizers kept: [llength $reset_syncs]"
+set_dont_touch $reset_syncs
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort high
