@@ -16,7 +16,11 @@ proc scene_args {scene} {
 # The extra hold margin lands on the paths into and out of the eight SRAMs and
 # the transpose arrays of the forward and inverse transforms, so setup on those
 # paths is kept as groups of its own. An array whose pattern finds no register
-# stops the run.
+# stops the run. The groups hold paths between registers and SRAMs only. A path
+# to or from a port is timed against a budget whose reference register is the
+# one nearest the mean clock arrival, and that choice can move between two
+# layouts by a register whose arrival differs by tens of picoseconds, so port
+# paths are judged with the mode's overall figure.
 set transpose_patterns {u_fwd_ord.g_line* u_fwd_bd.g_line* u_inv_transform.entry*}
 
 proc setup_groups {} {
@@ -44,8 +48,9 @@ proc setup_groups {} {
     if {[llength $macros] != 8} {
         error "timing: found [llength $macros] SRAMs"
     }
-    dict create sram_in [list -to $macros] sram_out [list -from $macros] \
-        transpose_in [list -to $registers] transpose_out [list -from $registers]
+    set inside [concat $all_registers $macros]
+    dict create sram_in [list -from $all_registers -to $macros] sram_out [list -from $macros -to $all_registers] \
+        transpose_in [list -from $inside -to $registers] transpose_out [list -from $registers -to $inside]
 }
 
 proc worst_slack {delay scene args} {
