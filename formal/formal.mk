@@ -4,6 +4,7 @@ FORMAL_FILES = formal/bank_ok.sby formal/bank_ok_formal.sv formal/kit_models.v f
 FORMAL_TASKS = front back top
 COEF_FILES = formal/coef_half.sby formal/bank_ok_formal.sv formal/kit_models.v formal/free_constant.v formal/gated_clocks.tcl
 COEF_TASKS = front back top
+WIN_LOAD_FILES = formal/win_load.sby formal/win_load_miter.sv formal/kit_models.v formal/gated_clocks.tcl
 FORMAL_VALUES = 2 4
 FORMAL_DEFAULT := $(shell sed -n 's/^ *parameter int SAMPLES_PER_CYCLE = \([0-9]\).*/\1/p' rtl/cappadocia_rdo.sv)
 
@@ -16,8 +17,10 @@ endif
 formal: $(foreach value,$(FORMAL_VALUES),$(foreach task,$(FORMAL_TASKS),$(FORMAL_BUILD)/bank_ok_$(task)_$(value)/status))
 formal: $(foreach value,$(FORMAL_VALUES),$(foreach task,$(COEF_TASKS),$(FORMAL_BUILD)/coef_half_$(task)_$(value)/status))
 formal: $(foreach value,$(FORMAL_VALUES),$(FORMAL_BUILD)/coef_half_order_$(value)/status)
+formal: $(FORMAL_BUILD)/win_load/status
 formal-fails: $(FORMAL_BUILD)/no_decision_limit_front_$(FORMAL_DEFAULT)/status
 formal-fails: $(FORMAL_BUILD)/coef_no_repair_front_$(FORMAL_DEFAULT)/status
+formal-fails: $(FORMAL_BUILD)/win_load_while_offered/status
 
 # BANK TERM OF THE MACROBLOCK START
 # Each task runs at every value of SAMPLES_PER_CYCLE (task front_2 is front at
@@ -72,5 +75,32 @@ $(FORMAL_BUILD)/coef_half_%/status: $(FORMAL_BUILD)/coef_half_mutant_rtl/coef_ha
 $(FORMAL_BUILD)/coef_no_repair_front_%/status: $(FORMAL_BUILD)/coef_half_no_repair_rtl/coef_half.sby
 	rm -rf $(@D)
 	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) front_search_$* > $(abspath $(@D)).log 2>&1; \
+	tail -2 $(abspath $(@D)).log
+	grep -q '^FAIL' $@ && ls $(@D)/engine_0/trace.vcd
+
+# UNIT MITERS
+# A unit runs beside a patched copy of itself, renamed with the suffix _mutant,
+# on the same inputs and from the same start state. The copy is written from a
+# patch in tests/cases named after the proof, for example win_load_mutant.patch.
+$(FORMAL_BUILD)/win_load_%_rtl/win_load.sby: $(RTL_FILES) $(WIN_LOAD_FILES) tests/cases/win_load_%.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents rtl/rdo_decision.sv $(@D)
+	patch -p1 -d $(@D) < tests/cases/win_load_$*.patch
+	sed 's/^module rdo_decision$$/module rdo_decision_mutant/' $(@D)/rtl/rdo_decision.sv > $(@D)/rdo_decision_mutant.sv
+	sed 's|^mutant/|$(abspath $(@D))/|' formal/win_load.sby > $@
+
+# WINNER REGISTER LOAD
+# The surviving mutant loads the decision's winner register in every cycle in
+# which it is free. Anything but a proof fails, a timeout included.
+$(FORMAL_BUILD)/win_load/status: $(FORMAL_BUILD)/win_load_mutant_rtl/win_load.sby
+	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) > $(abspath $(@D)).log 2>&1; \
+	status=$$?; tail -2 $(abspath $(@D)).log; [ $$status -eq 0 ] && grep -q '^PASS' $(abspath $@)
+
+# Loading the register while the winner is offered and not taken replaces it
+# at the decision's port. The miter must fail with a trace.
+$(FORMAL_BUILD)/win_load_while_offered/status: $(FORMAL_BUILD)/win_load_while_offered_rtl/win_load.sby
+	rm -rf $(@D)
+	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) > $(abspath $(@D)).log 2>&1; \
 	tail -2 $(abspath $(@D)).log
 	grep -q '^FAIL' $@ && ls $(@D)/engine_0/trace.vcd
