@@ -5,6 +5,7 @@ FORMAL_TASKS = front back top
 COEF_FILES = formal/coef_half.sby formal/bank_ok_formal.sv formal/kit_models.v formal/free_constant.v formal/gated_clocks.tcl
 COEF_TASKS = front back top
 WIN_LOAD_FILES = formal/win_load.sby formal/win_load_miter.sv formal/kit_models.v formal/gated_clocks.tcl
+BLOCK_RESET_FILES = formal/block_reset.sby formal/block_reset_miter.sv formal/kit_models.v formal/gated_clocks.tcl
 FORMAL_VALUES = 2 4
 FORMAL_DEFAULT := $(shell sed -n 's/^ *parameter int SAMPLES_PER_CYCLE = \([0-9]\).*/\1/p' rtl/cappadocia_rdo.sv)
 
@@ -18,9 +19,11 @@ formal: $(foreach value,$(FORMAL_VALUES),$(foreach task,$(FORMAL_TASKS),$(FORMAL
 formal: $(foreach value,$(FORMAL_VALUES),$(foreach task,$(COEF_TASKS),$(FORMAL_BUILD)/coef_half_$(task)_$(value)/status))
 formal: $(foreach value,$(FORMAL_VALUES),$(FORMAL_BUILD)/coef_half_order_$(value)/status)
 formal: $(FORMAL_BUILD)/win_load/status
+formal: $(foreach value,$(FORMAL_VALUES),$(FORMAL_BUILD)/block_reset_equal_$(value)/status)
 formal-fails: $(FORMAL_BUILD)/no_decision_limit_front_$(FORMAL_DEFAULT)/status
 formal-fails: $(FORMAL_BUILD)/coef_no_repair_front_$(FORMAL_DEFAULT)/status
 formal-fails: $(FORMAL_BUILD)/win_load_while_offered/status
+formal-fails: $(FORMAL_BUILD)/block_reset_slot_inverted_$(FORMAL_DEFAULT)/status
 
 # BANK TERM OF THE MACROBLOCK START
 # Each task runs at every value of SAMPLES_PER_CYCLE (task front_2 is front at
@@ -90,6 +93,14 @@ $(FORMAL_BUILD)/win_load_%_rtl/win_load.sby: $(RTL_FILES) $(WIN_LOAD_FILES) test
 	sed 's/^module rdo_decision$$/module rdo_decision_mutant/' $(@D)/rtl/rdo_decision.sv > $(@D)/rdo_decision_mutant.sv
 	sed 's|^mutant/|$(abspath $(@D))/|' formal/win_load.sby > $@
 
+$(FORMAL_BUILD)/block_reset_%_rtl/block_reset.sby: $(RTL_FILES) $(BLOCK_RESET_FILES) tests/cases/block_reset_%.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents rtl/rdo_cand_intake.sv $(@D)
+	patch -p1 -d $(@D) < tests/cases/block_reset_$*.patch
+	sed 's/^module rdo_cand_intake$$/module rdo_cand_intake_mutant/' $(@D)/rtl/rdo_cand_intake.sv > $(@D)/rdo_cand_intake_mutant.sv
+	sed 's|^mutant/|$(abspath $(@D))/|' formal/block_reset.sby > $@
+
 # WINNER REGISTER LOAD
 # The surviving mutant loads the decision's winner register in every cycle in
 # which it is free. Anything but a proof fails, a timeout included.
@@ -102,5 +113,20 @@ $(FORMAL_BUILD)/win_load/status: $(FORMAL_BUILD)/win_load_mutant_rtl/win_load.sb
 $(FORMAL_BUILD)/win_load_while_offered/status: $(FORMAL_BUILD)/win_load_while_offered_rtl/win_load.sby
 	rm -rf $(@D)
 	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) > $(abspath $(@D)).log 2>&1; \
+	tail -2 $(abspath $(@D)).log
+	grep -q '^FAIL' $@ && ls $(@D)/engine_0/trace.vcd
+
+# RESET VALUE OF THE INTAKE'S BLOCK COUNTER
+# The surviving mutant resets the block counter to 4. Each task runs at every
+# value of SAMPLES_PER_CYCLE. Anything but a proof fails, a timeout included.
+$(FORMAL_BUILD)/block_reset_equal_%/status: $(FORMAL_BUILD)/block_reset_mutant_rtl/block_reset.sby
+	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) equal_$* > $(abspath $(@D)).log 2>&1; \
+	status=$$?; tail -2 $(abspath $(@D)).log; [ $$status -eq 0 ] && grep -q '^PASS' $(abspath $@)
+
+# The read slot, which no macroblock start sets, is reset to 1 instead. The
+# miter at the design's own SAMPLES_PER_CYCLE must fail with a trace.
+$(FORMAL_BUILD)/block_reset_slot_inverted_%/status: $(FORMAL_BUILD)/block_reset_slot_inverted_rtl/block_reset.sby
+	rm -rf $(@D)
+	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) equal_$* > $(abspath $(@D)).log 2>&1; \
 	tail -2 $(abspath $(@D)).log
 	grep -q '^FAIL' $@ && ls $(@D)/engine_0/trace.vcd
