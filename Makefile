@@ -174,7 +174,7 @@ SIGNOFF_ECO_OUT = build/signoff/eco
 SIGNOFF_THREADS = 7
 SIGNOFF_FLAGS =
 SIGNOFF_ECO_FLAGS = $(SIGNOFF_FLAGS)
-OWN_CHECKS = xcheck xcheck-fails scan-shift scan-shift-fails
+OWN_CHECKS = xcheck xcheck-fails xcheck-read-data-gate-fails scan-shift scan-shift-fails
 ECO_CHECKS = eco-changes eco-record eco-fails eco-record-fails eco-changes-fails
 INDUSTRIAL_LAYOUT_CHECKS = check-hold-cells check-utilization check-pin-sides check-gds-layers
 

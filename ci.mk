@@ -22,7 +22,7 @@ ci:
 	$(call ci_step,floorplan and scan check,$(BUILD)/stitch/floorplan_check.log)
 	$(call ci_step,formal proofs of the surviving mutants,-j 6 formal)
 	$(call ci_step,checks on bad inputs,test-checks equivalence-fails bench-positions-fails bench-reset-rule-fails \
-	bench-interval-fails bench-entry-width-fails level-fit-fails formal-fails)
+	bench-interval-fails bench-entry-width-fails level-fit-fails xcheck-read-data-gate-fails formal-fails)
 
 # SIGN-OFF
 ci-signoff:

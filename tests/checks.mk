@@ -6,10 +6,11 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 SRAM_MODELS = $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_MODELS = $(CELL_MODELS) $(SRAM_MODELS)
 
-.PHONY: xcheck xcheck-fails level-fit-fails scan-shift scan-shift-fails
+.PHONY: xcheck xcheck-fails xcheck-read-data-gate-fails level-fit-fails scan-shift scan-shift-fails
 
 xcheck: $(CHECKS)/xcheck/xcheck.log
 xcheck-fails: $(CHECKS)/xcheck_fails/xcheck.log
+xcheck-read-data-gate-fails: $(CHECKS)/xcheck_read_data_gate/xcheck.log
 level-fit-fails: $(CHECKS)/level_fit_fails/level_out.log
 scan-shift: $(SCAN_CHECKS)/scan_shift.log
 scan-shift-fails: $(CHECKS)/scan_fails/scan_shift.log
@@ -35,6 +36,20 @@ $(CHECKS)/xcheck_fails/xcheck.log: $(RTL_FILES) $(XCHECK_BENCH) $(XCHECK_CASE)
 	! $(call four_state_sim,cappadocia_rdo_xcheck_tb,$(addprefix $(@D)/,$(RTL_FILES)) $(XCHECK_BENCH),$(KIT_MODELS)) \
 	> $@.new 2>&1
 	grep -m1 'src_ready is x' $@.new && mv $@.new $@
+
+# A surviving mutant of the RTL drops the reset term from the enable of the AXI
+# read data gate, so the read response and data registers keep their unknown
+# start value. The two-state bench cannot see it, and the check must.
+XCHECK_READ_CASE = tests/cases/xcheck_read_data_gate.patch
+
+$(CHECKS)/xcheck_read_data_gate/xcheck.log: $(RTL_FILES) $(XCHECK_BENCH) $(XCHECK_READ_CASE)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents $(RTL_FILES) $(@D)
+	patch -p1 -d $(@D) < $(XCHECK_READ_CASE)
+	! $(call four_state_sim,cappadocia_rdo_xcheck_tb,$(addprefix $(@D)/,$(RTL_FILES)) $(XCHECK_BENCH),$(KIT_MODELS)) \
+	> $@.new 2>&1
+	grep -m1 's_axil_rresp is x' $@.new && mv $@.new $@
 
 # LEVEL WIDTH BOUND
 # A unit bench passes levels of -4096 and 4095 through the level FIFO, which must
