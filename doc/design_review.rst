@@ -467,3 +467,90 @@ reviewed by a reviewer who had only the specification and the change.
      - *Size* gives the synthesis figures after the area recovery, with the
        run that made them.
      - The trial synthesis of the area recovery, recorded in ``runs/``.
+
+The storage narrowing and the new clock gates were reviewed in a second round
+by a reviewer who had only the specification and the change. DR-46 came from
+the ECO's own check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-39
+     - "A FIFO of 34 levels" read as 34 beats, and a 13-bit entry cannot
+       hold a header of QP 63, form 1, mode 15, block 5, static (0xDFBF) or
+       a trailer with last index 47.
+     - low
+     - The header and trailer leave from the output register and never
+       enter the FIFO, which the text now says: 17 entries of one beat, two
+       13-bit levels each.
+     - Every bench run compares each level block, header and trailer
+       included, with the model.
+   * - DR-40
+     - The reason for 13-bit levels was stated for any coefficient up to
+       24512, but at class pair (1, 1) and QP 0 such a coefficient gives
+       4111, which does not fit.
+     - medium
+     - The text gives the bound per position: 24512 only at DC, 17428 at
+       (1, 1), and at most 3064 and at least -3060 over every QP and class
+       pair.
+     - ``levels_fit_entry`` in every bench run; ``make level-fit-fails``
+       writes 4096 and sees it fire.
+   * - DR-41
+     - The clock gate text did not say which groups sit behind the winner
+       path's gate. An east port slice gated on ``win_clk`` would miss a
+       beat while the FIFO drains during a stall.
+     - medium
+     - The text gives the clock of every gated group. The port slices, the
+       FIFO entries and the decision queue are on ``clk``; only the inverse
+       transform entries, the block registers of the quantizer and
+       dequantizer and the update buffer are on ``win_clk``.
+     - ``backpressure`` holds ``lvl_ready`` and ``rec_ready`` low at
+       random (60% and 70% ready) and compares every beat with the model.
+   * - DR-42
+     - ``test_mode`` opens every gate, also in capture, so a stuck-at fault
+       on a gated group's load enable is not observed there. The text gave
+       an inconsistent reason for keeping multiplexers on counters, since
+       the winner path's gate lets its counters run in test mode too.
+     - medium
+     - The reason is stated as it is (only data registers are gated, so that
+       no counter moves in test mode where it would not in the functional
+       mode) and the winner path's gate is named as the exception, as in
+       release 1.0. Opening the gates from ``scan_en`` alone would change
+       the scan architecture and is left open.
+     - Scan shift simulation through every chain (``make signoff``). No
+       fault simulation of capture is run.
+   * - DR-43
+     - "Every register takes its reset synchronously" no longer held for a
+       gated data group whose enable is low in reset.
+     - low
+     - The text says that every register with a reset takes it
+       synchronously. Data groups without a reset are loaded before they
+       are read.
+     - ``make xcheck``: no control output is unknown after either reset.
+   * - DR-44
+     - The shift-of-5 example named a flat residual of 260, but 256 already
+       overflows: (256 * 4096 + 16) >> 5 = 32768.
+     - low
+     - The text says 256 or more.
+     - The text.
+   * - DR-45
+     - The size figures and the measured SRAM lead predated the change.
+     - low
+     - *Size* and *Measured lead* give the figures of release 1.1.
+     - The trial synthesis and the record run of release 1.1, in ``runs/``.
+   * - DR-46
+     - The ECO's setup groups named the inverse transform's two old arrays.
+       Its check only asked for some register across all patterns, so the
+       forward arrays alone passed it and the transpose groups left the
+       inverse transform out.
+     - medium
+     - Each array's pattern must find registers, and the inverse transform
+       is taken by its entries.
+     - The ECO stopped on the stale pattern ("no transpose register
+       matches") before the fix; ``doc/eco_record.rst`` lists the groups.

@@ -92,7 +92,7 @@ bits in the ordinary form (at most 255 * 64 = 16320), and the transpose array
 of each form keeps entries of that width. The column pass
 computes ``C[v][u] = (sum_i T[v][i] * H[i][u] + 32) >> 6``. Its outputs also
 fit 16 bits (at most 24512). A shift of 5 would overflow on a flat
-background-difference residual of 260 or more.
+background-difference residual of 256 or more.
 
 ``C[v][u]`` is the coefficient of vertical frequency ``v`` and horizontal
 frequency ``u``.
@@ -198,9 +198,12 @@ With ``K``, ``F`` and ``s`` of the coefficient's QP and class pair:
 
 ``level = sign(C) * ((|C| * K + F) >> s)``
 
-A coefficient of at most 24512 in magnitude gives a level of at most 3064 in
-magnitude (DC at QP 0), so levels fit 13 bits signed and are sent as 16-bit
-two's complement values. The reconstruction of a lone coefficient then keeps
+A coefficient reaches 24512 in magnitude only at DC, and each other position
+has a lower bound of its own (17428 at (1, 1)). Over every QP and class pair
+the largest level is then 3064 (DC at QP 0) and the most negative -3060, so
+levels fit 13 bits signed and are sent as 16-bit two's complement values. The
+bound rests on each position's coefficient range: 24512 at (1, 1) would give
+4111 at QP 0. The level FIFO asserts the 13-bit range on every level. The reconstruction of a lone coefficient then keeps
 its amplitude at every position to within one quantizer step; without ``PS``
 a lone (1, 1) coefficient would come back at ``(442/512)^2``, about 75%.
 
@@ -354,10 +357,12 @@ entered.
 ``rdo_quant`` reads the winner's 16 storage words from port B of the winning
 form's coefficient SRAMs, one word a cycle, through the SRAM capture
 registers, and quantizes four lanes with a 16x16 multiply split over two
-register stages. Levels go to ``rdo_level_out`` (header, a FIFO of 34
-levels, trailer) and straight to ``rdo_dequant`` (four lanes, multiply over
-two stages). Since a level fits 13 bits signed (*Quantizer*), the FIFO keeps
-13 bits a level and the dequantizer multiplies 13-bit levels. ``rdo_inv_transform`` holds one 64-entry array of 19-bit
+register stages. Levels go to ``rdo_level_out`` and straight to
+``rdo_dequant`` (four lanes, multiply over two stages). The level output
+sends the header and trailer from its output register and queues the level
+beats in a FIFO of 17 entries, each one beat of two levels. Since a level
+fits 13 bits signed (*Quantizer*), an entry keeps 26 bits and the
+dequantizer multiplies 13-bit levels. ``rdo_inv_transform`` holds one 64-entry array of 19-bit
 registers. The 16 dequantized words are gathered into it, the horizontal pass
 writes each row's results over that row's coefficients, and the vertical pass
 reads the results in raster order, four samples a cycle (*Inverse transform
@@ -548,7 +553,7 @@ hold uncertainty between the two clocks, and the SoC must keep the two ports
 within 0.2 ns.
 
 Each reset input is synchronized on both edges by two plain flip-flops of its
-own domain (``rdo_reset_sync``), and every register takes its reset
+own domain (``rdo_reset_sync``), and every register with a reset takes it
 synchronously from that output. Reset assertion is then timed like any other
 signal, so a reset of one domain cannot catch a register of the other in the
 middle of a transfer between the clocks. ``rst_n`` must stay low for at least
@@ -568,14 +573,29 @@ form their own chain, so no chain crosses clocks.
 Clock gates
 ~~~~~~~~~~~
 
-``sg13g2_slgcp_1`` behind ``rdo_clock_gate`` gates each forward transform, the
-winner path, the settings registers of both domains and the groups of
-data registers with a shared load enable (port slices, level FIFO entries,
-update buffer, decision queue and winner, rate estimation stages, block
-parameters, candidate fields and AXI read data), in place of their hold
-multiplexers. Gates on ``win_clk`` stand behind the winner path's gate, and
-counters, pointers and block state keep their multiplexers, because
-``test_mode`` opens every gate and must not move them.
+``sg13g2_slgcp_1`` behind ``rdo_clock_gate`` gates the forward transforms'
+entries and stages, the winner path, the settings registers of both domains,
+and each group of data registers with a shared load enable, in place of its
+hold multiplexers. A gate takes the clock of its registers.
+
+==============  ==========================================================
+clock           gated groups
+==============  ==========================================================
+``clk``         forward transform stages and entries, settings banks,
+                port slices, level FIFO entries, trailer fields and output
+                register, decision queue and winner, rate estimation
+                stages, candidate fields, and the winner path's gate
+``win_clk``     inverse transform entries, quantizer and dequantizer block
+                registers, reconstruction update buffer
+``axil_clk``    AXI settings registers, AXI read data and response
+==============  ==========================================================
+
+The gates on ``win_clk`` stand behind the winner path's gate, so their
+registers load only in cycles where the winner path advances. ``test_mode``
+opens every gate, so only data registers are gated: a counter, pointer or
+state register keeps its multiplexer and does not move in test mode where it
+would not move in the functional mode. The winner path's own gate is the one
+exception, as in release 1.0, and runs in every cycle of test mode.
 
 Floorplan
 ---------
