@@ -33,12 +33,13 @@ Size
 
 The block is built at ``SAMPLES_PER_CYCLE = 2``, the value that comes nearer
 the planned size, and that figure corrects the plan's 33,000 cells. The
-synthesized netlist has about 66,600 logic cells and 2,700 buffers and ties,
-10,600 flip-flops, and 1.07 mm2 of standard cells before scan and layout,
-beside 0.77 mm2 of SRAM. The two 64-entry transpose arrays, the inverse
-transform and the rest of the winner path, which keep their size at either
-value, make up most of it. At 4 the same synthesis gives about 72,400 logic
-cells.
+synthesized netlist has about 56,500 logic cells and 1,400 buffers and ties,
+9,240 flip-flops and 264 clock gates, and 0.92 mm2 of standard cells before
+scan and layout, beside 0.77 mm2 of SRAM. The two forward transforms with
+their transpose arrays, the inverse transform and the rest of the winner
+path, which keep their size at either value, make up most of it. At 4 the
+same synthesis gives about 62,600 logic cells. Release 1.0 had 66,600 logic
+cells and 1.07 mm2 at 2, before the area recovery of run 020.
 
 Data formats
 ------------
@@ -604,6 +605,29 @@ The die is a 1.3:1 rectangle less a 260 um square keep-out at the south-east
 corner, sized for 52% utilization of the core less the keep-out. Nothing of
 the block is placed in the keep-out.
 
+The floorplan stage sizes the outline from the synthesized netlist, with
+every flip-flop counted as its scan twin and every tied pin as a tie cell of
+its own. For release 1.1 that gives 1,139,006 um2 of cells beside 770,133 um2
+of SRAM. With core margins of 3.84 um (x) and 3.78 um (y), the keep-out
+takes (260 - 3.84) x (260 - 3.78) = 65,633 um2 of the core, so the core must
+hold (1,139,006 + 770,133) / 0.52 + 65,633 = 3,737,054 um2. The height ``H``
+solves (1.3 H - 7.68)(H - 7.56) = 3,737,054, and rounding the core to whole
+sites (0.48 um) and rows (3.78 um) gives:
+
+=================  ======================  ======================
+quantity           release 1.0             release 1.1
+=================  ======================  ======================
+die                2312.16 x 1780.38 um    2212.80 x 1701.00 um
+die area           4,116,523 um2           3,763,973 um2
+core               2304.48 x 1772.82 um    2205.12 x 1693.44 um
+utilization        52.14%                  52.04%
+south openings     3 x 214.08 um           3 x 192.96 um
+=================  ======================  ======================
+
+The south row needs 270 um of openings in all for the traffic of its two
+pairs, and 3 x 192.96 um still holds both pairs, so the macro rows and pin
+bands are placed as in release 1.0, only closer together.
+
 * The SRAMs stand in four facing pairs, unrotated, so that the Metal5 straps
   cross their Metal4 supply pins. The outer macro of a pair sits on the die
   edge with its pins facing inward, and the inner macro is mirrored to face it
@@ -616,8 +640,8 @@ the block is placed in the keep-out.
   residuals, the two forward transforms (ordinary in the upper half,
   background difference in the lower), rate estimation, decision, quantizer
   and dequantizer in the centre, level output at the east. The inverse
-  transform sits in the centre and its output is pipelined west to the
-  reconstruction.
+  transform sits west of the centre, beside the reconstruction that it
+  feeds.
 * Pins: streams west and east, AXI4-Lite north east of the macros, clocks on
   the south edge between the two southern pairs, scan and reset pins between
   the background-difference pair and the keep-out.
