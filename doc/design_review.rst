@@ -469,8 +469,9 @@ reviewed by a reviewer who had only the specification and the change.
      - The trial synthesis of the area recovery, recorded in ``runs/``.
 
 The storage narrowing and the new clock gates were reviewed in a second round
-by a reviewer who had only the specification and the change. DR-46 came from
-the ECO's own check.
+by a reviewer who had only the specification and the change. DR-46 to DR-48
+came from the ECO's own check and from the first sign-off run of the smaller
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -554,3 +555,25 @@ the ECO's own check.
        is taken by its entries.
      - The ECO stopped on the stale pattern ("no transpose register
        matches") before the fix; ``doc/eco_record.rst`` lists the groups.
+   * - DR-47
+     - With the new gate enables that take the reset, synthesis merged the
+       reset synchronizer's scan bypass into the logic that reads it and left
+       a redundant term of the raw ``rst_n`` beside the second stage. In the
+       functional mode the reset crossing check found ``rst_n`` at 927
+       endpoints, the winner path's gate among them, where release 1.0 had
+       one.
+     - high
+     - Synthesis keeps both reset synchronizers' cells as written, so the
+       reset inputs reach only the first stage and the bypass multiplexer.
+     - The sign-off command's ``crossings`` check in every sign-off run.
+   * - DR-48
+     - The ECO's transpose group held a ``scan_out`` path from a transpose
+       entry, whose slack fell by 24 ps on the repaired layout only because
+       the budget's reference register (the one nearest the mean clock
+       arrival) was another one. The ECO then stopped, with no gate to size.
+     - low
+     - The SRAM and transpose groups hold paths between registers and SRAMs.
+       Port paths stay in each mode's overall figure, which is compared as
+       before.
+     - ``make eco`` and ``doc/eco_record.rst``; ``make eco-record-fails``
+       still fails on a group that lost setup.

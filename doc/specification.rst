@@ -607,25 +607,25 @@ the block is placed in the keep-out.
 
 The floorplan stage sizes the outline from the synthesized netlist, with
 every flip-flop counted as its scan twin and every tied pin as a tie cell of
-its own. For release 1.1 that gives 1,139,006 um2 of cells beside 770,133 um2
+its own. For release 1.1 that gives 1,138,402 um2 of cells beside 770,133 um2
 of SRAM. With core margins of 3.84 um (x) and 3.78 um (y), the keep-out
 takes (260 - 3.84) x (260 - 3.78) = 65,633 um2 of the core, so the core must
-hold (1,139,006 + 770,133) / 0.52 + 65,633 = 3,737,054 um2. The height ``H``
-solves (1.3 H - 7.68)(H - 7.56) = 3,737,054, and rounding the core to whole
+hold (1,138,402 + 770,133) / 0.52 + 65,633 = 3,735,893 um2. The height ``H``
+solves (1.3 H - 7.68)(H - 7.56) = 3,735,893, and rounding the core to whole
 sites (0.48 um) and rows (3.78 um) gives:
 
 =================  ======================  ======================
 quantity           release 1.0             release 1.1
 =================  ======================  ======================
-die                2312.16 x 1780.38 um    2212.80 x 1701.00 um
-die area           4,116,523 um2           3,763,973 um2
-core               2304.48 x 1772.82 um    2205.12 x 1693.44 um
-utilization        52.14%                  52.04%
-south openings     3 x 214.08 um           3 x 192.96 um
+die                2312.16 x 1780.38 um    2212.32 x 1701.00 um
+die area           4,116,523 um2           3,763,156 um2
+core               2304.48 x 1772.82 um    2204.64 x 1693.44 um
+utilization        52.14%                  52.03%
+south openings     3 x 214.08 um           3 x 180.48 um
 =================  ======================  ======================
 
 The south row needs 270 um of openings in all for the traffic of its two
-pairs, and 3 x 192.96 um still holds both pairs, so the macro rows and pin
+pairs, and 3 x 180.48 um still holds both pairs, so the macro rows and pin
 bands are placed as in release 1.0, only closer together.
 
 * The SRAMs stand in four facing pairs, unrotated, so that the Metal5 straps
