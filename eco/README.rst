@@ -40,7 +40,12 @@ What the script does
   either mode, over all paths or on one of the four groups (into and out of
   the SRAMs, into and out of the transpose arrays of the forward and inverse
   transforms), the repair's cells are taken out and its resized cells
-  restored. A refused hold repair stops the run.
+  restored. A refused hold repair stops the run. The groups hold paths
+  between registers and SRAMs only: a port path's budget takes the register
+  nearest the mean clock arrival as its reference, and on the 1.1 layout that
+  register changed with the repair, so a ``scan_out`` path from a transpose
+  entry read 24 ps lower with no change on it (DR-48). Port paths stay in the
+  overall figure.
 - It stops if more than 2% of the instances are added or resized.
 - Unchanged cells are locked while the placer legalizes, so only new and
   resized cells move. The nets on changed cells lose their wires and are
@@ -102,7 +107,8 @@ The larger gates on the transpose path did not fit where they stood, and
 sign-off's ``frozen`` check failed on the cells that the placer moved. With
 the preference for cells that fit in place, two inverters still had to move
 (4.24 and 3.90 um), and the industrial configuration lists them under
-``[frozen] except`` with its reason.
+``[frozen] except`` with its reason. On the smaller layout of release 1.1 five
+resized cells moved, by 0.48 to 4.75 um, and the list follows them.
 
 Setup lost to a rerouted neighbour
 ----------------------------------
