@@ -163,9 +163,10 @@ module rdo_inv_transform
 
   for (genvar u = 0; u < 8; u++) begin : g_column
     for (genvar v = 0; v < 8; v++) begin : g_entry
-      logic entry_clk;
-      logic word_write;
-      logic row_write;
+      logic               entry_clk;
+      logic               word_write;
+      logic               row_write;
+      logic signed [18:0] value;
 
       assign word_write = d_valid & (d_word == 4'(2 * u + v / 4));
       assign row_write = result_write & (result_beat == 4'(2 * v + u / 4));
@@ -179,11 +180,13 @@ module rdo_inv_transform
 
       always_ff @(posedge entry_clk) begin
         if (result_write) begin
-          entry[u][v] <= result[u % 4];
+          value <= result[u % 4];
         end else begin
-          entry[u][v] <= 19'($signed(d_coef[16 * (v % 4) +: 16]));
+          value <= 19'($signed(d_coef[16 * (v % 4) +: 16]));
         end
       end
+
+      assign entry[u][v] = value;
     end
   end
 
