@@ -21,7 +21,7 @@ proc scene_args {scene} {
 # one nearest the mean clock arrival, and that choice can move between two
 # layouts by a register whose arrival differs by tens of picoseconds, so port
 # paths are judged with the mode's overall figure.
-set transpose_patterns {u_fwd_ord.g_line* u_fwd_bd.g_line* u_inv_transform.entry*}
+set transpose_patterns {u_fwd_ord.g_line* u_fwd_bd.g_line* u_inv_transform.g_column*}
 
 proc setup_groups {} {
     global transpose_patterns
