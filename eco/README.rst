@@ -108,7 +108,7 @@ sign-off's ``frozen`` check failed on the cells that the placer moved. With
 the preference for cells that fit in place, two inverters still had to move
 (4.24 and 3.90 um), and the industrial configuration lists them under
 ``[frozen] except`` with its reason. On the smaller layout of release 1.1 five
-resized cells moved, by 0.48 to 4.75 um, and the list follows them.
+resized cells moved, by 0.48 to 3.78 um, and the list follows them.
 
 Setup lost to a rerouted neighbour
 ----------------------------------
