@@ -2,32 +2,32 @@ name,figure,value
 cappadocia_rdo,bench_block_cycles,64
 cappadocia_rdo,bench_max_latency_cycles,62
 cappadocia_rdo,bench_mb_turnaround_cycles,496
-cappadocia_rdo,cell_area_um2,1.32563e+06
-cappadocia_rdo,core_area_um2,4.08543e+06
-cappadocia_rdo,die_area_um2,4.11652e+06
-cappadocia_rdo,excepted_endpoints,2432
+cappadocia_rdo,cell_area_um2,1.16145e+06
+cappadocia_rdo,core_area_um2,3.73343e+06
+cappadocia_rdo,die_area_um2,3.76316e+06
+cappadocia_rdo,excepted_endpoints,2442
 cappadocia_rdo,exceptions,6
-cappadocia_rdo,hold_slack_ns,0.084051
+cappadocia_rdo,hold_slack_ns,0.050239
 cappadocia_rdo,max_delays_ns,7
 cappadocia_rdo,period_ns,7
-cappadocia_rdo,power_mw,110.348
-cappadocia_rdo,setup_slack_ns,0.406067
-cappadocia_rdo,synth_cells,69276
-cappadocia_rdo,timed_endpoints,54186
-cappadocia_rdo,wire_length_um,4.44709e+06
+cappadocia_rdo,power_mw,79.9812
+cappadocia_rdo,setup_slack_ns,0.477977
+cappadocia_rdo,synth_cells,58090
+cappadocia_rdo,timed_endpoints,47730
+cappadocia_rdo,wire_length_um,4.06382e+06
 cappadocia_rdo_eco,bench_block_cycles,64
 cappadocia_rdo_eco,bench_max_latency_cycles,62
 cappadocia_rdo_eco,bench_mb_turnaround_cycles,496
-cappadocia_rdo_eco,cell_area_um2,1.32573e+06
-cappadocia_rdo_eco,core_area_um2,4.08543e+06
-cappadocia_rdo_eco,die_area_um2,4.11652e+06
-cappadocia_rdo_eco,excepted_endpoints,2432
+cappadocia_rdo_eco,cell_area_um2,1.16154e+06
+cappadocia_rdo_eco,core_area_um2,3.73343e+06
+cappadocia_rdo_eco,die_area_um2,3.76316e+06
+cappadocia_rdo_eco,excepted_endpoints,2442
 cappadocia_rdo_eco,exceptions,6
-cappadocia_rdo_eco,hold_slack_ns,0.063909
+cappadocia_rdo_eco,hold_slack_ns,0.029439
 cappadocia_rdo_eco,max_delays_ns,7
 cappadocia_rdo_eco,period_ns,7
-cappadocia_rdo_eco,power_mw,110.349
-cappadocia_rdo_eco,setup_slack_ns,0.406068
-cappadocia_rdo_eco,synth_cells,69276
-cappadocia_rdo_eco,timed_endpoints,54186
-cappadocia_rdo_eco,wire_length_um,4.44714e+06
+cappadocia_rdo_eco,power_mw,79.9819
+cappadocia_rdo_eco,setup_slack_ns,0.47797
+cappadocia_rdo_eco,synth_cells,58090
+cappadocia_rdo_eco,timed_endpoints,47730
+cappadocia_rdo_eco,wire_length_um,4.06398e+06
