@@ -33,7 +33,7 @@ Size
 
 The block is built at ``SAMPLES_PER_CYCLE = 2``, the value that comes nearer
 the planned size, and that figure corrects the plan's 33,000 cells. The
-synthesized netlist has about 56,500 logic cells and 1,400 buffers and ties,
+synthesized netlist has about 56,700 logic cells and 1,400 buffers and ties,
 9,240 flip-flops and 264 clock gates, and 0.92 mm2 of standard cells before
 scan and layout, beside 0.77 mm2 of SRAM. The two forward transforms with
 their transpose arrays, the inverse transform and the rest of the winner

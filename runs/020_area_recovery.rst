@@ -7,8 +7,9 @@ multiplexers of every register with a load enable, and registers wider than
 their value range. The RTL was changed for each, the specification first
 where storage or the pipeline changed (review rows DR-33 to DR-46), and
 ``make trial-synth`` was run again at both sample rates on the final RTL
-(commit c35388b). Each step below was synthesized flat at 2 with the same
-settings on the commit named.
+(commit 488d5be, whose synthesis keeps the reset synchronizers as written,
+DR-47). Each step below was synthesized flat at 2 with the same settings on
+the commit named.
 
 ==================================================  ==========  ===========  =========
 step                                                commit      standard     registers
@@ -20,10 +21,11 @@ one 64-entry array in the inverse transform         834bb91       988,012     9,
 clock gates on data groups, 13-bit level FIFO       be3e523       933,896     9,388
 sign bit for the quantizer's rounding, 13-bit       c35388b       922,391     9,242
 levels at the dequantizer
+reset synchronizers kept as written in synthesis    488d5be       921,780     9,242
 ==================================================  ==========  ===========  =========
 
-The block loses 149,810 um2 of standard cells (14.0%) at 2 and 149,114 um2
-(13.1%) at 4, short of the 20% aimed at and over the 10% needed to go on to
+The block loses 150,421 um2 of standard cells (14.0%) at 2 and 150,014 um2
+(13.2%) at 4, short of the 20% aimed at and over the 10% needed to go on to
 layout. The 64 entries of the inverse array each have their own clock gate,
 since an entry is written by a gathered word along one index and by a row
 result along the other, and the block now has 264 clock gates against 146.
@@ -31,32 +33,32 @@ result along the other, and the block now has 264 clock gates against 146.
 ======================  ==============  ==============  ==============  ==============
 flat synthesis          1.0 at 2        1.1 at 2        1.0 at 4        1.1 at 4
 ======================  ==============  ==============  ==============  ==============
-logic cells             66,597          56,488          72,409          62,576
-buffers and ties        2,679           1,409           2,941           1,353
+logic cells             66,597          56,699          72,409          62,569
+buffers and ties        2,679           1,391           2,941           1,328
 registers               10,580          9,242           10,727          9,391
-standard-cell area      1,072,201 um2   922,391 um2     1,136,029 um2   986,915 um2
-worst slack, estimate   -1.514 ns       -1.274 ns       -1.406 ns       -1.440 ns
+standard-cell area      1,072,201 um2   921,780 um2     1,136,029 um2   986,015 um2
+worst slack, estimate   -1.514 ns       -1.421 ns       -1.406 ns       -1.146 ns
 ======================  ==============  ==============  ==============  ==============
 
 By unit at 2 (cells without buffers and ties, area with them)::
 
     unit                  cells 1.0  cells 1.1  flops 1.0  flops 1.1  um2 1.0   um2 1.1
-    rdo_fwd_transform x2     13,801     13,491      2,840      2,774  248,023   243,597
-    rdo_rd_estimate x2       10,249      9,341        628        628  124,530   116,616
-    rdo_cand_intake           1,304      1,253        368        368   27,281    26,747
-    rdo_coef_store x2            88         88         84         84    4,151     4,159
-    rdo_quant                 6,526      6,209        588        442   86,521    77,832
-    rdo_dequant               5,082      4,745        285        285   61,643    58,747
-    rdo_inv_transform        16,129     11,472      2,542      1,518  258,764   172,360
-    rdo_recon                 3,069      2,027        857        857   64,539    53,535
-    rdo_decision              1,507      1,065        262        262   24,415    20,187
-    rdo_level_out             3,631      2,281        608        506   60,731    43,782
-    rdo_axil_regs             2,969      2,893        794        794   60,585    60,216
-    the rest                  2,242      1,624        724        724   53,616    47,414
-    total                    66,597     56,489     10,580      9,242  1,074,801  925,192
+    rdo_fwd_transform x2     13,801     13,604      2,840      2,774  248,023   244,026
+    rdo_rd_estimate x2       10,249      9,383        628        628  124,530   116,552
+    rdo_cand_intake           1,304      1,263        368        368   27,281    26,828
+    rdo_coef_store x2            88         89         84         84    4,151     4,182
+    rdo_quant                 6,526      6,218        588        442   86,521    77,893
+    rdo_dequant               5,082      4,796        285        285   61,643    59,105
+    rdo_inv_transform        16,129     11,345      2,542      1,518  258,764   170,300
+    rdo_recon                 3,069      2,041        857        857   64,539    53,577
+    rdo_decision              1,507      1,079        262        262   24,415    20,490
+    rdo_level_out             3,631      2,268        608        506   60,731    43,417
+    rdo_axil_regs             2,969      2,916        794        794   60,585    60,362
+    the rest                  2,242      1,699        724        724   53,616    47,819
+    total                    66,597     56,701     10,580      9,242  1,074,801  924,552
 
-The inverse transform comes to 172,360 um2 against the study's estimate of
-174,787, and the level output to 43,782 against 43,896, so the two largest
+The inverse transform comes to 170,300 um2 against the study's estimate of
+174,787, and the level output to 43,417 against 43,896, so the two largest
 gaps are closed. What remains above the estimate is spread thinly: buffers,
 the multiplexers kept on counters and pointers (a counter gated by a test
 enable would move in test mode), and the control around the arrays.
@@ -64,10 +66,10 @@ enable would move in test mode), and the control around the arrays.
 What limits the rest
 --------------------
 
-The whole design now stands at 925,192 um2 by unit against the study's
+The whole design now stands at 924,552 um2 by unit against the study's
 bottom-up estimate of 977,960 um2, which counts what the arithmetic needs.
 Twenty percent (857,761 um2) would take arithmetic or storage out of the
-function. The two forward transforms (243,597 um2) hold a 64-entry transpose
+function. The two forward transforms (244,026 um2) hold a 64-entry transpose
 array each because both forms are evaluated at once. The inverse transform's
 four lanes each form a full weighted sum because the reconstruction takes
 four samples of a row a cycle, and a butterfly over columns would hold 64
