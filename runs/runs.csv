@@ -19,3 +19,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 017_extra_drc,2026-12-25,dccd655,extra DRC rule sets on both GDS,,,,,0,,"drc with the extra rule sets passed on both revisions, no marker in any set; 2 h 47 min on one core a set; two earlier starts stopped by the kernel for memory"
 018_release,2026-12-25,dccd655,sign-off of both revisions and views (clean checkout),0.406,0.000,0.064,0,0,1325628,"make signoff with --release on both configurations: SIGNOFF PASS for cappadocia_rdo and cappadocia_rdo_eco, every own check passes; views 63 of 63 on each revision; hold column is the industrial revision (commercial +0.084)"
 019_area_study,2026-12-25,dccd655,area study,-1.514,,,,,1072201,"bottom-up estimate by unit against synthesis at 2: inverse transform +48% (gather array, hold multiplexers), level output +38% (32-bit FIFO entries); 81,909 um2 of hold multiplexers on 4,702 load-enable bits; inverse arrays gated -47,015 um2; area goal within 0.1%"
+020_area_recovery,2026-12-25,488d5be,trial synthesis at 2 and 4,-1.421,,,,,921780,"one inverse array, 15-bit ordinary transpose entries, clock gates on data groups, 13-bit levels, sign-bit rounding: 1,072,201 to 921,780 um2 at 2 (-14.0%), 986,015 at 4 (-13.2%); registers 10,580 to 9,242; every bench run passes at both rates"
