@@ -514,25 +514,26 @@ Measured lead
 
 ``make sram-lead`` reports the lead at every macro clock pin on the routed
 layout with sign-off's parasitics: the mean clock arrival at the registers
-that exchange data with the macro, less the arrival at its clock pin. Sign-off
-run 010 (commit 12c03db) gave:
+that exchange data with the macro, less the arrival at its clock pin. The
+record run of release 1.1 (run 021, commit e0cb131) gave:
 
 ======================  ===========  ===========
 macro                   slow (ns)    fast (ns)
 ======================  ===========  ===========
-``u_orig_ram``          0.474        0.194
-``u_bg_ram``            0.466        0.191
-``u_coef_ord_ram0``     0.442        0.177
-``u_coef_ord_ram1``     0.440        0.176
-``u_coef_bd_ram0``      0.506        0.201
-``u_coef_bd_ram1``      0.467        0.171
-``u_pred_ord_ram``      0.424        0.166
-``u_pred_bd_ram``       0.415        0.165
+``u_orig_ram``          0.319        0.143
+``u_bg_ram``            0.515        0.252
+``u_coef_ord_ram0``     0.464        0.204
+``u_coef_ord_ram1``     0.476        0.210
+``u_coef_bd_ram0``      0.510        0.237
+``u_coef_bd_ram1``      0.520        0.249
+``u_pred_ord_ram``      0.337        0.146
+``u_pred_bd_ram``       0.362        0.159
 ======================  ===========  ===========
 
 Both ports of a macro share one clock net, so A_CLK and B_CLK read the same.
-Hold at the macro inputs met at both corners in that run, with 0.27% of the
-cell area in hold cells.
+Hold at the macro inputs met at both corners in that run, with 0.39% of the
+cell area in hold cells. Release 1.0 measured 0.42 to 0.51 ns at slow (run
+010).
 
 Clocks, resets and modes
 ------------------------
