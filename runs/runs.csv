@@ -21,3 +21,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 019_area_study,2026-12-25,dccd655,area study,-1.514,,,,,1072201,"bottom-up estimate by unit against synthesis at 2: inverse transform +48% (gather array, hold multiplexers), level output +38% (32-bit FIFO entries); 81,909 um2 of hold multiplexers on 4,702 load-enable bits; inverse arrays gated -47,015 um2; area goal within 0.1%"
 020_area_recovery,2026-12-25,488d5be,trial synthesis at 2 and 4,-1.421,,,,,921780,"one inverse array, 15-bit ordinary transpose entries, clock gates on data groups, 13-bit levels, sign-bit rounding: 1,072,201 to 921,780 um2 at 2 (-14.0%), 986,015 at 4 (-13.2%); registers 10,580 to 9,242; every bench run passes at both rates"
 021_layout_11,2026-12-25,e0cb131,sign-off of both revisions (--record),0.478,0.000,0.029,1,0,1161446,"die 2212.32 x 1701.00 um (3,763,156 um2); SIGNOFF PASS for both with every own check; hold column is the industrial revision (commercial +0.050); fixes on the way: reset synchronizers kept in synthesis, inverse entries per generate block, ECO groups without port paths; power 80.0 mW"
+022_release_11,2026-12-25,9d3c7f8,sign-off of both revisions and views (clean checkout),0.478,0.000,0.029,1,0,1161446,"make signoff with --release on both configurations: SIGNOFF PASS for cappadocia_rdo and cappadocia_rdo_eco, every own check passes (1,791 s); views 63 of 63 on each revision; layout byte for byte as run 021; hold column is the industrial revision (commercial +0.050)"
