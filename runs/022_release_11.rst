@@ -25,4 +25,4 @@ the two sign-off reports equals run 021's but the simulation time, so the
 README's table quotes this run.
 
 Not run here: the kit's extra DRC rule sets, which ``make signoff`` leaves
-out and ``make extra-drc`` runs on these same GDS files (run 023).
+out and ``make extra-drc`` runs on these same GDS files.
