@@ -26,3 +26,8 @@ README's table quotes this run.
 
 Not run here: the kit's extra DRC rule sets, which ``make signoff`` leaves
 out and ``make extra-drc`` runs on these same GDS files.
+
+A clean checkout of release 1.0 (commit dccd655) was also built with ``make
+final`` beside this run. It reached the GDS with release 1.0's outline
+(2312.16 x 1780.38 um, 10,580 flip-flops) in 2 minutes 20 seconds, so that
+release still builds from its own checkout; its sign-off was not repeated.
