@@ -16,7 +16,10 @@ that their traffic needs::
                so both pairs stay on the south row
 
 At global routing one gcell edge was over its adjusted capacity, against none
-in release 1.0, and detailed routing ended with no violation. The layout
+in release 1.0, and detailed routing ended with no violation. The congestion
+report puts that edge at (878, 1339) um, in the channel of the north
+prediction pair, with 21 tracks used of 20: gated clock nets of the new
+groups beside the pair's capture registers (``u_pred_bd_ram.b_read_data``). The layout
 picture shows the background-difference forward transform, which sat at the
 east edge in 1.0, now in the middle of the lower band between its
 coefficient pair and the level output, and the inverse transform west of the
