@@ -25,7 +25,7 @@ the two sign-off reports equals run 021's but the simulation time, so the
 README's table quotes this run.
 
 Not run here: the kit's extra DRC rule sets, which ``make signoff`` leaves
-out and ``make extra-drc`` runs on these same GDS files.
+out and ``make extra-drc`` runs on these same GDS files (run 023).
 
 A clean checkout of release 1.0 (commit dccd655) was also built with ``make
 final`` beside this run. It reached the GDS with release 1.0's outline
