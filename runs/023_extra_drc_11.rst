@@ -22,11 +22,11 @@ rule set                commercial    industrial
 main deck, front end    0             0
 main deck, back end     0             0
 main deck, wells        0             0
-extra set 0             0      0
+extra set 0             0             0
 extra set 1             0             0
 extra set 2             0             0
 extra set 3             0             0
-extra set 4             running      running
+extra set 4             running       running
 extra set 5             0             0
 ======================  ============  ============
 
