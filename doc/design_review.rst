@@ -469,7 +469,8 @@ reviewed by a reviewer who had only the specification and the change.
      - The trial synthesis of the area recovery, recorded in ``runs/``.
 
 The storage narrowing and the new clock gates were reviewed in a second round
-by a reviewer who had only the specification and the change. DR-46 to DR-48
+by a reviewer who had only the specification and the change. That review came
+after their RTL had been written, and its findings changed only the text. DR-46 to DR-48
 came from the ECO's own check and from the first sign-off run of the smaller
 layout.
 
