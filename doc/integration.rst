@@ -76,8 +76,12 @@ Physical
 Test
 ----
 
-* ``test_mode`` is 0 in function and 1 in scan shift. It bypasses the reset
-  synchronizers and opens every clock gate.
+* ``test_mode`` is 0 in function and 1 through the scan test, shift and
+  capture. It bypasses the reset synchronizers.
+* ``scan_en`` is 1 while the chains shift and opens every clock gate. In
+  capture it is 0, and each gate follows its functional enable (release 1.2;
+  in release 1.1 ``test_mode`` opened the gates in capture too). ``scan_en``
+  must reach the block 15 ns or less after the scan clock's edge.
 * Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. The
   AXI-domain registers form a chain of their own, so no chain crosses clocks.
 

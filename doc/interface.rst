@@ -17,8 +17,8 @@ port                dir    width  edge         meaning
 ``axil_clk``        in     1      south        AXI clock, ``clk`` divided by 2
 ``rst_n``           in     1      south        core reset, low active, asynchronous
 ``axil_rst_n``      in     1      south        AXI reset, low active, asynchronous
-``test_mode``       in     1      south        0 in function, 1 in scan shift
-``scan_en``         in     1      south        scan shift enable
+``test_mode``       in     1      south        0 in function, 1 in scan shift and capture
+``scan_en``         in     1      south        1 in scan shift, 0 in capture and function
 ``scan_in``         in     8      south        scan chain inputs
 ``scan_out``        out    8      south        scan chain outputs
 ``src_valid``       in     1      west         source beat valid

@@ -567,10 +567,40 @@ cycle. The core counts each event over the two core cycles that end at a
 rising ``axil_clk`` edge, which it finds from a toggle register of the AXI
 domain.
 
-In shift mode ``test_mode`` is 1. It bypasses the reset synchronizers and
-opens every clock gate through its test enable. ``scan_en`` selects shift.
 Every flip-flop is a scan flip-flop, in eight chains. The AXI-domain registers
-form their own chain, so no chain crosses clocks.
+form their own chain, so no chain crosses clocks. The tester drives both clock
+ports with one waveform and holds ``test_mode`` at 1 for the whole scan test.
+``test_mode`` bypasses the reset synchronizers, so the tester drives the
+registers' resets directly and holds them inactive while it shifts and
+captures.
+
+===========  =============  ===========  =============================================
+mode         ``test_mode``  ``scan_en``  clock gates
+===========  =============  ===========  =============================================
+functional   0              0            follow their functional enables
+shift        1              1            open, so every chain shifts on every edge
+capture      1              0            follow their functional enables
+===========  =============  ===========  =============================================
+
+The test enable of every clock gate is ``scan_en`` alone. A capture edge
+therefore loads a gated group only where its functional enable is 1, so a
+stuck enable, and the logic that computes it, can be observed in the unloaded
+chains. ``make capture-test`` shows it on the routed netlist (see *Capture
+test*).
+
+The tester lowers ``scan_en`` after the last shift edge and raises it after
+the capture edge. A gate latches its enable while its clock is low, so the
+fall of ``scan_en`` must reach every test enable pin before the capture edge.
+The shift constraints time that path: ``test_mode`` is held at 1 by case
+analysis, ``scan_en`` is an input that arrives 15 ns into the 40 ns period,
+and the path from the port to each gate's test enable has a setup and a hold
+check at the gate's latch, as the scan enable pins of the flip-flops do. The
+functional constraints hold both inputs at 0, where every test enable is 0.
+
+Release 1.1 opened the gates with ``scan_en | test_mode``, so every gate was
+also open in capture and a stuck enable could not be observed there. Release
+1.2 makes the change as a metal-only ECO of the routed layout (*Metal-only
+ECO*), and its RTL differs from release 1.1 in that one assignment.
 
 Clock gates
 ~~~~~~~~~~~
@@ -593,11 +623,19 @@ clock           gated groups
 ==============  ==========================================================
 
 The gates on ``win_clk`` stand behind the winner path's gate, so their
-registers load only in cycles where the winner path advances. ``test_mode``
-opens every gate, so only data registers are gated: a counter, pointer or
-state register keeps its multiplexer and does not move in test mode where it
-would not move in the functional mode. The winner path's own gate is the one
-exception, as in release 1.0, and runs in every cycle of test mode.
+registers load only in cycles where the winner path advances. In capture both
+levels follow their enables, so a register on ``win_clk`` loads only where
+the winner path's enable and its own are both 1, as in the functional mode.
+Only data registers are gated. A counter, pointer or state register keeps its
+multiplexer, and the winner path's own gate is the one gate whose registers
+include counters, as in release 1.0.
+
+In shift every gate is open. In release 1.1, where ``test_mode`` also opened
+every gate in capture, the counters behind the winner path's gate advanced in
+every capture cycle, and no other counter moved in test mode where it would
+not move in the functional mode. In release 1.2 a capture edge moves every
+register as a functional edge from the same state would, except that the
+resets come from the ports.
 
 Floorplan
 ---------
@@ -649,3 +687,40 @@ bands are placed as in release 1.0, only closer together.
 * Power: TopMetal1 vertical straps with the block's supply pins, Metal5
   horizontal straps over the core and across the SRAMs, Metal1 rails.
   TopMetal2 belongs to the chip. Signals route on Metal1 to Metal5.
+
+Metal-only ECO
+--------------
+
+Release 1.2 changes the test enable of the clock gates on the commercial
+layout of release 1.1, whose masks are treated as made. The RTL of release 1.1
+is kept as it is, and a patch in ``eco/`` gives the release 1.2 RTL, in which
+``gate_test_enable`` is ``scan_en``.
+
+In the routed netlist the test enables come from one two-input OR cell, whose
+inputs are a net of the ``scan_en`` buffer tree and ``test_mode``. The ECO
+moves the OR cell's ``test_mode`` input onto the net of its ``scan_en``
+input, so the cell passes ``scan_en`` and the buffer tree behind it is
+unchanged. It adds, removes, resizes and moves no cell, and leaves the fill as
+it was. Only the two nets whose pins change are routed again.
+
+* ``cappadocia_rdo_metal`` is the commercial revision of release 1.2. It
+  must have the same cells in the same places as release 1.1, fill included,
+  so only metal and via masks are made again.
+* The industrial revision of release 1.2 is the industrial ECO run again on
+  the metal-only layout, with the bounds of release 1.1 (at most 2% of the
+  instances added or resized, existing cells moved only to legalize, and no
+  setup lost on the SRAM and transpose groups).
+* In the functional mode, with ``test_mode`` and ``scan_en`` at 0, the
+  netlist must be equal to that of release 1.1.
+
+Capture test
+------------
+
+A gate-level simulation of the routed netlist loads every chain, gives one
+capture edge on both clocks with ``scan_en`` at 0 and ``test_mode`` at 1,
+unloads the chains and compares them with the fault-free result. A stuck-at 0
+and a stuck-at 1 on the functional enable pin of each clock gate are injected
+one at a time over the same patterns. On release 1.2 every one of these faults
+must be observed, except those listed with a proof that no capture can
+observe them. On release 1.1 the same test observes none, since every gate is
+open in capture.
