@@ -92,8 +92,8 @@ figure = "bench_block_cycles"
 max = 66
 
 # OUTLINE
-# Frozen at the resized RTL: 2312.16 x 1780.38 um (1.3:1), which gives 52%
-# utilization of the core less the south-east keep-out.
+# Frozen at the RTL of the area recovery: 2212.32 x 1701.00 um (1.3:1), which
+# gives 52% utilization of the core less the south-east keep-out.
 [[goal]]
 figure = "die_area_um2"
-max = 4117000
+max = 3764000
