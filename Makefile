@@ -5,6 +5,7 @@ FLOW_THREADS = 4
 ROUTE_THREADS = 8
 
 include tools/tools.mk
+include tools/netlist_equiv.mk
 
 # KIT
 # Cells and technology from the open flow's IHP platform, which sign-off reads too,
@@ -251,6 +252,7 @@ include tests/checks.mk
 include tests/bench.mk
 include ci.mk
 include eco/eco.mk
+include eco/metal.mk
 include flow/handoff.mk
 include formal/formal.mk
 include flow/check_views.mk
