@@ -37,17 +37,23 @@ $(INDUSTRIAL_SPEF) &: $(ECO_BUILD)/spef/inputs.sha
 	$(call extract,$(ECO_BUILD)/eco.def,$(ECO_BUILD)/spef)
 
 # FIGURES BEFORE THE ECO
+# The industrial ECO starts from the commercial layout of release 1.2, the
+# metal-only ECO of release 1.1 (eco/metal.mk).
+ECO_BASE = build/metal/metal
+ECO_BASE_SPEF_DIR = build/metal/spef
+ECO_BASE_SPEF = $(foreach corner,$(CORNERS),$(ECO_BASE_SPEF_DIR)/$(corner).spef)
+
 # The commercial layout under the industrial constraints, one mode and corner a
 # session (func_slow is the functional mode at the slow corner).
 ECO_BEFORE = $(foreach scene,$(SCENES),$(ECO_BUILD)/before/$(scene).txt)
 FIGURES_SCRIPTS = eco/figures.tcl eco/timing.tcl
 
-$(ECO_BUILD)/before/inputs.sha: $(BUILD)/final/final.odb $(COMMERCIAL_SPEF) FORCE
-	$(call stamp,$(BUILD)/final/final.odb $(COMMERCIAL_SPEF) $(ECO_SDC) $(FIGURES_SCRIPTS) $(ALL_LIBS) $(PNR_TOOL_FILES))
+$(ECO_BUILD)/before/inputs.sha: $(ECO_BASE).odb $(ECO_BASE_SPEF) FORCE
+	$(call stamp,$(ECO_BASE).odb $(ECO_BASE_SPEF) $(ECO_SDC) $(FIGURES_SCRIPTS) $(ALL_LIBS) $(PNR_TOOL_FILES))
 
 $(ECO_BUILD)/before/%.txt: $(ECO_BUILD)/before/inputs.sha
-	FIGURES_MODE=$(word 1,$(subst _, ,$*)) FIGURES_CORNER=$(word 2,$(subst _, ,$*)) FIGURES_DB=$(BUILD)/final/final.odb \
-	FIGURES_SPEF_DIR=$(BUILD)/final/spef FIGURES_OUT=$@ FLOW_THREADS=$(FIGURES_THREADS) \
+	FIGURES_MODE=$(word 1,$(subst _, ,$*)) FIGURES_CORNER=$(word 2,$(subst _, ,$*)) FIGURES_DB=$(ECO_BASE).odb \
+	FIGURES_SPEF_DIR=$(ECO_BASE_SPEF_DIR) FIGURES_OUT=$@ FLOW_THREADS=$(FIGURES_THREADS) \
 	$(PNR) eco/figures.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # ECO
@@ -55,13 +61,13 @@ $(ECO_BUILD)/before/%.txt: $(ECO_BUILD)/before/inputs.sha
 # result into after/, from the same figure sessions.
 ECO_AFTER = $(foreach scene,$(SCENES),$(ECO_BUILD)/after/$(scene).txt)
 ECO_SCRIPTS = eco/eco.tcl eco/load.tcl $(FIGURES_SCRIPTS) scripts/extract_parasitics.tcl flow/settings.tcl
-eco_stage = STAGE_DIR=$(1) STAGE_INPUT=$(BUILD)/final/final.odb ECO_SPEF_DIR=$(BUILD)/final/spef \
+eco_stage = STAGE_DIR=$(1) STAGE_INPUT=$(ECO_BASE).odb ECO_SPEF_DIR=$(ECO_BASE_SPEF_DIR) \
 	ECO_BEFORE_DIR=$(ECO_BUILD)/before SDC_ECO_FUNC=$(2) ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
 	ECO_EXTRACT="$(OPENROAD) -threads $(FLOW_THREADS) scripts/extract_parasitics.tcl" \
 	ECO_FIGURES="FLOW_THREADS=$(FIGURES_THREADS) $(PNR) eco/figures.tcl" $(PNR) eco/eco.tcl
 
-$(ECO_BUILD)/inputs.sha: $(BUILD)/final/final.odb $(COMMERCIAL_SPEF) $(ECO_BEFORE) FORCE
-	$(call stamp,$(BUILD)/final/final.odb $(COMMERCIAL_SPEF) $(ECO_BEFORE) $(ECO_SDC) $(ECO_SCRIPTS) $(ALL_LIBS) \
+$(ECO_BUILD)/inputs.sha: $(ECO_BASE).odb $(ECO_BASE_SPEF) $(ECO_BEFORE) FORCE
+	$(call stamp,$(ECO_BASE).odb $(ECO_BASE_SPEF) $(ECO_BEFORE) $(ECO_SDC) $(ECO_SCRIPTS) $(ALL_LIBS) \
 	$(PNR_TOOL_FILES),$(ROUTE_THREADS) $(FLOW_THREADS))
 
 $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.def $(ECO_BUILD)/changes.txt $(ECO_AFTER) &: $(ECO_BUILD)/inputs.sha
@@ -84,12 +90,12 @@ $(ECO_BUILD)/eco_record.rst: $(ECO_BEFORE) $(ECO_AFTER) $(ECO_BUILD)/changes.txt
 doc/eco_record.rst: $(ECO_BUILD)/eco_record.rst
 	cp $< $@
 
-# CHANGES AGAINST THE COMMERCIAL LAYOUT
+# CHANGES AGAINST THE COMMERCIAL LAYOUT OF RELEASE 1.2
 # Read from the two DEFs: no cell removed, at most 2% of the instances added or
 # resized, and no existing cell moved unless it was resized.
-$(ECO_BUILD)/checks/changes.log: $(ECO_BUILD)/eco.odb $(BUILD)/final/final.odb scripts/check_eco_changes.py
+$(ECO_BUILD)/checks/changes.log: $(ECO_BUILD)/eco.odb $(ECO_BASE).odb scripts/check_eco_changes.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/check_eco_changes.py $(BUILD)/final/final.def $(ECO_BUILD)/eco.def > $@.new 2>&1; \
+	$(PYTHON_EXE) scripts/check_eco_changes.py $(ECO_BASE).def $(ECO_BUILD)/eco.def > $@.new 2>&1; \
 	status=$$?; cat $@.new; mv $@.new $@.out; [ $$status -eq 0 ] && mv $@.out $@
 
 # FAILING CASES
@@ -98,7 +104,7 @@ $(ECO_BUILD)/checks/changes.log: $(ECO_BUILD)/eco.odb $(BUILD)/final/final.odb s
 # or with pins over the slew limit, and the change check on a moved cell.
 ECO_CASES = $(ECO_BUILD)/cases
 
-eco-fails: $(BUILD)/final/final.odb $(COMMERCIAL_SPEF) $(ECO_BEFORE) tests/cases/hold_uncertainty.sdc $(ECO_SCRIPTS)
+eco-fails: $(ECO_BASE).odb $(ECO_BASE_SPEF) $(ECO_BEFORE) tests/cases/hold_uncertainty.sdc $(ECO_SCRIPTS)
 	rm -rf $(ECO_CASES)/hold_uncertainty
 	mkdir -p $(ECO_CASES)/hold_uncertainty
 	! $(call eco_stage,$(ECO_CASES)/hold_uncertainty,tests/cases/hold_uncertainty.sdc) \
@@ -117,9 +123,9 @@ eco-record-fails: $(ECO_BEFORE) $(ECO_AFTER) $(ECO_BUILD)/changes.txt eco/record
 	$(call record_case,eco_slew_over,shift_typ)
 	grep '^FAIL eco-record: 18 pins over a slew limit in shift_typ' $(ECO_CASES)/eco_slew_over.log
 
-eco-changes-fails: $(ECO_BUILD)/eco.odb $(BUILD)/final/final.odb scripts/check_eco_changes.py tests/cases/eco_moved_cell.sed
+eco-changes-fails: $(ECO_BUILD)/eco.odb $(ECO_BASE).odb scripts/check_eco_changes.py tests/cases/eco_moved_cell.sed
 	@mkdir -p $(ECO_CASES)
 	sed -f tests/cases/eco_moved_cell.sed $(ECO_BUILD)/eco.def > $(ECO_CASES)/moved_cell.def
-	! $(PYTHON_EXE) scripts/check_eco_changes.py $(BUILD)/final/final.def $(ECO_CASES)/moved_cell.def \
+	! $(PYTHON_EXE) scripts/check_eco_changes.py $(ECO_BASE).def $(ECO_CASES)/moved_cell.def \
 	> $(ECO_CASES)/moved_cell.log 2>&1
 	grep '^FAIL moved' $(ECO_CASES)/moved_cell.log
