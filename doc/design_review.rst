@@ -523,10 +523,10 @@ layout.
      - The reason is stated as it is (only data registers are gated, so that
        no counter moves in test mode where it would not in the functional
        mode) and the winner path's gate is named as the exception, as in
-       release 1.0. Opening the gates from ``scan_en`` alone would change
-       the scan architecture and is left open.
-     - Scan shift simulation through every chain (``make signoff``). No
-       fault simulation of capture is run.
+       release 1.0. Release 1.2 opens the gates from ``scan_en`` alone
+       (DR-49 to DR-62).
+     - Scan shift simulation through every chain (``make signoff``), and
+       the capture test of release 1.2 (``make capture-test``).
    * - DR-43
      - "Every register takes its reset synchronously" no longer held for a
        gated data group whose enable is low in reset.
@@ -578,3 +578,144 @@ layout.
        before.
      - ``make eco`` and ``doc/eco_record.rst``; ``make eco-record-fails``
        still fails on a group that lost setup.
+
+Release 1.2 changes the clock gates' test enable to ``scan_en`` alone, by a
+metal-only ECO. A reviewer who had only the specification and the change
+worked through the cases that the change touches, before the ECO and the
+capture test were written: capture with an enable low and high, the gates
+behind the winner path's gate, the AXI-domain gates, the reset bypass, the
+fall and rise of ``scan_en`` around a capture edge, the functional mode and
+the industrial revision. DR-49 to DR-62 are the findings, and DR-42 is fixed
+by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-49
+     - The text did not say when a gate samples its enable in capture, or
+       that a closed group keeps its shifted-in value, so a stuck-at 1 shows
+       only where a register of the group would change.
+     - low
+     - The latch is open while the clock is low, so capture takes the enable
+       from the state of the last shift edge and the inputs. A closed group
+       keeps its value.
+     - ``make capture-test``: each fault counts only where the unloaded
+       chains differ from the fault-free run.
+   * - DR-50
+     - "A stuck enable, and the logic that computes it, can be observed"
+       overstated the test. The resets are inactive in capture, so a stuck
+       reset term of an enable, such as ``~core_rst_n`` in the winner path's
+       enable, is never observed.
+     - medium
+     - The text claims observation of the enable pins only and says that the
+       reset terms are not tested this way.
+     - ``make capture-test`` injects faults on the enable pins alone.
+   * - DR-51
+     - The winner path's enable and its reset term were not stated. "Its
+       own" enable had no meaning for registers clocked by ``win_clk``
+       without a gate of their own, and "only data registers are gated"
+       contradicted the winner path's counters.
+     - low
+     - The text gives ``win_advance | ~core_rst_n``, says that such
+       registers load wherever ``win_advance`` is 1, and names the winner
+       path as the one gated block with counters.
+     - ``make capture-test``: a second-level enable fault counts only on a
+       pattern where the winner path's gate is open as well.
+   * - DR-52
+     - The AXI-domain gates follow enables that depend on the AXI inputs,
+       and the text did not say how the inputs are driven in capture, or that
+       ``scan_en`` is also timed against ``scan_axil_clk``.
+     - medium
+     - The tester drives the stream and AXI inputs from the pattern.
+       ``scan_en`` is an input on both scan clocks, with the 0.2 ns
+       uncertainty between them.
+     - The capture test drives the inputs from its patterns. The sign-off
+       command times shift mode at every corner.
+   * - DR-53
+     - In release 1.1 the OR of ``scan_en`` and ``test_mode`` was constant in
+       both modes, so the path to the 264 test enables had no setup, hold or
+       transition check. Release 1.2 makes it a timed path on a layout where
+       no cell may be added.
+     - high
+     - The text says so, and the sign-off of release 1.2 times the path in
+       shift mode at every corner.
+     - The sign-off runs of ``cappadocia_rdo_metal`` and
+       ``cappadocia_rdo_eco``; the run record gives shift-mode setup, hold
+       and transition before and after.
+   * - DR-54
+     - The text gave one arrival of 15 ns for ``scan_en``, which makes the
+       hold check trivial and does not cover a tester that switches it at the
+       edge.
+     - high
+     - ``scan_en`` changes between 0 and 15 ns after a rising edge, as the
+       shift constraints already set (minimum 0, maximum 15 ns).
+     - Shift-mode hold at the fast corner in every sign-off run.
+   * - DR-55
+     - The text did not say that capture uses the shift waveform, that the
+       shift constraints time capture, or that the gates' enable pins, which
+       the test enable held open in release 1.1, are now timed in shift mode.
+     - medium
+     - Capture is one period after the last shift edge and the shift
+       constraints leave ``scan_en`` free, so they time the test enable and
+       enable pins at every gate.
+     - Shift-mode timing in every sign-off run.
+   * - DR-56
+     - The equivalence claim did not say which netlists, or that release
+       1.2 equals release 1.1 only with ``test_mode`` at 0.
+     - medium
+     - Each revision equals the release 1.2 RTL. The metal-only netlist
+       equals release 1.1's with ``test_mode`` and ``scan_en`` at 0 and
+       must differ with ``test_mode`` at 1 in capture.
+     - ``make metal-equiv`` and ``make metal-equiv-fails``; the sign-off
+       command's ``equiv`` and ``rtl`` checks against the patched RTL.
+   * - DR-57
+     - The industrial revision's targets, its full mask set and whether its
+       ECO may touch the test enable tree were not stated.
+     - medium
+     - The text gives its limits in both modes, the test enable paths
+       included, its bounds, and that it needs a full mask set.
+     - ``doc/eco_record.rst`` and the sign-off of ``cappadocia_rdo_eco``.
+   * - DR-58
+     - "Fill included" mixed filler cells with metal fill, and Cont is
+       neither a metal nor a via mask.
+     - medium
+     - Every layer below Metal1, Cont included, and every filler cell stays
+       as in release 1.1. The layout has no metal fill.
+     - The ``[frozen]`` ``base_layers`` item of ``cappadocia_rdo_metal`` and
+       ``make mask-diff``, which fails on a change of any other layer.
+   * - DR-59
+     - That one OR cell drives every test enable was stated, not checked.
+     - medium
+     - The ECO finds the cell by tracing every test enable pin back through
+       buffers and inverters, and stops unless they all reach the same OR
+       cell without inversion.
+     - ``eco/metal.tcl``; the sign-off command's ``equiv`` check against
+       the patched RTL.
+   * - DR-60
+     - "A capture edge moves every register as a functional edge would"
+       needed conditions.
+     - medium
+     - The text names an edge on which both clocks rise, the same state and
+       inputs, and inactive resets, and leaves the SRAM contents out.
+     - The text. ``make metal-equiv`` proves the functional mode unchanged.
+   * - DR-61
+     - The capture test's patterns, inputs, unknown SRAM data, revisions and
+       reference were not stated, and the run on release 1.1 was not kept.
+     - medium
+     - *Capture test* gives them. The reference is the fault-free run of the
+       same netlist, since the equivalence checks prove its function; the
+       run on release 1.1 is the test's failing case.
+     - ``make capture-test`` and ``make capture-test-fails``.
+   * - DR-62
+     - The views that change at release 1.2, and a sign-off of both modes
+       with the new parasitics, were not stated.
+     - low
+     - The hand-off views are written again, the LEF and pins unchanged, and
+       both revisions are signed off again.
+     - ``make handoff handoff-check``; the release run.

@@ -80,8 +80,9 @@ Test
   capture. It bypasses the reset synchronizers.
 * ``scan_en`` is 1 while the chains shift and opens every clock gate. In
   capture it is 0, and each gate follows its functional enable (release 1.2;
-  in release 1.1 ``test_mode`` opened the gates in capture too). ``scan_en``
-  must reach the block 15 ns or less after the scan clock's edge.
+  in release 1.1 ``test_mode`` opened the gates in capture too). The window in
+  which ``scan_en`` may change is given in the specification's *Clocks,
+  resets and modes*.
 * Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. The
   AXI-domain registers form a chain of their own, so no chain crosses clocks.
 

@@ -567,12 +567,13 @@ cycle. The core counts each event over the two core cycles that end at a
 rising ``axil_clk`` edge, which it finds from a toggle register of the AXI
 domain.
 
-Every flip-flop is a scan flip-flop, in eight chains. The AXI-domain registers
-form their own chain, so no chain crosses clocks. The tester drives both clock
-ports with one waveform and holds ``test_mode`` at 1 for the whole scan test.
-``test_mode`` bypasses the reset synchronizers, so the tester drives the
-registers' resets directly and holds them inactive while it shifts and
-captures.
+Every flip-flop is a scan flip-flop, in eight chains, the reset synchronizers'
+included. The AXI-domain registers form their own chain, so no chain crosses
+clocks. The tester drives both clock ports with one 40 ns waveform, so both
+clocks rise on every test edge, and holds ``test_mode`` at 1 for the whole
+scan test. ``test_mode`` bypasses the reset synchronizers, so the tester drives
+the registers' resets directly and holds them inactive while it shifts and
+captures. In capture it drives the stream and AXI inputs from the pattern.
 
 ===========  =============  ===========  =============================================
 mode         ``test_mode``  ``scan_en``  clock gates
@@ -582,20 +583,30 @@ shift        1              1            open, so every chain shifts on every ed
 capture      1              0            follow their functional enables
 ===========  =============  ===========  =============================================
 
-The test enable of every clock gate is ``scan_en`` alone. A capture edge
-therefore loads a gated group only where its functional enable is 1, so a
-stuck enable, and the logic that computes it, can be observed in the unloaded
-chains. ``make capture-test`` shows it on the routed netlist (see *Capture
-test*).
+The test enable of every clock gate is ``scan_en`` alone. A gate's latch is
+open while its clock is low and holds from the rising edge, so in capture it
+takes the functional enable computed from the state of the last shift edge and
+from the inputs. A group whose enable is 0 keeps its shifted-in value, and a
+group whose enable is 1 loads. A stuck-at fault on a gate's enable pin can
+therefore be observed in the unloaded chains wherever some register of its
+group would change. The reset terms of the enables are not tested this way,
+since the resets are inactive in capture. ``make capture-test`` runs the
+fault simulation (see *Capture test*).
 
-The tester lowers ``scan_en`` after the last shift edge and raises it after
-the capture edge. A gate latches its enable while its clock is low, so the
-fall of ``scan_en`` must reach every test enable pin before the capture edge.
-The shift constraints time that path: ``test_mode`` is held at 1 by case
-analysis, ``scan_en`` is an input that arrives 15 ns into the 40 ns period,
-and the path from the port to each gate's test enable has a setup and a hold
-check at the gate's latch, as the scan enable pins of the flip-flops do. The
-functional constraints hold both inputs at 0, where every test enable is 0.
+Capture uses the shift waveform: the capture edge comes one period after the
+last shift edge, and the next shift edge one period after it. The tester
+changes ``scan_en`` between 0 and 15 ns after a rising edge, and the fall must
+reach every test enable pin before the capture edge. The shift constraints time
+that path with ``test_mode`` held at 1 by case analysis and ``scan_en`` free,
+as an input on both scan clocks with a minimum of 0 and a maximum of 15 ns.
+Each gate's test enable and enable pins then have setup and hold checks at
+its latch against its own scan clock, with the 0.2 ns uncertainty between the
+two scan clocks, as the scan enable pins of the flip-flops do. In release 1.1
+the OR of ``scan_en`` and ``test_mode`` was a constant in both modes, so the
+path to the test enables had no check of setup, hold or transition, and
+the enable pins were not timed in shift mode. The sign-off of release 1.2
+times both in both corners. The functional constraints hold both inputs at 0,
+where every test enable is 0.
 
 Release 1.1 opened the gates with ``scan_en | test_mode``, so every gate was
 also open in capture and a stuck enable could not be observed there. Release
@@ -622,20 +633,22 @@ clock           gated groups
 ``axil_clk``    AXI settings registers, AXI read data and response
 ==============  ==========================================================
 
-The gates on ``win_clk`` stand behind the winner path's gate, so their
-registers load only in cycles where the winner path advances. In capture both
-levels follow their enables, so a register on ``win_clk`` loads only where
-the winner path's enable and its own are both 1, as in the functional mode.
-Only data registers are gated. A counter, pointer or state register keeps its
-multiplexer, and the winner path's own gate is the one gate whose registers
-include counters, as in release 1.0.
+The winner path's gate has the enable ``win_advance | ~core_rst_n``, so that
+the winner path's synchronous resets act whatever the back-pressure. In the
+scan test the resets are inactive, and the gate follows ``win_advance``. The
+gates on ``win_clk`` stand behind it, so their registers load only in cycles
+where the winner path advances. In capture both levels follow their enables:
+a register behind a second gate loads only where both enables are 1, and a
+register on ``win_clk`` without a gate of its own loads wherever
+``win_advance`` is 1, as in the functional mode.
 
-In shift every gate is open. In release 1.1, where ``test_mode`` also opened
-every gate in capture, the counters behind the winner path's gate advanced in
-every capture cycle, and no other counter moved in test mode where it would
-not move in the functional mode. In release 1.2 a capture edge moves every
-register as a functional edge from the same state would, except that the
-resets come from the ports.
+Apart from the winner path, only data registers are gated, and every counter,
+pointer or state register keeps its multiplexer. The winner path's counters
+count ``win_clk`` edges and stop with it, as in release 1.0. In release 1.1,
+where ``test_mode`` also opened every gate in capture, those counters advanced
+in every capture cycle. In release 1.2 a capture edge moves every register as
+a functional edge on which both clocks rise would, from the same state and
+inputs with the resets inactive. The SRAM contents are not part of that state.
 
 Floorplan
 ---------
@@ -698,29 +711,44 @@ is kept as it is, and a patch in ``eco/`` gives the release 1.2 RTL, in which
 
 In the routed netlist the test enables come from one two-input OR cell, whose
 inputs are a net of the ``scan_en`` buffer tree and ``test_mode``. The ECO
-moves the OR cell's ``test_mode`` input onto the net of its ``scan_en``
-input, so the cell passes ``scan_en`` and the buffer tree behind it is
-unchanged. It adds, removes, resizes and moves no cell, and leaves the fill as
-it was. Only the two nets whose pins change are routed again.
+finds it by query: every test enable pin must reach it through buffers and
+inverters of even count, or the ECO stops. It moves the OR cell's
+``test_mode`` input onto the net of its ``scan_en`` input, so the cell passes
+``scan_en`` and the buffer tree behind it is unchanged. It adds, removes,
+resizes and moves no cell, and the filler cells stay as they were. Only the
+two nets whose pins change are routed again, and the router holds every other
+net's wires.
 
-* ``cappadocia_rdo_metal`` is the commercial revision of release 1.2. It
-  must have the same cells in the same places as release 1.1, fill included,
-  so only metal and via masks are made again.
+* ``cappadocia_rdo_metal`` is the commercial revision of release 1.2. Every
+  layer below Metal1, Cont included, must be as in release 1.1, so only metal
+  and via masks are made again. The layout has filler cells and no metal fill.
+* Its routed netlist must equal the release 1.2 RTL. With ``test_mode`` and
+  ``scan_en`` at 0 it must equal the routed netlist of release 1.1, and with
+  ``test_mode`` at 1 and ``scan_en`` at 0 it must differ from it.
 * The industrial revision of release 1.2 is the industrial ECO run again on
-  the metal-only layout, with the bounds of release 1.1 (at most 2% of the
-  instances added or resized, existing cells moved only to legalize, and no
-  setup lost on the SRAM and transpose groups).
-* In the functional mode, with ``test_mode`` and ``scan_en`` at 0, the
-  netlist must be equal to that of release 1.1.
+  the metal-only layout, for its own 60 ps of hold uncertainty and 0.9 ns
+  transition limit in both modes, the test enable paths included. It keeps the
+  bounds of release 1.1 (at most 2% of the instances added or resized,
+  existing cells moved only to legalize, and no setup lost on the SRAM and
+  transpose groups), and as in release 1.1 it needs a full mask set. Its
+  netlist must equal the release 1.2 RTL.
+* The hand-off views of release 1.2 are written again. The LEF abstract and
+  the pins do not change.
 
 Capture test
 ------------
 
-A gate-level simulation of the routed netlist loads every chain, gives one
-capture edge on both clocks with ``scan_en`` at 0 and ``test_mode`` at 1,
-unloads the chains and compares them with the fault-free result. A stuck-at 0
-and a stuck-at 1 on the functional enable pin of each clock gate are injected
-one at a time over the same patterns. On release 1.2 every one of these faults
-must be observed, except those listed with a proof that no capture can
-observe them. On release 1.1 the same test observes none, since every gate is
-open in capture.
+A gate-level simulation of the routed netlist without delays loads every chain
+with a pattern, gives one capture edge on both clocks with ``scan_en`` at 0,
+``test_mode`` at 1 and the resets inactive, unloads the chains and compares
+them with the fault-free run of the same netlist. The patterns set the
+registers and the stream and AXI inputs. A stuck-at 0 and a stuck-at 1 on the
+functional enable pin of each clock gate are injected one at a time over the
+same patterns, and a fault counts as observed only on a register bit that is
+known in both runs. The SRAMs' read data is unknown, so it observes nothing.
+
+On both revisions of release 1.2 every one of these faults must be observed,
+except those listed with a proof that no capture can observe them. On release
+1.1 the same test observes none, since every gate is open in capture, and that
+run is kept as the test's failing case. The scan shift simulation covers the
+chains themselves, and the equivalence checks cover the netlist's function.
