@@ -254,3 +254,4 @@ include eco/eco.mk
 include flow/handoff.mk
 include formal/formal.mk
 include flow/check_views.mk
+include flow/mask_diff.mk
