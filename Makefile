@@ -256,3 +256,4 @@ include eco/metal.mk
 include flow/handoff.mk
 include formal/formal.mk
 include flow/check_views.mk
+include flow/mask_diff.mk
