@@ -57,12 +57,13 @@ $(ECO_BUILD)/before/%.txt: $(ECO_BUILD)/before/inputs.sha
 	$(PNR) eco/figures.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # ECO
+# $(call eco_stage,FOLDER,FUNCTIONAL SDC[,BASE LAYOUT,ITS SPEF FOLDER,ITS FIGURES])
 # The stage repairs the commercial database and writes the figures of its routed
 # result into after/, from the same figure sessions.
 ECO_AFTER = $(foreach scene,$(SCENES),$(ECO_BUILD)/after/$(scene).txt)
 ECO_SCRIPTS = eco/eco.tcl eco/load.tcl $(FIGURES_SCRIPTS) scripts/extract_parasitics.tcl flow/settings.tcl
-eco_stage = STAGE_DIR=$(1) STAGE_INPUT=$(ECO_BASE).odb ECO_SPEF_DIR=$(ECO_BASE_SPEF_DIR) \
-	ECO_BEFORE_DIR=$(ECO_BUILD)/before SDC_ECO_FUNC=$(2) ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
+eco_stage = STAGE_DIR=$(1) STAGE_INPUT=$(or $(3),$(ECO_BASE)).odb ECO_SPEF_DIR=$(or $(4),$(ECO_BASE_SPEF_DIR)) \
+	ECO_BEFORE_DIR=$(or $(5),$(ECO_BUILD)/before) SDC_ECO_FUNC=$(2) ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
 	ECO_EXTRACT="$(OPENROAD) -threads $(FLOW_THREADS) scripts/extract_parasitics.tcl" \
 	ECO_FIGURES="FLOW_THREADS=$(FIGURES_THREADS) $(PNR) eco/figures.tcl" $(PNR) eco/eco.tcl
 

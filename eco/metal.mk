@@ -85,3 +85,80 @@ $(METAL_EQUIV)/%/equiv.log: $(METAL_EQUIV)/netlists/release_11.v $(METAL_EQUIV)/
 	cp $(METAL_EQUIV)/netlists/release_11.v $(METAL_EQUIV)/netlists/metal.v $(@D)/in/
 	$(call equiv_netlists,$(@D),in/release_11.v,in/metal.v,$(METAL_EQUIV_CLOCKS),$(if $(filter func,$*),$(METAL_EQUIV_HELD),$(METAL_EQUIV_CAPTURE)))
 	[ "$$(cat $(@D)/status)" -eq $(if $(filter func,$*),0,$(EQUIV_DIFFERENT_STATUS)) ] && cp $(@D)/run.log $@
+
+# INDUSTRIAL REVISION OF RELEASE 1.1
+# The industrial ECO on the commercial layout of release 1.1, as release 1.1
+# built it, for the record's figures before the metal-only change.
+ECO_11_BUILD = $(METAL_BUILD)/industrial_11
+ECO_11_BEFORE = $(foreach scene,$(SCENES),$(ECO_11_BUILD)/before/$(scene).txt)
+ECO_11_AFTER = $(foreach scene,$(SCENES),$(ECO_11_BUILD)/after/$(scene).txt)
+
+$(ECO_11_BUILD)/before/inputs.sha: $(BUILD)/final/final.odb $(COMMERCIAL_SPEF) FORCE
+	$(call stamp,$(BUILD)/final/final.odb $(COMMERCIAL_SPEF) $(ECO_SDC) $(FIGURES_SCRIPTS) $(ALL_LIBS) $(PNR_TOOL_FILES))
+
+$(ECO_11_BUILD)/before/%.txt: $(ECO_11_BUILD)/before/inputs.sha
+	FIGURES_MODE=$(word 1,$(subst _, ,$*)) FIGURES_CORNER=$(word 2,$(subst _, ,$*)) FIGURES_DB=$(BUILD)/final/final.odb \
+	FIGURES_SPEF_DIR=$(BUILD)/final/spef FIGURES_OUT=$@ FLOW_THREADS=$(FIGURES_THREADS) \
+	$(PNR) eco/figures.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(ECO_11_BUILD)/inputs.sha: $(BUILD)/final/final.odb $(COMMERCIAL_SPEF) $(ECO_11_BEFORE) FORCE
+	$(call stamp,$(BUILD)/final/final.odb $(COMMERCIAL_SPEF) $(ECO_11_BEFORE) $(ECO_SDC) $(ECO_SCRIPTS) $(ALL_LIBS) \
+	$(PNR_TOOL_FILES),$(ROUTE_THREADS) $(FLOW_THREADS))
+
+$(ECO_11_BUILD)/eco.odb $(ECO_11_AFTER) &: $(ECO_11_BUILD)/inputs.sha
+	$(call eco_stage,$(ECO_11_BUILD),$(SDC_ECO_FUNC),$(BUILD)/final/final,$(BUILD)/final/spef,$(ECO_11_BUILD)/before) \
+	> $(ECO_11_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_11_BUILD)/eco.log; exit 1; }
+	@grep -E '^eco: [0-9]+ cells added' $(ECO_11_BUILD)/eco.log
+
+# COMMERCIAL FIGURES
+# Both commercial layouts under the commercial constraints, one mode and corner
+# a session, as the industrial ECO's figures are taken.
+COMMERCIAL_FIGURES_11 = $(foreach scene,$(SCENES),$(METAL_BUILD)/commercial_11/$(scene).txt)
+COMMERCIAL_FIGURES_12 = $(foreach scene,$(SCENES),$(METAL_BUILD)/commercial_12/$(scene).txt)
+commercial_figures = FIGURES_MODE=$(word 1,$(subst _, ,$(1))) FIGURES_CORNER=$(word 2,$(subst _, ,$(1))) \
+	FIGURES_DB=$(2).odb FIGURES_SPEF_DIR=$(3) FIGURES_OUT=$@ FLOW_THREADS=$(FIGURES_THREADS) \
+	SDC_ECO_FUNC=$(SDC_FUNC) SDC_ECO_SHIFT=$(SDC_SHIFT) $(PNR) eco/figures.tcl > $(@D)/$(1).log 2>&1 \
+	|| { tail -20 $(@D)/$(1).log; exit 1; }
+
+$(METAL_BUILD)/commercial_11/inputs.sha: $(BUILD)/final/final.odb $(COMMERCIAL_SPEF) FORCE
+	$(call stamp,$(BUILD)/final/final.odb $(COMMERCIAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT) $(FIGURES_SCRIPTS) $(ALL_LIBS) $(PNR_TOOL_FILES))
+
+$(METAL_BUILD)/commercial_11/%.txt: $(METAL_BUILD)/commercial_11/inputs.sha
+	$(call commercial_figures,$*,$(BUILD)/final/final,$(BUILD)/final/spef)
+
+$(METAL_BUILD)/commercial_12/inputs.sha: $(METAL_BUILD)/metal.odb $(METAL_SPEF) FORCE
+	$(call stamp,$(METAL_BUILD)/metal.odb $(METAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT) $(FIGURES_SCRIPTS) $(ALL_LIBS) $(PNR_TOOL_FILES))
+
+$(METAL_BUILD)/commercial_12/%.txt: $(METAL_BUILD)/commercial_12/inputs.sha
+	$(call commercial_figures,$*,$(METAL_BUILD)/metal,$(METAL_BUILD)/spef)
+
+# TEST ENABLE TIMING
+# In shift mode every clock gate's test enable must be a timed endpoint, with
+# its worst setup, hold and transition reported at the slow and fast corners.
+# On release 1.1 the test enable was constant there, so the report must fail.
+TEST_ENABLE = $(METAL_BUILD)/test_enable
+TEST_ENABLE_REPORTS = $(foreach revision,commercial industrial,$(foreach corner,slow fast,$(TEST_ENABLE)/$(revision)_$(corner).log))
+TEST_ENABLE_DEF_commercial = $(METAL_BUILD)/metal.def
+TEST_ENABLE_DEF_industrial = $(ECO_BUILD)/eco.def
+TEST_ENABLE_SPEF_commercial = $(METAL_BUILD)/spef
+TEST_ENABLE_SPEF_industrial = $(ECO_BUILD)/spef
+TEST_ENABLE_SDC_commercial = $(SDC_SHIFT)
+TEST_ENABLE_SDC_industrial = $(SDC_ECO_SHIFT)
+test_enable_revision = $(firstword $(subst _, ,$*))
+test_enable_corner = $(lastword $(subst _, ,$*))
+test_enable_report = CHECK_CORNER=$(2) CHECK_DEF=$(3) CHECK_SPEF_DIR=$(4) CHECK_SDC=$(5) \
+	$(OPENROAD) scripts/report_test_enable.tcl > $(1).new 2>&1
+
+.PHONY: test-enable test-enable-fails
+test-enable: $(TEST_ENABLE_REPORTS)
+test-enable-fails: $(TEST_ENABLE)/release_11_fails.log
+
+$(TEST_ENABLE)/%.log: $(METAL_SPEF) $(INDUSTRIAL_SPEF) scripts/report_test_enable.tcl $(SDC_SHIFT) $(SDC_ECO_SHIFT)
+	@mkdir -p $(@D)
+	$(call test_enable_report,$@,$(test_enable_corner),$(TEST_ENABLE_DEF_$(test_enable_revision)),$(TEST_ENABLE_SPEF_$(test_enable_revision)),$(TEST_ENABLE_SDC_$(test_enable_revision))); \
+	status=$$?; grep -E '^(test enable|FAIL)' $@.new; mv $@.new $@.out; [ $$status -eq 0 ] && mv $@.out $@
+
+$(TEST_ENABLE)/release_11_fails.log: $(COMMERCIAL_SPEF) scripts/report_test_enable.tcl $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	! $(call test_enable_report,$@,slow,$(BUILD)/final/final.def,$(BUILD)/final/spef,$(SDC_SHIFT))
+	grep -E '^FAIL test enable: setup at slow times 0 of [0-9]+ pins' $@.new && mv $@.new $@
