@@ -88,8 +88,7 @@ $(ECO_BUILD)/eco_record.rst: $(ECO_BEFORE) $(ECO_AFTER) $(ECO_BUILD)/changes.txt
 	tclsh eco/record.tcl $(ECO_BUILD)/before $(ECO_BUILD)/after $(ECO_BUILD)/changes.txt $@.new
 	mv $@.new $@
 
-doc/eco_record.rst: $(ECO_BUILD)/eco_record.rst
-	cp $< $@
+# The committed record adds the metal-only change's record (eco/metal.mk).
 
 # CHANGES AGAINST THE COMMERCIAL LAYOUT OF RELEASE 1.2
 # Read from the two DEFs: no cell removed, at most 2% of the instances added or

@@ -1,5 +1,3 @@
-METAL_BUILD = build/metal
-METAL_RTL_FILES = $(addprefix $(METAL_BUILD)/,$(RTL_FILES))
 METAL_SPEF = $(foreach corner,$(CORNERS),$(METAL_BUILD)/spef/$(corner).spef)
 
 .PHONY: metal metal-rtl metal-synth
@@ -162,3 +160,18 @@ $(TEST_ENABLE)/release_11_fails.log: $(COMMERCIAL_SPEF) scripts/report_test_enab
 	@mkdir -p $(@D)
 	! $(call test_enable_report,$@,slow,$(BUILD)/final/final.def,$(BUILD)/final/spef,$(SDC_SHIFT))
 	grep -E '^FAIL test enable: setup at slow times 0 of [0-9]+ pins' $@.new && mv $@.new $@
+
+# RECORD
+# The metal-only change's part of doc/eco_record.rst, from the checks that
+# make signoff runs before it.
+METAL_RECORD_INPUTS = $(METAL_BUILD)/commercial_11 $(METAL_BUILD)/commercial_12 $(METAL_BUILD)/industrial_11/after \
+	$(ECO_BUILD)/after $(METAL_BUILD)/metal.log build/mask_diff/release/mask_diff.txt $(METAL_BUILD)/test_enable \
+	$(CHECKS)/capture_base/capture.log.out $(CHECKS)/capture/capture.log $(CHECKS)/capture_eco/capture.log
+
+$(METAL_BUILD)/metal_record.rst: $(COMMERCIAL_FIGURES_11) $(COMMERCIAL_FIGURES_12) $(ECO_11_AFTER) $(ECO_AFTER) \
+	$(TEST_ENABLE_REPORTS) eco/metal_record.tcl eco/timing.tcl FORCE
+	tclsh eco/metal_record.tcl $(METAL_RECORD_INPUTS) $@.new
+	mv $@.new $@
+
+doc/eco_record.rst: $(ECO_BUILD)/eco_record.rst $(METAL_BUILD)/metal_record.rst
+	cat $^ > $@
