@@ -239,16 +239,17 @@ sram-lead:
 	grep -E '^(FAIL|lead)' $(BUILD)/checks/sram_lead.log; exit $$status
 
 # EXTRA DRC RULES
-# The kit's extra rule sets, which both sign-off configurations leave out as at
-# a release of a block this size, run on demand on each revision's GDS: a copy
+# The kit's extra rule sets, which the sign-off configurations leave out as at
+# a release of a block this size, run on demand on each release 1.2 revision's
+# GDS: a copy
 # of the revision's configuration switches them on, and only drc runs.
 EXTRA_DRC = build/extra_drc
 EXTRA_DRC_THREADS = 4
-EXTRA_DRC_CONFIG_commercial = signoff/$(DESIGN_TOP).toml
+EXTRA_DRC_CONFIG_commercial = signoff/$(DESIGN_TOP)_metal.toml
 EXTRA_DRC_CONFIG_industrial = signoff/$(DESIGN_TOP)_eco.toml
 .PHONY: extra-drc extra-drc-commercial extra-drc-industrial
 extra-drc: extra-drc-commercial extra-drc-industrial
-extra-drc-commercial extra-drc-industrial: extra-drc-%: $(BUILD)/final/final.gds $(ECO_BUILD)/eco.gds
+extra-drc-commercial extra-drc-industrial: extra-drc-%: $(METAL_BUILD)/metal.gds $(ECO_BUILD)/eco.gds
 	@mkdir -p $(EXTRA_DRC)
 	sed 's/^extra_rules = false/extra_rules = true/' $(EXTRA_DRC_CONFIG_$*) > $(EXTRA_DRC)/$*.toml
 	grep -q '^extra_rules = true' $(EXTRA_DRC)/$*.toml
