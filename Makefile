@@ -241,8 +241,8 @@ sram-lead:
 # EXTRA DRC RULES
 # The kit's extra rule sets, which the sign-off configurations leave out as at
 # a release of a block this size, run on demand on each release 1.2 revision's
-# GDS: a copy
-# of the revision's configuration switches them on, and only drc runs.
+# GDS. A copy of the revision's configuration switches them on, and only drc
+# runs.
 EXTRA_DRC = build/extra_drc
 EXTRA_DRC_THREADS = 4
 EXTRA_DRC_CONFIG_commercial = signoff/$(DESIGN_TOP)_metal.toml
