@@ -248,6 +248,7 @@ clean-flow:
 FORCE:
 
 include tests/checks.mk
+include tests/capture/capture.mk
 include tests/bench.mk
 include ci.mk
 include eco/eco.mk
