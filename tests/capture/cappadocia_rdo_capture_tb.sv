@@ -83,21 +83,52 @@ module cappadocia_rdo_capture_tb;
   );
 
   // PATTERNS
+  // Random patterns come first. Targeted patterns follow from a file, one a line,
+  // each as two binary words: the flop values from the highest flop number down,
+  // and the input values in the order of the assignment above.
+  int random_patterns;
+  int targeted_patterns;
   int patterns;
-  logic [FLOPS-1:0] pattern_state [];
-  logic [INPUT_BITS-1:0] pattern_inputs [];
+  logic [FLOPS-1:0] pattern_state [$];
+  logic [INPUT_BITS-1:0] pattern_inputs [$];
   logic [FLOPS-1:0] fault_free [];
 
   function automatic void make_patterns(int seed);
     int unused;
     unused = $urandom(seed);
-    pattern_state = new[patterns];
-    pattern_inputs = new[patterns];
-    fault_free = new[patterns];
-    for (int p = 0; p < patterns; p++) begin
-      for (int i = 0; i < FLOPS; i++) pattern_state[p][i] = 1'($urandom);
-      for (int i = 0; i < INPUT_BITS; i++) pattern_inputs[p][i] = 1'($urandom);
+    for (int p = 0; p < random_patterns; p++) begin
+      logic [FLOPS-1:0] state;
+      logic [INPUT_BITS-1:0] values;
+      for (int i = 0; i < FLOPS; i++) state[i] = 1'($urandom);
+      for (int i = 0; i < INPUT_BITS; i++) values[i] = 1'($urandom);
+      pattern_state.push_back(state);
+      pattern_inputs.push_back(values);
     end
+  endfunction
+
+  function automatic void read_patterns(string path);
+    int file;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open targeted patterns %s", path);
+    while ($fgets(line, file)) begin
+      string state_text;
+      string input_text;
+      logic [FLOPS-1:0] state;
+      logic [INPUT_BITS-1:0] values;
+      if (line.len() == 0 || line[0] == "#" || line == "\n") continue;
+      if ($sscanf(line, "%s %s", state_text, input_text) != 2 || state_text.len() != FLOPS ||
+          input_text.len() != INPUT_BITS)
+        $fatal(1, "targeted pattern %0d in %s does not hold %0d flop and %0d input values", targeted_patterns + 1, path,
+               FLOPS, INPUT_BITS);
+      if ($sscanf(state_text, "%b", state) != 1 || $sscanf(input_text, "%b", values) != 1 || $isunknown(state) ||
+          $isunknown(values))
+        $fatal(1, "targeted pattern %0d in %s is not binary", targeted_patterns + 1, path);
+      pattern_state.push_back(state);
+      pattern_inputs.push_back(values);
+      targeted_patterns++;
+    end
+    $fclose(file);
   endfunction
 
   // CAPTURE
@@ -131,12 +162,18 @@ module cappadocia_rdo_capture_tb;
     int slices;
     int most_unknown;
     logic [FLOPS-1:0] result;
-    if (!$value$plusargs("patterns=%d", patterns) || patterns < 1) $fatal(1, "no pattern count given (+patterns=N)");
+    string targets;
+    if (!$value$plusargs("patterns=%d", random_patterns) || random_patterns < 1)
+      $fatal(1, "no pattern count given (+patterns=N)");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("slices=%d", slices)) slices = 1;
     if (!$value$plusargs("slice=%d", slice)) slice = 0;
     if (slices < 1 || slice < 0 || slice >= slices) $fatal(1, "bad slice %0d of %0d", slice, slices);
     make_patterns(seed);
+    targeted_patterns = 0;
+    if ($value$plusargs("targets=%s", targets)) read_patterns(targets);
+    patterns = pattern_state.size();
+    fault_free = new[patterns];
     foreach (fault_names[f]) begin
       fault_names[f] = $sformatf("%s/GATE stuck-at-%0d", GATE_NAMES[f / 2], f % 2);
       observed[f] = 1'b0;
@@ -168,8 +205,8 @@ module cappadocia_rdo_capture_tb;
       if (observed[f]) $display("capture: observed %s by pattern %0d", fault_names[f], observed_by[f]);
       else $display("capture: unobserved %s", fault_names[f]);
     end
-    $display("capture: slice %0d of %0d, %0d patterns, %0d flops, %0d clock gates, at most %0d flops unknown after capture",
-             slice, slices, patterns, FLOPS, GATES, most_unknown);
+    $display("capture: slice %0d of %0d, %0d patterns (%0d random, %0d targeted), %0d flops, %0d clock gates, at most %0d flops unknown after capture",
+             slice, slices, patterns, random_patterns, targeted_patterns, FLOPS, GATES, most_unknown);
     if (capture_state::races != 0) $error("capture: %0d flop or gate inputs moved within the capture clock", capture_state::races);
     $finish;
   end

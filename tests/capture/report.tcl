@@ -1,6 +1,7 @@
-# Usage: tclsh report.tcl SECONDS SLICE_LOG...
-set seconds [lindex $argv 0]
-set logs [lrange $argv 1 end]
+# Usage: tclsh report.tcl SECONDS EXCEPTIONS SOLVER_RESULTS SLICE_LOG...
+# SECONDS holds the time of each stage: the random run, then the solver and the
+# run with the targeted patterns, if they ran.
+set logs [lassign $argv seconds exceptions_path results_path]
 
 proc fail {message} {
     puts "capture: $message"
@@ -28,7 +29,7 @@ foreach log $logs {
         } elseif {[regexp {^capture: unobserved (\S+ stuck-at-[01])$} $line -> fault]} {
             lappend unobserved $fault
             dict incr reported $fault
-        } elseif {[regexp {^capture: slice (\d+) of (\d+), (\d+) patterns, \d+ flops, (\d+) clock gates, at most (\d+) flops} \
+        } elseif {[regexp {^capture: slice (\d+) of (\d+), (\d+ patterns \(\d+ random, \d+ targeted\)), \d+ flops, (\d+) clock gates, at most (\d+) flops} \
                        $line -> slice slices patterns gates unknown]} {
             set summary 1
             dict set slices_seen $slice $slices
@@ -50,13 +51,63 @@ if {[dict size $reported] != $faults || [lsort -unique [dict values $reported]] 
     fail "[dict size $reported] distinct faults reported, $faults expected, each once"
 }
 
-# RESULT
-puts "capture: $observed of $faults faults observed ($gates clock gates), $patterns patterns, $seconds s"
-puts "capture: at most $most_unknown flops unknown after a fault-free capture"
-foreach fault [lsort $unobserved] {
-    puts "capture: unobserved $fault"
+# EXCEPTIONS
+# A listed fault is excepted only while its proof holds on this netlist, and a
+# fault that the simulation observes cannot be one.
+set results [dict create]
+set file [open $results_path]
+while {[gets $file line] >= 0} {
+    if {[regexp {^(search|proof) (\S+ stuck-at-[01]) (\S+)$} $line -> kind fault result]} {
+        dict set results $kind $fault $result
+    } else {
+        fail "unexpected line in $results_path: $line"
+    }
 }
-if {[llength $unobserved] > 0} {
+close $file
+set excepted {}
+set file [open $exceptions_path]
+while {[gets $file line] >= 0} {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+        continue
+    }
+    if {![regexp {^(\S+ stuck-at-[01])\s+\S} $line -> fault]} {
+        fail "an exception needs a fault and its reason: $line"
+    }
+    if {![dict exists $reported $fault]} {
+        fail "exception $fault is not a fault of this netlist"
+    }
+    if {![dict exists $results proof $fault] || [dict get $results proof $fault] ne "holds"} {
+        fail "the proof of exception $fault does not hold"
+    }
+    if {$fault ni $unobserved} {
+        fail "exception $fault is observed"
+    }
+    lappend excepted $fault
+}
+close $file
+
+# RESULT
+set stages [lmap name {random solver targeted} time $seconds {expr {$time eq "" ? [continue] : "$name $time s"}}]
+puts "capture: $observed of $faults faults observed ($gates clock gates), $patterns, [tcl::mathop::+ {*}$seconds] s\
+    ([join $stages {, }])"
+puts "capture: at most $most_unknown flops unknown after a fault-free capture"
+foreach fault [lsort $excepted] {
+    puts "capture: excepted $fault, proved unobservable"
+}
+set failed 0
+foreach fault [lsort $unobserved] {
+    if {$fault in $excepted} {
+        continue
+    }
+    set note ""
+    if {[dict exists $results search $fault]} {
+        set note [expr {[dict get $results search $fault] eq "found" ? " (targeted pattern not observed)" \
+            : " (no pattern with the SRAM read data unknown)"}]
+    }
+    puts "capture: unobserved $fault$note"
+    incr failed
+}
+if {$failed > 0} {
     puts "CAPTURE FAIL"
     exit 1
 }
