@@ -153,6 +153,8 @@ proc registers {net through} {
             lappend found {*}[registers [pin $name GCLK] [concat $through [list $name]]]
         } elseif {[is_flop $name] && $pin eq "CLK"} {
             lappend found [list $name $through]
+        } else {
+            fail "the clock net $net reaches pin $pin of [type $name] $name"
         }
     }
     return $found
@@ -196,7 +198,8 @@ proc target_module {module gate value} {
     }
     set terms [list "~[net [pin $gate SCE]]" [expr {$value ? "~[net [pin $gate GATE]]" : [net [pin $gate GATE]]}]]
     lappend pending [pin $gate GATE] [pin $gate SCE]
-    foreach upstream [upstream_gates $gate] {
+    set upstream_gates [upstream_gates $gate]
+    foreach upstream $upstream_gates {
         lappend terms [open_term $upstream]
         lappend pending [pin $upstream GATE] [pin $upstream SCE]
     }
@@ -261,7 +264,7 @@ proc target_module {module gate value} {
     lappend lines " wire capture_target;"
     lappend lines " assign capture_target = [join $terms { & }] & (|capture_changes);"
     lappend lines "endmodule"
-    return [list [join $lines \n] [llength $changes] [dict size $cone]]
+    return [list [join $lines \n] [llength $changes] [dict size $cone] $upstream_gates]
 }
 
 # SOLVER SCRIPTS
@@ -286,7 +289,7 @@ foreach fault [lsort -unique [concat $target_faults $proof_faults]] {
         fail "$gate is not a $gate_cell in $netlist_path"
     }
     set module_path [file join $output_folder target_$index.v]
-    lassign [target_module capture_target $gate $value] module registers cone
+    lassign [target_module capture_target $gate $value] module registers cone upstream
     set file [open $module_path w]
     puts $file $module
     close $file
@@ -306,7 +309,8 @@ foreach fault [lsort -unique [concat $target_faults $proof_faults]] {
         puts $file "sat -enable_undef -set-def-inputs $controls -set capture_target 1\
             -show capture_state -show capture_inputs capture_target"
     }
-    puts "target_faults: $gate/GATE stuck-at-$value, $registers registers behind the gate, $cone cells in front"
+    puts "target_faults: $gate/GATE stuck-at-$value, $registers registers behind the gate,\
+        $cone cells in front, upstream gates: [expr {[llength $upstream] ? [join $upstream {, }] : "none"}]"
     incr index
 }
 foreach file $scripts {
