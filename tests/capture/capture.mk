@@ -14,7 +14,7 @@ CAPTURE_SLICES = 4
 CAPTURE_BENCH = tests/capture/capture_state.sv tests/capture/capture_scan_flop.sv tests/capture/capture_clock_gate.sv \
 	tests/capture/cappadocia_rdo_capture_tb.sv
 
-.PHONY: capture-test capture-test-fails capture-test-scan-en-only
+.PHONY: capture-test capture-test-fails capture-exception-fails capture-test-scan-en-only
 
 capture-test: $(CAPTURE_CHECKS)/capture.log
 
@@ -88,7 +88,7 @@ $(CAPTURE_CHECKS)/capture.log: $(CAPTURE_TARGETS)/patterns.txt $(CAPTURE_CHECKS)
 	if grep -q -v '^#' $(CAPTURE_TARGETS)/patterns.txt; then \
 	  $(call capture_run,$(@D)/final,+targets=$(CAPTURE_TARGETS)/patterns.txt); \
 	else \
-	  rm -rf $(@D)/final && cp -r $(@D)/random $(@D)/final && echo 0 > $(@D)/final/seconds; \
+	  rm -rf $(@D)/final && cp -r $(@D)/random $(@D)/final && : > $(@D)/final/seconds; \
 	fi
 	status=0; \
 	tclsh tests/capture/report.tcl "$$(cat $(@D)/random/seconds $(CAPTURE_TARGETS)/seconds $(@D)/final/seconds)" \
@@ -98,18 +98,35 @@ $(CAPTURE_CHECKS)/capture.log: $(CAPTURE_TARGETS)/patterns.txt $(CAPTURE_CHECKS)
 
 # Release 1.1 ties test_mode into the test enable of every gate, so every gate is
 # open in capture and no enable fault can be observed. The check must fail there,
-# with every fault unobserved.
+# with every fault unobserved and no targeted pattern found. The case's one
+# exception must be proved there and reported as excepted.
 CAPTURE_BASE_DEF = $(BUILD)/final/final.def
 CAPTURE_BASE_CHECKS = $(CHECKS)/capture_base
+CAPTURE_EXCEPTION_CASE = tests/cases/capture_exception_release_11.txt
 
 capture-test-fails: $(CAPTURE_BASE_DEF)
 	rm -f $(CAPTURE_BASE_CHECKS)/capture.log.out
-	! $(MAKE) --no-print-directory capture-test CAPTURE_DEF=$(CAPTURE_BASE_DEF) CAPTURE_CHECKS=$(CAPTURE_BASE_CHECKS)
-	grep -E '^capture: 0 of [1-9][0-9]* faults observed' $(CAPTURE_BASE_CHECKS)/capture.log.out
+	! $(MAKE) --no-print-directory capture-test CAPTURE_DEF=$(CAPTURE_BASE_DEF) CAPTURE_CHECKS=$(CAPTURE_BASE_CHECKS) \
+	CAPTURE_EXCEPTIONS=$(CAPTURE_EXCEPTION_CASE)
+	grep -E '^capture: 0 of [1-9][0-9]* faults observed.*, [0-9]+ patterns \([0-9]+ random, 0 targeted\)' \
+	$(CAPTURE_BASE_CHECKS)/capture.log.out
+	grep '^capture: excepted u_regs.u_settings_gate.u_cell/GATE stuck-at-0, proved unobservable' \
+	$(CAPTURE_BASE_CHECKS)/capture.log.out
 	grep -q '^CAPTURE FAIL' $(CAPTURE_BASE_CHECKS)/capture.log.out
 
+# On release 1.2 the same exception does not hold, so the test must fail on it.
+CAPTURE_EXCEPTION_CHECKS = $(CHECKS)/capture_exception
+
+capture-exception-fails: $(CAPTURE_DEF)
+	$(MAKE) --no-print-directory $(CAPTURE_CHECKS)/netlist.v
+	rm -f $(CAPTURE_EXCEPTION_CHECKS)/capture.log.out
+	! $(MAKE) --no-print-directory capture-test CAPTURE_CHECKS=$(CAPTURE_EXCEPTION_CHECKS) \
+	CAPTURE_NETLIST=$(CAPTURE_CHECKS)/netlist.v CAPTURE_EXCEPTIONS=$(CAPTURE_EXCEPTION_CASE)
+	grep '^capture: the proof of exception u_regs.u_settings_gate.u_cell/GATE stuck-at-0 does not hold' \
+	$(CAPTURE_EXCEPTION_CHECKS)/capture.log.out
+
 # The release 1.1 netlist with the or2 of the test enable given scan_en on both
-# inputs stands in for a release 1.2 layout while none is built.
+# inputs has the test enable of release 1.2 on the layout of release 1.1.
 CAPTURE_EDIT_CHECKS = $(CHECKS)/capture_scan_en_only
 
 capture-test-scan-en-only: $(CAPTURE_BASE_DEF) tests/cases/test_enable_scan_en_only.tcl
