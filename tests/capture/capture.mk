@@ -68,7 +68,7 @@ $(CAPTURE_TARGETS)/patterns.txt: $(CAPTURE_TARGETS)/inputs.sha
 	start=$$(date +%s); \
 	tclsh tests/capture/target_faults.tcl $(CAPTURE_NETLIST) $(CLOCK_GATE_CELL) $(CAPTURE_CHECKS)/model \
 	tests/capture/cappadocia_rdo_capture_tb.sv $(CAPTURE_CHECKS)/random/unobserved.txt $(CAPTURE_EXCEPTIONS) $(SLOW_LIB) \
-	$(CAPTURE_SLICES) $(@D)/solver > $(@D)/target_faults.log && \
+	$(CAPTURE_SLICES) $(@D)/solver > $(@D)/target_faults.log || exit 1; \
 	status=0; pids=""; \
 	for slice in $$(seq 0 $$(($(CAPTURE_SLICES) - 1))); do \
 	  $(CAPTURE_SOLVER) -l $(@D)/solver/slice_$$slice.log -s $(@D)/solver/slice_$$slice.ys > /dev/null 2>&1 & \
