@@ -24,11 +24,6 @@ export FLOW_HOOKS
 FOUR_STATE_SIM = poppy sim --threads 1 -nospecify +define+FUNCTIONAL
 four_state_sim = $(FOUR_STATE_SIM) --top $(1) $(2) $(addprefix -v ,$(3)) $(4)
 
-# Used by the capture test in tests/capture/capture.mk, whose fault slices run
-# side by side: the same as four_state_sim, with the build on one thread too.
-CAPTURE_SIM = poppy sim --threads 1 --build-threads 1 -nospecify +define+FUNCTIONAL
-capture_sim = $(CAPTURE_SIM) --top $(1) $(2) $(addprefix -v ,$(3)) $(4)
-
 # EQUIVALENCE
 # Used by the equivalence check in ci.mk. A second synthesis run writes its inner
 # stages for the checker, by the same script with the stages added to its
