@@ -7,6 +7,7 @@ ROUTE_THREADS = 8
 
 include tools/tools.mk
 include tools/netlist_equiv.mk
+include tools/capture_sim.mk
 
 # KIT
 # Cells and technology from the open flow's IHP platform, which sign-off reads too,
