@@ -742,10 +742,17 @@ A gate-level simulation of the routed netlist without delays loads every chain
 with a pattern, gives one capture edge on both clocks with ``scan_en`` at 0,
 ``test_mode`` at 1 and the resets inactive, unloads the chains and compares
 them with the fault-free run of the same netlist. The patterns set the
-registers and the stream and AXI inputs. A stuck-at 0 and a stuck-at 1 on the
-functional enable pin of each clock gate are injected one at a time over the
-same patterns, and a fault counts as observed only on a register bit that is
-known in both runs. The SRAMs' read data is unknown, so it observes nothing.
+registers and the stream and AXI inputs: 256 random ones, and for each fault
+that these leave unobserved, one found by a SAT search of the netlist's logic
+in front of that gate. A stuck-at 0 and a stuck-at 1 on the functional enable
+pin of each clock gate are injected one at a time over the same patterns, and
+a fault counts as observed only on a register bit that is known in both runs.
+The SRAMs' read data is unknown, so it observes nothing. The simulation, not
+the search, decides what is observed.
+
+A fault may be listed as unobservable only where the same search, with the
+SRAM read data left free, finds no pattern at all. The test repeats that proof
+on every run and fails if it no longer holds.
 
 On both revisions of release 1.2 every one of these faults must be observed,
 except those listed with a proof that no capture can observe them. On release
