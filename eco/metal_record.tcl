@@ -73,12 +73,14 @@ foreach revision {commercial industrial} {
 
 # CAPTURE TEST
 foreach {run path} [list release_11 $capture_11 commercial $capture_commercial industrial $capture_industrial] {
-    set text [read_text $path]
-    if {![regexp -line {^capture: (\d+) of (\d+) faults observed \((\d+) clock gates\), (.*) patterns, (\d+) s$} $text \
-            -> observed faults - patterns seconds]} {
+    set summaries [regexp -all -inline -line \
+        {^capture: (\d+) of (\d+) faults observed \(\d+ clock gates\), (\d+) patterns \((\d+) random, (\d+) targeted\), (\d+) s\M} \
+        [read_text $path]]
+    if {![llength $summaries]} {
         error "metal record: no capture figures in $path"
     }
-    set capture($run) [list $observed $faults $patterns $seconds]
+    lassign [lrange $summaries end-6 end] - observed faults patterns random targeted seconds
+    set capture($run) [list $observed $faults "$random + $targeted" $seconds]
 }
 
 # RECORD
@@ -166,7 +168,7 @@ puts $out "chains after one capture edge (``make capture-test``):"
 puts $out ""
 set rule "==================  ========  ======  ==================  ========"
 puts $out $rule
-puts $out "layout              observed  faults  patterns            time (s)"
+puts $out "layout              observed  faults  random + targeted   time (s)"
 puts $out $rule
 foreach {run label} {release_11 "release 1.1" commercial "commercial 1.2" industrial "industrial 1.2"} {
     lassign $capture($run) observed faults patterns seconds

@@ -26,8 +26,24 @@ cappadocia_rdo_eco,exceptions,6
 cappadocia_rdo_eco,hold_slack_ns,0.029439
 cappadocia_rdo_eco,max_delays_ns,7
 cappadocia_rdo_eco,period_ns,7
-cappadocia_rdo_eco,power_mw,79.9819
-cappadocia_rdo_eco,setup_slack_ns,0.47797
-cappadocia_rdo_eco,synth_cells,58090
-cappadocia_rdo_eco,timed_endpoints,47730
-cappadocia_rdo_eco,wire_length_um,4.06398e+06
+cappadocia_rdo_eco,power_mw,79.982
+cappadocia_rdo_eco,setup_slack_ns,0.478001
+cappadocia_rdo_eco,synth_cells,57909
+cappadocia_rdo_eco,timed_endpoints,47994
+cappadocia_rdo_eco,wire_length_um,4.06394e+06
+cappadocia_rdo_metal,bench_block_cycles,64
+cappadocia_rdo_metal,bench_max_latency_cycles,62
+cappadocia_rdo_metal,bench_mb_turnaround_cycles,496
+cappadocia_rdo_metal,cell_area_um2,1.16145e+06
+cappadocia_rdo_metal,core_area_um2,3.73343e+06
+cappadocia_rdo_metal,die_area_um2,3.76316e+06
+cappadocia_rdo_metal,excepted_endpoints,2442
+cappadocia_rdo_metal,exceptions,6
+cappadocia_rdo_metal,hold_slack_ns,0.050239
+cappadocia_rdo_metal,max_delays_ns,7
+cappadocia_rdo_metal,period_ns,7
+cappadocia_rdo_metal,power_mw,79.9811
+cappadocia_rdo_metal,setup_slack_ns,0.478033
+cappadocia_rdo_metal,synth_cells,57909
+cappadocia_rdo_metal,timed_endpoints,47994
+cappadocia_rdo_metal,wire_length_um,4.06378e+06
