@@ -1,14 +1,61 @@
+ECOs
+====
+
+Two ECOs run on the routed commercial database, one after the other.
+
+Metal-only ECO
+--------------
+
+Release 1.2 takes the clock gates' test enable from ``scan_en`` alone.
+``eco/metal.tcl`` runs on the routed commercial layout of release 1.1
+(``build/flow/final/final.odb``) and writes ``build/metal/metal.odb`` and its
+DEF. It traces every clock gate's test enable pin back through buffers and
+inverters and stops unless all of them reach one two-input OR cell without
+inversion. It checks that one input of that cell is the ``test_mode`` port's
+net and the other a net of the ``scan_en`` tree, moves the ``test_mode`` pin
+onto the ``scan_en`` net, and routes only those two nets again. Every other
+routed net is named to the router as a first net, which gives way last, since
+without that the router moved two neighbouring nets to make way. No cell is
+added, moved or resized, and the fill cells stay.
+
+``eco/test_enable.patch`` gives the RTL of release 1.2 in a copy under
+``build/metal/rtl``, and ``make metal-synth`` synthesizes it for the
+equivalence checks. ``rtl/`` stays release 1.1, so ``make`` still rebuilds
+release 1.1's layout, on which the ECO runs. ``signoff/cappadocia_rdo_metal.toml``
+signs the result off against the patched RTL, with ``[frozen]`` keeping
+``base_layers``, placement, clock tree, pins, pin order and outline of
+release 1.1's layout.
+
+The change has checks of its own, each with a failing case:
+
+- ``make metal-equiv`` proves the routed netlist equal to release 1.1's with
+  ``test_mode`` and ``scan_en`` at 0, register by register, and
+  ``make metal-equiv-fails`` sees them differ with ``test_mode`` at 1 in
+  capture.
+- ``make mask-diff`` compares the two GDS files layer by layer and the two
+  DEFs net by net, and fails if a layer other than metal or via differs;
+  ``make mask-diff-fails`` compares release 1.1's commercial and industrial
+  layouts, whose front-end layers differ.
+- ``make test-enable`` reports setup, hold and transition at every test
+  enable pin in shift mode, at the slow and fast corners, and fails where a
+  pin is not timed, as on release 1.1 (``make test-enable-fails``).
+- ``make capture-test`` runs the capture fault simulation of the clock gate
+  enables (``tests/capture``), and ``make capture-test-fails`` runs it on
+  release 1.1, where no enable fault is observed.
+
 Industrial ECO
-==============
+--------------
 
 The industrial revision of Cappadocia-RDO is the routed commercial database with
 its hold and slew repaired under tighter limits: 60 ps of hold uncertainty in
 place of 40 ps, and a transition limit of 0.9 ns in place of 1.2 ns. The RTL,
 SRAM placement, clock tree and pins stay as they are, so ``make`` rebuilds the
-commercial database and the ECO runs on it as a script.
+commercial database and the ECO runs on it as a script. Since release 1.2 it
+starts from the metal-only layout, and ``build/metal/industrial_11`` rebuilds
+release 1.1's industrial layout for the record's figures before the change.
 
 Running it
-----------
+~~~~~~~~~~
 
 ``make eco`` extracts the commercial layout, times it under the industrial
 constraints one mode and corner a session (``build/eco/before``), runs
@@ -26,7 +73,7 @@ unchanged and override the hold uncertainty and the transition limit. Sign-off
 uses ``signoff/cappadocia_rdo_eco.toml``, which includes the industrial limits.
 
 What the script does
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - It loads both modes at the slow, typical and fast corners on the commercial
   layout's extraction. This session judges each repair step. The figure
@@ -65,7 +112,7 @@ What the script does
   cell's distance.
 
 Two hold figures
-----------------
+~~~~~~~~~~~~~~~~
 
 Run 012 gave two hold figures for the same layout: 0.047 ns in the ECO's own
 table and +0.064 ns from sign-off. Both are the functional mode at the fast
@@ -80,7 +127,7 @@ is 0.064157 ns on a register path. The figure sessions now read the constraints
 after the parasitics for one corner, and give 0.064158 ns.
 
 Setup by group
---------------
+~~~~~~~~~~~~~~
 
 With the groups judged separately, the first routed result lost 0.7 ps on the
 SRAM outputs (``u_coef_ord_ram1.b_read_data[0]``), 2.8 ps on the transpose
@@ -111,7 +158,7 @@ the preference for cells that fit in place, two inverters still had to move
 resized cells moved, by 0.48 to 3.78 um, and the list follows them.
 
 Setup lost to a rerouted neighbour
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With two samples a cycle, the first run of the ECO passed its own checks but
 failed the record: shift setup WNS fell from 1.2778 to 1.2692 ns. The worst shift
@@ -146,7 +193,7 @@ nets routed again                      n/a         23           25
 =====================================  ==========  ===========  ===========
 
 Slew on held inputs
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The first layout of this ECO passed its own record (no net over a slew limit),
 but sign-off failed electrical at the slow corner in both modes, with 18 pins
@@ -192,7 +239,7 @@ now cover the typical corner too.
 No RTL or testbench change is needed for this ECO, so ``eco/`` holds no patch.
 
 Checks on bad inputs
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make eco-fails`` runs the ECO with 1 ns of hold uncertainty
 (``tests/cases/hold_uncertainty.sdc``), where hold repair costs setup and must
