@@ -135,3 +135,9 @@ Each revision has its own views. The industrial revision differs only by the
 ECO's cells (``doc/eco_record.rst``), so both have the same LEF, the same pins
 and the same ports.
 
+The views of release 1.2 replace those of release 1.1. Its change moved one
+pin and rerouted two nets, so the netlist, the SPEF, the Liberty and the SDC
+change, and the LEF, the pins and the ports stay as they were. The Liberty is
+written from the functional constraints, where ``scan_en`` and ``test_mode``
+are 0, so its arcs are those of release 1.1 within the extraction's change.
+
