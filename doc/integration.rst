@@ -139,5 +139,5 @@ The views of release 1.2 replace those of release 1.1. Its change moved one
 pin and rerouted two nets, so the netlist, the SPEF, the Liberty and the SDC
 change, and the LEF, the pins and the ports stay as they were. The Liberty is
 written from the functional constraints, where ``scan_en`` and ``test_mode``
-are 0, so its arcs are those of release 1.1 within the extraction's change.
+are 0 and the test enables are constant.
 
