@@ -639,8 +639,8 @@ by them.
        command times shift mode at every corner.
    * - DR-53
      - In release 1.1 the OR of ``scan_en`` and ``test_mode`` was constant in
-       both modes, so the path to the 264 test enables had no setup, hold or
-       transition check. Release 1.2 makes it a timed path on a layout where
+       both modes, so the path to the 264 test enables had no setup or hold
+       check. Release 1.2 makes it a timed path on a layout where
        no cell may be added.
      - high
      - The text says so, and the sign-off of release 1.2 times the path in
@@ -658,13 +658,17 @@ by them.
      - Shift-mode hold at the fast corner in every sign-off run.
    * - DR-55
      - The text did not say that capture uses the shift waveform, that the
-       shift constraints time capture, or that the gates' enable pins, which
-       the test enable held open in release 1.1, are now timed in shift mode.
+       shift constraints time capture, or whether the gates' enable pins,
+       which the test enable held open in release 1.1, are timed in shift
+       mode.
      - medium
      - Capture is one period after the last shift edge and the shift
-       constraints leave ``scan_en`` free, so they time the test enable and
-       enable pins at every gate.
-     - Shift-mode timing in every sign-off run.
+       constraints leave ``scan_en`` free, so they time the test enable at
+       every gate. The enable pins were already timed in shift mode in
+       release 1.1, since the timer keeps the latch's check on them.
+     - Shift-mode timing in every sign-off run; a session on both layouts
+       timed every gate's enable pin in shift mode, with 0.277 ns of hold
+       at the fast corner on each.
    * - DR-56
      - The equivalence claim did not say which netlists, or that release
        1.2 equals release 1.1 only with ``test_mode`` at 0.

@@ -599,14 +599,14 @@ changes ``scan_en`` between 0 and 15 ns after a rising edge, and the fall must
 reach every test enable pin before the capture edge. The shift constraints time
 that path with ``test_mode`` held at 1 by case analysis and ``scan_en`` free,
 as an input on both scan clocks with a minimum of 0 and a maximum of 15 ns.
-Each gate's test enable and enable pins then have setup and hold checks at
-its latch against its own scan clock, with the 0.2 ns uncertainty between the
-two scan clocks, as the scan enable pins of the flip-flops do. In release 1.1
-the OR of ``scan_en`` and ``test_mode`` was a constant in both modes, so the
-path to the test enables had no check of setup, hold or transition, and
-the enable pins were not timed in shift mode. The sign-off of release 1.2
-times both in both corners. The functional constraints hold both inputs at 0,
-where every test enable is 0.
+Each gate's test enable then has setup and hold checks at its latch against
+its own scan clock, with the 0.2 ns uncertainty between the two scan clocks,
+as the scan enable pins of the flip-flops do. The enable pins are timed in
+shift mode as well, in both releases. In release 1.1 the OR of ``scan_en`` and
+``test_mode`` was a constant in both modes, so the path to the test enables
+had no setup or hold check, only the transition check on its nets. The
+sign-off of release 1.2 times it at every corner. The functional constraints
+hold both inputs at 0, where every test enable is 0.
 
 Release 1.1 opened the gates with ``scan_en | test_mode``, so every gate was
 also open in capture and a stuck enable could not be observed there. Release

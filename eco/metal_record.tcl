@@ -144,7 +144,7 @@ foreach revision {commercial industrial} {
 }
 puts $out $rule
 puts $out ""
-puts $out "In release 1.1 the test enables were constant in both modes and had no timing check. In"
+puts $out "In release 1.1 the test enables were constant in both modes and had no setup or hold check. In"
 puts $out "release 1.2 the shift constraints time them from ``scan_en``, with these worst figures over"
 puts $out "the $gates test enable pins (ns):"
 puts $out ""
