@@ -183,7 +183,7 @@ SIGNOFF_FLAGS =
 SIGNOFF_METAL_FLAGS = $(SIGNOFF_FLAGS)
 SIGNOFF_ECO_FLAGS = $(SIGNOFF_FLAGS)
 OWN_CHECKS = xcheck xcheck-fails xcheck-read-data-gate-fails scan-shift scan-shift-fails
-METAL_CHECKS = metal-equiv metal-equiv-fails mask-diff mask-diff-fails test-enable test-enable-fails \
+METAL_CHECKS = metal-fails metal-equiv metal-equiv-fails mask-diff mask-diff-fails test-enable test-enable-fails \
 	capture-test capture-test-fails capture-exception-fails
 ECO_CHECKS = eco-changes eco-record eco-fails eco-record-fails eco-changes-fails
 INDUSTRIAL_LAYOUT_CHECKS = check-hold-cells check-utilization check-pin-sides check-gds-layers

@@ -28,6 +28,9 @@ release 1.1's layout.
 
 The change has checks of its own, each with a failing case:
 
+- ``make metal-fails`` runs the stage on its own result, where it must stop,
+  because the OR cell no longer has an input on ``test_mode``.
+
 - ``make metal-equiv`` proves the routed netlist equal to release 1.1's with
   ``test_mode`` and ``scan_en`` at 0, register by register, and
   ``make metal-equiv-fails`` sees them differ with ``test_mode`` at 1 in

@@ -44,6 +44,16 @@ $(METAL_BUILD)/metal.gds: $(METAL_BUILD)/gds.sha
 	> $(METAL_BUILD)/merge_gds.log 2>&1 || { tail -20 $(METAL_BUILD)/merge_gds.log; exit 1; }
 	@tail -1 $(METAL_BUILD)/merge_gds.log
 
+# On its own result the stage must stop, since the OR cell no longer has an
+# input on test_mode.
+.PHONY: metal-fails
+metal-fails: $(METAL_BUILD)/metal.odb eco/metal.tcl
+	rm -rf $(METAL_BUILD)/cases/again
+	mkdir -p $(METAL_BUILD)/cases/again
+	! STAGE_DIR=$(METAL_BUILD)/cases/again STAGE_INPUT=$(METAL_BUILD)/metal.odb ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
+	$(PNR) eco/metal.tcl > $(METAL_BUILD)/cases/again/metal.log 2>&1
+	grep -E '^Error: .*metal: _[0-9]+_ has no input on test_mode beside another input' $(METAL_BUILD)/cases/again/metal.log
+
 # PARASITICS
 $(METAL_BUILD)/spef/inputs.sha: $(METAL_BUILD)/metal.odb FORCE
 	$(call stamp,$(METAL_BUILD)/metal.def scripts/extract_parasitics.tcl)
