@@ -581,12 +581,13 @@ layout.
 
 Release 1.2 changes the clock gates' test enable to ``scan_en`` alone, by a
 metal-only ECO. A reviewer who had only the specification and the change
-worked through the cases that the change touches, before the ECO and the
-capture test were written: capture with an enable low and high, the gates
-behind the winner path's gate, the AXI-domain gates, the reset bypass, the
-fall and rise of ``scan_en`` around a capture edge, the functional mode and
-the industrial revision. DR-49 to DR-62 are the findings, and DR-42 is fixed
-by them.
+worked through the cases that the change touches, while the ECO and the
+capture test were being written: capture with an enable low and high, the
+gates behind the winner path's gate, the AXI-domain gates, the reset bypass,
+the fall and rise of ``scan_en`` around a capture edge, the functional mode
+and the industrial revision. DR-49 to DR-62 are the findings. They changed
+the specification, and the checks of the ECO and the capture test, and
+DR-42 is closed by the change.
 
 .. list-table::
    :header-rows: 1
