@@ -24,4 +24,5 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 022_release_11,2026-12-25,9d3c7f8,sign-off of both revisions and views (clean checkout),0.478,0.000,0.029,1,0,1161446,"make signoff with --release on both configurations: SIGNOFF PASS for cappadocia_rdo and cappadocia_rdo_eco, every own check passes (1,791 s); views 63 of 63 on each revision; layout byte for byte as run 021; hold column is the industrial revision (commercial +0.050)"
 023_extra_drc_11,2026-12-26,9d3c7f8,extra DRC rule sets on both GDS (partial),,,,,0,,"8 of 9 sets finished with no marker on each revision (main deck front, back and wells; extra sets 0, 1, 2, 3, 5); extra set 4 still running at the time of the record; a first start beside the release sign-offs lost a set to the kernel for memory"
 024_metal_eco,2026-12-26,d1d34da,metal-only ECO and sign-off of three levels (--record),0.478,0.000,0.029,1,0,1161446,"one OR pin moved from test_mode to scan_en, 2 nets rerouted, masks Metal1-5 and Via2-4; SIGNOFF PASS for cappadocia_rdo_metal, cappadocia_rdo_eco and cappadocia_rdo; capture test 528 of 528 on both 1.2 revisions, 0 on 1.1; hold column is the industrial revision (commercial +0.050)"
-026_extra_drc_12,2026-12-26,e5bb3d4,extra DRC rule sets on both release 1.2 GDS,,,,,0,,"every set of the main deck and extra sets 0 to 5 found no marker on either revision; drc passed in 7466 s (commercial) and 7346 s (industrial), three sets at a time; largest deck memory 4.9 GB (extra set 0)"
+025_release_12,2026-12-26,e5bb3d4,sign-off of three levels and views (clean checkout),0.478,0.000,0.029,1,0,1161446,"make signoff with --release: SIGNOFF PASS for cappadocia_rdo_metal, cappadocia_rdo_eco and cappadocia_rdo, every own check passes (4,347 s); capture test 528 of 528 on both release 1.2 revisions; views 63 of 63 on each; routed DEFs byte for byte as run 024; hold column is the industrial revision (commercial +0.050)"
+026_extra_drc_12,2026-12-26,50f8ee9,extra DRC rule sets on both release 1.2 GDS,,,,,0,,"every set of the main deck and extra sets 0 to 5 found no marker on either revision; drc passed in 7466 s (commercial) and 7346 s (industrial), three sets at a time; largest deck memory 4.9 GB (extra set 0)"
