@@ -1,0 +1,91 @@
+source /opt/signoff/sdc.tcl
+
+# 160 MHz speed grade of the commercial revision: the constraints of the 143 MHz
+# grade with the core clock at 6.25 ns, the AXI clock at 12.5 ns, each port budget
+# at the same share of its period, and the reset bound at one core period.
+
+# CORE CLOCK
+create_clock -name core_clk -period 6.25 [get_ports clk]
+set_clock_uncertainty -setup 0.21 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.04 [get_clocks core_clk]
+
+# AXI CLOCK
+# The SoC divides axil_clk from clk, but the two arrive on separate ports and the
+# timer finds no path between them. A 12.5 ns clock with edges on the core clock's
+# rising edges stands for the divided one, and the two stay related (no clock groups).
+create_clock -name axil_clk -period 12.5 -waveform {0 6.25} [get_ports axil_clk]
+set_clock_uncertainty -setup 0.21 [get_clocks axil_clk]
+set_clock_uncertainty -hold 0.04 [get_clocks axil_clk]
+
+# The divider makes the two ports differ by up to 0.2 ns, added to the clock uncertainty.
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axil_clk] -setup 0.41
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axil_clk] -hold 0.24
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks core_clk] -setup 0.41
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks core_clk] -hold 0.24
+
+# MODE
+# Functional mode holds the scan controls low, which closes the reset bypass and the
+# test enables of the clock gates.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_load 0.020 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_max_transition 1.2 [current_design]
+
+# WEST STREAMS
+set west_inputs [get_ports {src_valid src_data[*] src_last cand_valid cand_data[*] rec_ready}]
+set west_outputs [get_ports {src_ready cand_ready rec_valid rec_data[*] rec_last rec_bg}]
+set core_arrival [at_mean_arrival core_clk]
+set_input_delay {*}$core_arrival -max 2.5 $west_inputs
+set_input_delay {*}$core_arrival -min 0.0 $west_inputs
+set_output_delay {*}$core_arrival -max 2.5 $west_outputs
+set_output_delay {*}$core_arrival -min 0.0 $west_outputs
+
+# EAST STREAM
+set east_inputs [get_ports lvl_ready]
+set east_outputs [get_ports {lvl_valid lvl_data[*] lvl_last}]
+set_input_delay {*}$core_arrival -max 3.125 $east_inputs
+set_input_delay {*}$core_arrival -min 0.0 $east_inputs
+set_output_delay {*}$core_arrival -max 3.125 $east_outputs
+set_output_delay {*}$core_arrival -min 0.0 $east_outputs
+
+# AXI4-LITE
+set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set axil_arrival [at_mean_arrival axil_clk]
+set_input_delay {*}$axil_arrival -max 5.625 $axil_inputs
+set_input_delay {*}$axil_arrival -min 0.0 $axil_inputs
+set_output_delay {*}$axil_arrival -max 5.625 $axil_outputs
+set_output_delay {*}$axil_arrival -min 0.0 $axil_outputs
+
+# SCAN PORTS
+# The chains shift only in shift mode, but scan_in still reaches the first flop of each
+# chain and scan_out leaves the last one, so they keep the west budget of their own
+# domain here. Chain 7 holds the AXI-domain registers.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_arrival -max 2.5 $core_scan_inputs
+set_input_delay {*}$core_arrival -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_arrival -max 2.5 $core_scan_outputs
+set_output_delay {*}$core_arrival -min 0.0 $core_scan_outputs
+set_input_delay {*}$axil_arrival -max 2.5 [get_ports {scan_in[7]}]
+set_input_delay {*}$axil_arrival -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$axil_arrival -max 2.5 [get_ports {scan_out[7]}]
+set_output_delay {*}$axil_arrival -min 0.0 [get_ports {scan_out[7]}]
+
+# RESETS
+set reset_inputs [get_ports {rst_n axil_rst_n}]
+set_input_delay 0.0 -clock core_clk [get_ports rst_n]
+set_input_delay 0.0 -clock axil_clk [get_ports axil_rst_n]
+# Both resets are asynchronous to the clocks and meet a two-flop synchronizer, so they
+# get a bound in place of the clock's budget.
+set_max_delay 6.25 -ignore_clock_latency -from $reset_inputs
+# An asynchronous input has no hold requirement of its own.
+set_false_path -hold -from $reset_inputs
