@@ -286,3 +286,4 @@ include flow/handoff.mk
 include formal/formal.mk
 include flow/check_views.mk
 include flow/mask_diff.mk
+include flow/fast.mk

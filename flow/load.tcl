@@ -1,4 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
+# A speed grade's own settings follow the common ones and override them.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
 
 proc flow_hook {stage} {
     if {![info exists ::env(FLOW_HOOKS)]} {

@@ -1,0 +1,72 @@
+# 160 MHZ SPEED GRADE
+# The commercial revision's function (release 1.2's RTL, the patched copy under
+# $(METAL_BUILD)/rtl) with the core clock at 6.25 ns, in release 1.2's outline and
+# with its pins. The flow's stages are the ones of the 143 MHz grade, run on the
+# grade's own constraints and settings into a folder of their own; only the
+# floorplan differs, since it takes the outline and pins from release 1.2's
+# routed layout rather than sizing them.
+FAST_BUILD = build/fast
+FAST_SDC_FUNC = constraints/$(DESIGN_TOP)_fast_func.sdc
+FAST_SDC_SHIFT = constraints/$(DESIGN_TOP)_fast_shift.sdc
+FAST_SETTINGS = flow/fast_settings.tcl
+FAST_REFERENCE_DEF = $(METAL_BUILD)/metal.def
+FAST_ENV = SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SDC_SHIFT) FLOW_GRADE_SETTINGS=$(FAST_SETTINGS)
+FAST_COMMON = flow/load.tcl flow/settings.tcl $(FAST_SETTINGS) $(FAST_SDC_FUNC) $(PNR_TOOL_FILES) $(SLOW_LIB) \
+	$(SLOW_MACRO_LIBS) $(FAST_LIB) $(FAST_MACRO_LIBS)
+
+.PHONY: fast-synth fast-floorplan fast-place fast-cts fast-groute fast-route fast-final
+fast-synth: $(FAST_BUILD)/synth/synth.v
+fast-floorplan: $(FAST_BUILD)/floorplan/floorplan.odb
+fast-place: $(FAST_BUILD)/place/place_timing.rpt
+fast-cts: $(FAST_BUILD)/cts/cts.odb
+fast-groute: $(FAST_BUILD)/groute/groute.odb
+fast-route: $(FAST_BUILD)/route/route.odb
+fast-final: $(FAST_BUILD)/final/final.odb $(FAST_BUILD)/final/final.gds
+
+# SYNTHESIS
+$(FAST_BUILD)/synth/inputs.sha: $(METAL_RTL_FILES) FORCE
+	$(call stamp,$(METAL_RTL_FILES) $(FAST_SDC_FUNC) $(SYNTH_TOOL_FILES) $(SLOW_LIB) $(SLOW_MACRO_LIBS) $(TECH_LEF),$(METAL_RTL_FILES) $(SYNTH_THREADS) $(SYNTH_DONT_USE))
+
+$(FAST_BUILD)/synth/synth.v: $(FAST_BUILD)/synth/inputs.sha
+	SYNTH_OUT_DIR=$(@D) RTL_FILES="$(METAL_RTL_FILES)" SYNTH_SDC=$(FAST_SDC_FUNC) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+
+# LAYOUT STAGES
+# $(call fast_stage,NAME,SCRIPT,INPUT,THREADS,MORE INPUTS)
+define fast_stage
+$(FAST_BUILD)/$(1)/inputs.sha: $(3) $(5) FORCE
+	$$(call stamp,$(2) $(3) $(5) $(FAST_COMMON),$(or $(4),$(FLOW_THREADS)))
+
+$(FAST_BUILD)/$(1)/$(1).odb: $(FAST_BUILD)/$(1)/inputs.sha
+	$(FAST_ENV) STAGE_DIR=$$(@D) $(if $(filter %.v,$(3)),NETLIST=$(3),STAGE_INPUT=$(3)) FLOW_THREADS=$(or $(4),$(FLOW_THREADS)) \
+	FLOORPLAN_DEF=$(FAST_REFERENCE_DEF) $$(PNR) $(2) > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
+endef
+
+$(eval $(call fast_stage,floorplan,flow/floorplan_fixed.tcl,$(FAST_BUILD)/synth/synth.v,,$(FAST_REFERENCE_DEF)))
+$(eval $(call fast_stage,scan,flow/scan_replace.tcl,$(FAST_BUILD)/floorplan/floorplan.odb))
+$(eval $(call fast_stage,pdn,flow/power_grid.tcl,$(FAST_BUILD)/scan/scan.odb))
+$(eval $(call fast_stage,global,flow/place_global.tcl,$(FAST_BUILD)/pdn/pdn.odb))
+$(eval $(call fast_stage,stitch,flow/scan_stitch.tcl,$(FAST_BUILD)/global/global.odb))
+$(eval $(call fast_stage,place,flow/place_detail.tcl,$(FAST_BUILD)/stitch/stitch.odb))
+$(eval $(call fast_stage,resize,flow/place_repair.tcl,$(FAST_BUILD)/place/place.odb))
+$(eval $(call fast_stage,cts,flow/clock_tree.tcl,$(FAST_BUILD)/resize/resize.odb))
+$(eval $(call fast_stage,groute,flow/route_global.tcl,$(FAST_BUILD)/cts/cts.odb))
+$(eval $(call fast_stage,route,flow/route_detail.tcl,$(FAST_BUILD)/groute/groute.odb,$(ROUTE_THREADS)))
+$(eval $(call fast_stage,final,flow/finish.tcl,$(FAST_BUILD)/route/route.odb))
+
+# Worst placed paths at the slow corner, ideal clocks, and a trial global route.
+$(FAST_BUILD)/place/place_timing.rpt: $(FAST_BUILD)/place/place.odb flow/report_timing.tcl
+	$(FAST_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$< $(PNR) flow/report_timing.tcl > $(@D)/report_timing.log 2>&1 \
+	|| { tail -30 $(@D)/report_timing.log; exit 1; }
+	@sed -n '1,17p' $@
+
+# GDS
+$(FAST_BUILD)/final/gds.sha: $(FAST_BUILD)/final/final.odb FORCE
+	$(call stamp,$(FAST_BUILD)/final/final.def flow/merge_gds.py)
+
+$(FAST_BUILD)/final/final.gds: $(FAST_BUILD)/final/gds.sha
+	CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(MACRO_GDS)" $(PYTHON_EXE) flow/merge_gds.py $(@D)/final.def $@ \
+	> $(@D)/merge_gds.log 2>&1 || { tail -20 $(@D)/merge_gds.log; exit 1; }
+	@tail -1 $(@D)/merge_gds.log
