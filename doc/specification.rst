@@ -13,7 +13,8 @@ reconstruction (followed by a background update on static blocks) returns
 west.
 
 The block is one flat level, ``cappadocia_rdo``, on IHP SG13G2 at 143 MHz,
-with eight two-port 256x32 SRAMs. Ports, registers and the outcome of every
+with eight two-port 256x32 SRAMs, and has a 160 MHz speed grade (*Speed
+grade 160 MHz*). Ports, registers and the outcome of every
 transfer are in "Cappadocia-RDO interface". This document gives the data
 path, the arithmetic, the pipeline, the memories, the clocking and the
 floorplan.
@@ -759,3 +760,157 @@ except those listed with a proof that no capture can observe them. On release
 1.1 the same test observes none, since every gate is open in capture, and that
 run is kept as the test's failing case. The scan shift simulation covers the
 chains themselves, and the equivalence checks cover the netlist's function.
+
+Speed grade 160 MHz
+-------------------
+
+Release 1.3 adds a faster speed grade of the commercial revision,
+``cappadocia_rdo_fast``: the function of release 1.2 with the core clock at
+160 MHz, for commercial temperature, in release 1.2's outline and with its
+pins, so that it drops into the same place in the chip. The industrial
+revision stays at 143 MHz and has no such grade. Releases 1.0 to 1.2 and
+their limits do not change.
+
+Targets
+~~~~~~~
+
+========================  =======================  =======================
+quantity                  143 MHz grade            160 MHz grade
+========================  =======================  =======================
+``core_clk``              7.0 ns                   6.25 ns
+``axil_clk`` (divided)    14.0 ns                  12.5 ns
+``scan_clk``              40.0 ns                  40.0 ns
+uncertainty               0.21 ns setup,           0.21 ns setup,
+                          0.04 ns hold             0.04 ns hold
+transition                1.2 ns                   1.2 ns
+resets, pin to first      7.0 ns                   6.25 ns
+synchronizer stage
+west budget (40%)         2.8 ns                   2.5 ns
+east budget (50%)         3.5 ns                   3.125 ns
+AXI4-Lite budget (45% of  6.3 ns                   5.625 ns
+the AXI period)
+scan pins in shift mode   15.0 ns                  15.0 ns
+signal layers             Metal1 to Metal5         Metal1 to Metal5
+static IR drop            3% per rail              3% per rail
+cells                     at most 66,000           at most 66,000
+``block_cycles``          at most 66               at most 66
+die area                  at most 3,764,000 um2    at most 3,764,000 um2
+========================  =======================  =======================
+
+Each port budget keeps the share of its own period that the 143 MHz grade
+gives it, and the scan pins keep the west budget of their domain in the
+functional mode, as in release 1.2. The constraints are
+``constraints/cappadocia_rdo_fast_func.sdc`` and
+``constraints/cappadocia_rdo_fast_shift.sdc``, which differ from release
+1.2's only in these values.
+
+What stays as in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The function: the RTL is release 1.2's (release 1.1's with the test enable
+  of *Metal-only ECO*), unchanged, and its netlist must equal it. The eight
+  SRAMs, the scan architecture and the test enable (``scan_en`` alone) are
+  those of release 1.2.
+* The cycle counts, which do not depend on the clock: ``block_cycles`` at
+  most 66, decision to last reconstruction beat at most 76 cycles, and
+  macroblock turnaround at most 500 cycles. At 160 MHz, 1080p30 allows
+  108 cycles a block and 653 a macroblock, so both keep more room than at
+  143 MHz.
+* The outline (2212.32 x 1701.00 um, the south-east keep-out) and every pin,
+  on its layer, with its shape and its place along the edge, taken from
+  release 1.2's commercial routed layout. The macros, cells and clock tree
+  are placed anew; the grade's floorplan starts with the macros in release
+  1.2's places.
+* TopMetal2 stays free for the chip, and signals route on Metal1 to Metal5.
+* The SoC keeps ``clk`` and ``axil_clk`` within 0.2 ns at the block's pins,
+  as in release 1.2; the constraints add that to the uncertainty between the
+  two clocks.
+
+Time budget at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each class of path named as a risk, at the slow corner with the 5% late
+derate on cells and wires, 0.21 ns of setup uncertainty, and the scan flop's
+setup of about 0.32 ns (``sg13g2_sdfrbpq_1``). A setup path inside the core
+clock has 6.25 - 0.21 = 6.04 ns less its capture register's setup. The
+figures of the last column come from the trial of run 027 (release 1.2's RTL
+synthesized with these constraints and placed in release 1.2's floorplan,
+with no other change), after global routing.
+
+==========================  ===============================================  ===========
+path class                  budget                                           trial
+==========================  ===============================================  ===========
+SRAM read into its capture  clock-to-output 5.25 to 5.40 ns, 5.51 to 5.67    +0.438 ns
+register                    with derate; 6.04 - 0.32 - 5.67 leaves 0.05 ns
+                            at the slowest pin before the wire, so the read
+                            path needs the SRAM clock lead (aim 0.45 ns at
+                            slow) and a capture register next to each pin
+SRAM write data, mask and   the lead comes off the budget: with 0.45 ns of   +1.024 ns
+address                     lead and up to 0.97 ns of enable setup, 4.6 ns
+                            remain for the launching register and its logic
+SRAM inputs, hold at fast   hold up to 0.46 ns (data, mask) and 0.64 ns      (sign-off)
+                            (address) at the fast corner, plus the lead
+                            there (about 0.2 ns) and 0.04 ns of
+                            uncertainty, must be covered by the data path:
+                            delay cells on the driven pins
+two-stage 16-bit multiply   each stage a full period, 6.04 ns less setup     +0.217 ns
+                            and the wire from the level register in the
+                            quantizer to the dequantizer's first stage
+transpose wiring            a row's results are written into 64 entries      +0.746 ns
+                            and read along the other direction, so each
+                            result register reaches entries across the
+                            array: one period less setup
+ports, west and east        2.5 ns (west) and 3.125 ns (east) outside, so    +1.396 ns
+                            3.54 and 2.92 ns inside, less setup; every
+                            stream port meets a register next to its pin,
+                            and the pins may not move
+AXI4-Lite ports at 80 MHz   5.625 ns outside of 12.5, so 6.67 ns inside      +0.635 ns
+and crossings               less setup; a crossing between the clocks has
+                            one core period, 6.25 ns, with 0.41 ns of
+                            uncertainty (0.2 ns between the pins)
+clock gate enables          setup at the gate's latch, which closes at the   +0.692 ns
+                            rising edge: one period less the gate's setup
+resets                      6.25 ns from the pin to the first stage of its   (sign-off)
+                            synchronizer, with no clock latency
+other logic                 one period less setup                            +0.177 ns
+==========================  ===============================================  ===========
+
+``make fast-path-classes`` writes these classes and the same table by unit,
+after placement, the clock tree and global routing. With ideal clocks at
+placement the SRAM read paths have no lead yet and showed +0.026 ns, and the
+inverse transform's and the background-difference forward transform's select
+registers showed -0.100 ns on 12 endpoints (run 027).
+
+The SRAM clock lead is a design setting of the clock tree, as in release
+1.2 (*Memories*), and its measured value is reported by ``make
+fast-sram-lead``. A larger lead gives the read path more time and takes it
+from the write inputs' setup and from their hold at the fast corner, where
+each driven data, mask and address pin then needs its delay cells; the hold
+cells must stay under 8% of the cell area.
+
+Scan, test and power
+~~~~~~~~~~~~~~~~~~~~
+
+* Scan shift stays at 40 ns with 15 ns for the scan pins. The chains are
+  stitched again by location on the new placement, with the rules of release
+  1.2: eight chains, the AXI-domain registers in their own chain, and no chain
+  ending on a synchronizer's first stage. The new clock tree is timed for
+  shift setup and hold at every corner by sign-off.
+* The reset synchronizers keep their two plain flip-flops each and their
+  scan bypass, and the reset crossings are checked as in release 1.2.
+* The capture test runs on the speed grade's routed netlist: every one of the
+  528 stuck-at faults on the clock gates' functional enables must be observed,
+  unless an exception's proof holds.
+* Dynamic power grows with the clock: about 160/143 of release 1.2's 80.0 mW
+  of workload power at the typical corner, some 90 mW. Static IR drop grows
+  with it from 0.10% and must stay under 3% per rail.
+
+Checks of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides sign-off of ``cappadocia_rdo_fast``: scan shift through every chain,
+the capture test, hold cells under 8% of the cell area, utilization, pin
+sides, the keep-out and TopMetal2, the SRAM lead report, the four-state reset
+check, and a comparison of the grade's LEF abstract with release 1.2's
+commercial one (outline and every pin's name, layer and shape). The grade has
+its own hand-off views, written and checked as release 1.2's.
