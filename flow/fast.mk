@@ -70,3 +70,19 @@ $(FAST_BUILD)/final/final.gds: $(FAST_BUILD)/final/gds.sha
 	CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(MACRO_GDS)" $(PYTHON_EXE) flow/merge_gds.py $(@D)/final.def $@ \
 	> $(@D)/merge_gds.log 2>&1 || { tail -20 $(@D)/merge_gds.log; exit 1; }
 	@tail -1 $(@D)/merge_gds.log
+
+# PATH CLASSES
+# The worst setup path of each endpoint near failing, by class of the time budget
+# and by unit, after placement (ideal clocks), the clock tree and global routing.
+.PHONY: fast-path-classes
+fast-path-classes: $(foreach stage,place cts groute,$(FAST_BUILD)/$(stage)/path_classes.rpt)
+
+define fast_path_classes
+$(FAST_BUILD)/$(1)/path_classes.rpt: $(FAST_BUILD)/$(1)/$(1).odb flow/report_path_classes.tcl
+	$(FAST_ENV) STAGE_DIR=$$(@D) STAGE_INPUT=$$< PATH_CLASS_PROPAGATED=$(2) PATH_CLASS_GLOBAL_ROUTE=$(3) $$(PNR) flow/report_path_classes.tcl \
+	> $$(@D)/path_classes.log 2>&1 || { tail -30 $$(@D)/path_classes.log; exit 1; }
+	@sed -n '1,14p' $$@
+endef
+$(eval $(call fast_path_classes,place,0,0))
+$(eval $(call fast_path_classes,cts,1,0))
+$(eval $(call fast_path_classes,groute,1,1))
