@@ -262,7 +262,7 @@ report_leads $branches "after the tree"
 
 # SETUP AND HOLD REPAIR
 # Both corners are loaded, so setup is repaired at slow and hold at both.
-repair_timing -setup
+repair_timing -setup {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1

@@ -145,6 +145,17 @@ foreach row [$block getRows] {
     }
 }
 
+# DENSITY CAPS
+# The grade's settings may cap the placement density in regions, each given as
+# {x0 y0 x1 y1 percent} in placement_caps.
+if {[info exists placement_caps]} {
+    foreach cap $placement_caps {
+        lassign $cap x0 y0 x1 y1 percent
+        create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $percent
+        puts [format "floorplan: density at most %d%% in (%.2f, %.2f) - (%.2f, %.2f)" $percent $x0 $y0 $x1 $y1]
+    }
+}
+
 # PINS
 # Every signal pin of the reference layout, on its layer with its shape.
 set pin_count 0

@@ -42,7 +42,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -53,6 +53,7 @@ set placement_density 0.60
 
 # TIMING REPAIR
 set slew_margin 10                        ;# percent; extraction read 5% over the global route's slew
+set setup_margin 0.0                      ;# ns kept in hand by setup repair after the tree
 set hold_margin 0.1                       ;# the SRAM inputs' hold at the fast corner needs it
 set hold_buffer_limit 8.0                 ;# percent of the cell area
 
