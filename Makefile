@@ -2,6 +2,8 @@ DESIGN_TOP = cappadocia_rdo
 BUILD = build/flow
 ECO_BUILD = build/eco
 METAL_BUILD = build/metal
+FAST_BUILD = build/fast
+FAST_LAYOUT = $(FAST_BUILD)/final/final
 FLOW_THREADS = 4
 ROUTE_THREADS = 8
 
@@ -170,11 +172,12 @@ doc/layout.png: $(BUILD)/final/final.odb scripts/layout_picture.py
 	@tail -1 $(BUILD)/final/picture.log
 
 # SIGN-OFF
-# Three levels are built and signed off: the commercial layout of release 1.1,
-# which stays the frozen base, and the two revisions of release 1.2, the
-# metal-only ECO of that layout and the industrial ECO on top of it. The two
-# release 1.2 sign-offs run side by side, then release 1.1's. Then come the
-# checks of our own, on each layout with the parasitics of its own sign-off.
+# Four levels are built and signed off: the commercial layout of release 1.1,
+# which stays the frozen base, the two revisions of release 1.2, the metal-only
+# ECO of that layout and the industrial ECO on top of it, and the 160 MHz speed
+# grade of release 1.3 (flow/fast.mk). The two release 1.2 sign-offs run side by
+# side, then release 1.1's beside the speed grade's. Then come the checks of our
+# own, on each layout with the parasitics of its own sign-off.
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_METAL_OUT = build/signoff/metal
 SIGNOFF_ECO_OUT = build/signoff/eco
@@ -182,6 +185,7 @@ SIGNOFF_THREADS = 7
 SIGNOFF_FLAGS =
 SIGNOFF_METAL_FLAGS = $(SIGNOFF_FLAGS)
 SIGNOFF_ECO_FLAGS = $(SIGNOFF_FLAGS)
+SIGNOFF_FAST_FLAGS = $(SIGNOFF_FLAGS)
 OWN_CHECKS = xcheck xcheck-fails xcheck-read-data-gate-fails scan-shift scan-shift-fails
 METAL_CHECKS = metal-fails metal-equiv metal-equiv-fails mask-diff mask-diff-fails test-enable test-enable-fails \
 	capture-test capture-test-fails capture-exception-fails
@@ -194,16 +198,21 @@ signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) --out $(3
 .PHONY: release-12-checks industrial-checks industrial-layout-checks industrial-scan-shift industrial-capture-test \
 	metal-layout-checks metal-scan-shift
 signoff: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(METAL_BUILD)/metal.odb $(METAL_BUILD)/metal.gds \
-	$(METAL_RTL_FILES) $(METAL_BUILD)/synth/synth.v $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.gds
+	$(METAL_RTL_FILES) $(METAL_BUILD)/synth/synth.v $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.gds \
+	$(FAST_BUILD)/synth/synth.v $(FAST_LAYOUT).odb $(FAST_LAYOUT).gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
 	$(call signoff_run,$(DESIGN_TOP)_metal,$(SIGNOFF_METAL_FLAGS),$(SIGNOFF_METAL_OUT)) & metal=$$!; \
 	$(call signoff_run,$(DESIGN_TOP)_eco,$(SIGNOFF_ECO_FLAGS),$(SIGNOFF_ECO_OUT)) & industrial=$$!; \
 	wait $$metal || status=1; wait $$industrial || status=1; \
+	$(call signoff_run,$(DESIGN_TOP)_fast,$(SIGNOFF_FAST_FLAGS),$(SIGNOFF_FAST_OUT)) & fast=$$!; \
 	$(call signoff_run,$(DESIGN_TOP),$(SIGNOFF_FLAGS),$(SIGNOFF_OUT)) || status=1; \
-	grep -h -E '^(SIGNOFF|ERROR|FAIL)' $(SIGNOFF_OUT).log $(SIGNOFF_METAL_OUT).log $(SIGNOFF_ECO_OUT).log; \
+	wait $$fast || status=1; \
+	grep -h -E '^(SIGNOFF|ERROR|FAIL)' $(SIGNOFF_OUT).log $(SIGNOFF_METAL_OUT).log $(SIGNOFF_ECO_OUT).log \
+	$(SIGNOFF_FAST_OUT).log; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) sram-lead || status=1; \
-	$(MAKE) --no-print-directory -k release-12-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory -k release-12-checks || status=1; \
+	$(MAKE) --no-print-directory -k fast-checks || status=1; exit $$status
 
 # Release 1.2's own checks: the metal-only layout's, the change itself, and the
 # industrial layout's. The RTL and its reset check are those of release 1.1,

@@ -4,12 +4,13 @@
 # with its pins. The flow's stages are the ones of the 143 MHz grade, run on the
 # grade's own constraints and settings into a folder of their own; only the
 # floorplan differs, since it takes the outline and pins from release 1.2's
-# routed layout rather than sizing them.
-FAST_BUILD = build/fast
+# routed layout rather than sizing them. The grade builds into FAST_BUILD (set in
+# the Makefile).
 FAST_SDC_FUNC = constraints/$(DESIGN_TOP)_fast_func.sdc
 FAST_SDC_SHIFT = constraints/$(DESIGN_TOP)_fast_shift.sdc
 FAST_SETTINGS = flow/fast_settings.tcl
 FAST_REFERENCE_DEF = $(METAL_BUILD)/metal.def
+FAST_SPEF = $(foreach corner,$(CORNERS),$(FAST_BUILD)/spef/$(corner).spef)
 FAST_ENV = SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SDC_SHIFT) FLOW_GRADE_SETTINGS=$(FAST_SETTINGS)
 FAST_COMMON = flow/load.tcl flow/settings.tcl $(FAST_SETTINGS) $(FAST_SDC_FUNC) $(PNR_TOOL_FILES) $(SLOW_LIB) \
 	$(SLOW_MACRO_LIBS) $(FAST_LIB) $(FAST_MACRO_LIBS)
@@ -73,9 +74,10 @@ $(FAST_BUILD)/final/final.gds: $(FAST_BUILD)/final/gds.sha
 
 # PATH CLASSES
 # The worst setup path of each endpoint near failing, by class of the time budget
-# and by unit, after placement (ideal clocks), the clock tree and global routing.
+# and by unit, after placement (ideal clocks), the clock tree, global routing and
+# on the routed layout.
 .PHONY: fast-path-classes
-fast-path-classes: $(foreach stage,place cts groute,$(FAST_BUILD)/$(stage)/path_classes.rpt)
+fast-path-classes: $(foreach stage,place cts groute final,$(FAST_BUILD)/$(stage)/path_classes.rpt)
 
 define fast_path_classes
 $(FAST_BUILD)/$(1)/path_classes.rpt: $(FAST_BUILD)/$(1)/$(1).odb flow/report_path_classes.tcl
@@ -86,3 +88,99 @@ endef
 $(eval $(call fast_path_classes,place,0,0))
 $(eval $(call fast_path_classes,cts,1,0))
 $(eval $(call fast_path_classes,groute,1,1))
+
+# The routed layout, after hold repair, with its extraction at the slow corner.
+$(FAST_BUILD)/final/path_classes.rpt: $(FAST_LAYOUT).odb $(FAST_SPEF) flow/report_path_classes.tcl
+	$(FAST_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(FAST_LAYOUT).odb PATH_CLASS_PROPAGATED=1 \
+	PATH_CLASS_SPEF=$(FAST_BUILD)/spef/slow.spef $(PNR) flow/report_path_classes.tcl \
+	> $(@D)/path_classes.log 2>&1 || { tail -30 $(@D)/path_classes.log; exit 1; }
+	@sed -n '1,14p' $@
+
+# THE SPEED GRADE'S LAYOUT
+# FAST_LAYOUT (in the Makefile) is the routed, filled layout that sign-off, the
+# checks and the views read.
+SIGNOFF_FAST_OUT = build/signoff/fast
+
+# PARASITICS
+
+$(FAST_BUILD)/spef/inputs.sha: $(FAST_LAYOUT).odb FORCE
+	$(call stamp,$(FAST_LAYOUT).def scripts/extract_parasitics.tcl)
+
+$(FAST_SPEF) &: $(FAST_BUILD)/spef/inputs.sha
+	$(call extract,$(FAST_LAYOUT).def,$(FAST_BUILD)/spef)
+
+# OWN CHECKS
+# The checks of release 1.2's layouts, run on the speed grade's: hold cells,
+# utilization, pin sides, keep-out and TopMetal2 with their failing cases, scan
+# shift through every chain, the capture test, the four-state reset check on
+# release 1.2's RTL, the SRAM lead, and the abstract against release 1.2's.
+FAST_LAYOUT_CHECKS = $(INDUSTRIAL_LAYOUT_CHECKS) $(addsuffix -fails,$(INDUSTRIAL_LAYOUT_CHECKS))
+FAST_CHECKS = fast-layout-checks fast-scan-shift fast-capture-test fast-xcheck fast-sram-lead fast-lef fast-lef-fails
+
+.PHONY: fast-checks $(FAST_CHECKS)
+fast-checks: $(FAST_CHECKS)
+
+fast-layout-checks: $(FAST_LAYOUT).def $(FAST_LAYOUT).gds
+	$(MAKE) --no-print-directory -k $(FAST_LAYOUT_CHECKS) FINAL_DEF=$(FAST_LAYOUT).def \
+	FINAL_GDS=$(FAST_LAYOUT).gds SIGNOFF_OUT=$(SIGNOFF_FAST_OUT) LAYOUT_CHECKS=build/layout_checks/fast
+
+fast-scan-shift: $(FAST_LAYOUT).def
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(FAST_LAYOUT).def SCAN_CHECKS=$(CHECKS)/scan_fast \
+	SCAN_STITCH=$(FAST_BUILD)/stitch
+
+fast-capture-test: $(FAST_LAYOUT).def
+	$(MAKE) --no-print-directory capture-test CAPTURE_DEF=$(FAST_LAYOUT).def CAPTURE_CHECKS=$(CHECKS)/capture_fast
+
+fast-xcheck: $(METAL_RTL_FILES)
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(METAL_RTL_FILES)" XCHECK_DIR=$(CHECKS)/xcheck_fast
+
+fast-sram-lead: $(FAST_LAYOUT).def
+	@mkdir -p $(FAST_BUILD)/checks
+	CHECK_DEF=$(FAST_LAYOUT).def CHECK_SPEF_DIR=$(SIGNOFF_FAST_OUT)/parasitics \
+	$(OPENROAD) scripts/report_sram_lead.tcl > $(FAST_BUILD)/checks/sram_lead.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|lead)' $(FAST_BUILD)/checks/sram_lead.log; exit $$status
+
+# ABSTRACT AGAINST RELEASE 1.2
+# Outline and every pin's name, layer and shape must be those of release 1.2's
+# commercial abstract; the failing case moves lvl_last one track along its edge.
+fast-lef: $(HANDOFF)/fast/$(DESIGN_TOP).lef $(HANDOFF)/commercial/$(DESIGN_TOP).lef scripts/compare_lef.py
+	@mkdir -p $(FAST_BUILD)/checks
+	$(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF)/commercial/$(DESIGN_TOP).lef $(HANDOFF)/fast/$(DESIGN_TOP).lef \
+	> $(FAST_BUILD)/checks/lef.log 2>&1; status=$$?; cat $(FAST_BUILD)/checks/lef.log; exit $$status
+
+fast-lef-fails: $(HANDOFF)/fast/$(DESIGN_TOP).lef $(HANDOFF)/commercial/$(DESIGN_TOP).lef scripts/compare_lef.py \
+	tests/cases/moved_lef_pin.py
+	@mkdir -p $(FAST_BUILD)/checks/cases
+	$(PYTHON_EXE) tests/cases/moved_lef_pin.py $(HANDOFF)/fast/$(DESIGN_TOP).lef $(FAST_BUILD)/checks/cases/moved_pin.lef lvl_last
+	! $(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF)/commercial/$(DESIGN_TOP).lef $(FAST_BUILD)/checks/cases/moved_pin.lef \
+	> $(FAST_BUILD)/checks/cases/lef_moved_pin.log 2>&1
+	grep '^pin lvl_last: shapes differ' $(FAST_BUILD)/checks/cases/lef_moved_pin.log
+	grep '^FAIL lef: 1 differences' $(FAST_BUILD)/checks/cases/lef_moved_pin.log
+
+# HAND-OFF VIEWS
+# The grade's views are written and checked by the rules of flow/handoff.mk and
+# flow/check_views.mk, as a third revision beside release 1.2's two.
+LAYOUT_fast = $(FAST_LAYOUT)
+SPEF_fast = $(FAST_BUILD)/spef
+SDC_func_fast = $(FAST_SDC_FUNC)
+SDC_shift_fast = $(FAST_SDC_SHIFT)
+VIEW_CHECK_DEF_fast = $(FAST_LAYOUT).def
+
+$(HANDOFF)/fast/inputs.sha: $(FAST_LAYOUT).odb $(FAST_LAYOUT).gds $(FAST_SPEF) FORCE
+	$(call stamp,$(addprefix $(FAST_LAYOUT),.odb .def .gds) $(FAST_SPEF) $(FAST_SDC_FUNC) $(FAST_SDC_SHIFT) \
+	$(VIEW_SCRIPTS) $(ALL_LIBS) $(PNR_TOOL_FILES))
+
+handoff: $(addprefix $(HANDOFF)/fast/,$(VIEWS))
+handoff-check: $(HANDOFF)/fast/check/views.log
+handoff-check-fails: $(HANDOFF)/fast/check/cases/lef_pin_west.log $(HANDOFF)/fast/check/cases/lef_chip_layer.log \
+	$(HANDOFF)/fast/check/cases/lef_keepout.log $(HANDOFF)/fast/check/cases/liberty_setup_scaled.log
+
+# EXTRA DRC RULES
+EXTRA_DRC_CONFIG_fast = signoff/$(DESIGN_TOP)_fast.toml
+.PHONY: extra-drc-fast
+extra-drc-fast: $(FAST_LAYOUT).gds
+	@mkdir -p $(EXTRA_DRC)
+	sed 's/^extra_rules = false/extra_rules = true/' $(EXTRA_DRC_CONFIG_fast) > $(EXTRA_DRC)/fast.toml
+	grep -q '^extra_rules = true' $(EXTRA_DRC)/fast.toml
+	signoff run $(EXTRA_DRC)/fast.toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC)/fast \
+	> $(EXTRA_DRC)/fast.log 2>&1; status=$$?; tail -5 $(EXTRA_DRC)/fast.log; exit $$status

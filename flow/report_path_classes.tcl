@@ -12,8 +12,9 @@ flow_hook report
 # (2 ns unless set),
 # sorted into the classes that the speed grade's time budget names, and counted
 # by unit. A stage with a clock tree is timed with propagated clocks, an earlier
-# one with ideal clocks. Parasitics are the placement estimate, or the global
-# route's where the stage has one.
+# one with ideal clocks. Parasitics are the placement estimate, the global
+# route's where the stage has one, or the extraction of the routed layout
+# (PATH_CLASS_SPEF).
 set window [expr {[info exists ::env(PATH_CLASS_WINDOW)] ? $::env(PATH_CLASS_WINDOW) : 2.0}]
 set report [file join $::env(STAGE_DIR) [expr {[info exists ::env(PATH_CLASS_REPORT)] ? $::env(PATH_CLASS_REPORT) : "path_classes.rpt"}]]
 
@@ -21,7 +22,10 @@ set stage_name [file rootname [file tail $::env(STAGE_INPUT)]]
 if {$has_tree} {
     set_propagated_clock [all_clocks]
 }
-if {[info exists ::env(PATH_CLASS_GLOBAL_ROUTE)] && $::env(PATH_CLASS_GLOBAL_ROUTE)} {
+if {[info exists ::env(PATH_CLASS_SPEF)]} {
+    read_spef $::env(PATH_CLASS_SPEF)
+    set parasitics "extracted"
+} elseif {[info exists ::env(PATH_CLASS_GLOBAL_ROUTE)] && $::env(PATH_CLASS_GLOBAL_ROUTE)} {
     estimate_parasitics -global_routing
     set parasitics "global route"
 } else {
@@ -161,6 +165,17 @@ foreach {class label} $classes {
 }
 close $out
 
+proc pin_or_port {name} {
+    set found [get_pins -quiet $name]
+    if {[llength $found] == 0} {
+        set found [get_ports -quiet $name]
+    }
+    if {[llength $found] == 0} {
+        error "path classes: no pin or port $name"
+    }
+    return $found
+}
+
 # The worst path of each class in full.
 foreach {class label} $classes {
     foreach row $rows {
@@ -169,8 +184,8 @@ foreach {class label} $classes {
             set out [open $report a]
             puts $out "\n$label"
             close $out
-            report_checks -path_delay max -from [get_pins -quiet $start] -to $end -fields {slew capacitance fanout} \
-                -format full_clock_expanded >> $report
+            report_checks -path_delay max -from [pin_or_port $start] -to [pin_or_port $end] \
+                -fields {slew capacitance fanout} -format full_clock_expanded >> $report
             break
         }
     }

@@ -1,6 +1,7 @@
 CHECKS = build/checks
 SCAN_DEF = $(BUILD)/final/final.def
 SCAN_CHECKS = $(CHECKS)/scan
+SCAN_STITCH = $(BUILD)/stitch
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS = $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -8,7 +9,7 @@ KIT_MODELS = $(CELL_MODELS) $(SRAM_MODELS)
 
 .PHONY: xcheck xcheck-fails xcheck-read-data-gate-fails level-fit-fails scan-shift scan-shift-fails
 
-xcheck: $(CHECKS)/xcheck/xcheck.log
+xcheck: $(XCHECK_DIR)/xcheck.log
 xcheck-fails: $(CHECKS)/xcheck_fails/xcheck.log
 xcheck-read-data-gate-fails: $(CHECKS)/xcheck_read_data_gate/xcheck.log
 level-fit-fails: $(CHECKS)/level_fit_fails/level_out.log
@@ -16,11 +17,14 @@ scan-shift: $(SCAN_CHECKS)/scan_shift.log
 scan-shift-fails: $(CHECKS)/scan_fails/scan_shift.log
 
 # RESET X CHECK
+# On release 1.1's RTL unless another is given (XCHECK_RTL, into XCHECK_DIR).
 XCHECK_BENCH = tests/xcheck/cappadocia_rdo_xcheck_tb.sv
+XCHECK_RTL = $(RTL_FILES)
+XCHECK_DIR = $(CHECKS)/xcheck
 
-$(CHECKS)/xcheck/xcheck.log: $(RTL_FILES) $(XCHECK_BENCH)
+$(XCHECK_DIR)/xcheck.log: $(XCHECK_RTL) $(XCHECK_BENCH)
 	@mkdir -p $(@D)
-	$(call four_state_sim,cappadocia_rdo_xcheck_tb,$(RTL_FILES) $(XCHECK_BENCH),$(KIT_MODELS)) > $@.new 2>&1; \
+	$(call four_state_sim,cappadocia_rdo_xcheck_tb,$(XCHECK_RTL) $(XCHECK_BENCH),$(KIT_MODELS)) > $@.new 2>&1; \
 	status=$$?; grep -E '^(xcheck|XCHECK|ERROR)' $@.new; mv $@.new $@.out; \
 	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $@.out && mv $@.out $@
 
@@ -66,7 +70,7 @@ $(CHECKS)/level_fit_fails/level_out.log: $(RTL_FILES) $(LEVEL_FIT_CASE)
 # SCAN SHIFT
 # The netlist is written from a routed layout's DEF (SCAN_DEF, the commercial one
 # unless given), and the chain lengths come from the stitching stage's report of
-# its chains.
+# its chains (in SCAN_STITCH).
 SCAN_BENCH = tests/scan/cappadocia_rdo_scan_tb.sv
 SCAN_NETLIST = $(SCAN_CHECKS)/netlist.v
 SCAN_CHAINS = $(SCAN_CHECKS)/chains.txt
@@ -76,9 +80,9 @@ $(SCAN_NETLIST): $(SCAN_DEF) tests/scan/write_netlist.tcl
 	NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$@ $(OPENROAD) tests/scan/write_netlist.tcl \
 	> $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
-$(SCAN_CHAINS): $(BUILD)/stitch/stitch.odb $(SCAN_NETLIST) tests/scan/chains.tcl
+$(SCAN_CHAINS): $(SCAN_STITCH)/stitch.odb $(SCAN_NETLIST) tests/scan/chains.tcl
 	@mkdir -p $(@D)
-	tclsh tests/scan/chains.tcl $(BUILD)/stitch/stitch.log $(SCAN_NETLIST) $@
+	tclsh tests/scan/chains.tcl $(SCAN_STITCH)/stitch.log $(SCAN_NETLIST) $@
 
 $(SCAN_CHECKS)/scan_shift.log: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH)
 	$(call four_state_sim,cappadocia_rdo_scan_tb,$(SCAN_BENCH) $(SCAN_NETLIST),$(KIT_MODELS),+chains=$(SCAN_CHAINS)) \
