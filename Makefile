@@ -3,7 +3,7 @@ BUILD = build/flow
 ECO_BUILD = build/eco
 METAL_BUILD = build/metal
 FAST_BUILD = build/fast
-FAST_LAYOUT = $(FAST_BUILD)/final/final
+FAST_LAYOUT = $(FAST_BUILD)/eco/eco
 FLOW_THREADS = 4
 ROUTE_THREADS = 8
 

@@ -10,7 +10,8 @@ FAST_SDC_FUNC = constraints/$(DESIGN_TOP)_fast_func.sdc
 FAST_SDC_SHIFT = constraints/$(DESIGN_TOP)_fast_shift.sdc
 FAST_SETTINGS = flow/fast_settings.tcl
 FAST_REFERENCE_DEF = $(METAL_BUILD)/metal.def
-FAST_SPEF = $(foreach corner,$(CORNERS),$(FAST_BUILD)/spef/$(corner).spef)
+FAST_ROUTED_SPEF = $(foreach corner,$(CORNERS),$(FAST_BUILD)/final/spef/$(corner).spef)
+FAST_SPEF = $(foreach corner,$(CORNERS),$(FAST_BUILD)/eco/spef/$(corner).spef)
 FAST_ENV = SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SDC_SHIFT) FLOW_GRADE_SETTINGS=$(FAST_SETTINGS)
 FAST_COMMON = flow/load.tcl flow/settings.tcl $(FAST_SETTINGS) $(FAST_SDC_FUNC) $(PNR_TOOL_FILES) $(SLOW_LIB) \
 	$(SLOW_MACRO_LIBS) $(FAST_LIB) $(FAST_MACRO_LIBS)
@@ -90,24 +91,76 @@ $(eval $(call fast_path_classes,cts,1,0))
 $(eval $(call fast_path_classes,groute,1,1))
 
 # The routed layout, after hold repair, with its extraction at the slow corner.
-$(FAST_BUILD)/final/path_classes.rpt: $(FAST_LAYOUT).odb $(FAST_SPEF) flow/report_path_classes.tcl
-	$(FAST_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(FAST_LAYOUT).odb PATH_CLASS_PROPAGATED=1 \
-	PATH_CLASS_SPEF=$(FAST_BUILD)/spef/slow.spef $(PNR) flow/report_path_classes.tcl \
+$(FAST_BUILD)/final/path_classes.rpt: $(FAST_BUILD)/final/final.odb $(FAST_ROUTED_SPEF) flow/report_path_classes.tcl
+	$(FAST_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(FAST_BUILD)/final/final.odb PATH_CLASS_PROPAGATED=1 \
+	PATH_CLASS_SPEF=$(FAST_BUILD)/final/spef/slow.spef $(PNR) flow/report_path_classes.tcl \
 	> $(@D)/path_classes.log 2>&1 || { tail -30 $(@D)/path_classes.log; exit 1; }
 	@sed -n '1,14p' $@
 
-# THE SPEED GRADE'S LAYOUT
-# FAST_LAYOUT (in the Makefile) is the routed, filled layout that sign-off, the
-# checks and the views read.
-SIGNOFF_FAST_OUT = build/signoff/fast
-
 # PARASITICS
+# Of the routed layout, for the ECO, and of the ECO's result.
+$(FAST_BUILD)/final/spef/inputs.sha: $(FAST_BUILD)/final/final.odb FORCE
+	$(call stamp,$(FAST_BUILD)/final/final.def scripts/extract_parasitics.tcl)
 
-$(FAST_BUILD)/spef/inputs.sha: $(FAST_LAYOUT).odb FORCE
+$(FAST_ROUTED_SPEF) &: $(FAST_BUILD)/final/spef/inputs.sha
+	$(call extract,$(FAST_BUILD)/final/final.def,$(FAST_BUILD)/final/spef)
+
+$(FAST_BUILD)/eco/spef/inputs.sha: $(FAST_LAYOUT).odb FORCE
 	$(call stamp,$(FAST_LAYOUT).def scripts/extract_parasitics.tcl)
 
-$(FAST_SPEF) &: $(FAST_BUILD)/spef/inputs.sha
-	$(call extract,$(FAST_LAYOUT).def,$(FAST_BUILD)/spef)
+$(FAST_SPEF) &: $(FAST_BUILD)/eco/spef/inputs.sha
+	$(call extract,$(FAST_LAYOUT).def,$(FAST_BUILD)/eco/spef)
+
+# ECO
+# The last violations of the routed layout are repaired by the ECO stage of the
+# industrial revision (eco/eco.tcl) on the grade's own constraints: at most 2% of
+# the instances added or resized, no setup lost at the slow corner, and only the
+# touched nets routed again. Its figures before and after come from sessions of
+# one mode and corner each. FAST_LAYOUT (in the Makefile) is its result, the
+# layout that sign-off, the checks and the views read.
+FAST_ECO_BUILD = $(FAST_BUILD)/eco
+FAST_ECO_BASE = $(FAST_BUILD)/final/final
+FAST_ECO_BASE_SPEF = $(FAST_BUILD)/final/spef
+FAST_ECO_BEFORE = $(foreach scene,$(SCENES),$(FAST_ECO_BUILD)/before/$(scene).txt)
+FAST_ECO_AFTER = $(foreach scene,$(SCENES),$(FAST_ECO_BUILD)/after/$(scene).txt)
+FAST_ECO_ENV = SDC_ECO_FUNC=$(FAST_SDC_FUNC) SDC_ECO_SHIFT=$(FAST_SDC_SHIFT)
+SIGNOFF_FAST_OUT = build/signoff/fast
+
+.PHONY: fast-eco
+fast-eco: $(FAST_LAYOUT).odb $(FAST_LAYOUT).gds
+
+$(FAST_ECO_BUILD)/before/inputs.sha: $(FAST_BUILD)/final/final.odb $(FAST_ROUTED_SPEF) FORCE
+	$(call stamp,$(FAST_BUILD)/final/final.odb $(FAST_ROUTED_SPEF) $(FAST_SDC_FUNC) $(FAST_SDC_SHIFT) \
+	$(FIGURES_SCRIPTS) $(ALL_LIBS) $(PNR_TOOL_FILES))
+
+$(FAST_ECO_BUILD)/before/%.txt: $(FAST_ECO_BUILD)/before/inputs.sha
+	$(FAST_ECO_ENV) FIGURES_MODE=$(word 1,$(subst _, ,$*)) FIGURES_CORNER=$(word 2,$(subst _, ,$*)) \
+	FIGURES_DB=$(FAST_BUILD)/final/final.odb FIGURES_SPEF_DIR=$(FAST_BUILD)/final/spef FIGURES_OUT=$@ \
+	FLOW_THREADS=$(FIGURES_THREADS) $(PNR) eco/figures.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+$(FAST_ECO_BUILD)/inputs.sha: $(FAST_BUILD)/final/final.odb $(FAST_ROUTED_SPEF) $(FAST_ECO_BEFORE) FORCE
+	$(call stamp,$(FAST_BUILD)/final/final.odb $(FAST_ROUTED_SPEF) $(FAST_ECO_BEFORE) $(FAST_SDC_FUNC) \
+	$(FAST_SDC_SHIFT) $(ECO_SCRIPTS) $(ALL_LIBS) $(PNR_TOOL_FILES),$(ROUTE_THREADS) $(FLOW_THREADS))
+
+$(FAST_LAYOUT).odb $(FAST_LAYOUT).def $(FAST_ECO_BUILD)/changes.txt $(FAST_ECO_AFTER) &: $(FAST_ECO_BUILD)/inputs.sha
+	$(FAST_ECO_ENV) $(call eco_stage,$(FAST_ECO_BUILD),$(FAST_SDC_FUNC),$(FAST_ECO_BASE),$(FAST_ECO_BASE_SPEF),$(FAST_ECO_BUILD)/before) \
+	> $(FAST_ECO_BUILD)/eco.log 2>&1 || { tail -20 $(FAST_ECO_BUILD)/eco.log; exit 1; }
+	@grep -E '^eco: [0-9]+ cells added' $(FAST_ECO_BUILD)/eco.log
+
+$(FAST_ECO_BUILD)/gds.sha: $(FAST_LAYOUT).odb FORCE
+	$(call stamp,$(FAST_LAYOUT).def flow/merge_gds.py)
+
+$(FAST_LAYOUT).gds: $(FAST_ECO_BUILD)/gds.sha
+	CELL_GDS="$(CELL_GDS)" MACRO_GDS="$(MACRO_GDS)" $(PYTHON_EXE) flow/merge_gds.py $(FAST_LAYOUT).def $@ \
+	> $(FAST_ECO_BUILD)/merge_gds.log 2>&1 || { tail -20 $(FAST_ECO_BUILD)/merge_gds.log; exit 1; }
+	@tail -1 $(FAST_ECO_BUILD)/merge_gds.log
+
+# The ECO's record of cells and figures before and after, as for the industrial
+# revision.
+$(FAST_ECO_BUILD)/eco_record.rst: $(FAST_ECO_BEFORE) $(FAST_ECO_AFTER) $(FAST_ECO_BUILD)/changes.txt eco/record.tcl \
+	eco/timing.tcl
+	tclsh eco/record.tcl $(FAST_ECO_BUILD)/before $(FAST_ECO_BUILD)/after $(FAST_ECO_BUILD)/changes.txt $@.new
+	mv $@.new $@
 
 # OWN CHECKS
 # The checks of release 1.2's layouts, run on the speed grade's: hold cells,

@@ -95,8 +95,8 @@ reason = "no writable register field is wider than 16 bits, and a write to a cou
 # The RTL is release 1.2's (the patched copy), synthesized at 6.25 ns.
 [files]
 synth = "build/fast/synth/synth.v"
-def = "build/fast/final/final.def"
-gds = "build/fast/final/final.gds"
+def = "build/fast/eco/eco.def"
+gds = "build/fast/eco/eco.gds"
 
 # COVERAGE
 [[coverage.exclude]]
