@@ -724,3 +724,163 @@ DR-42 is closed by the change.
      - The hand-off views are written again, the LEF and pins unchanged, and
        both revisions are signed off again.
      - ``make handoff handoff-check``; the release run.
+
+Review of the 160 MHz speed grade
+---------------------------------
+
+The section *Speed grade 160 MHz* of the specification was written with the
+trial of run 027 and reviewed by a reviewer who had only the requirements and
+that section. The reviewer worked through each SRAM path for setup at the slow
+corner and hold at both, the multiply stages, the transpose wiring, the ports
+on fixed pins, the divided clock at the boundary, scan shift on the new tree,
+the reset synchronizers, the capture test, and power and IR drop, with the
+kit's Liberty figures and without running a tool. DR-63 to DR-78 are the
+findings. They changed the section, the path class report and the LEF
+comparison, and are covered by run 028 and its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-63
+     - The hold budget of the SRAM inputs added the clock lead to the
+       macro's hold. The launching register sees the edge the lead after
+       the macro, so the lead comes off: at fast, 0.46 - 0.2 + 0.04 = 0.30 ns
+       for data, not 0.70 ns. The text also made the lead a trade between
+       read setup and write hold, where it is one between read setup and
+       enable setup.
+     - high
+     - The budget row and the paragraph on the lead are corrected: the lead
+       is bounded by read setup below and enable setup above.
+     - The text; sign-off's setup and hold at the macro pins at every
+       corner.
+   * - DR-64
+     - Hold at the SRAM inputs was budgeted at the fast corner only. The
+       macro's slow-corner hold is 2.2 to 2.8 times the fast one (up to
+       1.20 ns for data, 1.38 ns for the address), the enables were left
+       out, and the write class's figure was taken before the hold cells
+       that these need.
+     - high
+     - The row gives the hold of data, mask, address and enables at both
+       corners, says that the slow corner sizes the delay cells, and the
+       write class is reported on the routed layout after hold repair.
+     - ``make fast-path-classes`` on the routed layout (run 028: write
+       +0.862 ns); sign-off's hold at slow and fast.
+   * - DR-65
+     - The only evidence of closure was a trial at global routing with
+       +0.177 ns on other logic and +0.217 ns on the multiply, below 5% of
+       such a path, with its derate, parasitics and correlation to sign-off
+       unstated, and no fallback that keeps the RTL.
+     - high
+     - The text states the trial's corner, derate and parasitics, gives
+       sign-off of the trial's own layout (+0.148 ns against +0.177 ns at
+       global routing), and lists the layout means before the RTL. Run 028
+       used two of them, with the routed layout signed off.
+     - Runs 027 and 028; the sign-off of ``cappadocia_rdo_fast``.
+   * - DR-66
+     - The multiply's first stage starts at the quantizer's level register,
+       and a dequantizer placed away from it loses about 0.4 ns a mm of
+       wire. The +0.217 ns held only for the trial's placement.
+     - medium
+     - The class and the unit table are reported after every placement and
+       on the routed layout, so a far placement shows.
+     - ``make fast-path-classes`` (run 028: +0.291 ns routed).
+   * - DR-67
+     - The read path rests on the lead, which was not defined under derate
+       or clock slew, and had no pass window. The clock-to-output grows with
+       the clock pin's transition.
+     - medium
+     - The text defines the reported lead, says that it is a figure and that
+       sign-off's setup and hold with derate are the criteria, and that the
+       tree drives each SRAM clock pin from a buffer next to it.
+     - ``make fast-sram-lead``; sign-off's slack and transition checks.
+   * - DR-68
+     - Placement showed -0.100 ns on 12 endpoints, and the text did not say
+       what closes them, nor what the continuous integration judges there.
+     - medium
+     - The text names the repair stage before the tree and the tree's lead,
+       and that the flow checks judge constraints and floorplan, not setup.
+     - ``make fast-path-classes`` after the tree (run 028: no failing
+       endpoint).
+   * - DR-69
+     - The crossing budget between ``clk`` and ``axil_clk`` left out the two
+       trees' latencies and the 0.24 ns of hold uncertainty between the
+       clocks.
+     - medium
+     - The row names both, and its figures come from propagated clocks.
+     - The AXI4-Lite class of ``make fast-path-classes``; sign-off's hold
+       at every corner.
+   * - DR-70
+     - The reset bound of 6.25 ns covers a few tens of microns, and the
+       distribution behind the synchronizer, recovery and removal, and the
+       minimum reset length at 160 MHz were not given.
+     - medium
+     - Behind the synchronizers every register takes its reset synchronously,
+       so the distribution is timed as data; the minimum lengths stay 4
+       cycles, 25 ns and 50 ns.
+     - The text; sign-off's ``crossings`` and slack; the bench's reset runs
+       on the RTL.
+   * - DR-71
+     - The capture test's 528 faults and any exception proof belong to
+       release 1.2's netlist.
+     - medium
+     - The test takes the gates from the grade's own routed netlist, where
+       synthesis keeps all 264, and no exception is listed.
+     - ``make fast-capture-test``.
+   * - DR-72
+     - New chains on the new placement change the tester's patterns, and
+       shift hold on the new tree had no figure.
+     - low
+     - The text says that the chains and patterns are the grade's own, and
+       the integration notes say so; shift hold is sign-off's at every
+       corner.
+     - ``make fast-scan-shift``; sign-off's shift mode.
+   * - DR-73
+     - Utilization, cell area and hold-cell share were checked but not
+       given for the fixed outline.
+     - medium
+     - The text gives run 028's routed figures: 53.03% and 0.44% of the cell
+       area in hold cells.
+     - ``make fast-layout-checks``.
+   * - DR-74
+     - Power was scaled from release 1.2, with no activity at 6.25 ns, and
+       the chip needs its currents.
+     - low
+     - Sign-off's power check on the workload at 6.25 ns gives the figure,
+       and its IR check the drop; the README quotes both.
+     - The sign-off of ``cappadocia_rdo_fast``.
+   * - DR-75
+     - "Drops into the same place" was checked on pins only, while the chip
+       also sees the clock latency, the tighter neighbour budgets, the new
+       chains and the obstructions.
+     - medium
+     - The LEF comparison also takes the supply pins and the obstructions,
+       and the integration notes list what else changes.
+     - ``make fast-lef`` and ``make fast-lef-fails``; the integration
+       notes.
+   * - DR-76
+     - The constraints' change was given as "only these values", and the
+       budget of the AXI chain's scan pins was ambiguous.
+     - low
+     - The text lists what changes and what stays, and gives the AXI chain's
+       scan pins 2.5 ns on ``axil_clk``.
+     - Sign-off's ``sdc`` and ``constrained`` checks.
+   * - DR-77
+     - Port and clock gate budgets were written without the clock latency
+       inside the block.
+     - low
+     - The text says the budgets are at the pins and the figures include
+       the propagated latency.
+     - ``make fast-path-classes``.
+   * - DR-78
+     - The SRAM's cycle time at 6.25 ns rests on a model with no minimum
+       period; the read access takes up to 89% of the cycle at slow.
+     - medium
+     - Recorded as an assumption of the speed grade in the specification
+       and the integration notes.
+     - Not covered by a check: the kit gives no figure to check against.

@@ -798,11 +798,14 @@ die area                  at most 3,764,000 um2    at most 3,764,000 um2
 ========================  =======================  =======================
 
 Each port budget keeps the share of its own period that the 143 MHz grade
-gives it, and the scan pins keep the west budget of their domain in the
-functional mode, as in release 1.2. The constraints are
-``constraints/cappadocia_rdo_fast_func.sdc`` and
-``constraints/cappadocia_rdo_fast_shift.sdc``, which differ from release
-1.2's only in these values.
+gives it. The scan pins keep the west budget in the functional mode, as in
+release 1.2, also those of the AXI chain on ``axil_clk`` (2.5 ns). The
+constraints are ``constraints/cappadocia_rdo_fast_func.sdc`` and
+``constraints/cappadocia_rdo_fast_shift.sdc``. Against release 1.2's they
+change the two periods, the AXI clock's waveform (0 to 6.25 ns), the port
+budgets and the reset bound, and nothing else: the uncertainties (0.21 and
+0.04 ns, and 0.41 and 0.24 ns between the two clocks), derates, loads,
+drivers and the shift constraints' budgets stay.
 
 What stays as in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -831,62 +834,127 @@ Time budget at 6.25 ns
 
 Each class of path named as a risk, at the slow corner with the 5% late
 derate on cells and wires, 0.21 ns of setup uncertainty, and the scan flop's
-setup of about 0.32 ns (``sg13g2_sdfrbpq_1``). A setup path inside the core
-clock has 6.25 - 0.21 = 6.04 ns less its capture register's setup. The
-figures of the last column come from the trial of run 027 (release 1.2's RTL
-synthesized with these constraints and placed in release 1.2's floorplan,
-with no other change), after global routing.
+setup of about 0.32 ns (``sg13g2_sdfrbpq_1``, more with a slow data edge). A
+setup path inside the core clock has 6.25 - 0.21 = 6.04 ns less its capture
+register's setup. The budgets are written at the pins of the block's clocks;
+the clock latency inside, the SRAM clock lead included, is in every figure,
+since those come from propagated clocks. The figures are worst setup slack by
+class:
 
-==========================  ===============================================  ===========
-path class                  budget                                           trial
-==========================  ===============================================  ===========
-SRAM read into its capture  clock-to-output 5.25 to 5.40 ns, 5.51 to 5.67    +0.438 ns
+* run 027, the trial: release 1.2's RTL synthesized with these constraints and
+  placed in release 1.2's floorplan with no other change, after global
+  routing, with the constraints' derate and the global route's parasitics.
+  Sign-off read the same layout at +0.148 ns against +0.177 ns there.
+* run 028, the layout of the speed grade (*Closing the speed grade* below),
+  routed, after hold repair, on its own extraction.
+
+==========================  ===============================================  ===========  ===========
+path class                  budget                                           run 027      run 028
+==========================  ===============================================  ===========  ===========
+SRAM read into its capture  clock-to-output 5.25 to 5.40 ns, 5.51 to 5.67    +0.438 ns    +0.447 ns
 register                    with derate; 6.04 - 0.32 - 5.67 leaves 0.05 ns
-                            at the slowest pin before the wire, so the read
-                            path needs the SRAM clock lead (aim 0.45 ns at
-                            slow) and a capture register next to each pin
-SRAM write data, mask and   the lead comes off the budget: with 0.45 ns of   +1.024 ns
-address                     lead and up to 0.97 ns of enable setup, 4.6 ns
-                            remain for the launching register and its logic
-SRAM inputs, hold at fast   hold up to 0.46 ns (data, mask) and 0.64 ns      (sign-off)
-                            (address) at the fast corner, plus the lead
-                            there (about 0.2 ns) and 0.04 ns of
-                            uncertainty, must be covered by the data path:
-                            delay cells on the driven pins
-two-stage 16-bit multiply   each stage a full period, 6.04 ns less setup     +0.217 ns
-                            and the wire from the level register in the
-                            quantizer to the dequantizer's first stage
-transpose wiring            a row's results are written into 64 entries      +0.746 ns
-                            and read along the other direction, so each
-                            result register reaches entries across the
-                            array: one period less setup
-ports, west and east        2.5 ns (west) and 3.125 ns (east) outside, so    +1.396 ns
-                            3.54 and 2.92 ns inside, less setup; every
+                            at the slowest pin before the wire, and nothing
+                            with a slower data edge, so the read path needs
+                            the SRAM clock lead (aim 0.45 ns at slow) and a
+                            capture register next to each pin
+SRAM write data, mask,      the lead comes off the budget: with 0.45 ns of   +1.024 ns    +0.862 ns
+address and enables         lead and up to 0.97 ns of enable setup, about
+                            4.5 ns remain for the launching register and
+                            its logic, less the hold cells in front of the
+                            pins
+SRAM inputs, hold           the macro's hold is up to 1.20 ns (data, mask),  +0.046 ns    +0.071 ns
+                            1.38 ns (address) and 0.94 ns (enables) at       (all ends,   (all ends,
+                            slow, and 0.46, 0.64 and 0.49 ns at fast; the    sign-off)    sign-off)
+                            launching register sees the edge the lead after
+                            the macro, so its path needs the hold less the
+                            lead plus 0.04 ns: about 0.65 ns at slow for
+                            data with a derated lead of 0.37 ns, 0.3 ns at
+                            fast. The slow corner sizes the delay cells
+two-stage 16-bit multiply   each stage a full period, 6.04 ns less setup,    +0.217 ns    +0.291 ns
+                            the first one with the wire from the level
+                            register in the quantizer to the dequantizer
+transpose wiring            a row's results are written into 64 entries and  +0.746 ns    +0.769 ns
+                            read along the other direction, so each result
+                            register reaches entries across the array: one
+                            period less setup
+ports, west and east        2.5 ns (west) and 3.125 ns (east) outside, so    +1.396 ns    +0.883 ns
+                            3.54 and 2.92 ns inside less the clock's
+                            latency, clock-to-output and setup; every
                             stream port meets a register next to its pin,
-                            and the pins may not move
-AXI4-Lite ports at 80 MHz   5.625 ns outside of 12.5, so 6.67 ns inside      +0.635 ns
-and crossings               less setup; a crossing between the clocks has
-                            one core period, 6.25 ns, with 0.41 ns of
-                            uncertainty (0.2 ns between the pins)
-clock gate enables          setup at the gate's latch, which closes at the   +0.692 ns
-                            rising edge: one period less the gate's setup
-resets                      6.25 ns from the pin to the first stage of its   (sign-off)
-                            synchronizer, with no clock latency
-other logic                 one period less setup                            +0.177 ns
-==========================  ===============================================  ===========
+                            and the pins may not move. The scan pins of the
+                            AXI chain keep 2.5 ns on ``axil_clk``
+AXI4-Lite ports at 80 MHz   5.625 ns outside of 12.5, so 6.67 ns inside      +0.635 ns    +0.669 ns
+and crossings               less latency and setup; a crossing between the
+                            clocks has one core period, 6.25 ns, with 0.41
+                            ns of setup and 0.24 ns of hold uncertainty
+                            (0.2 ns between the pins), and the two trees'
+                            latencies
+clock gate enables          setup at the gate's latch, which closes at the   +0.692 ns    +0.943 ns
+                            rising edge of the gate's own clock: one period
+                            less the gate's setup and its early clock
+resets                      6.25 ns from the pin to the first stage of its   (sign-off)   (sign-off)
+                            synchronizer, with no clock latency; behind the
+                            synchronizer every reset is synchronous and
+                            timed as data (*other logic*)
+other logic                 one period less setup                            +0.177 ns    +0.228 ns
+==========================  ===============================================  ===========  ===========
 
 ``make fast-path-classes`` writes these classes and the same table by unit,
-after placement, the clock tree and global routing. With ideal clocks at
-placement the SRAM read paths have no lead yet and showed +0.026 ns, and the
-inverse transform's and the background-difference forward transform's select
-registers showed -0.100 ns on 12 endpoints (run 027).
+after placement, the clock tree, global routing and on the routed layout.
+With ideal clocks at placement the SRAM read paths have no lead yet and showed
++0.026 ns, and the select registers of the inverse transform and the
+background-difference forward transform, which fan out to wide multiplexers,
+showed -0.100 ns on 12 endpoints (run 027). The repair stage before the tree
+buffers those nets, and the tree gives the read paths their lead; the flow
+checks of the continuous integration judge constraints and floorplan there,
+not setup.
 
 The SRAM clock lead is a design setting of the clock tree, as in release
-1.2 (*Memories*), and its measured value is reported by ``make
-fast-sram-lead``. A larger lead gives the read path more time and takes it
-from the write inputs' setup and from their hold at the fast corner, where
-each driven data, mask and address pin then needs its delay cells; the hold
-cells must stay under 8% of the cell area.
+1.2 (*Memories*). ``make fast-sram-lead`` reports it at every macro clock pin
+and corner, with sign-off's parasitics, as the mean clock arrival at the
+registers that exchange data with the macro less the arrival at its pin; that
+figure has neither derate nor the common part of the tree taken out, and is
+not itself a pass criterion. A larger lead gives the read path more time and
+takes it from the write inputs' setup, the enables' above all; it eases their
+hold, since the launching registers see the edge later than the macro. The
+lead is thus bounded by read setup below and by enable setup above, and
+sign-off judges both, with derate, at every corner. The tree drives each SRAM
+clock pin from a buffer next to it, so the pin's transition stays far under
+the macro's own limit (0.05 ns at slow on the worst read path of run 027),
+where the clock-to-output has its table value.
+
+Were a class to miss, the layout has these means before the RTL: placement
+density caps and regions, setup repair with a margin, the SRAM clock lead,
+other macro places, and sizing. Run 028 used the first two.
+
+The macro's Liberty gives a minimum pulse width of 0.4 ns and no minimum
+cycle time, and the kit names none. At 6.25 ns the read access takes up to 89%
+of the cycle at the slow corner. Running the SRAMs at 160 MHz rests on the
+macro's timing model as given; this is an assumption of the speed grade, and
+the integration notes state it.
+
+Closing the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial (run 027) met timing at sign-off, with +0.148 ns of setup at slow
+and +0.046 ns of hold at fast, and showed two causes for the next run:
+
+* the select registers named above, and the dequantizer's first multiply
+  stage, had the least slack after the tree: setup repair after the tree and
+  on global routes keeps 0.15 ns in hand for the speed grade (none for the
+  143 MHz grade);
+* the background-difference forward transform spread into the opening
+  between the two south macro pairs, and seven gcell edges at the opening's
+  mouth, level with the inner macros' top edge, went over their adjusted
+  capacity: the placement density in the opening, up to 40 um above the inner
+  macros, is capped at 40%.
+
+With both (run 028) global routing had no edge over capacity and read +0.301
+ns, and the routed layout's last violations, three pins of one scan enable net
+over 1.2 ns (1.296 ns, with an antenna diode on it), went to the ECO stage of
+the industrial revision, run on the grade's own constraints: 2 cells added and
+2 resized, 7 nets routed again, worst transition 1.041 ns, and sign-off's
+setup +0.228 ns and hold +0.071 ns.
 
 Scan, test and power
 ~~~~~~~~~~~~~~~~~~~~
@@ -894,16 +962,28 @@ Scan, test and power
 * Scan shift stays at 40 ns with 15 ns for the scan pins. The chains are
   stitched again by location on the new placement, with the rules of release
   1.2: eight chains, the AXI-domain registers in their own chain, and no chain
-  ending on a synchronizer's first stage. The new clock tree is timed for
-  shift setup and hold at every corner by sign-off.
-* The reset synchronizers keep their two plain flip-flops each and their
-  scan bypass, and the reset crossings are checked as in release 1.2.
-* The capture test runs on the speed grade's routed netlist: every one of the
-  528 stuck-at faults on the clock gates' functional enables must be observed,
-  unless an exception's proof holds.
+  ending on a synchronizer's first stage. Their order and their lengths are
+  new, so the tester's patterns are the speed grade's own, and the stitching
+  stage's report lists the chains. The new clock tree is timed for shift setup
+  and hold at every corner by sign-off, and the scan shift simulation, without
+  delays, checks the chains' connection.
+* The reset synchronizers keep their two plain flip-flops each and their scan
+  bypass, and the reset crossings are checked as in release 1.2. Behind them
+  every register takes its reset synchronously. ``rst_n`` and ``axil_rst_n``
+  must stay low for 4 cycles of their clocks as before, 25 ns and 50 ns at
+  160 MHz.
+* The capture test runs on the speed grade's routed netlist. It takes the
+  clock gates from that netlist, where synthesis keeps all 264, so the fault
+  list is 528 stuck-at faults on their functional enables; every one must be
+  observed, and no exception is listed.
 * Dynamic power grows with the clock: about 160/143 of release 1.2's 80.0 mW
-  of workload power at the typical corner, some 90 mW. Static IR drop grows
-  with it from 0.10% and must stay under 3% per rail.
+  of workload power at the typical corner, some 90 mW. Sign-off's power check
+  gives the figure from the workload at 6.25 ns, and its static IR drop, which
+  grows from 0.10%, must stay under 3% per rail.
+* Utilization and hold cells: the grade has the outline's 3,667,792 um2 of core
+  less the keep-out for the same 770,133 um2 of SRAM. Run 028's routed layout
+  holds 1,174,942 um2 of standard cells, 53.03%, against 52.66% in release 1.2,
+  with 0.44% of the cell area in hold cells (limit 8%).
 
 Checks of the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
