@@ -141,3 +141,34 @@ change, and the LEF, the pins and the ports stay as they were. The Liberty is
 written from the functional constraints, where ``scan_en`` and ``test_mode``
 are 0 and the test enables are constant.
 
+
+Speed grade 160 MHz
+-------------------
+
+Release 1.3 adds ``cappadocia_rdo_fast``, the commercial revision at a 160 MHz
+core clock. It has release 1.2's function, module name, outline, pins,
+supply pins and obstructions: ``make fast-lef`` compares its LEF with release
+1.2's commercial one, outline and every pin's name, layer and shape, and
+passes. The grade takes the same place in the chip. What changes for the chip:
+
+* **Clocks.** ``clk`` at 6.25 ns and ``axil_clk``, divided by two from it, at
+  12.5 ns, with coinciding rising edges and the two pins within 0.2 ns of each
+  other, as before. Scan shift stays at 40 ns. The block's clock tree is new,
+  so its insertion delay differs from release 1.2's; the Liberty of the grade
+  folds it into its arcs, and the chip times the block with propagated clocks.
+* **Port budgets.** The neighbours get less time: the west streams 2.5 ns of
+  the period outside the block (2.8 ns before), the east stream 3.125 ns
+  (3.5 ns), the AXI4-Lite port 5.625 ns of 12.5 ns (6.3 ns of 14 ns), and the
+  scan pins 2.5 ns in the functional mode.
+* **Views.** The LEF is release 1.2's. The GDS, netlist, SPEF, constraints and
+  Liberty are the grade's own, in ``build/handoff/fast``, written and checked
+  by ``make handoff handoff-check`` as release 1.2's.
+* **Test.** The chains are stitched anew on the grade's placement: eight
+  chains as before, the AXI-domain registers in their own, but another order,
+  so the tester's patterns are the grade's own. The test enable is
+  ``scan_en`` alone, as in release 1.2.
+* **SRAM.** At 6.25 ns the SRAM read takes up to 89% of the cycle at the slow
+  corner. The macro's model gives no minimum cycle time, so the grade rests on
+  its timing model as given (the specification, *Speed grade 160 MHz*).
+* **Industrial temperature.** There is no industrial revision of the speed
+  grade; the industrial part stays at 143 MHz.
