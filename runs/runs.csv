@@ -26,3 +26,5 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 024_metal_eco,2026-12-26,d1d34da,metal-only ECO and sign-off of three levels (--record),0.478,0.000,0.029,1,0,1161446,"one OR pin moved from test_mode to scan_en, 2 nets rerouted, masks Metal1-5 and Via2-4; SIGNOFF PASS for cappadocia_rdo_metal, cappadocia_rdo_eco and cappadocia_rdo; capture test 528 of 528 on both 1.2 revisions, 0 on 1.1; hold column is the industrial revision (commercial +0.050)"
 025_release_12,2026-12-26,e5bb3d4,sign-off of three levels and views (clean checkout),0.478,0.000,0.029,1,0,1161446,"make signoff with --release: SIGNOFF PASS for cappadocia_rdo_metal, cappadocia_rdo_eco and cappadocia_rdo, every own check passes (4,347 s); capture test 528 of 528 on both release 1.2 revisions; views 63 of 63 on each; routed DEFs byte for byte as run 024; hold column is the industrial revision (commercial +0.050)"
 026_extra_drc_12,2026-12-26,50f8ee9,extra DRC rule sets on both release 1.2 GDS,,,,,0,,"every set of the main deck and extra sets 0 to 5 found no marker on either revision; drc passed in 7466 s (commercial) and 7346 s (industrial), three sets at a time; largest deck memory 4.9 GB (extra set 0)"
+027_fast_trial,2026-12-26,25909be,sign-off of slack and electrical (trial at 6.25 ns),0.148,0.000,0.046,7,0,1172505,"release 1.2's RTL at 6.25 ns in release 1.2's floorplan, no other change; placed -0.100 ns on 12 select-register endpoints with ideal clocks; +0.177 ns at global route; 7 gcell edges over at the south opening's mouth"
+028_fast_closure,2026-12-26,5cb4d60,ECO and sign-off of slack and electrical,0.228,0.000,0.071,0,0,1174942,"setup repair keeps 0.15 ns after the tree, density capped at 40% in the south opening: +0.301 ns and no edge over at global route; ECO repaired 3 scan enable pins over 1.2 ns (2 cells added, 2 resized)"
