@@ -953,8 +953,8 @@ With both (run 028) global routing had no edge over capacity and read +0.301
 ns, and the routed layout's last violations, three pins of one scan enable net
 over 1.2 ns (1.296 ns, with an antenna diode on it), went to the ECO stage of
 the industrial revision, run on the grade's own constraints: 2 cells added and
-2 resized, 7 nets routed again, worst transition 1.041 ns, and sign-off's
-setup +0.228 ns and hold +0.071 ns.
+2 resized, 7 nets routed again, worst transition 0.886 ns on the routed result
+at slow, and sign-off's setup +0.228 ns and hold +0.071 ns.
 
 Scan, test and power
 ~~~~~~~~~~~~~~~~~~~~

@@ -64,6 +64,11 @@ grade's own constraints on the routed database (``make fast-eco``)::
     eco: 2 cells added, 2 resized, 0.01% of 69690 instances
     eco: done in 61 s
 
+The session's own estimate after the repair (1.041 ns) is on placement
+wires; on the routed result, in the figure sessions of one mode and corner
+each, the worst transition is 0.886 ns at slow (``u_coef_ord.write_address[3]``),
+and the scan enable net's 0.333 ns at fast.
+
 ``signoff run --only slack,electrical`` on the ECO's result passed both:
 setup +0.228 ns, hold +0.071 ns. Own checks on it: hold cells 0.44% of
 1,174,942 um2, utilization 53.03%, pins on their sides, nothing in the
