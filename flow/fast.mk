@@ -237,3 +237,14 @@ extra-drc-fast: $(FAST_LAYOUT).gds
 	grep -q '^extra_rules = true' $(EXTRA_DRC)/fast.toml
 	signoff run $(EXTRA_DRC)/fast.toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC)/fast \
 	> $(EXTRA_DRC)/fast.log 2>&1; status=$$?; tail -5 $(EXTRA_DRC)/fast.log; exit $$status
+
+# PICTURE
+# The speed grade's routed layout, drawn as doc/layout.png is.
+.PHONY: fast-picture
+fast-picture: doc/layout_fast.png
+
+doc/layout_fast.png: $(FAST_LAYOUT).odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(FAST_LAYOUT).def $(FAST_ECO_BUILD)/layout.png 900 \
+	> $(FAST_ECO_BUILD)/picture.log 2>&1 || { tail -5 $(FAST_ECO_BUILD)/picture.log; exit 1; }
+	cp $(FAST_ECO_BUILD)/layout.png $@
+	@tail -1 $(FAST_ECO_BUILD)/picture.log
