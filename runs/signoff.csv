@@ -31,6 +31,22 @@ cappadocia_rdo_eco,setup_slack_ns,0.478001
 cappadocia_rdo_eco,synth_cells,57909
 cappadocia_rdo_eco,timed_endpoints,47994
 cappadocia_rdo_eco,wire_length_um,4.06394e+06
+cappadocia_rdo_fast,bench_block_cycles,64
+cappadocia_rdo_fast,bench_max_latency_cycles,62
+cappadocia_rdo_fast,bench_mb_turnaround_cycles,496
+cappadocia_rdo_fast,cell_area_um2,1.17494e+06
+cappadocia_rdo_fast,core_area_um2,3.73343e+06
+cappadocia_rdo_fast,die_area_um2,3.76316e+06
+cappadocia_rdo_fast,excepted_endpoints,2442
+cappadocia_rdo_fast,exceptions,6
+cappadocia_rdo_fast,hold_slack_ns,0.070919
+cappadocia_rdo_fast,max_delays_ns,6.25
+cappadocia_rdo_fast,period_ns,6.25
+cappadocia_rdo_fast,power_mw,89.1852
+cappadocia_rdo_fast,setup_slack_ns,0.22755
+cappadocia_rdo_fast,synth_cells,58587
+cappadocia_rdo_fast,timed_endpoints,47994
+cappadocia_rdo_fast,wire_length_um,4.12301e+06
 cappadocia_rdo_metal,bench_block_cycles,64
 cappadocia_rdo_metal,bench_max_latency_cycles,62
 cappadocia_rdo_metal,bench_mb_turnaround_cycles,496
