@@ -154,8 +154,11 @@ passes. The grade takes the same place in the chip. What changes for the chip:
 * **Clocks.** ``clk`` at 6.25 ns and ``axil_clk``, divided by two from it, at
   12.5 ns, with coinciding rising edges and the two pins within 0.2 ns of each
   other, as before. Scan shift stays at 40 ns. The block's clock tree is new,
-  so its insertion delay differs from release 1.2's; the Liberty of the grade
-  folds it into its arcs, and the chip times the block with propagated clocks.
+  so its insertion delay differs from release 1.2's: the mean arrival at the
+  registers at the slow corner is 1.766 ns for ``clk`` and 1.103 ns for
+  ``axil_clk``, against 1.694 ns and 1.167 ns in release 1.2 (sign-off of run
+  029 and run 025). The Liberty of the grade folds it into its arcs, and the
+  chip times the block with propagated clocks.
 * **Port budgets.** The neighbours get less time: the west streams 2.5 ns of
   the period outside the block (2.8 ns before), the east stream 3.125 ns
   (3.5 ns), the AXI4-Lite port 5.625 ns of 12.5 ns (6.3 ns of 14 ns), and the

@@ -251,3 +251,20 @@ with ``tests/cases/eco_sram_setup_lost.sed`` (the SRAM output group at -0.5 ns)
 and ``tests/cases/eco_slew_over.sed`` (18 pins over the limit at the typical
 corner), and the record must fail on both. ``make eco-changes-fails`` moves one
 flip-flop in a copy of the ECO's DEF, and the change check must fail on it.
+
+Speed grade ECO
+---------------
+
+The 160 MHz speed grade (``flow/fast.mk``) ends with the same script on its
+own routed layout: ``make fast-eco`` runs ``eco/eco.tcl`` with the grade's
+constraints in both modes, the extraction of ``build/fast/final`` and figure
+sessions of that layout, and writes ``build/fast/eco``, which sign-off, the
+checks and the hand-off views read. The script's bounds stand as for the
+industrial revision: at most 2% of the instances added or resized, no setup
+lost at the slow corner over all paths or on the SRAM and transpose groups,
+and only the touched nets routed again. The grade has no ``[frozen]``
+placement or clock tree to keep, so its ECO needs no except list. In run 028
+it repaired three pins of one scan enable net over 1.2 ns with 2 cells added
+and 2 resized, and 7 nets routed again (``runs/028_fast_closure.rst``).
+``make build/fast/eco/eco_record.rst`` writes its record as for the
+industrial revision; it is not committed.
