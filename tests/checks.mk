@@ -7,6 +7,12 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 SRAM_MODELS = $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_MODELS = $(CELL_MODELS) $(SRAM_MODELS)
 
+# The reset X check runs on release 1.1's RTL unless another is given
+# (XCHECK_RTL, into XCHECK_DIR).
+XCHECK_BENCH = tests/xcheck/cappadocia_rdo_xcheck_tb.sv
+XCHECK_RTL = $(RTL_FILES)
+XCHECK_DIR = $(CHECKS)/xcheck
+
 .PHONY: xcheck xcheck-fails xcheck-read-data-gate-fails level-fit-fails scan-shift scan-shift-fails
 
 xcheck: $(XCHECK_DIR)/xcheck.log
@@ -17,11 +23,6 @@ scan-shift: $(SCAN_CHECKS)/scan_shift.log
 scan-shift-fails: $(CHECKS)/scan_fails/scan_shift.log
 
 # RESET X CHECK
-# On release 1.1's RTL unless another is given (XCHECK_RTL, into XCHECK_DIR).
-XCHECK_BENCH = tests/xcheck/cappadocia_rdo_xcheck_tb.sv
-XCHECK_RTL = $(RTL_FILES)
-XCHECK_DIR = $(CHECKS)/xcheck
-
 $(XCHECK_DIR)/xcheck.log: $(XCHECK_RTL) $(XCHECK_BENCH)
 	@mkdir -p $(@D)
 	$(call four_state_sim,cappadocia_rdo_xcheck_tb,$(XCHECK_RTL) $(XCHECK_BENCH),$(KIT_MODELS)) > $@.new 2>&1; \
