@@ -214,7 +214,7 @@ fast-lef-fails: $(HANDOFF)/fast/$(DESIGN_TOP).lef $(HANDOFF)/commercial/$(DESIGN
 # The grade's views are written and checked by the rules of flow/handoff.mk and
 # flow/check_views.mk, as a third revision beside release 1.2's two.
 LAYOUT_fast = $(FAST_LAYOUT)
-SPEF_fast = $(FAST_BUILD)/spef
+SPEF_fast = $(FAST_BUILD)/eco/spef
 SDC_func_fast = $(FAST_SDC_FUNC)
 SDC_shift_fast = $(FAST_SDC_SHIFT)
 VIEW_CHECK_DEF_fast = $(FAST_LAYOUT).def
