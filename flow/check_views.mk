@@ -22,7 +22,7 @@ VIEW_CHECK_TOLERANCE_PS = 5
 handoff-check: $(foreach revision,$(REVISIONS),$(HANDOFF)/$(revision)/check/views.log)
 handoff-check-fails: $(foreach revision,$(REVISIONS),$(HANDOFF)/$(revision)/check/cases/lef_pin_west.log \
 	$(HANDOFF)/$(revision)/check/cases/lef_chip_layer.log $(HANDOFF)/$(revision)/check/cases/lef_keepout.log \
-	$(HANDOFF)/$(revision)/check/cases/liberty_setup_scaled.log)
+	$(HANDOFF)/$(revision)/check/cases/liberty_setup_longer.log)
 
 # OWN TIMING
 # One corner a session, on the routed DEF with the view's SPEF and functional
@@ -65,8 +65,9 @@ $(HANDOFF)/%/check/views.log: $(VIEW_CHECK_INPUT_FILES)
 
 # FAILING CASES
 # The check must fail on a copy of the LEF with lvl_last moved from the east
-# edge to the west, on one that obstructs TopMetal2 or the keep-out, and on a
-# copy of the slow Liberty with the first input's setup arc made 3% longer.
+# edge to the west, on one that obstructs TopMetal2 or the keep-out (the first
+# obstruction made to reach far east, whatever the outline), and on a
+# copy of the slow Liberty with the first input's setup arc made 20 ps longer.
 $(HANDOFF)/%/check/cases/lef_pin_west.log: $(VIEW_CHECK_INPUT_FILES) tests/cases/lef_pin_west.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/lef_pin_west.sed $(HANDOFF)/$*/$(DESIGN_TOP).lef > $(@D)/lef_pin_west.lef
@@ -77,18 +78,20 @@ $(HANDOFF)/%/check/cases/lef_pin_west.log: $(VIEW_CHECK_INPUT_FILES) tests/cases
 $(HANDOFF)/%/check/cases/lef_chip_layer.log: $(VIEW_CHECK_INPUT_FILES) tests/cases/lef_chip_layer.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/lef_chip_layer.sed $(HANDOFF)/$*/$(DESIGN_TOP).lef > $(@D)/lef_chip_layer.lef
+	! cmp -s $(@D)/lef_chip_layer.lef $(HANDOFF)/$*/$(DESIGN_TOP).lef
 	! $(call view_check,--lef $(@D)/lef_chip_layer.lef) > $@.new 2>&1
 	grep '^FAIL lef chip layer .*TopMetal2' $@.new && mv $@.new $@
 
 $(HANDOFF)/%/check/cases/lef_keepout.log: $(VIEW_CHECK_INPUT_FILES) tests/cases/lef_keepout.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/lef_keepout.sed $(HANDOFF)/$*/$(DESIGN_TOP).lef > $(@D)/lef_keepout.lef
+	! cmp -s $(@D)/lef_keepout.lef $(HANDOFF)/$*/$(DESIGN_TOP).lef
 	! $(call view_check,--lef $(@D)/lef_keepout.lef) > $@.new 2>&1
 	grep '^FAIL lef keep-out .*obstructed on Metal1' $@.new && mv $@.new $@
 
-$(HANDOFF)/%/check/cases/liberty_setup_scaled.log: $(VIEW_CHECK_INPUT_FILES) tests/cases/liberty_setup_scaled.py
+$(HANDOFF)/%/check/cases/liberty_setup_longer.log: $(VIEW_CHECK_INPUT_FILES) tests/cases/liberty_setup_longer.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) tests/cases/liberty_setup_scaled.py $(HANDOFF)/$*/$(DESIGN_TOP)_slow.lib \
-	$(@D)/liberty_setup_scaled.lib '$(firstword $(VIEW_CHECK_INPUTS))'
-	! $(call view_check,--liberty slow=$(@D)/liberty_setup_scaled.lib) > $@.new 2>&1
+	$(PYTHON_EXE) tests/cases/liberty_setup_longer.py $(HANDOFF)/$*/$(DESIGN_TOP)_slow.lib \
+	$(@D)/liberty_setup_longer.lib '$(firstword $(VIEW_CHECK_INPUTS))'
+	! $(call view_check,--liberty slow=$(@D)/liberty_setup_longer.lib) > $@.new 2>&1
 	grep -F 'FAIL timing slow $(firstword $(VIEW_CHECK_INPUTS)) setup rise' $@.new && mv $@.new $@

@@ -226,7 +226,7 @@ $(HANDOFF)/fast/inputs.sha: $(FAST_LAYOUT).odb $(FAST_LAYOUT).gds $(FAST_SPEF) F
 handoff: $(addprefix $(HANDOFF)/fast/,$(VIEWS))
 handoff-check: $(HANDOFF)/fast/check/views.log
 handoff-check-fails: $(HANDOFF)/fast/check/cases/lef_pin_west.log $(HANDOFF)/fast/check/cases/lef_chip_layer.log \
-	$(HANDOFF)/fast/check/cases/lef_keepout.log $(HANDOFF)/fast/check/cases/liberty_setup_scaled.log
+	$(HANDOFF)/fast/check/cases/lef_keepout.log $(HANDOFF)/fast/check/cases/liberty_setup_longer.log
 
 # EXTRA DRC RULES
 EXTRA_DRC_CONFIG_fast = signoff/$(DESIGN_TOP)_fast.toml
