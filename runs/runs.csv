@@ -30,3 +30,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 028_fast_closure,2026-12-26,5cb4d60,ECO and sign-off of slack and electrical,0.228,0.000,0.071,0,0,1174942,"setup repair keeps 0.15 ns after the tree, density capped at 40% in the south opening: +0.301 ns and no edge over at global route; ECO repaired 3 scan enable pins over 1.2 ns (2 cells added, 2 resized)"
 029_fast_record,2026-12-26,d371049,sign-off of the speed grade (--record),0.228,0.000,0.071,0,0,1174942,"SIGNOFF PASS cappadocia_rdo_fast (30 passed); own checks pass: capture 528 of 528, scan shift, LEF equal to release 1.2; power 89.2 mW at 160 MHz, IR 0.08%"
 030_release_13,2026-12-26,6217637,sign-off of four levels and views (clean checkout),0.228,0.000,0.071,0,0,1174942,"make signoff with --release: SIGNOFF PASS for cappadocia_rdo, cappadocia_rdo_metal, cappadocia_rdo_eco and cappadocia_rdo_fast, every own check passes (5,212 s); views 63 of 63 on three revisions at e38da30; release 1.2 DEFs byte for byte as run 025; figures are the speed grade's"
+031_extra_drc_13,2026-12-26,e38da30,extra DRC rule sets on the speed grade GDS,,,,,0,,"every set of the main deck and extra sets 0 to 5 found no marker on the GDS of run 030; drc passed in 7477 s, three sets at a time; extra set 4 took 7283 s"
