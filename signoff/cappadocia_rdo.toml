@@ -1,4 +1,4 @@
-include = "signoff/cappadocia_rdo.limits.toml"
+include = ["signoff/cappadocia_rdo.limits.toml", "signoff/cappadocia_rdo_power.limits.toml"]
 design = "design.json"
 
 # The AXI clock is the core clock divided by two at the SoC. The constraints

@@ -1,4 +1,4 @@
-include = "signoff/cappadocia_rdo_eco.limits.toml"
+include = ["signoff/cappadocia_rdo_eco.limits.toml", "signoff/cappadocia_rdo_power.limits.toml"]
 name = "cappadocia_rdo_eco"
 design = "design_metal.json"
 
