@@ -14,6 +14,5 @@ set setup_margin 0.15
 # opening's mouth, level with the inner macros' top edge, went over their
 # adjusted capacity. The density in the opening, up to 40 um above the inner
 # macros, is capped so that the array stays in the middle band.
-set placement_caps {
-    {887.15 3.78 1067.63 397.72 40}
-}
+set south_opening_cap 40                  ;# percent
+set south_opening_cap_height 40.0         ;# um above the pairs

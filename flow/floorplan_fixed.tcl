@@ -145,15 +145,43 @@ foreach row [$block getRows] {
     }
 }
 
-# DENSITY CAPS
-# The grade's settings may cap the placement density in regions, each given as
-# {x0 y0 x1 y1 percent} in placement_caps.
-if {[info exists placement_caps]} {
-    foreach cap $placement_caps {
-        lassign $cap x0 y0 x1 y1 percent
-        create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $percent
-        puts [format "floorplan: density at most %d%% in (%.2f, %.2f) - (%.2f, %.2f)" $percent $x0 $y0 $x1 $y1]
+# DENSITY CAP IN THE SOUTH OPENING
+# The grade's settings may cap the placement density in the opening between the
+# two south macro pairs, from the core's bottom edge to south_opening_cap_height
+# above the pairs, at south_opening_cap percent. The box is taken from the placed
+# macros, so that it follows them.
+if {[info exists south_opening_cap]} {
+    set macros [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp {^([^./]+)[./]} [$inst getName] -> wrapper]} {
+            dict set macros $wrapper $inst
+        }
     }
+    set pair_boxes {}
+    foreach pair $south_pairs {
+        set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+        foreach name $pair {
+            if {![dict exists $macros $name]} {
+                error "floorplan: no macro $name in the south pairs"
+            }
+            set box [[dict get $macros $name] getBBox]
+            set x0 [expr {min($x0, [$box xMin] / double($dbu))}]
+            set y0 [expr {min($y0, [$box yMin] / double($dbu))}]
+            set x1 [expr {max($x1, [$box xMax] / double($dbu))}]
+            set y1 [expr {max($y1, [$box yMax] / double($dbu))}]
+        }
+        lappend pair_boxes [list $x0 $y0 $x1 $y1]
+    }
+    set pair_boxes [lsort -real -index 0 $pair_boxes]
+    set opening_x0 [lindex $pair_boxes 0 2]
+    set opening_x1 [lindex $pair_boxes end 0]
+    set opening_y1 [expr {max([lindex $pair_boxes 0 3], [lindex $pair_boxes end 3]) + $south_opening_cap_height}]
+    if {$opening_x1 <= $opening_x0} {
+        error "floorplan: the south pairs leave no opening between them"
+    }
+    create_blockage -region [list $opening_x0 $core_y0 $opening_x1 $opening_y1] -max_density $south_opening_cap
+    puts [format "floorplan: density at most %d%% in the south opening (%.2f, %.2f) - (%.2f, %.2f)" \
+        $south_opening_cap $opening_x0 $core_y0 $opening_x1 $opening_y1]
 }
 
 # PINS
