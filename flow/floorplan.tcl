@@ -37,19 +37,25 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Solve (1.3 H - 2 mx) (H - 2 my) = area / utilization + keep-out inside the core.
+# Solve (1.3 H - 2 mx) (H - 2 my) = area / utilization + keep-out inside the core,
+# unless the settings fix the die (die_outline).
 set site [[[lindex [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isCore] ? $inst : [continue]}
 }] 0] getMaster] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set keepout_in_core [expr {($keepout_size - $core_margin_x) * ($keepout_size - $core_margin_y)}]
-set needed [expr {($cell_area + $macro_area) / $floorplan_utilization + $keepout_in_core}]
-set a $floorplan_aspect
-set b [expr {-(2.0 * $a * $core_margin_y + 2.0 * $core_margin_x)}]
-set c [expr {4.0 * $core_margin_x * $core_margin_y - $needed}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {round(($a * $die_height - 2.0 * $core_margin_x) / $site_width) * $site_width}]
+if {[info exists die_outline]} {
+    lassign $die_outline die_width die_height
+} else {
+    set needed [expr {($cell_area + $macro_area) / $floorplan_utilization + $keepout_in_core}]
+    set a $floorplan_aspect
+    set b [expr {-(2.0 * $a * $core_margin_y + 2.0 * $core_margin_x)}]
+    set c [expr {4.0 * $core_margin_x * $core_margin_y - $needed}]
+    set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+    set die_width [expr {$a * $die_height}]
+}
+set core_width [expr {round(($die_width - 2.0 * $core_margin_x) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $core_margin_x}]
 set die_height [expr {$core_height + 2.0 * $core_margin_y}]
