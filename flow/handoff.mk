@@ -76,3 +76,22 @@ $(HANDOFF)/%/$(DESIGN_TOP)_typ.lib: $(HANDOFF)/%/$(DESIGN_TOP)_func.sdc
 
 $(HANDOFF)/%/$(DESIGN_TOP)_fast.lib: $(HANDOFF)/%/$(DESIGN_TOP)_func.sdc
 	$(call write_liberty,fast)
+
+# ABSTRACT AGAINST RELEASE 1.2
+# Release 1.4 drops into release 1.2's place, so the commercial abstract must
+# have release 1.2's outline and every pin with its name, layer and shape. The
+# reference is a table of release 1.2's commercial LEF (scripts/lef_table.py),
+# since that layout is not rebuilt from this commit.
+LEF_REFERENCE = tests/cases/release_12_lef.tsv
+.PHONY: lef-check lef-check-fails
+lef-check: $(HANDOFF)/commercial/$(DESIGN_TOP).lef $(LEF_REFERENCE) scripts/compare_lef.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/compare_lef.py $(LEF_REFERENCE) $< > $(CHECKS)/lef.log 2>&1; status=$$?; \
+	cat $(CHECKS)/lef.log; exit $$status
+
+lef-check-fails: $(HANDOFF)/commercial/$(DESIGN_TOP).lef $(LEF_REFERENCE) scripts/compare_lef.py tests/cases/moved_lef_pin.py
+	@mkdir -p $(CHECKS)/cases
+	$(PYTHON_EXE) tests/cases/moved_lef_pin.py $< $(CHECKS)/cases/moved_pin.lef lvl_last
+	! $(PYTHON_EXE) scripts/compare_lef.py $(LEF_REFERENCE) $(CHECKS)/cases/moved_pin.lef > $(CHECKS)/cases/lef_moved_pin.log 2>&1
+	grep '^pin lvl_last: shapes differ' $(CHECKS)/cases/lef_moved_pin.log
+	grep '^FAIL lef: 1 differences' $(CHECKS)/cases/lef_moved_pin.log

@@ -5,7 +5,9 @@ direction, use, layers and shapes, supply pins included, and the obstructions
 must be the same, so that one layout drops into the other's place. Antenna
 values, which follow the routing inside, are not compared.
 
-Usage: compare_lef.py REFERENCE.lef LAYOUT.lef [--macro NAME]
+Usage: compare_lef.py REFERENCE LAYOUT.lef [--macro NAME]
+The reference is a LEF, or a table written from one by scripts/lef_table.py
+(a file ending in .tsv).
 Prints one line per difference and 'pass lef' or 'FAIL lef' last; exits 1 on any
 difference or on a file that can't be read as expected.
 """
@@ -78,6 +80,39 @@ def read_macro(path, name):
     raise ValueError(f'{path}: macro {name or "(any)"} not found or not ended')
 
 
+def read_table(path):
+    macro = {'name': None, 'outline': {}, 'pins': {}, 'obstructions': []}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith('#') or not line.strip():
+                continue
+            fields = line.rstrip('\n').split('\t')
+            try:
+                if fields[0] == 'macro' and len(fields) == 2:
+                    macro['name'] = fields[1]
+                elif fields[0] == 'outline' and len(fields) == 3:
+                    macro['outline'][fields[1]] = fields[2]
+                elif fields[0] == 'pin' and len(fields) == 11:
+                    name, direction, use, shape, index, layer = fields[1:7]
+                    pin = macro['pins'].setdefault(name, {'name': name, 'ports': {}})
+                    for key, value in (('direction', direction), ('use', use), ('shape', shape)):
+                        if value != '-':
+                            pin[key] = value
+                    rectangle = (layer,) + tuple(round(float(value), 4) for value in fields[7:11])
+                    pin['ports'].setdefault(int(index), []).append(rectangle)
+                elif fields[0] == 'obstruction' and len(fields) == 6:
+                    macro['obstructions'].append((fields[1],) + tuple(round(float(value), 4) for value in fields[2:6]))
+                else:
+                    raise ValueError
+            except ValueError:
+                raise ValueError(f'{path}:{number}: line not understood')
+    if macro['name'] is None:
+        raise ValueError(f'{path}: no macro line')
+    for pin in macro['pins'].values():
+        pin['ports'] = [tuple(sorted(pin['ports'][index])) for index in sorted(pin['ports'])]
+    return macro
+
+
 def compare(reference, layout):
     faults = []
     for key in sorted(set(reference['outline']) | set(layout['outline'])):
@@ -115,7 +150,10 @@ def main():
     parser.add_argument('--macro')
     args = parser.parse_args()
     try:
-        reference = read_macro(args.reference, args.macro)
+        if args.reference.endswith('.tsv'):
+            reference = read_table(args.reference)
+        else:
+            reference = read_macro(args.reference, args.macro)
         layout = read_macro(args.layout, args.macro or reference['name'])
     except (OSError, ValueError, IndexError) as error:
         print(f'FAIL lef: {error}')
