@@ -288,6 +288,7 @@ FORCE:
 include tests/checks.mk
 include tests/capture/capture.mk
 include tests/bench.mk
+include tests/lockstep/lockstep.mk
 include ci.mk
 include eco/eco.mk
 include eco/metal.mk
