@@ -297,3 +297,4 @@ include formal/formal.mk
 include flow/check_views.mk
 include flow/mask_diff.mk
 include flow/fast.mk
+include flow/power.mk
