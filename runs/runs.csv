@@ -31,3 +31,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 029_fast_record,2026-12-26,d371049,sign-off of the speed grade (--record),0.228,0.000,0.071,0,0,1174942,"SIGNOFF PASS cappadocia_rdo_fast (30 passed); own checks pass: capture 528 of 528, scan shift, LEF equal to release 1.2; power 89.2 mW at 160 MHz, IR 0.08%"
 030_release_13,2026-12-26,6217637,sign-off of four levels and views (clean checkout),0.228,0.000,0.071,0,0,1174942,"make signoff with --release: SIGNOFF PASS for cappadocia_rdo, cappadocia_rdo_metal, cappadocia_rdo_eco and cappadocia_rdo_fast, every own check passes (5,212 s); views 63 of 63 on three revisions at e38da30; release 1.2 DEFs byte for byte as run 025; figures are the speed grade's"
 031_extra_drc_13,2026-12-26,e38da30,extra DRC rule sets on the speed grade GDS,,,,,0,,"every set of the main deck and extra sets 0 to 5 found no marker on the GDS of run 030; drc passed in 7477 s, three sets at a time; extra set 4 took 7283 s"
+032_power_breakdown,2026-12-26,28299c3,workload power of release 1.2 commercial layout (typical),,,,,,,"80.04 mW against sign-off 79.98 (window from the end of reset); clock network 32.8 mW (register clock pins 20.0, tree 12.0, gates 0.8), SRAM 24.0 (22.5 by access count), logic 13.5, registers 9.8; winner path gate open in every cycle, 1,572 registers, 8.5 mW at clock pins"
