@@ -106,7 +106,7 @@ define layout_stage
 $(BUILD)/$(1)/inputs.sha: $(3) FORCE
 	$$(call stamp,$(2) $(3) $(FLOW_COMMON),$(or $(4),$(FLOW_THREADS)))
 
-$(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
+$(BUILD)/$(1)/$(1).odb $(BUILD)/$(1)/$(1).def &: $(BUILD)/$(1)/inputs.sha
 	STAGE_DIR=$$(@D) $(if $(filter %.v,$(3)),NETLIST=$(3),STAGE_INPUT=$(3)) FLOW_THREADS=$(or $(4),$(FLOW_THREADS)) \
 	$$(PNR) $(2) > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
 endef
@@ -244,22 +244,27 @@ industrial-capture-test:
 .PHONY: sram-lead
 sram-lead:
 	@mkdir -p $(BUILD)/checks
-	CHECK_DEF=$(METAL_BUILD)/metal.def CHECK_SPEF_DIR=$(SIGNOFF_METAL_OUT)/parasitics \
+	CHECK_DEF=$(BUILD)/final/final.def CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	$(OPENROAD) scripts/report_sram_lead.tcl > $(BUILD)/checks/sram_lead.log 2>&1; status=$$?; \
 	grep -E '^(FAIL|lead)' $(BUILD)/checks/sram_lead.log; exit $$status
 
 # EXTRA DRC RULES
 # The kit's extra rule sets, which the sign-off configurations leave out as at
-# a release of a block this size, run on demand on each release 1.2 revision's
-# GDS. A copy of the revision's configuration switches them on, and only drc
-# runs.
+# a release of a block this size, run on demand on the GDS of each revision and
+# of the speed grade. A copy of the level's configuration switches them on, and
+# only drc runs.
 EXTRA_DRC = build/extra_drc
 EXTRA_DRC_THREADS = 4
-EXTRA_DRC_CONFIG_commercial = signoff/$(DESIGN_TOP)_metal.toml
+EXTRA_DRC_CONFIG_commercial = signoff/$(DESIGN_TOP).toml
 EXTRA_DRC_CONFIG_industrial = signoff/$(DESIGN_TOP)_eco.toml
-.PHONY: extra-drc extra-drc-commercial extra-drc-industrial
-extra-drc: extra-drc-commercial extra-drc-industrial
-extra-drc-commercial extra-drc-industrial: extra-drc-%: $(METAL_BUILD)/metal.gds $(ECO_BUILD)/eco.gds
+EXTRA_DRC_CONFIG_fast = signoff/$(DESIGN_TOP)_fast.toml
+.PHONY: extra-drc extra-drc-commercial extra-drc-industrial extra-drc-fast
+extra-drc: extra-drc-commercial extra-drc-industrial extra-drc-fast
+extra-drc-commercial: $(BUILD)/final/final.gds
+extra-drc-industrial: $(ECO_BUILD)/eco.gds
+extra-drc-fast: $(FAST_LAYOUT).gds
+
+extra-drc-commercial extra-drc-industrial extra-drc-fast: extra-drc-%:
 	@mkdir -p $(EXTRA_DRC)
 	sed 's/^extra_rules = false/extra_rules = true/' $(EXTRA_DRC_CONFIG_$*) > $(EXTRA_DRC)/$*.toml
 	grep -q '^extra_rules = true' $(EXTRA_DRC)/$*.toml

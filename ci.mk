@@ -35,9 +35,9 @@ ci-signoff:
 ci-signoff-metal: $(METAL_RTL_FILES)
 	signoff run signoff/$(DESIGN_TOP)_metal.toml -j $(CI_THREADS) --only lock,design,bench --out $(CI_BUILD)/signoff_metal
 
-# The speed grade has release 1.2's sources, whose bench runs above, and its own
+# The speed grade has the same sources, whose bench runs above, and its own
 # limits, constraints and design description.
-ci-signoff-fast: $(METAL_RTL_FILES)
+ci-signoff-fast:
 	signoff run signoff/$(DESIGN_TOP)_fast.toml -j $(CI_THREADS) --only lock,design --out $(CI_BUILD)/signoff_fast
 
 ci-early: $(BUILD)/stitch/stitch.odb

@@ -37,11 +37,10 @@ $(INDUSTRIAL_SPEF) &: $(ECO_BUILD)/spef/inputs.sha
 	$(call extract,$(ECO_BUILD)/eco.def,$(ECO_BUILD)/spef)
 
 # FIGURES BEFORE THE ECO
-# The industrial ECO starts from the commercial layout of release 1.2, the
-# metal-only ECO of release 1.1 (eco/metal.mk).
-ECO_BASE = build/metal/metal
-ECO_BASE_SPEF_DIR = build/metal/spef
-ECO_BASE_SPEF = $(foreach corner,$(CORNERS),$(ECO_BASE_SPEF_DIR)/$(corner).spef)
+# The industrial ECO starts from the routed commercial layout and its extraction.
+ECO_BASE = $(BUILD)/final/final
+ECO_BASE_SPEF_DIR = $(BUILD)/final/spef
+ECO_BASE_SPEF = $(COMMERCIAL_SPEF)
 
 # The commercial layout under the industrial constraints, one mode and corner a
 # session (func_slow is the functional mode at the slow corner).
@@ -90,7 +89,7 @@ $(ECO_BUILD)/eco_record.rst: $(ECO_BEFORE) $(ECO_AFTER) $(ECO_BUILD)/changes.txt
 
 # The committed record adds the metal-only change's record (eco/metal.mk).
 
-# CHANGES AGAINST THE COMMERCIAL LAYOUT OF RELEASE 1.2
+# CHANGES AGAINST THE COMMERCIAL LAYOUT
 # Read from the two DEFs: no cell removed, at most 2% of the instances added or
 # resized, and no existing cell moved unless it was resized.
 $(ECO_BUILD)/checks/changes.log: $(ECO_BUILD)/eco.odb $(ECO_BASE).odb scripts/check_eco_changes.py

@@ -4,7 +4,7 @@
 # the named boundary paths against the block's own timing at each corner.
 # Results go to build/handoff/REVISION/check. In the rules below the stem (%)
 # is the revision.
-VIEW_CHECK_DEF_commercial = $(METAL_BUILD)/metal.def
+VIEW_CHECK_DEF_commercial = $(BUILD)/final/final.def
 VIEW_CHECK_DEF_industrial = $(ECO_BUILD)/eco.def
 VIEW_CHECK_THREADS = 4
 

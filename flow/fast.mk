@@ -1,15 +1,14 @@
 # 160 MHZ SPEED GRADE
-# The commercial revision's function (release 1.2's RTL, the patched copy under
-# $(METAL_BUILD)/rtl) with the core clock at 6.25 ns, in release 1.2's outline and
-# with its pins. The flow's stages are the ones of the 143 MHz grade, run on the
-# grade's own constraints and settings into a folder of their own; only the
-# floorplan differs, since it takes the outline and pins from release 1.2's
-# routed layout rather than sizing them. The grade builds into FAST_BUILD (set in
-# the Makefile).
+# The commercial revision's RTL with the core clock at 6.25 ns, in the
+# commercial layout's outline and with its pins. The flow's stages are the ones
+# of the 143 MHz grade, run on the grade's own constraints and settings into a
+# folder of their own. Only the floorplan differs, since it takes the outline
+# and pins from the routed commercial layout rather than sizing them. The grade
+# builds into FAST_BUILD (set in the Makefile).
 FAST_SDC_FUNC = constraints/$(DESIGN_TOP)_fast_func.sdc
 FAST_SDC_SHIFT = constraints/$(DESIGN_TOP)_fast_shift.sdc
 FAST_SETTINGS = flow/fast_settings.tcl
-FAST_REFERENCE_DEF = $(METAL_BUILD)/metal.def
+FAST_REFERENCE_DEF = $(BUILD)/final/final.def
 FAST_ROUTED_SPEF = $(foreach corner,$(CORNERS),$(FAST_BUILD)/final/spef/$(corner).spef)
 FAST_SPEF = $(foreach corner,$(CORNERS),$(FAST_BUILD)/eco/spef/$(corner).spef)
 FAST_ENV = SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SDC_SHIFT) FLOW_GRADE_SETTINGS=$(FAST_SETTINGS)
@@ -26,11 +25,11 @@ fast-route: $(FAST_BUILD)/route/route.odb
 fast-final: $(FAST_BUILD)/final/final.odb $(FAST_BUILD)/final/final.gds
 
 # SYNTHESIS
-$(FAST_BUILD)/synth/inputs.sha: $(METAL_RTL_FILES) FORCE
-	$(call stamp,$(METAL_RTL_FILES) $(FAST_SDC_FUNC) $(SYNTH_TOOL_FILES) $(SLOW_LIB) $(SLOW_MACRO_LIBS) $(TECH_LEF),$(METAL_RTL_FILES) $(SYNTH_THREADS) $(SYNTH_DONT_USE))
+$(FAST_BUILD)/synth/inputs.sha: $(RTL_FILES) FORCE
+	$(call stamp,$(RTL_FILES) $(FAST_SDC_FUNC) $(SYNTH_TOOL_FILES) $(SLOW_LIB) $(SLOW_MACRO_LIBS) $(TECH_LEF),$(RTL_FILES) $(SYNTH_THREADS) $(SYNTH_DONT_USE))
 
 $(FAST_BUILD)/synth/synth.v: $(FAST_BUILD)/synth/inputs.sha
-	SYNTH_OUT_DIR=$(@D) RTL_FILES="$(METAL_RTL_FILES)" SYNTH_SDC=$(FAST_SDC_FUNC) \
+	SYNTH_OUT_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FAST_SDC_FUNC) \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
@@ -163,15 +162,16 @@ $(FAST_ECO_BUILD)/eco_record.rst: $(FAST_ECO_BEFORE) $(FAST_ECO_AFTER) $(FAST_EC
 	mv $@.new $@
 
 # OWN CHECKS
-# The checks of release 1.2's layouts, run on the speed grade's: hold cells,
+# The commercial layout's checks, run on the speed grade's: hold cells,
 # utilization, pin sides, keep-out and TopMetal2 with their failing cases, scan
-# shift through every chain, the capture test, the four-state reset check on
-# release 1.2's RTL, the SRAM lead, and the abstract against release 1.2's.
+# shift through every chain, the capture test, the SRAM lead, and the abstract
+# against the commercial one. The grade shares the four-state reset check with
+# the commercial revision, since both come from the same RTL.
 FAST_LAYOUT_CHECKS = $(INDUSTRIAL_LAYOUT_CHECKS) $(addsuffix -fails,$(INDUSTRIAL_LAYOUT_CHECKS))
-FAST_CHECKS = fast-layout-checks fast-scan-shift fast-capture-test fast-xcheck fast-sram-lead fast-lef fast-lef-fails
+FAST_CHECKS = fast-layout-checks fast-scan-shift fast-capture-test fast-sram-lead fast-lef fast-lef-fails
 
 .PHONY: fast-checks $(FAST_CHECKS)
-fast-checks: $(FAST_CHECKS)
+fast-checks: $(FAST_CHECKS) xcheck
 
 fast-layout-checks: $(FAST_LAYOUT).def $(FAST_LAYOUT).gds
 	$(MAKE) --no-print-directory -k $(FAST_LAYOUT_CHECKS) FINAL_DEF=$(FAST_LAYOUT).def \
@@ -184,18 +184,16 @@ fast-scan-shift: $(FAST_LAYOUT).def
 fast-capture-test: $(FAST_LAYOUT).def
 	$(MAKE) --no-print-directory capture-test CAPTURE_DEF=$(FAST_LAYOUT).def CAPTURE_CHECKS=$(CHECKS)/capture_fast
 
-fast-xcheck: $(METAL_RTL_FILES)
-	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(METAL_RTL_FILES)" XCHECK_DIR=$(CHECKS)/xcheck_fast
-
 fast-sram-lead: $(FAST_LAYOUT).def
 	@mkdir -p $(FAST_BUILD)/checks
 	CHECK_DEF=$(FAST_LAYOUT).def CHECK_SPEF_DIR=$(SIGNOFF_FAST_OUT)/parasitics \
 	$(OPENROAD) scripts/report_sram_lead.tcl > $(FAST_BUILD)/checks/sram_lead.log 2>&1; status=$$?; \
 	grep -E '^(FAIL|lead)' $(FAST_BUILD)/checks/sram_lead.log; exit $$status
 
-# ABSTRACT AGAINST RELEASE 1.2
-# Outline and every pin's name, layer and shape must be those of release 1.2's
-# commercial abstract; the failing case moves lvl_last one track along its edge.
+# ABSTRACT AGAINST THE COMMERCIAL ONE
+# Outline and every pin's name, layer and shape must be those of the commercial
+# abstract, which lef-check holds to release 1.2's. The failing case moves
+# lvl_last one track along its edge.
 fast-lef: $(HANDOFF)/fast/$(DESIGN_TOP).lef $(HANDOFF)/commercial/$(DESIGN_TOP).lef scripts/compare_lef.py
 	@mkdir -p $(FAST_BUILD)/checks
 	$(PYTHON_EXE) scripts/compare_lef.py $(HANDOFF)/commercial/$(DESIGN_TOP).lef $(HANDOFF)/fast/$(DESIGN_TOP).lef \
@@ -212,7 +210,8 @@ fast-lef-fails: $(HANDOFF)/fast/$(DESIGN_TOP).lef $(HANDOFF)/commercial/$(DESIGN
 
 # HAND-OFF VIEWS
 # The grade's views are written and checked by the rules of flow/handoff.mk and
-# flow/check_views.mk, as a third revision beside release 1.2's two.
+# flow/check_views.mk, as a third revision beside the commercial and industrial
+# ones.
 LAYOUT_fast = $(FAST_LAYOUT)
 SPEF_fast = $(FAST_BUILD)/eco/spef
 SDC_func_fast = $(FAST_SDC_FUNC)
@@ -227,16 +226,6 @@ handoff: $(addprefix $(HANDOFF)/fast/,$(VIEWS))
 handoff-check: $(HANDOFF)/fast/check/views.log
 handoff-check-fails: $(HANDOFF)/fast/check/cases/lef_pin_west.log $(HANDOFF)/fast/check/cases/lef_chip_layer.log \
 	$(HANDOFF)/fast/check/cases/lef_keepout.log $(HANDOFF)/fast/check/cases/liberty_setup_longer.log
-
-# EXTRA DRC RULES
-EXTRA_DRC_CONFIG_fast = signoff/$(DESIGN_TOP)_fast.toml
-.PHONY: extra-drc-fast
-extra-drc-fast: $(FAST_LAYOUT).gds
-	@mkdir -p $(EXTRA_DRC)
-	sed 's/^extra_rules = false/extra_rules = true/' $(EXTRA_DRC_CONFIG_fast) > $(EXTRA_DRC)/fast.toml
-	grep -q '^extra_rules = true' $(EXTRA_DRC)/fast.toml
-	signoff run $(EXTRA_DRC)/fast.toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC)/fast \
-	> $(EXTRA_DRC)/fast.log 2>&1; status=$$?; tail -5 $(EXTRA_DRC)/fast.log; exit $$status
 
 # PICTURE
 # The speed grade's routed layout, drawn as doc/layout.png is.

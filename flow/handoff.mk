@@ -7,16 +7,17 @@ VIEW_SCRIPTS = scripts/write_layout_views.tcl scripts/write_mode_sdc.tcl scripts
 # HAND-OFF VIEWS
 # Each revision gets its GDS, the Verilog netlist and LEF abstract of its layout,
 # SPEF for each corner, constraints for each mode and Liberty for each corner,
-# in build/handoff/commercial and build/handoff/industrial.
+# in build/handoff/commercial and build/handoff/industrial. flow/fast.mk adds
+# the speed grade's in build/handoff/fast.
 VIEWS = $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP).lef $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc \
 	$(foreach corner,$(CORNERS),spef/$(corner).spef $(DESIGN_TOP)_$(corner).lib)
 handoff: $(foreach revision,$(REVISIONS),$(addprefix $(HANDOFF)/$(revision)/,$(VIEWS)))
 
 # Each revision's layout, extraction and constraints. In the rules below the
 # stem (%) is the revision.
-LAYOUT_commercial = $(METAL_BUILD)/metal
+LAYOUT_commercial = $(BUILD)/final/final
 LAYOUT_industrial = $(ECO_BUILD)/eco
-SPEF_commercial = $(METAL_BUILD)/spef
+SPEF_commercial = $(BUILD)/final/spef
 SPEF_industrial = $(ECO_BUILD)/spef
 SDC_func_commercial = $(SDC_FUNC)
 SDC_shift_commercial = $(SDC_SHIFT)
@@ -25,8 +26,8 @@ SDC_shift_industrial = $(SDC_ECO_SHIFT)
 
 # A revision's views are written again when its layout, its extraction, its
 # constraints or a view script changes in content.
-$(HANDOFF)/commercial/inputs.sha: $(METAL_BUILD)/metal.odb $(METAL_BUILD)/metal.gds $(METAL_SPEF) FORCE
-	$(call stamp,$(addprefix $(METAL_BUILD)/metal,.odb .def .gds) $(METAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT) \
+$(HANDOFF)/commercial/inputs.sha: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(COMMERCIAL_SPEF) FORCE
+	$(call stamp,$(addprefix $(BUILD)/final/final,.odb .def .gds) $(COMMERCIAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT) \
 	$(VIEW_SCRIPTS) $(ALL_LIBS) $(PNR_TOOL_FILES))
 
 $(HANDOFF)/industrial/inputs.sha: $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.gds $(INDUSTRIAL_SPEF) FORCE

@@ -1,6 +1,6 @@
 include = ["signoff/cappadocia_rdo_eco.limits.toml", "signoff/cappadocia_rdo_power.limits.toml"]
 name = "cappadocia_rdo_eco"
-design = "design_metal.json"
+design = "design.json"
 
 # The AXI clock is the core clock divided by two at the SoC. The constraints
 # give it its own port clock with rising edges on the core clock's, so the two
@@ -17,10 +17,10 @@ name = "shift"
 sdc = ["constraints/cappadocia_rdo_eco_shift.sdc"]
 
 # FROZEN DESIGN
-# The ECO only adds buffers and resizes cells of the commercial layout of
-# release 1.2, which the logic item allows. Its new cells carry the prefix eco_.
+# The ECO only adds buffers and resizes cells of the commercial layout, which
+# the logic item allows. Its new cells carry the prefix eco_.
 [frozen]
-start = "build/metal/metal.def"
+start = "build/flow/final/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["_061647_", "_072144_", "rebuffer11354", "rebuffer11358", "rebuffer11359"]
 reason = "the ECO made these five cells one size larger, four for the 0.9 ns transition limit and one to win back setup after routing, and no larger cell fitted in place, so the placer moved them 0.48 to 3.78 um to legalize (doc/eco_record.rst); no other cell of the commercial layout moved"
@@ -92,10 +92,10 @@ names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wda
 reason = "no writable register field is wider than 16 bits, and a write to a counter clears it whatever the data"
 
 # BUILT VIEWS
-# The netlist that the ECO must match is the synthesis of release 1.2's RTL,
+# The netlist that the ECO must match is the commercial revision's synthesis,
 # since the ECO does not change the function.
 [files]
-synth = "build/metal/synth/synth.v"
+synth = "build/flow/synth/synth.v"
 def = "build/eco/eco.def"
 gds = "build/eco/eco.gds"
 

@@ -17,13 +17,13 @@ name = "shift"
 sdc = ["constraints/cappadocia_rdo_fast_shift.sdc"]
 
 # FROZEN DESIGN
-# The 160 MHz speed grade starts from release 1.2's commercial routed layout
-# and keeps its outline and its pins, each on its layer with its shape and in
-# its order along the edges. Macros, cells and the clock tree are placed anew.
+# The 160 MHz speed grade starts from the commercial routed layout and keeps
+# its outline and its pins, each on its layer with its shape and in its order
+# along the edges. Macros, cells and the clock tree are placed anew.
 [frozen]
-start = "build/metal/metal.def"
+start = "build/flow/final/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the speed grade drops into the place in the chip that release 1.2's commercial revision takes, so its outline and every pin must be that layout's"
+reason = "the speed grade drops into the place in the chip that the commercial revision takes, so its outline and every pin must be that layout's"
 
 # MACROS
 [[macro]]
@@ -92,7 +92,7 @@ names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wda
 reason = "no writable register field is wider than 16 bits, and a write to a counter clears it whatever the data"
 
 # BUILT VIEWS
-# The RTL is release 1.2's (the patched copy), synthesized at 6.25 ns.
+# The RTL is the commercial revision's, synthesized at 6.25 ns.
 [files]
 synth = "build/fast/synth/synth.v"
 def = "build/fast/eco/eco.def"

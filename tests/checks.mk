@@ -7,10 +7,7 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 SRAM_MODELS = $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_MODELS = $(CELL_MODELS) $(SRAM_MODELS)
 
-# The reset X check runs on release 1.1's RTL unless another is given
-# (XCHECK_RTL, into XCHECK_DIR).
 XCHECK_BENCH = tests/xcheck/cappadocia_rdo_xcheck_tb.sv
-XCHECK_RTL = $(RTL_FILES)
 XCHECK_DIR = $(CHECKS)/xcheck
 
 .PHONY: xcheck xcheck-fails xcheck-read-data-gate-fails level-fit-fails scan-shift scan-shift-fails
@@ -23,9 +20,9 @@ scan-shift: $(SCAN_CHECKS)/scan_shift.log
 scan-shift-fails: $(CHECKS)/scan_fails/scan_shift.log
 
 # RESET X CHECK
-$(XCHECK_DIR)/xcheck.log: $(XCHECK_RTL) $(XCHECK_BENCH)
+$(XCHECK_DIR)/xcheck.log: $(RTL_FILES) $(XCHECK_BENCH)
 	@mkdir -p $(@D)
-	$(call four_state_sim,cappadocia_rdo_xcheck_tb,$(XCHECK_RTL) $(XCHECK_BENCH),$(KIT_MODELS)) > $@.new 2>&1; \
+	$(call four_state_sim,cappadocia_rdo_xcheck_tb,$(RTL_FILES) $(XCHECK_BENCH),$(KIT_MODELS)) > $@.new 2>&1; \
 	status=$$?; grep -E '^(xcheck|XCHECK|ERROR)' $@.new; mv $@.new $@.out; \
 	[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $@.out && mv $@.out $@
 
