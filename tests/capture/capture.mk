@@ -5,7 +5,7 @@
 # revision unless given) into CAPTURE_CHECKS, and the faults run in slices side
 # by side. The random patterns run first. The faults that they leave get
 # targeted patterns from the solver, and both sets then run together.
-CAPTURE_DEF = build/metal/metal.def
+CAPTURE_DEF = $(BUILD)/final/final.def
 CAPTURE_CHECKS = $(CHECKS)/capture
 CAPTURE_NETLIST = $(CAPTURE_CHECKS)/netlist.v
 CAPTURE_PATTERNS = 256
@@ -14,7 +14,7 @@ CAPTURE_SLICES = 4
 CAPTURE_BENCH = tests/capture/capture_state.sv tests/capture/capture_scan_flop.sv tests/capture/capture_clock_gate.sv \
 	tests/capture/cappadocia_rdo_capture_tb.sv
 
-.PHONY: capture-test capture-test-fails capture-exception-fails capture-test-scan-en-only
+.PHONY: capture-test capture-test-fails capture-exception-fails
 
 capture-test: $(CAPTURE_CHECKS)/capture.log
 
@@ -96,25 +96,36 @@ $(CAPTURE_CHECKS)/capture.log: $(CAPTURE_TARGETS)/patterns.txt $(CAPTURE_CHECKS)
 	grep -v '^capture: unobserved' $@.new; grep -c '^capture: unobserved' $@.new | sed 's/^/capture: unobserved faults listed: /'; \
 	mv $@.new $@.out; [ $$status -eq 0 ] && mv $@.out $@
 
-# Release 1.1 ties test_mode into the test enable of every gate, so every gate is
-# open in capture and no enable fault can be observed. The check must fail there,
-# with every fault unobserved and no targeted pattern found. The case's one
-# exception must be proved there and reported as excepted.
-CAPTURE_BASE_DEF = $(BUILD)/final/final.def
-CAPTURE_BASE_CHECKS = $(CHECKS)/capture_base
-CAPTURE_EXCEPTION_CASE = tests/cases/capture_exception_release_11.txt
+# TEST ENABLE ON TEST_MODE
+# A copy of the commercial DEF has every clock gate's test enable pin moved onto
+# the test_mode net, so every gate is open in capture and no enable fault can be
+# observed. The check must fail there, with every fault unobserved and no
+# targeted pattern found. The case's one exception must be proved there and
+# reported as excepted. The wires of the nets that lost or gained a pin are
+# removed, so that an extraction of the copy leaves them out rather than reading
+# wires that no longer fit them.
+TEST_MODE_CASE = $(CHECKS)/test_mode_case
+TEST_MODE_CASE_DEF = $(TEST_MODE_CASE)/test_enable_on_test_mode.def
+CAPTURE_TEST_MODE_CHECKS = $(CHECKS)/capture_test_mode
+CAPTURE_EXCEPTION_CASE = tests/cases/capture_exception_test_mode.txt
 
-capture-test-fails: $(CAPTURE_BASE_DEF)
-	rm -f $(CAPTURE_BASE_CHECKS)/capture.log.out
-	! $(MAKE) --no-print-directory capture-test CAPTURE_DEF=$(CAPTURE_BASE_DEF) CAPTURE_CHECKS=$(CAPTURE_BASE_CHECKS) \
+$(TEST_MODE_CASE_DEF): $(BUILD)/final/final.def tests/cases/test_enable_on_test_mode.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	$(call layout_case,tests/cases/test_enable_on_test_mode.tcl,$<,$@)
+	@grep '^case:' $(basename $@)_case.log
+
+capture-test-fails: $(TEST_MODE_CASE_DEF)
+	rm -f $(CAPTURE_TEST_MODE_CHECKS)/capture.log.out
+	! $(MAKE) --no-print-directory capture-test CAPTURE_DEF=$(TEST_MODE_CASE_DEF) CAPTURE_CHECKS=$(CAPTURE_TEST_MODE_CHECKS) \
 	CAPTURE_EXCEPTIONS=$(CAPTURE_EXCEPTION_CASE)
 	grep -E '^capture: 0 of [1-9][0-9]* faults observed.*, [0-9]+ patterns \([0-9]+ random, 0 targeted\)' \
-	$(CAPTURE_BASE_CHECKS)/capture.log.out
+	$(CAPTURE_TEST_MODE_CHECKS)/capture.log.out
 	grep '^capture: excepted u_regs.u_settings_gate.u_cell/GATE stuck-at-0, proved unobservable' \
-	$(CAPTURE_BASE_CHECKS)/capture.log.out
-	grep -q '^CAPTURE FAIL' $(CAPTURE_BASE_CHECKS)/capture.log.out
+	$(CAPTURE_TEST_MODE_CHECKS)/capture.log.out
+	grep -q '^CAPTURE FAIL' $(CAPTURE_TEST_MODE_CHECKS)/capture.log.out
 
-# On release 1.2 the same exception does not hold, so the test must fail on it.
+# On the commercial layout itself the same exception does not hold, so the test
+# must fail on it.
 CAPTURE_EXCEPTION_CHECKS = $(CHECKS)/capture_exception
 
 capture-exception-fails: $(CAPTURE_DEF)
@@ -124,18 +135,3 @@ capture-exception-fails: $(CAPTURE_DEF)
 	CAPTURE_NETLIST=$(CAPTURE_CHECKS)/netlist.v CAPTURE_EXCEPTIONS=$(CAPTURE_EXCEPTION_CASE)
 	grep '^capture: the proof of exception u_regs.u_settings_gate.u_cell/GATE stuck-at-0 does not hold' \
 	$(CAPTURE_EXCEPTION_CHECKS)/capture.log.out
-
-# The release 1.1 netlist with the or2 of the test enable given scan_en on both
-# inputs has the test enable of release 1.2 on the layout of release 1.1.
-CAPTURE_EDIT_CHECKS = $(CHECKS)/capture_scan_en_only
-
-capture-test-scan-en-only: $(CAPTURE_BASE_DEF) tests/cases/test_enable_scan_en_only.tcl
-	$(MAKE) --no-print-directory $(CAPTURE_BASE_CHECKS)/netlist.v CAPTURE_DEF=$(CAPTURE_BASE_DEF) \
-	CAPTURE_CHECKS=$(CAPTURE_BASE_CHECKS)
-	@mkdir -p $(CAPTURE_EDIT_CHECKS)
-	tclsh tests/cases/test_enable_scan_en_only.tcl $(CAPTURE_BASE_CHECKS)/netlist.v $(CLOCK_GATE_CELL) \
-	$(CAPTURE_EDIT_CHECKS)/edited.v.new
-	cmp -s $(CAPTURE_EDIT_CHECKS)/edited.v.new $(CAPTURE_EDIT_CHECKS)/edited.v \
-	|| mv $(CAPTURE_EDIT_CHECKS)/edited.v.new $(CAPTURE_EDIT_CHECKS)/edited.v
-	$(MAKE) --no-print-directory capture-test CAPTURE_CHECKS=$(CAPTURE_EDIT_CHECKS) \
-	CAPTURE_NETLIST=$(CAPTURE_EDIT_CHECKS)/edited.v
