@@ -1,14 +1,12 @@
 DESIGN_TOP = cappadocia_rdo
 BUILD = build/flow
 ECO_BUILD = build/eco
-METAL_BUILD = build/metal
 FAST_BUILD = build/fast
 FAST_LAYOUT = $(FAST_BUILD)/eco/eco
 FLOW_THREADS = 4
 ROUTE_THREADS = 8
 
 include tools/tools.mk
-include tools/netlist_equiv.mk
 include tools/capture_sim.mk
 
 # KIT
@@ -30,7 +28,6 @@ CLOCK_GATE_CELL = sg13g2_slgcp_1
 RTL_FILES = rtl/rdo_pkg.sv $(filter-out rtl/rdo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC = constraints/$(DESIGN_TOP)_func.sdc
 SDC_SHIFT = constraints/$(DESIGN_TOP)_shift.sdc
-METAL_RTL_FILES = $(addprefix $(METAL_BUILD)/,$(RTL_FILES))
 
 # Layout checks and pictures read the DEF in OpenROAD.
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
@@ -172,59 +169,42 @@ doc/layout.png: $(BUILD)/final/final.odb scripts/layout_picture.py
 	@tail -1 $(BUILD)/final/picture.log
 
 # SIGN-OFF
-# Four levels are built and signed off: the commercial layout of release 1.1,
-# which stays the frozen base, the two revisions of release 1.2, the metal-only
-# ECO of that layout and the industrial ECO on top of it, and the 160 MHz speed
-# grade of release 1.3 (flow/fast.mk). The two release 1.2 sign-offs run side by
-# side, then release 1.1's beside the speed grade's. Then come the checks of our
-# own, on each layout with the parasitics of its own sign-off.
+# Three levels of release 1.4 are built and signed off: the commercial layout
+# from the flow above, the industrial ECO on it (eco/eco.mk) and the 160 MHz
+# speed grade (flow/fast.mk). The commercial and industrial sign-offs run side by
+# side, then the speed grade's. Then come the checks of our own, on each layout
+# with the parasitics of its own sign-off.
 SIGNOFF_OUT = build/signoff/full
-SIGNOFF_METAL_OUT = build/signoff/metal
 SIGNOFF_ECO_OUT = build/signoff/eco
 SIGNOFF_THREADS = 7
 SIGNOFF_FLAGS =
-SIGNOFF_METAL_FLAGS = $(SIGNOFF_FLAGS)
 SIGNOFF_ECO_FLAGS = $(SIGNOFF_FLAGS)
 SIGNOFF_FAST_FLAGS = $(SIGNOFF_FLAGS)
-OWN_CHECKS = xcheck xcheck-fails xcheck-read-data-gate-fails scan-shift scan-shift-fails
-METAL_CHECKS = metal-fails metal-equiv metal-equiv-fails mask-diff mask-diff-fails test-enable test-enable-fails \
-	capture-test capture-test-fails capture-exception-fails
+
+# The commercial layout's own checks and those of the RTL. ci.mk adds the
+# layout checks with their failing cases, and tests/lockstep/lockstep.mk
+# defines the lockstep targets.
+OWN_CHECKS = xcheck xcheck-fails xcheck-read-data-gate-fails scan-shift scan-shift-fails sram-lead \
+	capture-test capture-test-fails capture-exception-fails test-enable test-enable-fails lef-check lef-check-fails \
+	lockstep lockstep-fails formal formal-fails
 ECO_CHECKS = eco-changes eco-record eco-fails eco-record-fails eco-changes-fails
 INDUSTRIAL_LAYOUT_CHECKS = check-hold-cells check-utilization check-pin-sides check-gds-layers
-METAL_LAYOUT_CHECKS = $(INDUSTRIAL_LAYOUT_CHECKS) eco-budget
 
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(2) --out $(3) > $(3).log 2>&1
 
-.PHONY: release-12-checks industrial-checks industrial-layout-checks industrial-scan-shift industrial-capture-test \
-	metal-layout-checks metal-scan-shift
-signoff: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(METAL_BUILD)/metal.odb $(METAL_BUILD)/metal.gds \
-	$(METAL_RTL_FILES) $(METAL_BUILD)/synth/synth.v $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.gds \
+.PHONY: industrial-checks industrial-layout-checks industrial-scan-shift industrial-capture-test
+signoff: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(ECO_BUILD)/eco.odb $(ECO_BUILD)/eco.gds \
 	$(FAST_BUILD)/synth/synth.v $(FAST_LAYOUT).odb $(FAST_LAYOUT).gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	$(call signoff_run,$(DESIGN_TOP)_metal,$(SIGNOFF_METAL_FLAGS),$(SIGNOFF_METAL_OUT)) & metal=$$!; \
+	$(call signoff_run,$(DESIGN_TOP),$(SIGNOFF_FLAGS),$(SIGNOFF_OUT)) & commercial=$$!; \
 	$(call signoff_run,$(DESIGN_TOP)_eco,$(SIGNOFF_ECO_FLAGS),$(SIGNOFF_ECO_OUT)) & industrial=$$!; \
-	wait $$metal || status=1; wait $$industrial || status=1; \
-	$(call signoff_run,$(DESIGN_TOP)_fast,$(SIGNOFF_FAST_FLAGS),$(SIGNOFF_FAST_OUT)) & fast=$$!; \
-	$(call signoff_run,$(DESIGN_TOP),$(SIGNOFF_FLAGS),$(SIGNOFF_OUT)) || status=1; \
-	wait $$fast || status=1; \
-	grep -h -E '^(SIGNOFF|ERROR|FAIL)' $(SIGNOFF_OUT).log $(SIGNOFF_METAL_OUT).log $(SIGNOFF_ECO_OUT).log \
-	$(SIGNOFF_FAST_OUT).log; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) sram-lead || status=1; \
-	$(MAKE) --no-print-directory -k release-12-checks || status=1; \
+	wait $$commercial || status=1; wait $$industrial || status=1; \
+	$(call signoff_run,$(DESIGN_TOP)_fast,$(SIGNOFF_FAST_FLAGS),$(SIGNOFF_FAST_OUT)) || status=1; \
+	grep -h -E '^(SIGNOFF|ERROR|FAIL)' $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log $(SIGNOFF_FAST_OUT).log; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k industrial-checks || status=1; \
 	$(MAKE) --no-print-directory -k fast-checks || status=1; exit $$status
-
-# Release 1.2's own checks: the metal-only layout's, the change itself, and the
-# industrial layout's. The RTL and its reset check are those of release 1.1,
-# since the reset check holds test_mode and scan_en at 0.
-release-12-checks: metal-layout-checks metal-scan-shift $(METAL_CHECKS) industrial-checks
-
-metal-layout-checks:
-	$(MAKE) --no-print-directory -k $(METAL_LAYOUT_CHECKS) FINAL_DEF=$(METAL_BUILD)/metal.def \
-	FINAL_GDS=$(METAL_BUILD)/metal.gds SIGNOFF_OUT=$(SIGNOFF_METAL_OUT)
-
-metal-scan-shift:
-	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(METAL_BUILD)/metal.def SCAN_CHECKS=$(CHECKS)/scan_metal
 
 # The industrial layout's own checks, on its DEF, GDS and extraction.
 industrial-checks: industrial-layout-checks industrial-scan-shift industrial-capture-test $(ECO_CHECKS)
@@ -296,9 +276,8 @@ include tests/bench.mk
 include tests/lockstep/lockstep.mk
 include ci.mk
 include eco/eco.mk
-include eco/metal.mk
+include tests/test_enable.mk
 include flow/handoff.mk
 include formal/formal.mk
 include flow/check_views.mk
-include flow/mask_diff.mk
 include flow/fast.mk

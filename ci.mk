@@ -6,7 +6,7 @@ FAST_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_MACRO_LIBS ?= $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export FAST_LIB FAST_MACRO_LIBS
 
-.PHONY: ci ci-signoff ci-signoff-metal ci-signoff-fast ci-early equivalence equivalence-fails
+.PHONY: ci ci-signoff ci-signoff-fast ci-early equivalence equivalence-fails
 
 # LANDING CHECK
 # Each step runs to its end before the next starts, in this order.
@@ -15,7 +15,6 @@ ci_step = @echo "ci: $(1)"; start=$$(date +%s); $(MAKE) --no-print-directory $(2
 
 ci:
 	$(call ci_step,sign-off of the sources,ci-signoff)
-	$(call ci_step,sign-off of release 1.2's patched sources,ci-signoff-metal)
 	$(call ci_step,sign-off of the speed grade's configuration,ci-signoff-fast)
 	$(call ci_step,bench at both sample rates,bench-runs bench-four-state)
 	$(call ci_step,flow through stitching,ci-flow)
@@ -30,10 +29,6 @@ ci:
 # SIGN-OFF
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/signoff
-
-# Release 1.2's RTL is release 1.1's with eco/test_enable.patch applied.
-ci-signoff-metal: $(METAL_RTL_FILES)
-	signoff run signoff/$(DESIGN_TOP)_metal.toml -j $(CI_THREADS) --only lock,design,bench --out $(CI_BUILD)/signoff_metal
 
 # The speed grade has the same sources, whose bench runs above, and its own
 # limits, constraints and design description.

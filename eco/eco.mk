@@ -87,7 +87,8 @@ $(ECO_BUILD)/eco_record.rst: $(ECO_BEFORE) $(ECO_AFTER) $(ECO_BUILD)/changes.txt
 	tclsh eco/record.tcl $(ECO_BUILD)/before $(ECO_BUILD)/after $(ECO_BUILD)/changes.txt $@.new
 	mv $@.new $@
 
-# The committed record adds the metal-only change's record (eco/metal.mk).
+doc/eco_record.rst: $(ECO_BUILD)/eco_record.rst
+	cp $< $@
 
 # CHANGES AGAINST THE COMMERCIAL LAYOUT
 # Read from the two DEFs: no cell removed, at most 2% of the instances added or
