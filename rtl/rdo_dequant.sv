@@ -29,18 +29,32 @@ module rdo_dequant
 
   // BLOCK PARAMETERS
   // q_win holds from the quantizer's first read, five cycles before the
-  // first level, so these follow it every cycle.
+  // first level, so these follow it every cycle. They are clocked only when
+  // the table gives a new value, which leaves them as they were in every
+  // cycle.
   logic [5:0]  qp;
   logic [15:0] scale;
   logic [2:0]  shift_select;
   logic [13:0] rounding;
+  logic [15:0] scale_next;
+  logic [13:0] rounding_next;
+  logic        parameter_clk;
 
   assign qp = q_win.bank ? bank1.qp : bank0.qp;
+  assign scale_next = dequant_scale(qp[2:0]);
+  assign rounding_next = 14'd1 << (4'd13 - {1'b0, qp[5:3]});
 
-  always_ff @(posedge win_clk) begin
-    scale <= dequant_scale(qp[2:0]);
+  rdo_clock_gate u_parameter_gate (
+    .clk         (win_clk),
+    .enable      ({scale_next, qp[5:3], rounding_next} != {scale, shift_select, rounding}),
+    .test_enable (test_enable),
+    .gated_clk   (parameter_clk)
+  );
+
+  always_ff @(posedge parameter_clk) begin
+    scale <= scale_next;
     shift_select <= qp[5:3];
-    rounding <= 14'd1 << (4'd13 - {1'b0, qp[5:3]});
+    rounding <= rounding_next;
   end
 
   // STAGE 1: PARTIAL PRODUCTS
@@ -53,8 +67,16 @@ module rdo_dequant
   logic               product_last;
   logic signed [24:0] product_low [4];
   logic signed [24:0] product_high [4];
+  logic               product_clk;
 
-  always_ff @(posedge win_clk) begin
+  rdo_clock_gate u_product_gate (
+    .clk         (win_clk),
+    .enable      (q_valid),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     for (int l = 0; l < 4; l++) begin
       product_low[l] <= 25'($signed(q_level[16*l +: 13])) * $signed({17'd0, scale[7:0]})
                         + $signed({11'd0, rounding});
@@ -76,7 +98,17 @@ module rdo_dequant
     end
   end
 
-  always_ff @(posedge win_clk) begin
+  // The inverse transform reads these only with d_valid
+  logic coef_clk;
+
+  rdo_clock_gate u_coef_gate (
+    .clk         (win_clk),
+    .enable      (product_valid),
+    .test_enable (test_enable),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     for (int l = 0; l < 4; l++) begin
       if (shifted[l] > 24'sd32767) begin
         d_coef[16*l +: 16] <= 16'h7fff;

@@ -138,13 +138,29 @@ module rdo_inv_transform
     end
   end
 
-  always_ff @(posedge win_clk) begin
-    if (d_valid && d_first) begin
-      block_win <= d_win;
-    end
-    if (d_valid && d_last) begin
-      e_win <= block_win;
-    end
+  logic block_win_clk;
+  logic e_win_clk;
+
+  rdo_clock_gate u_block_win_gate (
+    .clk         (win_clk),
+    .enable      (d_valid & d_first),
+    .test_enable (test_enable),
+    .gated_clk   (block_win_clk)
+  );
+
+  always_ff @(posedge block_win_clk) begin
+    block_win <= d_win;
+  end
+
+  rdo_clock_gate u_e_win_gate (
+    .clk         (win_clk),
+    .enable      (d_valid & d_last),
+    .test_enable (test_enable),
+    .gated_clk   (e_win_clk)
+  );
+
+  always_ff @(posedge e_win_clk) begin
+    e_win <= block_win;
   end
 
   // ---------------------------------------------------------------------
@@ -160,12 +176,28 @@ module rdo_inv_transform
   logic               result_write;
   logic [3:0]         result_beat;
   logic signed [18:0] result [4];
+  logic [7:0]         row_select;
+  logic [7:0]         column_select;
+
+  // Write data isolation
+  // Each entry sees the results only while its row is written and the
+  // coefficients only while its column is, so the D pins of the other
+  // entries stay at 0. A word that met a result write would take the
+  // result as before, so every row is selected then.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      row_select[k] = result_write & ((result_beat[3:1] == 3'(k)) | d_valid);
+      column_select[k] = d_valid & ~result_write & (d_word[3:1] == 3'(k));
+    end
+  end
 
   for (genvar u = 0; u < 8; u++) begin : g_column
     for (genvar v = 0; v < 8; v++) begin : g_entry
       logic               entry_clk;
       logic               word_write;
       logic               row_write;
+      logic signed [18:0] row_data;
+      logic signed [18:0] word_data;
       logic signed [18:0] value;
 
       assign word_write = d_valid & (d_word == 4'(2 * u + v / 4));
@@ -178,12 +210,11 @@ module rdo_inv_transform
         .gated_clk  (entry_clk)
       );
 
+      assign row_data = row_select[v] ? result[u % 4] : 19'sd0;
+      assign word_data = column_select[u] ? 19'($signed(d_coef[16 * (v % 4) +: 16])) : 19'sd0;
+
       always_ff @(posedge entry_clk) begin
-        if (result_write) begin
-          value <= result[u % 4];
-        end else begin
-          value <= 19'($signed(d_coef[16 * (v % 4) +: 16]));
-        end
+        value <= row_data | word_data;
       end
 
       assign entry[u][v] = value;
@@ -235,6 +266,7 @@ module rdo_inv_transform
   logic signed [23:0] sum_even [4];
   logic signed [23:0] sum_odd [4];
   logic signed [24:0] total [4];
+  logic               sum_clk;
 
   always_ff @(posedge win_clk) begin
     if (!rst_n) begin
@@ -244,7 +276,15 @@ module rdo_inv_transform
     end
   end
 
-  always_ff @(posedge win_clk) begin
+  // Outside the beats the sums hold, and nothing reads them without sum_valid
+  rdo_clock_gate u_sum_gate (
+    .clk         (win_clk),
+    .enable      (beat_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum_vertical <= vertical;
     sum_beat <= beat[3:0];
     sum_even <= even_part;
@@ -273,7 +313,18 @@ module rdo_inv_transform
     end
   end
 
-  always_ff @(posedge win_clk) begin
+  // The reconstruction takes the residual, its beat and its last flag only
+  // with e_valid
+  logic sample_clk;
+
+  rdo_clock_gate u_sample_gate (
+    .clk         (win_clk),
+    .enable      (sum_valid & sum_vertical),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     for (int k = 0; k < 4; k++) begin
       e_sample[18*k +: 18] <= 18'(total[k] >>> 7);
     end

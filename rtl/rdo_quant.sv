@@ -149,8 +149,16 @@ module rdo_quant
   logic [3:0]  coef_word;
   logic [63:0] coef;
   logic [15:0] scale [4];
+  logic        coef_clk;
 
-  always_ff @(posedge win_clk) begin
+  rdo_clock_gate u_coef_gate (
+    .clk         (win_clk),
+    .enable      (read_valid[READ_LATENCY-1]),
+    .test_enable (test_enable),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     coef <= coef_read_form ? coef_bd_data : coef_ord_data;
     coef_word <= read_word[READ_LATENCY-1];
     for (int l = 0; l < 4; l++) begin
@@ -169,8 +177,16 @@ module rdo_quant
   logic signed [23:0] product_low [4];
   logic signed [23:0] product_high [4];
   logic [3:0]         product_negative;
+  logic               product_clk;
 
-  always_ff @(posedge win_clk) begin
+  rdo_clock_gate u_product_gate (
+    .clk         (win_clk),
+    .enable      (coef_valid),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     for (int l = 0; l < 4; l++) begin
       product_low[l] <= 24'($signed(coef[16*l +: 16])) * $signed({16'd0, scale[l][7:0]});
       product_high[l] <= 24'($signed(coef[16*l +: 16])) * $signed({16'd0, scale[l][15:8]});
@@ -197,7 +213,17 @@ module rdo_quant
     end
   end
 
-  always_ff @(posedge win_clk) begin
+  // The level output and the dequantizer read these only with q_valid
+  logic level_clk;
+
+  rdo_clock_gate u_level_gate (
+    .clk         (win_clk),
+    .enable      (product_valid),
+    .test_enable (test_enable),
+    .gated_clk   (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
     for (int l = 0; l < 4; l++) begin
       q_level[16*l +: 16] <= 16'(level[l]);
     end

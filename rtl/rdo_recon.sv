@@ -74,11 +74,16 @@ module rdo_recon
 
   // Stage 0 holds the read request, the last stage meets the read data
   logic       delay_valid [READ_LATENCY+1];
+  logic       delay_bank [READ_LATENCY+1];
+  logic       delay_load [READ_LATENCY+1];
   logic       delay_last [READ_LATENCY+1];
   logic       delay_form [READ_LATENCY+1];
   logic       delay_static [READ_LATENCY+1];
-  logic       delay_bank [READ_LATENCY+1];
   logic [9:0] delay_sample [READ_LATENCY+1][4];
+  logic       stage_last [READ_LATENCY+1];
+  logic       stage_form [READ_LATENCY+1];
+  logic       stage_static [READ_LATENCY+1];
+  logic [9:0] stage_sample [READ_LATENCY+1][4];
 
   always_ff @(posedge win_clk) begin
     if (!rst_n) begin
@@ -93,19 +98,56 @@ module rdo_recon
     end
   end
 
+  // The bank also selects the update's shift for the words that the drain
+  // shifts in, so it follows e_win in every cycle.
   always_ff @(posedge win_clk) begin
-    delay_last[0] <= e_last;
-    delay_form[0] <= e_win.form;
-    delay_static[0] <= e_win.is_static;
     delay_bank[0] <= e_win.bank;
-    delay_sample[0] <= narrow;
     for (int s = 1; s <= READ_LATENCY; s++) begin
-      delay_last[s] <= delay_last[s-1];
-      delay_form[s] <= delay_form[s-1];
-      delay_static[s] <= delay_static[s-1];
       delay_bank[s] <= delay_bank[s-1];
-      delay_sample[s] <= delay_sample[s-1];
     end
+  end
+
+  always_comb begin
+    delay_load[0] = e_valid;
+    stage_last[0] = e_last;
+    stage_form[0] = e_win.form;
+    stage_static[0] = e_win.is_static;
+    stage_sample[0] = narrow;
+    for (int s = 1; s <= READ_LATENCY; s++) begin
+      delay_load[s] = delay_valid[s-1];
+      stage_last[s] = delay_last[s-1];
+      stage_form[s] = delay_form[s-1];
+      stage_static[s] = delay_static[s-1];
+      stage_sample[s] = delay_sample[s-1];
+    end
+  end
+
+  // A stage loads only behind a valid beat
+  for (genvar s = 0; s <= READ_LATENCY; s++) begin : g_delay
+    logic       stage_clk;
+    logic       last;
+    logic       form;
+    logic       is_static;
+    logic [9:0] sample [4];
+
+    rdo_clock_gate u_stage_gate (
+      .clk         (win_clk),
+      .enable      (delay_load[s]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      last <= stage_last[s];
+      form <= stage_form[s];
+      is_static <= stage_static[s];
+      sample <= stage_sample[s];
+    end
+
+    assign delay_last[s] = last;
+    assign delay_form[s] = form;
+    assign delay_static[s] = is_static;
+    assign delay_sample[s] = sample;
   end
 
   logic        request_bg;
@@ -118,7 +160,17 @@ module rdo_recon
     end
   end
 
-  always_ff @(posedge win_clk) begin
+  // The addresses are read only with the read or release pulses of stage 0
+  logic address_clk;
+
+  rdo_clock_gate u_address_gate (
+    .clk         (win_clk),
+    .enable      (e_valid),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     pred_address <= {1'b0, e_win.region, e_beat};
     bg_address <= {e_win.slot, e_win.block, e_beat};
   end
@@ -175,12 +227,23 @@ module rdo_recon
   end
 
   always_ff @(posedge win_clk) begin
+    base_bank <= delay_bank[READ_LATENCY];
+  end
+
+  logic base_clk;
+
+  rdo_clock_gate u_base_gate (
+    .clk         (win_clk),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
     base_last <= delay_last[READ_LATENCY];
     base_static <= delay_static[READ_LATENCY];
-    base_bank <= delay_bank[READ_LATENCY];
     base_residual <= delay_sample[READ_LATENCY];
     base_value <= read_base;
-    base_background <= bg_data;
   end
 
   // ---------------------------------------------------------------------
@@ -232,6 +295,23 @@ module rdo_recon
   always_ff @(posedge win_clk) begin
     update_last <= base_last;
     update_bank <= base_bank;
+  end
+
+  // The buffer also shifts in the words formed while it drains, and those
+  // reach the port later, so both background stages must keep their value
+  // in those cycles too. They load one cycle ahead of every cycle in which
+  // the buffer or the update stage can take them.
+  logic background_clk;
+
+  rdo_clock_gate u_background_gate (
+    .clk         (win_clk),
+    .enable      (read_valid | base_valid | update_valid | drain_active),
+    .test_enable (test_enable),
+    .gated_clk   (background_clk)
+  );
+
+  always_ff @(posedge background_clk) begin
+    base_background <= bg_data;
     update_background <= base_background;
   end
 
