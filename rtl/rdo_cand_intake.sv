@@ -269,12 +269,34 @@ module rdo_cand_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage loads only with its beat, and is read only while its valid
+  // bit is set.
+  logic d1_clk;
+  logic d2_clk;
+
+  rdo_clock_gate u_d1_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clk   (d1_clk)
+  );
+
+  always_ff @(posedge d1_clk) begin
     d1_first <= first_beat;
     d1_last <= (beat == 4'd15);
     d1_tag <= {use_bank, use_region};
     d1_pred <= in_data[63:0];
     d1_closing <= closing;
+  end
+
+  rdo_clock_gate u_d2_gate (
+    .clk         (clk),
+    .enable      (d1_valid),
+    .test_enable (test_enable),
+    .gated_clk   (d2_clk)
+  );
+
+  always_ff @(posedge d2_clk) begin
     d2_first <= d1_first;
     d2_last <= d1_last;
     d2_tag <= d1_tag;
@@ -302,7 +324,16 @@ module rdo_cand_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic d3_clk;
+
+  rdo_clock_gate u_d3_gate (
+    .clk         (clk),
+    .enable      (d2_valid),
+    .test_enable (test_enable),
+    .gated_clk   (d3_clk)
+  );
+
+  always_ff @(posedge d3_clk) begin
     d3_first <= d2_first;
     d3_last <= d2_last;
     d3_closing <= d2_closing;
@@ -367,7 +398,16 @@ module rdo_cand_intake
     finished.sad = sad_next;
   end
 
-  always_ff @(posedge clk) begin
+  logic finished_clk;
+
+  rdo_clock_gate u_finished_gate (
+    .clk         (clk),
+    .enable      (d3_valid & d3_last),
+    .test_enable (test_enable),
+    .gated_clk   (finished_clk)
+  );
+
+  always_ff @(posedge finished_clk) begin
     candidate <= finished;
   end
 
@@ -393,7 +433,6 @@ module rdo_cand_intake
     // and last half beats.
     logic [17:0] upper_ord;
     logic [19:0] upper_bd;
-    logic        tag_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -408,18 +447,12 @@ module rdo_cand_intake
       res_last <= ~d2_valid & d3_last;
       res_ord <= d2_valid ? beat_ord[17:0] : upper_ord;
       res_bd <= d2_valid ? beat_bd[19:0] : upper_bd;
-      upper_ord <= beat_ord[35:18];
-      upper_bd <= beat_bd[39:20];
     end
 
-    rdo_clock_gate u_tag_gate (
-      .clk         (clk),
-      .enable      (d2_valid),
-      .test_enable (test_enable),
-      .gated_clk   (tag_clk)
-    );
-
-    always_ff @(posedge tag_clk) begin
+    // The upper lanes and the tag load with the source read data
+    always_ff @(posedge d3_clk) begin
+      upper_ord <= beat_ord[35:18];
+      upper_bd <= beat_bd[39:20];
       res_tag <= d2_tag;
     end
   end

@@ -308,6 +308,7 @@ module rdo_fwd_transform #(
   beat_results_t     array_result;
   logic [PHASES-1:0] array_phase;
   logic [7:0]        array_select;
+  logic [7:0]        array_line;        // copy of array_select for the write isolation
   logic              array_parity;
   logic              array_last;
   logic [3:0]        array_tag;
@@ -326,6 +327,10 @@ module rdo_fwd_transform #(
     assign array_parity = row_parity;
     assign array_last = row_last;
     assign array_tag = row_tag;
+
+    always_ff @(posedge row_clk) begin
+      array_line <= 8'b1 << beat_now[COUNT_WIDTH-1 -: 3];
+    end
   end else begin : g_two_row
     logic result_clk;
     logic array_clk;
@@ -359,6 +364,7 @@ module rdo_fwd_transform #(
 
     always_ff @(posedge array_clk) begin
       array_select <= row_select;
+      array_line <= row_select;
       array_parity <= row_parity;
       array_last <= row_last;
       array_tag <= row_tag;
@@ -377,6 +383,34 @@ module rdo_fwd_transform #(
 
   logic [15:0] entry [8][8];
 
+  // WRITE ISOLATION
+  // Each half line of four entries sees the row outputs only in a cycle in
+  // which one of its entries can be written, and zero otherwise, so that the D
+  // pins of the entries that do not load stay still. The terms take the line
+  // from array_line and not from array_select, to keep them off the entry
+  // clock enables.
+  localparam int HALF_PHASES = 4 / LANES;   // phases that write one half of a row
+
+  logic [1:0]    phase_half;
+  logic [1:0]    line_half;
+  beat_results_t half_result [8][2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      phase_half[h] = |array_phase[h*HALF_PHASES +: HALF_PHASES];
+      line_half[h] = |array_line[4*h +: 4];
+    end
+    for (int p = 0; p < 8; p++) begin
+      for (int h = 0; h < 2; h++) begin
+        if (array_parity ? (array_phase[p/LANES] & line_half[h]) : (array_line[p] & phase_half[h])) begin
+          half_result[p][h] = array_result;
+        end else begin
+          half_result[p][h] = '0;
+        end
+      end
+    end
+  end
+
   for (genvar p = 0; p < 8; p++) begin : g_line
     for (genvar q = 0; q < 8; q++) begin : g_entry
       // Row outputs 0 and 4 are multiples of 8 and outputs 2 and 6 are even,
@@ -390,7 +424,7 @@ module rdo_fwd_transform #(
 
       assign entry_write = array_parity ? (array_phase[p/LANES] & array_select[q])
                                         : (array_phase[q/LANES] & array_select[p]);
-      assign entry_data = array_parity ? array_result[p%LANES] : array_result[q%LANES];
+      assign entry_data = array_parity ? half_result[p][q/4][p%LANES] : half_result[p][q/4][q%LANES];
 
       rdo_clock_gate u_entry_gate (
         .clk        (clk),

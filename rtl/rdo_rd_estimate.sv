@@ -80,7 +80,18 @@ module rdo_rd_estimate
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stages 1 and 2 load only with a beat, and each is read only while its
+  // valid bit is set.
+  logic s1_clk;
+
+  rdo_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (col_valid),
+    .test_enable (test_enable),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     logic [COUNT_BITS-1:0] count;
     logic [6:0] word_end;
     count = '0;
@@ -134,7 +145,16 @@ module rdo_rd_estimate
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic s2_clk;
+
+  rdo_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (test_enable),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [2:0] class_index;
       class_index = scale_class({s1_half, 1'b0} + 2'(lane), s1_column_class);
