@@ -92,7 +92,7 @@ module cappadocia_rdo
     .reset_n_out (axil_reset_n)
   );
 
-  assign gate_test_enable = scan_en | test_mode;
+  assign gate_test_enable = scan_en;
 
   // The winner path also runs during reset, so its synchronous reset takes
   // effect whatever the level and reconstruction room was before.
@@ -274,7 +274,7 @@ module cappadocia_rdo
   logic              block_done_pulse;
   logic              block_done_bank;
 
-  // Write-only SRAM ports leave their capture registers unread
+  // Write-only SRAM ports have no capture register on port A
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]       orig_a_unused;
   logic [31:0]       coef_ord_ram0_a_unused;
@@ -290,7 +290,8 @@ module cappadocia_rdo
   // ---------------------------------------------------------------------
 
   rdo_skid_buffer #(
-    .WIDTH (65)
+    .WIDTH          (65),
+    .HOLD_IDLE_DATA (1'b1)
   ) u_src_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -307,7 +308,8 @@ module cappadocia_rdo
   // The candidate port stays closed until the core holds a settings bank, so
   // the slice cannot take beats that the intake must refuse after a core reset.
   rdo_skid_buffer #(
-    .WIDTH (72)
+    .WIDTH          (72),
+    .HOLD_IDLE_DATA (1'b1)
   ) u_cand_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -763,10 +765,14 @@ module cappadocia_rdo
   // SRAMS
   // ---------------------------------------------------------------------
 
-  rdo_sram_2p u_orig_ram (
+  rdo_sram_2p #(
+    .A_READS (1'b0)
+  ) u_orig_ram (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (clk),
+    .rst_n         (core_rst_n),
+    .test_enable   (gate_test_enable),
     .a_enable      (orig_write),
     .a_write       (1'b1),
     .a_address     (orig_write_address),
@@ -791,6 +797,8 @@ module cappadocia_rdo
     .clk           (clk),
     .a_capture_clk (win_clk),
     .b_capture_clk (clk),
+    .rst_n         (core_rst_n),
+    .test_enable   (gate_test_enable),
     .a_enable      (recon_bg_read | src_bg_write),
     .a_write       (~recon_bg_read),
     .a_address     (recon_bg_read ? recon_bg_address : src_bg_address),
@@ -803,10 +811,14 @@ module cappadocia_rdo
     .b_read_data   (bg_eval_data)
   );
 
-  rdo_sram_2p u_coef_ord_ram0 (
+  rdo_sram_2p #(
+    .A_READS (1'b0)
+  ) u_coef_ord_ram0 (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
+    .rst_n         (core_rst_n),
+    .test_enable   (gate_test_enable),
     .a_enable      (coef_ord_ram0_a_write),
     .a_write       (1'b1),
     .a_address     (coef_ord_ram0_a_address),
@@ -819,10 +831,14 @@ module cappadocia_rdo
     .b_read_data   (coef_ord_ram0_b_data)
   );
 
-  rdo_sram_2p u_coef_ord_ram1 (
+  rdo_sram_2p #(
+    .A_READS (1'b0)
+  ) u_coef_ord_ram1 (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
+    .rst_n         (core_rst_n),
+    .test_enable   (gate_test_enable),
     .a_enable      (coef_ord_ram1_a_write),
     .a_write       (1'b1),
     .a_address     (coef_ord_ram1_a_address),
@@ -835,10 +851,14 @@ module cappadocia_rdo
     .b_read_data   (coef_ord_ram1_b_data)
   );
 
-  rdo_sram_2p u_coef_bd_ram0 (
+  rdo_sram_2p #(
+    .A_READS (1'b0)
+  ) u_coef_bd_ram0 (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
+    .rst_n         (core_rst_n),
+    .test_enable   (gate_test_enable),
     .a_enable      (coef_bd_ram0_a_write),
     .a_write       (1'b1),
     .a_address     (coef_bd_ram0_a_address),
@@ -851,10 +871,14 @@ module cappadocia_rdo
     .b_read_data   (coef_bd_ram0_b_data)
   );
 
-  rdo_sram_2p u_coef_bd_ram1 (
+  rdo_sram_2p #(
+    .A_READS (1'b0)
+  ) u_coef_bd_ram1 (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
+    .rst_n         (core_rst_n),
+    .test_enable   (gate_test_enable),
     .a_enable      (coef_bd_ram1_a_write),
     .a_write       (1'b1),
     .a_address     (coef_bd_ram1_a_address),
@@ -867,10 +891,14 @@ module cappadocia_rdo
     .b_read_data   (coef_bd_ram1_b_data)
   );
 
-  rdo_sram_2p u_pred_ord_ram (
+  rdo_sram_2p #(
+    .A_READS (1'b0)
+  ) u_pred_ord_ram (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
+    .rst_n         (core_rst_n),
+    .test_enable   (gate_test_enable),
     .a_enable      (pred_write),
     .a_write       (1'b1),
     .a_address     (pred_write_address),
@@ -883,10 +911,14 @@ module cappadocia_rdo
     .b_read_data   (pred_ord_read_data)
   );
 
-  rdo_sram_2p u_pred_bd_ram (
+  rdo_sram_2p #(
+    .A_READS (1'b0)
+  ) u_pred_bd_ram (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
+    .rst_n         (core_rst_n),
+    .test_enable   (gate_test_enable),
     .a_enable      (pred_write),
     .a_write       (1'b1),
     .a_address     (pred_write_address),

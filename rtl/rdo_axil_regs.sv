@@ -243,17 +243,33 @@ module rdo_axil_regs
   end
 
   // EVENT COUNTERS
-  // A clear and the increments of the same edge leave the increments.
-  always_ff @(posedge axil_clk) begin
-    for (int i = 0; i < EVENTS; i++) begin
+  // A clear and the increments of the same edge leave the increments. A word
+  // is clocked only on an edge that can change it.
+  for (genvar i = 0; i < EVENTS; i++) begin : g_counter
+    logic        counter_write;
+    logic        counter_clk;
+    logic [31:0] count;
+
+    assign counter_write = write_ok & write_is_counter & (write_counter == 3'(i));
+
+    rdo_clock_gate u_counter_gate (
+      .clk         (axil_clk),
+      .enable      (counter_write | (event_increment[i] != 2'd0) | ~axil_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (!axil_rst_n) begin
-        counters[i] <= 32'd0;
-      end else if (write_ok && write_is_counter && write_counter == 3'(i)) begin
-        counters[i] <= 32'(event_increment[i]);
+        count <= 32'd0;
+      end else if (counter_write) begin
+        count <= 32'(event_increment[i]);
       end else begin
-        counters[i] <= counters[i] + 32'(event_increment[i]);
+        count <= count + 32'(event_increment[i]);
       end
     end
+
+    assign counters[i] = count;
   end
 
   // READ CHANNEL
@@ -399,12 +415,39 @@ module rdo_axil_regs
     for (int i = 0; i < EVENTS; i++) begin
       if (!rst_n) begin
         event_held[i] <= 1'b0;
-        event_increment[i] <= 2'd0;
       end else if (at_axil_edge) begin
         event_held[i] <= 1'b0;
-        event_increment[i] <= 2'(event_held[i]) + 2'(core_events[i]);
       end else begin
         event_held[i] <= core_events[i];
+      end
+    end
+  end
+
+  // Increments are clocked only where one of them can change
+  logic increment_change;
+  logic increment_clk;
+
+  always_comb begin
+    increment_change = 1'b0;
+    for (int i = 0; i < EVENTS; i++) begin
+      increment_change |= event_increment[i] != 2'd0;
+    end
+    increment_change = at_axil_edge & (increment_change | (event_held != '0) | (core_events != '0));
+  end
+
+  rdo_clock_gate u_increment_gate (
+    .clk         (clk),
+    .enable      (increment_change | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (increment_clk)
+  );
+
+  always_ff @(posedge increment_clk) begin
+    for (int i = 0; i < EVENTS; i++) begin
+      if (!rst_n) begin
+        event_increment[i] <= 2'd0;
+      end else begin
+        event_increment[i] <= 2'(event_held[i]) + 2'(core_events[i]);
       end
     end
   end

@@ -41,8 +41,13 @@ module rdo_decision
   logic [1:0] queue_write;
   logic [1:0] queue_read;
   candidate_t head;
+  candidate_t queue_data;
 
   assign head = queue[queue_read];
+
+  // The intake's descriptor register changes in every cycle. The entries see
+  // it only with its valid, which keeps their D pins still.
+  assign queue_data = candidate_valid ? candidate : '0;
 
   for (genvar i = 0; i < 4; i++) begin : g_queue
     logic       entry_clk;
@@ -56,7 +61,7 @@ module rdo_decision
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= candidate;
+      entry <= queue_data;
     end
 
     assign queue[i] = entry;

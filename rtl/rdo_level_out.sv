@@ -252,11 +252,16 @@ module rdo_level_out
     end
   end
 
+  // Between beats the register follows the trailer, which the port shows, so
+  // it is clocked there only where the trailer differs from it.
   logic out_clk;
+  logic out_load;
+
+  assign out_load = win_take | (out_free & ((count != 5'd0) | level_write | (trailer != out_data)));
 
   rdo_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (win_take | out_free),
+    .enable      (out_load),
     .test_enable (test_enable),
     .gated_clk   (out_clk)
   );

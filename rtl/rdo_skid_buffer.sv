@@ -1,6 +1,7 @@
 // Two-entry register slice for a valid/ready stream port.
 module rdo_skid_buffer #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit HOLD_IDLE_DATA = 1'b0   // data is read only with out_valid
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -55,10 +56,20 @@ module rdo_skid_buffer #(
   // once the reset has acted.
   logic out_clk;
   logic skid_clk;
+  logic out_load;
+
+  // A port slice follows its input between beats too, since a port shows its
+  // data in every cycle. It is clocked there only where the data changes.
+  // Every beat loads, so an unknown value in simulation ends at the next beat.
+  if (HOLD_IDLE_DATA) begin : g_hold_idle
+    assign out_load = skid_valid | in_take;
+  end else begin : g_follow_idle
+    assign out_load = skid_valid | in_take | (in_data != out_data);
+  end
 
   rdo_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_free | ~rst_n),
+    .enable      ((out_free & out_load) | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (out_clk)
   );
