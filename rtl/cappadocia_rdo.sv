@@ -274,7 +274,7 @@ module cappadocia_rdo
   logic              block_done_pulse;
   logic              block_done_bank;
 
-  // Write-only SRAM ports have no capture register on port A
+  // Write-only SRAM ports leave their capture registers unread
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]       orig_a_unused;
   logic [31:0]       coef_ord_ram0_a_unused;
@@ -765,14 +765,10 @@ module cappadocia_rdo
   // SRAMS
   // ---------------------------------------------------------------------
 
-  rdo_sram_2p #(
-    .A_READS (1'b0)
-  ) u_orig_ram (
+  rdo_sram_2p u_orig_ram (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (gate_test_enable),
     .a_enable      (orig_write),
     .a_write       (1'b1),
     .a_address     (orig_write_address),
@@ -797,8 +793,6 @@ module cappadocia_rdo
     .clk           (clk),
     .a_capture_clk (win_clk),
     .b_capture_clk (clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (gate_test_enable),
     .a_enable      (recon_bg_read | src_bg_write),
     .a_write       (~recon_bg_read),
     .a_address     (recon_bg_read ? recon_bg_address : src_bg_address),
@@ -811,14 +805,10 @@ module cappadocia_rdo
     .b_read_data   (bg_eval_data)
   );
 
-  rdo_sram_2p #(
-    .A_READS (1'b0)
-  ) u_coef_ord_ram0 (
+  rdo_sram_2p u_coef_ord_ram0 (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (gate_test_enable),
     .a_enable      (coef_ord_ram0_a_write),
     .a_write       (1'b1),
     .a_address     (coef_ord_ram0_a_address),
@@ -831,14 +821,10 @@ module cappadocia_rdo
     .b_read_data   (coef_ord_ram0_b_data)
   );
 
-  rdo_sram_2p #(
-    .A_READS (1'b0)
-  ) u_coef_ord_ram1 (
+  rdo_sram_2p u_coef_ord_ram1 (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (gate_test_enable),
     .a_enable      (coef_ord_ram1_a_write),
     .a_write       (1'b1),
     .a_address     (coef_ord_ram1_a_address),
@@ -851,14 +837,10 @@ module cappadocia_rdo
     .b_read_data   (coef_ord_ram1_b_data)
   );
 
-  rdo_sram_2p #(
-    .A_READS (1'b0)
-  ) u_coef_bd_ram0 (
+  rdo_sram_2p u_coef_bd_ram0 (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (gate_test_enable),
     .a_enable      (coef_bd_ram0_a_write),
     .a_write       (1'b1),
     .a_address     (coef_bd_ram0_a_address),
@@ -871,14 +853,10 @@ module cappadocia_rdo
     .b_read_data   (coef_bd_ram0_b_data)
   );
 
-  rdo_sram_2p #(
-    .A_READS (1'b0)
-  ) u_coef_bd_ram1 (
+  rdo_sram_2p u_coef_bd_ram1 (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (gate_test_enable),
     .a_enable      (coef_bd_ram1_a_write),
     .a_write       (1'b1),
     .a_address     (coef_bd_ram1_a_address),
@@ -891,14 +869,10 @@ module cappadocia_rdo
     .b_read_data   (coef_bd_ram1_b_data)
   );
 
-  rdo_sram_2p #(
-    .A_READS (1'b0)
-  ) u_pred_ord_ram (
+  rdo_sram_2p u_pred_ord_ram (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (gate_test_enable),
     .a_enable      (pred_write),
     .a_write       (1'b1),
     .a_address     (pred_write_address),
@@ -911,14 +885,10 @@ module cappadocia_rdo
     .b_read_data   (pred_ord_read_data)
   );
 
-  rdo_sram_2p #(
-    .A_READS (1'b0)
-  ) u_pred_bd_ram (
+  rdo_sram_2p u_pred_bd_ram (
     .clk           (clk),
     .a_capture_clk (clk),
     .b_capture_clk (win_clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (gate_test_enable),
     .a_enable      (pred_write),
     .a_write       (1'b1),
     .a_address     (pred_write_address),

@@ -243,33 +243,17 @@ module rdo_axil_regs
   end
 
   // EVENT COUNTERS
-  // A clear and the increments of the same edge leave the increments. A word
-  // is clocked only on an edge that can change it.
-  for (genvar i = 0; i < EVENTS; i++) begin : g_counter
-    logic        counter_write;
-    logic        counter_clk;
-    logic [31:0] count;
-
-    assign counter_write = write_ok & write_is_counter & (write_counter == 3'(i));
-
-    rdo_clock_gate u_counter_gate (
-      .clk         (axil_clk),
-      .enable      (counter_write | (event_increment[i] != 2'd0) | ~axil_rst_n),
-      .test_enable (test_enable),
-      .gated_clk   (counter_clk)
-    );
-
-    always_ff @(posedge counter_clk) begin
+  // A clear and the increments of the same edge leave the increments.
+  always_ff @(posedge axil_clk) begin
+    for (int i = 0; i < EVENTS; i++) begin
       if (!axil_rst_n) begin
-        count <= 32'd0;
-      end else if (counter_write) begin
-        count <= 32'(event_increment[i]);
+        counters[i] <= 32'd0;
+      end else if (write_ok && write_is_counter && write_counter == 3'(i)) begin
+        counters[i] <= 32'(event_increment[i]);
       end else begin
-        count <= count + 32'(event_increment[i]);
+        counters[i] <= counters[i] + 32'(event_increment[i]);
       end
     end
-
-    assign counters[i] = count;
   end
 
   // READ CHANNEL

@@ -29,32 +29,18 @@ module rdo_dequant
 
   // BLOCK PARAMETERS
   // q_win holds from the quantizer's first read, five cycles before the
-  // first level, so these follow it every cycle. They are clocked only when
-  // the table gives a new value, which leaves them as they were in every
-  // cycle.
+  // first level, so these follow it every cycle.
   logic [5:0]  qp;
   logic [15:0] scale;
   logic [2:0]  shift_select;
   logic [13:0] rounding;
-  logic [15:0] scale_next;
-  logic [13:0] rounding_next;
-  logic        parameter_clk;
 
   assign qp = q_win.bank ? bank1.qp : bank0.qp;
-  assign scale_next = dequant_scale(qp[2:0]);
-  assign rounding_next = 14'd1 << (4'd13 - {1'b0, qp[5:3]});
 
-  rdo_clock_gate u_parameter_gate (
-    .clk         (win_clk),
-    .enable      ({scale_next, qp[5:3], rounding_next} != {scale, shift_select, rounding}),
-    .test_enable (test_enable),
-    .gated_clk   (parameter_clk)
-  );
-
-  always_ff @(posedge parameter_clk) begin
-    scale <= scale_next;
+  always_ff @(posedge win_clk) begin
+    scale <= dequant_scale(qp[2:0]);
     shift_select <= qp[5:3];
-    rounding <= rounding_next;
+    rounding <= 14'd1 << (4'd13 - {1'b0, qp[5:3]});
   end
 
   // STAGE 1: PARTIAL PRODUCTS

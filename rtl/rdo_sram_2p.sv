@@ -1,12 +1,8 @@
 // Two-port 256x32 SRAM with registered read data on each port.
-module rdo_sram_2p #(
-  parameter bit A_READS = 1'b1          // port A reads as well as writes
-) (
+module rdo_sram_2p (
   input  logic        clk,
   input  logic        a_capture_clk,
   input  logic        b_capture_clk,
-  input  logic        rst_n,
-  input  logic        test_enable,
 
   input  logic        a_enable,
   input  logic        a_write,
@@ -64,50 +60,11 @@ module rdo_sram_2p #(
   );
 
   // CAPTURE REGISTERS
-  // The macro output moves only after a read, so a capture register loads
-  // only on the first edge of its clock after one, and on every edge during
-  // the core reset, which leaves it equal to the macro output. A read must
-  // come at an edge of the capture clock (the winner path reads only where
-  // win_clk runs), so a stalled win_clk keeps the flag and loads the word
-  // when it resumes. Nothing is added on the macro output path, which uses
-  // most of the period.
-  logic b_read_pending;
-  logic b_data_clk;
-
-  if (A_READS) begin : g_a_capture
-    logic a_read_pending;
-    logic a_data_clk;
-
-    always_ff @(posedge a_capture_clk) begin
-      a_read_pending <= (a_enable & ~a_write) | ~rst_n;
-    end
-
-    rdo_clock_gate u_a_data_gate (
-      .clk         (a_capture_clk),
-      .enable      (a_read_pending),
-      .test_enable (test_enable),
-      .gated_clk   (a_data_clk)
-    );
-
-    always_ff @(posedge a_data_clk) begin
-      a_read_data <= a_macro_data;
-    end
-  end else begin : g_a_write_only
-    assign a_read_data = '0;
+  always_ff @(posedge a_capture_clk) begin
+    a_read_data <= a_macro_data;
   end
 
   always_ff @(posedge b_capture_clk) begin
-    b_read_pending <= (b_enable & ~b_write) | ~rst_n;
-  end
-
-  rdo_clock_gate u_b_data_gate (
-    .clk         (b_capture_clk),
-    .enable      (b_read_pending),
-    .test_enable (test_enable),
-    .gated_clk   (b_data_clk)
-  );
-
-  always_ff @(posedge b_data_clk) begin
     b_read_data <= b_macro_data;
   end
 
