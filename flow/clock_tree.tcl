@@ -43,7 +43,11 @@ puts "cts: clock pins of [llength $macros] macros taken off [$sram_clock_net get
 # strung repeaters from the south pin up the die, 36 levels and 2.9 ns of latency
 # at slow. Without it the tree has 10 levels.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size
+set tree_options [list -sink_clustering_size $cts_cluster_size]
+if {[info exists cts_max_slew]} {
+    lappend tree_options -max_slew $cts_max_slew
+}
+clock_tree_synthesis {*}$tree_options
 
 # Port delays count from the mean register arrival once the tree stands.
 set ::clock_tree_built 1
