@@ -32,3 +32,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 030_release_13,2026-12-26,6217637,sign-off of four levels and views (clean checkout),0.228,0.000,0.071,0,0,1174942,"make signoff with --release: SIGNOFF PASS for cappadocia_rdo, cappadocia_rdo_metal, cappadocia_rdo_eco and cappadocia_rdo_fast, every own check passes (5,212 s); views 63 of 63 on three revisions at e38da30; release 1.2 DEFs byte for byte as run 025; figures are the speed grade's"
 031_extra_drc_13,2026-12-26,e38da30,extra DRC rule sets on the speed grade GDS,,,,,0,,"every set of the main deck and extra sets 0 to 5 found no marker on the GDS of run 030; drc passed in 7477 s, three sets at a time; extra set 4 took 7283 s"
 032_power_breakdown,2026-12-26,28299c3,workload power of release 1.2 commercial layout (typical),,,,,,,"80.04 mW against sign-off 79.98 (window from the end of reset); clock network 32.8 mW (register clock pins 20.0, tree 12.0, gates 0.8), SRAM 24.0 (22.5 by access count), logic 13.5, registers 9.8; winner path gate open in every cycle, 1,572 registers, 8.5 mW at clock pins"
+033_tree_slew,2026-12-26,6cb7b77,clock tree stage (trial) on release 1.1 placement,0.581,0.000,0.100,,,1146657,"leaves aimed at 0.30 ns instead of the builder's 94 ps: 1,781 buffers against 1,887, clock group 12.3 against 15.6 mW (full clock activity), skew 187 against 119 ps, setup after the tree +0.581 against +0.631 ns; cts_max_slew 0.30 set"
