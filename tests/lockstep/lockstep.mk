@@ -137,3 +137,5 @@ $(LOCKSTEP_FAILS)/release.log: $(LOCKSTEP_RELEASE_DIR)/files.f tests/lockstep/lo
 	! $(call lockstep_compile,$(@D)/no_module,2,$(RTL_FILES),$(@D)/no_module/files.f)
 	grep -m1 "%Error.*r12_rdo_quant" $(@D)/no_module/build.log
 	cat $(@D)/no_rtl/make.log $(@D)/no_module/build.log > $@
+
+include tests/lockstep/lockstep_x.mk
