@@ -7,6 +7,11 @@ COEF_TASKS = front back top
 WIN_LOAD_FILES = formal/win_load.sby formal/win_load_miter.sv formal/kit_models.v formal/gated_clocks.tcl
 BLOCK_RESET_FILES = formal/block_reset.sby formal/block_reset_miter.sv formal/kit_models.v formal/gated_clocks.tcl
 FORMAL_VALUES = 2 4
+FORMAL_POWER = $(addprefix power_,skid_buffer_follow skid_buffer_hold level_out decision axil_regs recon) \
+	$(foreach value,$(FORMAL_VALUES),power_cand_intake_equal_$(value) power_fwd_transform_ord_$(value) \
+	power_fwd_transform_bd_$(value))
+FORMAL_POWER_FAILS = $(addprefix power_,recon_no_drain cand_intake_d3_on_d1_valid fwd_transform_phase_swapped \
+	skid_buffer_no_compare level_out_no_trailer_compare decision_isolation_cost_valid axil_regs_no_event_term)
 FORMAL_DEFAULT := $(shell sed -n 's/^ *parameter int SAMPLES_PER_CYCLE = \([0-9]\).*/\1/p' rtl/cappadocia_rdo.sv)
 
 ifeq ($(filter $(FORMAL_DEFAULT),$(FORMAL_VALUES)),)
@@ -24,6 +29,8 @@ formal-fails: $(FORMAL_BUILD)/no_decision_limit_front_$(FORMAL_DEFAULT)/status
 formal-fails: $(FORMAL_BUILD)/coef_no_repair_front_$(FORMAL_DEFAULT)/status
 formal-fails: $(FORMAL_BUILD)/win_load_while_offered/status
 formal-fails: $(FORMAL_BUILD)/block_reset_slot_inverted_$(FORMAL_DEFAULT)/status
+formal: $(foreach proof,$(FORMAL_POWER),$(FORMAL_BUILD)/$(proof)/status)
+formal-fails: $(foreach case,$(FORMAL_POWER_FAILS),$(FORMAL_BUILD)/$(case)/status)
 
 # BANK TERM OF THE MACROBLOCK START
 # Each task runs at every value of SAMPLES_PER_CYCLE (task front_2 is front at
@@ -130,3 +137,106 @@ $(FORMAL_BUILD)/block_reset_slot_inverted_%/status: $(FORMAL_BUILD)/block_reset_
 	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) equal_$* > $(abspath $(@D)).log 2>&1; \
 	tail -2 $(abspath $(@D)).log
 	grep -q '^FAIL' $@ && ls $(@D)/engine_0/trace.vcd
+
+# RELEASE 1.4 AGAINST RELEASE 1.2
+# Each unit runs beside its release 1.2 version, taken from the commit below
+# and renamed with the suffix _release12. That commit holds release 1.1's RTL,
+# which release 1.2 only patched in the top, so every unit here is release
+# 1.2's. Anything but a proof fails, a timeout included.
+POWER_RELEASE = e5bb3d4
+POWER_BUILD = $(FORMAL_BUILD)/release12
+POWER_FILES = formal/kit_models.v formal/gated_clocks.tcl
+POWER_SINGLE = $(addprefix $(FORMAL_BUILD)/power_,$(addsuffix /status,level_out decision axil_regs recon))
+
+.PRECIOUS: $(POWER_BUILD)/rdo_%_release12.sv $(POWER_BUILD)/power_%.sby
+
+# The copies are made again when the commit changes
+$(POWER_BUILD)/release.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(POWER_RELEASE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_BUILD)/rdo_%_release12.sv: $(POWER_BUILD)/release.txt
+	git show $(POWER_RELEASE):rtl/rdo_$*.sv > $@.old
+	sed 's/^module rdo_$*\>/module rdo_$*_release12/' $@.old > $@.new
+	grep -q '^module rdo_$*_release12\>' $@.new
+	rm $@.old
+	mv $@.new $@
+
+# The proof's release12/ paths lead to the folder above
+$(POWER_BUILD)/power_%.sby: formal/power_%.sby formal/power_%_miter.sv $(POWER_BUILD)/rdo_%_release12.sv
+	sed 's|^release12/|$(abspath $(@D))/|' $< > $@.new
+	grep -qx '$(abspath $(@D))/rdo_$*_release12.sv' $@.new
+	mv $@.new $@
+
+# $(call power_prove,SBY,TASK)
+power_prove = cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $(1)) $(2) \
+	> $(abspath $(@D)).log 2>&1; status=$$?; tail -2 $(abspath $(@D)).log; [ $$status -eq 0 ] && grep -q '^PASS' $(abspath $@)
+
+$(POWER_SINGLE): $(FORMAL_BUILD)/power_%/status: $(POWER_BUILD)/power_%.sby $(RTL_FILES) $(POWER_FILES)
+	$(call power_prove,$<)
+
+$(FORMAL_BUILD)/power_skid_buffer_%/status: $(POWER_BUILD)/power_skid_buffer.sby $(RTL_FILES) $(POWER_FILES)
+	$(call power_prove,$<,$*)
+
+$(FORMAL_BUILD)/power_cand_intake_%/status: $(POWER_BUILD)/power_cand_intake.sby $(RTL_FILES) $(POWER_FILES)
+	$(call power_prove,$<,$*)
+
+# The forward transform needs no old copy. Its miter holds every written entry
+# to release 1.2's data expression.
+$(FORMAL_BUILD)/power_fwd_transform_%/status: formal/power_fwd_transform.sby formal/power_fwd_transform_miter.sv \
+	$(RTL_FILES) $(POWER_FILES)
+	$(call power_prove,$<,$*)
+
+# $(call power_case,UNIT,SBY,TASK) runs the proof on a copy of the unit edited
+# by the rule's sed script, which must change it, and must see a failure with
+# a trace.
+define power_case
+rm -rf $(@D) $(@D)_rtl
+mkdir -p $(@D)_rtl
+sed -f $< rtl/rdo_$(1).sv > $(@D)_rtl/rdo_$(1).sv
+! cmp -s rtl/rdo_$(1).sv $(@D)_rtl/rdo_$(1).sv
+sed 's|^\.\./rtl/rdo_$(1)\.sv$$|$(abspath $(@D))_rtl/rdo_$(1).sv|' $(2) > $(@D)_rtl/power_$(1).sby
+grep -qx '$(abspath $(@D))_rtl/rdo_$(1).sv' $(@D)_rtl/power_$(1).sby
+cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $(@D))_rtl/power_$(1).sby $(3) \
+	> $(abspath $(@D)).log 2>&1; tail -2 $(abspath $(@D)).log
+grep -q '^FAIL' $@ && ls $(@D)/engine_0/trace.vcd
+endef
+
+# The background stages no longer load during a drain, so the words that the
+# buffer shifts in then take a stale background.
+$(FORMAL_BUILD)/power_recon_no_drain/status: tests/cases/power_recon_no_drain.sed $(POWER_BUILD)/power_recon.sby \
+	$(RTL_FILES) $(POWER_FILES)
+	$(call power_case,recon,$(POWER_BUILD)/power_recon.sby)
+
+# The third delay stage loads with d1_valid instead of its own beat
+$(FORMAL_BUILD)/power_cand_intake_d3_on_d1_valid/status: tests/cases/power_cand_intake_d3_on_d1_valid.sed \
+	$(POWER_BUILD)/power_cand_intake.sby $(RTL_FILES) $(POWER_FILES)
+	$(call power_case,cand_intake,$(POWER_BUILD)/power_cand_intake.sby,equal_2)
+
+# The column order's half lines take the phase of the other half. The bug
+# lies beyond the depth of the induction, so the bounded search finds it.
+$(FORMAL_BUILD)/power_fwd_transform_phase_swapped/status: tests/cases/power_fwd_transform_phase_swapped.sed \
+	formal/power_fwd_transform.sby formal/power_fwd_transform_miter.sv $(RTL_FILES) $(POWER_FILES)
+	$(call power_case,fwd_transform,formal/power_fwd_transform.sby,search_bd_2)
+
+# The following slice no longer loads where its idle data changes
+$(FORMAL_BUILD)/power_skid_buffer_no_compare/status: tests/cases/power_skid_buffer_no_compare.sed \
+	$(POWER_BUILD)/power_skid_buffer.sby $(RTL_FILES) $(POWER_FILES)
+	$(call power_case,skid_buffer,$(POWER_BUILD)/power_skid_buffer.sby,follow)
+
+# The output register no longer follows a changed trailer between beats
+$(FORMAL_BUILD)/power_level_out_no_trailer_compare/status: tests/cases/power_level_out_no_trailer_compare.sed \
+	$(POWER_BUILD)/power_level_out.sby $(RTL_FILES) $(POWER_FILES)
+	$(call power_case,level_out,$(POWER_BUILD)/power_level_out.sby)
+
+# The queue entries see the descriptor with cost_valid instead of its own valid
+$(FORMAL_BUILD)/power_decision_isolation_cost_valid/status: tests/cases/power_decision_isolation_cost_valid.sed \
+	$(POWER_BUILD)/power_decision.sby $(RTL_FILES) $(POWER_FILES)
+	$(call power_case,decision,$(POWER_BUILD)/power_decision.sby)
+
+# The increments are not clocked at an AXI edge where only a new core event
+# changes them, so the event is lost
+$(FORMAL_BUILD)/power_axil_regs_no_event_term/status: tests/cases/power_axil_regs_no_event_term.sed \
+	$(POWER_BUILD)/power_axil_regs.sby $(RTL_FILES) $(POWER_FILES)
+	$(call power_case,axil_regs,$(POWER_BUILD)/power_axil_regs.sby)

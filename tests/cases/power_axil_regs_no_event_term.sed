@@ -1,0 +1,1 @@
+s/ | (event_held != '0) | (core_events != '0));/ | (event_held != '0));/

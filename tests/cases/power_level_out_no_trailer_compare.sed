@@ -1,0 +1,1 @@
+s/ | level_write | (trailer != out_data)));/ | level_write));/

@@ -1,0 +1,1 @@
+s/ | in_take | (in_data != out_data);/ | in_take;/
