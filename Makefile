@@ -186,7 +186,9 @@ SIGNOFF_FAST_FLAGS = $(SIGNOFF_FLAGS)
 # defines the lockstep targets.
 OWN_CHECKS = xcheck xcheck-fails xcheck-read-data-gate-fails scan-shift scan-shift-fails sram-lead \
 	capture-test capture-test-fails capture-exception-fails test-enable test-enable-fails lef-check lef-check-fails \
-	lockstep lockstep-fails formal formal-fails
+	lockstep lockstep-fails lockstep-x lockstep-x-fails power-breakdown power-breakdown-fails \
+	industrial-power-breakdown
+FORMAL_JOBS = 4
 ECO_CHECKS = eco-changes eco-record eco-fails eco-record-fails eco-changes-fails
 INDUSTRIAL_LAYOUT_CHECKS = check-hold-cells check-utilization check-pin-sides check-gds-layers
 
@@ -202,6 +204,7 @@ signoff: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(ECO_BUILD)/eco.odb 
 	wait $$commercial || status=1; wait $$industrial || status=1; \
 	$(call signoff_run,$(DESIGN_TOP)_fast,$(SIGNOFF_FAST_FLAGS),$(SIGNOFF_FAST_OUT)) || status=1; \
 	grep -h -E '^(SIGNOFF|ERROR|FAIL)' $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log $(SIGNOFF_FAST_OUT).log; \
+	$(MAKE) --no-print-directory -k -j $(FORMAL_JOBS) formal formal-fails || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k industrial-checks || status=1; \
 	$(MAKE) --no-print-directory -k fast-checks || status=1; exit $$status
@@ -218,6 +221,11 @@ industrial-scan-shift:
 
 industrial-capture-test:
 	$(MAKE) --no-print-directory capture-test CAPTURE_DEF=$(ECO_BUILD)/eco.def CAPTURE_CHECKS=$(CHECKS)/capture_eco
+
+# The workload power of the industrial layout, by group and unit (flow/power.mk).
+.PHONY: industrial-power-breakdown
+industrial-power-breakdown:
+	$(MAKE) --no-print-directory power-breakdown POWER_DEF=$(ECO_BUILD)/eco.def POWER_NAME=eco
 
 # SRAM CLOCK LEAD
 # A figure, not a check: the report fails only where it cannot measure.

@@ -21,7 +21,7 @@ ci:
 	$(call ci_step,equivalence of the stitched netlist,equivalence)
 	$(call ci_step,early sign-off of the stitched layout,ci-early)
 	$(call ci_step,floorplan and scan check,$(BUILD)/stitch/floorplan_check.log)
-	$(call ci_step,formal proofs of the surviving mutants,-j 6 formal)
+	$(call ci_step,formal proofs,-j 6 formal)
 	$(call ci_step,four-state reset check,xcheck)
 	$(call ci_step,checks on bad inputs,test-checks equivalence-fails bench-positions-fails bench-reset-rule-fails \
 	bench-interval-fails bench-entry-width-fails level-fit-fails xcheck-fails xcheck-read-data-gate-fails formal-fails)
