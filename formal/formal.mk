@@ -6,6 +6,7 @@ COEF_FILES = formal/coef_half.sby formal/bank_ok_formal.sv formal/kit_models.v f
 COEF_TASKS = front back top
 WIN_LOAD_FILES = formal/win_load.sby formal/win_load_miter.sv formal/kit_models.v formal/gated_clocks.tcl
 BLOCK_RESET_FILES = formal/block_reset.sby formal/block_reset_miter.sv formal/kit_models.v formal/gated_clocks.tcl
+PRODUCT_FIRST_FILES = formal/product_first.sby formal/product_first_miter.sv formal/kit_models.v formal/gated_clocks.tcl
 FORMAL_VALUES = 2 4
 FORMAL_POWER = $(addprefix power_,skid_buffer_follow skid_buffer_hold level_out decision axil_regs recon) \
 	$(foreach value,$(FORMAL_VALUES),power_cand_intake_equal_$(value) power_fwd_transform_ord_$(value) \
@@ -29,6 +30,8 @@ formal-fails: $(FORMAL_BUILD)/no_decision_limit_front_$(FORMAL_DEFAULT)/status
 formal-fails: $(FORMAL_BUILD)/coef_no_repair_front_$(FORMAL_DEFAULT)/status
 formal-fails: $(FORMAL_BUILD)/win_load_while_offered/status
 formal-fails: $(FORMAL_BUILD)/block_reset_slot_inverted_$(FORMAL_DEFAULT)/status
+formal: $(FORMAL_BUILD)/product_first_equal/status
+formal-fails: $(addprefix $(FORMAL_BUILD)/product_first_,$(addsuffix /status,e_win_on_first sample_on_static win_changes))
 formal: $(foreach proof,$(FORMAL_POWER),$(FORMAL_BUILD)/$(proof)/status)
 formal-fails: $(foreach case,$(FORMAL_POWER_FAILS),$(FORMAL_BUILD)/$(case)/status)
 
@@ -135,6 +138,63 @@ $(FORMAL_BUILD)/block_reset_equal_%/status: $(FORMAL_BUILD)/block_reset_mutant_r
 $(FORMAL_BUILD)/block_reset_slot_inverted_%/status: $(FORMAL_BUILD)/block_reset_slot_inverted_rtl/block_reset.sby
 	rm -rf $(@D)
 	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) equal_$* > $(abspath $(@D)).log 2>&1; \
+	tail -2 $(abspath $(@D)).log
+	grep -q '^FAIL' $@ && ls $(@D)/engine_0/trace.vcd
+
+# FIRST FLAG OF THE DEQUANTIZER'S PRODUCT STAGE
+# The surviving mutant inverts product_first at both of its readers, d_first
+# and the descriptor gate. The dequantizer and the inverse transform run
+# beside the mutated dequantizer and an inverse transform of its own. The task
+# first checks that the residual's cone holds nothing that product_first
+# reaches. Anything but a proof fails, a timeout included.
+PRODUCT_FIRST_RTL = $(FORMAL_BUILD)/product_first_mutant_rtl
+
+$(PRODUCT_FIRST_RTL)/product_first.sby: $(RTL_FILES) $(PRODUCT_FIRST_FILES) tests/cases/product_first_mutant.sed
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	sed -f tests/cases/product_first_mutant.sed rtl/rdo_dequant.sv > $(@D)/rdo_dequant_mutant.sv
+	[ $$(grep -c '~product_first' $(@D)/rdo_dequant_mutant.sv) -eq 2 ]
+	grep -qx 'module rdo_dequant_mutant' $(@D)/rdo_dequant_mutant.sv
+	sed 's|^mutant/|$(abspath $(@D))/|' formal/product_first.sby > $@
+
+$(FORMAL_BUILD)/product_first_equal/status: $(PRODUCT_FIRST_RTL)/product_first.sby
+	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) equal > $(abspath $(@D)).log 2>&1; \
+	status=$$?; tail -2 $(abspath $(@D)).log; [ $$status -eq 0 ] && grep -q '^PASS' $(abspath $@)
+
+# $(call product_first_case) runs the equal task with both inverse transforms
+# edited by the rule's sed script, which must change the file.
+define product_first_case
+rm -rf $(@D) $(@D)_rtl
+mkdir -p $(@D)_rtl
+sed -f $< rtl/rdo_inv_transform.sv > $(@D)_rtl/rdo_inv_transform.sv
+! cmp -s rtl/rdo_inv_transform.sv $(@D)_rtl/rdo_inv_transform.sv
+sed 's|^\.\./rtl/rdo_inv_transform\.sv$$|$(abspath $(@D))_rtl/rdo_inv_transform.sv|' \
+	$(PRODUCT_FIRST_RTL)/product_first.sby > $(@D)_rtl/product_first.sby
+grep -qx '$(abspath $(@D))_rtl/rdo_inv_transform.sv' $(@D)_rtl/product_first.sby
+cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $(@D))_rtl/product_first.sby equal \
+	> $(abspath $(@D)).log 2>&1; tail -2 $(abspath $(@D)).log
+endef
+
+# The winner register loads at a block's first word instead of its last, so
+# it takes the descriptor that the mutant loads one word later. The miter
+# must fail with a trace.
+$(FORMAL_BUILD)/product_first_e_win_on_first/status: tests/cases/product_first_e_win_on_first.sed \
+	$(PRODUCT_FIRST_RTL)/product_first.sby
+	$(product_first_case)
+	grep -q '^FAIL' $@ && ls $(@D)/engine_0/trace.vcd
+
+# The residual register is clocked only for blocks that are not static, which
+# brings the descriptor into its cone. The cone check must stop the task.
+$(FORMAL_BUILD)/product_first_sample_on_static/status: tests/cases/product_first_sample_on_static.sed \
+	$(PRODUCT_FIRST_RTL)/product_first.sby
+	$(product_first_case)
+	grep -q '^ERROR' $@ && grep -q 'Assertion failed: selection is not empty: w:original_sample' $(@D).log
+
+# q_win may change in the cycle after any word, as if the quantizer took the
+# next block inside the current one. The miter must fail with a trace.
+$(FORMAL_BUILD)/product_first_win_changes/status: $(PRODUCT_FIRST_RTL)/product_first.sby
+	rm -rf $(@D)
+	cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(@D)) $(abspath $<) win_changes > $(abspath $(@D)).log 2>&1; \
 	tail -2 $(abspath $(@D)).log
 	grep -q '^FAIL' $@ && ls $(@D)/engine_0/trace.vcd
 

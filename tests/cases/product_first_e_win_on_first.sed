@@ -1,0 +1,1 @@
+/u_e_win_gate/,/);/s/\.enable      (d_valid & d_last)/.enable      (d_valid \& d_first)/
