@@ -60,7 +60,7 @@ set hold_buffer_limit 8.0                 ;# percent of the cell area
 
 # CLOCK TREE
 set cts_cluster_size 8                    ;# the Liberty fanout limit binds clock nets too
-set cts_max_slew 0.30                     ;# ns at the register clock pins, slow corner (run 033)
+set cts_max_slew 0.18                     ;# ns at the register clock pins, slow corner (runs 033, 034)
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_lead_aim 0.45              ;# slow corner
 set sram_clock_buffer sg13g2_buf_8

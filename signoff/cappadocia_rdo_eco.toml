@@ -22,8 +22,6 @@ sdc = ["constraints/cappadocia_rdo_eco_shift.sdc"]
 [frozen]
 start = "build/flow/final/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_061647_", "_072144_", "rebuffer11354", "rebuffer11358", "rebuffer11359"]
-reason = "the ECO made these five cells one size larger, four for the 0.9 ns transition limit and one to win back setup after routing, and no larger cell fitted in place, so the placer moved them 0.48 to 3.78 um to legalize (doc/eco_record.rst); no other cell of the commercial layout moved"
 
 # MACROS
 [[macro]]
