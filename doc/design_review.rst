@@ -884,3 +884,127 @@ comparison, and are covered by run 028 and its sign-off.
      - Recorded as an assumption of the speed grade in the specification
        and the integration notes.
      - Not covered by a check: the kit gives no figure to check against.
+
+Review of the power recovery
+----------------------------
+
+The section *Power* of the specification was written with the breakdown of
+release 1.2 (run 032) and the first layout of release 1.4's RTL, and reviewed
+by a reviewer who had only the requirements and that section. The reviewer
+worked through a gated register that must load in the first cycle after each
+reset, back-pressure on ``lvl_ready`` and ``rec_ready`` while the winner path
+is gated, an SRAM read and a write to one address in one cycle, a losing
+candidate whose data path is isolated, an AXI4-Lite access to a gated
+register, scan capture with the new gates, hold on the new enable paths,
+skew between gated and ungated groups, and the speed grade's paths through
+the added logic, and found no port that changes with the changes as built.
+DR-79 to DR-88 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-79
+     - The checks could not see a reader that uses a gated stage without its
+       valid bit. Release 1.2 reloads a meaningless value where release 1.4
+       holds, but with the pipeline idle the two values usually agree, so
+       the two-state lockstep and the unit proofs (which give both versions
+       the same inputs) pass while a later block's ``rec_data`` could differ.
+     - high
+     - An X-injection lockstep: every register behind a gate that release
+       1.4 added turns unknown on each edge where it holds and release 1.2
+       would load, and every port is compared in four states in every cycle.
+     - ``make lockstep-x``: 24 runs, 1,440,000 cycles, 17.2 million
+       injections, no unknown at a port. ``make lockstep-x-fails`` drops the
+       drain term of the reconstruction's background gate, which the
+       two-state lockstep passes and the X-injection run fails at cycle 351.
+   * - DR-80
+     - The argument named no reader for the reconstruction's own delay,
+       address and base stages, while ``rec_data`` is compared in cycles
+       with ``rec_valid`` at 0.
+     - medium
+     - The reconstruction's unit proof compares ``out_data`` and the other
+       outputs in every cycle from the same inputs, and the X-injection run
+       covers the inputs that the inverse transform now holds.
+     - ``make formal`` (``power_recon``); ``make lockstep-x``.
+   * - DR-81
+     - The capture test could not observe the enables of two kinds of new
+       gate: the SRAM capture gates, since the macros' read data is unknown
+       in capture, and gates that open exactly where the value changes
+       (AXI counter words, dequantizer parameters), whose stuck-at-1 loads
+       the value already held.
+     - medium
+     - Those gates were left out (1.8 mW given up). The capture test found
+       25 unobserved faults of 606 on the first layout, and 0 of 574 once
+       they were gone.
+     - ``make capture-test`` on both revisions.
+   * - DR-82
+     - Cell area is added into release 1.2's fixed outline, whose floorplan
+       aims at 52% utilization, and into the transpose wiring.
+     - medium
+     - The floorplan check holds the placed design within 2 points of 52%,
+       and the layout's global routing and detailed routing are judged on
+       every run.
+     - ``make check-utilization`` and the floorplan check; sign-off's
+       ``routing`` and ``placement``.
+   * - DR-83
+     - The hold and skew evidence for the slower clock edges came from
+       release 1.2's placement, without the new gates' insertion delay; new
+       short paths run from ``array_line`` to every transpose entry and from
+       ungated registers to gates under ``win_clk``.
+     - medium
+     - The tree's slew aim was taken down to 0.18 ns at slow once sign-off
+       read 202 ps at the register clock pins at typical against its 150 ps
+       (run 034); hold, skew, the hold cells' share and the clock slew are
+       read from the routed release 1.4 layouts at every corner.
+     - Sign-off's ``slack``, ``clocks`` and ``electrical`` on all three
+       levels; ``make check-hold-cells``.
+   * - DR-84
+     - At 160 MHz logic is added on the transpose write paths, the port
+       registers' enables and the intake's input-driven enables, with no
+       timing of release 1.4 at 6.25 ns.
+     - medium
+     - The speed grade is laid out from release 1.4's RTL and timed by
+       sign-off; ``make fast-path-classes`` gives the classes.
+     - The sign-off of ``cappadocia_rdo_fast``.
+   * - DR-85
+     - The dequantizer's parameters were described as loading "when the
+       table gives a new value", which a write during a stall or an AXI
+       reset alone could miss; the AXI increments' enable was described by
+       events.
+     - medium
+     - The parameter gate was left out (DR-81). The increments' gate opens
+       at every AXI edge with an increment to take or to clear, and the text
+       says so.
+     - ``make formal`` (``power_axil_regs``); ``make lockstep`` and
+       ``lockstep-x`` (the ``increments`` group holds its release 1.2
+       value on every closed edge).
+   * - DR-86
+     - The register file's proof covers 64-bit sums, where the installed
+       Yices can pass a false property.
+     - medium
+     - The proof runs on smtbmc z3, and its failing cases must fail.
+     - ``make formal`` and ``formal-fails``.
+   * - DR-87
+     - The estimates used 5.6 uW a flop where the gated groups measured 5.0
+       to 5.4, the clock tree figure was gross, and the SRAM text said that
+       no access goes unused, while the losing candidates' writes are never
+       read.
+     - low
+     - The table carries net figures, and the SRAM text gives the real
+       reason: the decision follows the writes and the ports keep their
+       timing.
+     - The breakdown of each layout (runs 034 and later).
+   * - DR-88
+     - The scan outputs show the last register of each chain, and the chains
+       are stitched anew, so they differ from release 1.2 with ``scan_en``
+       at 0.
+     - low
+     - The specification excepts the scan outputs, as for the speed grade;
+       the lockstep compares every other port.
+     - ``make scan-shift`` on each layout.

@@ -611,8 +611,8 @@ hold both inputs at 0, where every test enable is 0.
 
 Release 1.1 opened the gates with ``scan_en | test_mode``, so every gate was
 also open in capture and a stuck enable could not be observed there. Release
-1.2 makes the change as a metal-only ECO of the routed layout (*Metal-only
-ECO*), and its RTL differs from release 1.1 in that one assignment.
+1.2 made the change as a metal-only ECO of the routed layout (*Metal-only
+ECO*), and from release 1.4 the RTL has ``scan_en`` alone.
 
 Clock gates
 ~~~~~~~~~~~
@@ -620,7 +620,10 @@ Clock gates
 ``sg13g2_slgcp_1`` behind ``rdo_clock_gate`` gates the forward transforms'
 entries and stages, the winner path, the settings registers of both domains,
 and each group of data registers with a shared load enable, in place of its
-hold multiplexers. A gate takes the clock of its registers.
+hold multiplexers. From release 1.4 it also gates pipeline stages by their
+valid bit, the SRAM capture registers by their read and the AXI event
+counters by their increment (*Power*). A gate takes the clock of its
+registers.
 
 ==============  ==========================================================
 clock           gated groups
@@ -628,10 +631,15 @@ clock           gated groups
 ``clk``         forward transform stages and entries, settings banks,
                 port slices, level FIFO entries, trailer fields and output
                 register, decision queue and winner, rate estimation
-                stages, candidate fields, and the winner path's gate
-``win_clk``     inverse transform entries, quantizer and dequantizer block
-                registers, reconstruction update buffer
-``axil_clk``    AXI settings registers, AXI read data and response
+                stages, candidate fields, intake delay stages, SRAM
+                capture registers of the forward side, event increments,
+                and the winner path's gate
+``win_clk``     inverse transform entries, sums and output stage,
+                quantizer and dequantizer block registers and stages,
+                reconstruction stages and update buffer, SRAM capture
+                registers of the winner side
+``axil_clk``    AXI settings registers, AXI read data and response, event
+                counters
 ==============  ==========================================================
 
 The winner path's gate has the enable ``win_advance | ~core_rst_n``, so that
@@ -643,8 +651,9 @@ a register behind a second gate loads only where both enables are 1, and a
 register on ``win_clk`` without a gate of its own loads wherever
 ``win_advance`` is 1, as in the functional mode.
 
-Apart from the winner path, only data registers are gated, and every counter,
-pointer or state register keeps its multiplexer. The winner path's counters
+Apart from the winner path and the AXI event counters, only data registers
+are gated, and every other counter, pointer or state register keeps its
+multiplexer. The winner path's counters
 count ``win_clk`` edges and stop with it, as in release 1.0. In release 1.1,
 where ``test_mode`` also opened every gate in capture, those counters advanced
 in every capture cycle. In release 1.2 a capture edge moves every register as
@@ -705,6 +714,9 @@ bands are placed as in release 1.0, only closer together.
 Metal-only ECO
 --------------
 
+This section describes release 1.2's commercial revision, which builds from
+its own commit. Release 1.4 has the change in its RTL and is laid out anew.
+
 Release 1.2 changes the test enable of the clock gates on the commercial
 layout of release 1.1, whose masks are treated as made. The RTL of release 1.1
 is kept as it is, and a patch in ``eco/`` gives the release 1.2 RTL, in which
@@ -755,11 +767,199 @@ A fault may be listed as unobservable only where the same search, with the
 SRAM read data left free, finds no pattern at all. The test repeats that proof
 on every run and fails if it no longer holds.
 
-On both revisions of release 1.2 every one of these faults must be observed,
-except those listed with a proof that no capture can observe them. On release
-1.1 the same test observes none, since every gate is open in capture, and that
-run is kept as the test's failing case. The scan shift simulation covers the
+On both revisions every one of these faults must be observed, except those
+listed with a proof that no capture can observe them. On release 1.1 the same
+test observed none, since every gate was open in capture. Its failing case is
+a copy of the commercial layout with every gate's test enable pin moved onto
+``test_mode``, which opens every gate in capture in the same way. The scan shift simulation covers the
 chains themselves, and the equivalence checks cover the netlist's function.
+
+Power
+-----
+
+Release 1.4 keeps release 1.2's function, outline and pins and must draw at
+most 70.0 mW of workload power at 143 MHz, against release 1.2's 80.0 mW. The
+figure is sign-off's: the testbench's workload run (``+test=workload
++seed=1``, ``SAMPLES_PER_CYCLE = 2``) on the routed netlist without delays, at
+the typical corner with the layout's extracted parasitics. Every output port
+must behave cycle for cycle as in release 1.2, in every cycle whether its
+valid is high or not, so a change may alter a register's value only where no
+port can see it. The scan outputs are the exception, as in the speed grade:
+the chains are stitched anew in layout, and the tester's patterns are release
+1.4's own.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` runs the same workload on a layout's netlist and
+reports the power by group, unit, clock gate, net and SRAM port. On release
+1.2's commercial layout it gave 80.04 mW, 0.07% over sign-off's figure
+because its window starts after reset (run 032):
+
+================================  ======  ======
+group                             mW      share
+================================  ======  ======
+clock tree buffers and inverters  12.00   15.0%
+clock gates                        0.76    0.9%
+register clock pins, internal     20.01   25.0%
+registers, rest of internal        8.05   10.1%
+register outputs, switching        1.73    2.2%
+combinational logic               13.46   16.8%
+SRAM macros                       24.02   30.0%
+leakage                            0.02    0.0%
+total                             80.04
+================================  ======  ======
+
+The clock network takes 32.8 mW, 41%. In this library a flip-flop takes about
+5.6 uW at its clock pin when it sees every edge, and a transition at its D pin
+costs about as much as an edge (5.9 uW per transition a cycle), because the
+master latch is open while the clock is low. Three causes stand out:
+
+* The winner path's gate is open in every cycle of the workload. Its enable is
+  ``win_advance``, which only back-pressure lowers, so the 1,572 registers of
+  the quantizer, dequantizer, inverse transform, reconstruction and the
+  winner-side SRAM capture see every edge (8.5 mW at their clock pins), while a
+  block uses the quantizer and dequantizer stages in 16 of its 64 cycles and
+  the inverse transform's sums in about 32.
+* 1,156 registers have no gate and see every edge (5.8 mW at their clock
+  pins): the SRAM capture registers, the forward pipeline's stages, the rate
+  estimators' stages, the AXI event counters and the port slices.
+* The entries of the three transpose arrays (3,152 registers) load once a
+  block but have their D pins on a lane bus that changes in about 40% of the
+  cycles, 4.9 mW in the two forward arrays alone.
+
+The SRAMs take 26.0 pJ a read and 33.4 pJ a write (the kit's typical model).
+Most of their 24.0 mW is the coefficient and prediction writes of every
+candidate in both forms, of which only the winner's are read again. The
+decision comes after the column pass, when every candidate has been written,
+and the ports must keep release 1.2's timing, so the SRAM row is left as it
+is.
+
+Changes
+~~~~~~~
+
+Each change names the row that it targets and its estimate from the per-flop
+figures above, which measured 5.0 to 5.4 uW a flop for the groups that these
+changes gate, so the estimates lean high. The gates are ``rdo_clock_gate``
+cells like the others, with ``scan_en`` as their test enable.
+
+==========================================  ==========================  =========
+change                                      row                         estimate
+==========================================  ==========================  =========
+winner path stages gated by their valid     register clock pins, tree   4.7 mW
+inverse transform array write isolation     registers, rest             0.3 mW
+AXI event increments gated                  register clock pins         0.1 mW
+port slices and level output register       register clock pins         0.4 mW
+intake and rate estimator stages gated      register clock pins         0.9 mW
+forward transpose array write isolation     registers, rest             3.8 mW
+clock tree leaves aimed at 0.18 ns          clock tree buffers          1.5 mW
+new gates, comparators and isolation cells  clock gates, logic          -0.5 mW
+==========================================  ==========================  =========
+
+The changes add up to about 11 mW, against the 10 mW that the goal needs. The
+clock tree figure is net of the 3% that the slower edges add at the register
+clock pins. Three further changes were built and left out, because the
+capture test could not observe the stuck-at faults of their gates' enables
+(*Capture test*). Gates on the SRAM capture registers (1.1 mW) only open after
+a read, and in capture the macros' read data is unknown, so neither fault of
+their enables shows. Gates on the AXI event counter words (0.5 mW) and the
+dequantizer's scale, shift and rounding (0.2 mW) opened exactly where the
+value would change, so a stuck-at-1 enable loads the value already held and
+can never be seen.
+
+*Winner path stages.* The quantizer's read, product and level stages, the
+dequantizer's product and coefficient stages, the inverse transform's sums and
+output stage, and the reconstruction's delay, address and base stages each
+stand behind a gate on ``win_clk`` whose enable is the valid bit of the stage
+before. A stage with no beat holds its value instead of taking a new
+meaningless one. Every reader of these registers uses them only together
+with the matching valid bit: the level output and the dequantizer take the
+quantizer's levels only with ``q_valid``, the inverse transform takes the
+dequantizer's words only with ``d_valid``, and the reconstruction takes the
+inverse transform's samples only with ``e_valid``. The reconstruction's two
+background registers also feed the update buffer in the cycles in which it
+drains, and those words reach ``rec_data`` later, so their enable covers every
+cycle in which the update stage or the buffer can take them. The inverse
+transform's block descriptors load through gates with the enables of their
+former hold multiplexers, so these equal their release 1.2 values in every
+cycle. The counters, state and ``win_ready`` are as in release 1.2.
+
+*Inverse transform array.* Each entry sees the results only while its row is
+written and the coefficients only while its column is, and its D pins stay at
+0 otherwise. A word that meets a result write selects every row, so each write
+loads exactly what it loaded before.
+
+*AXI event increments.* The core's event increments are clocked only where
+an AXI edge comes with an increment to take or to clear, or in core reset, so
+their values are unchanged in every cycle.
+
+*Port slices and level output.* The level and reconstruction port registers
+are clocked only where their value changes, and the level output register
+only where a block starts, a beat moves or the trailer differs from what it
+holds. The source and candidate slices hold their data when no beat enters;
+their readers use the data only with the beat's valid. The decision queue's
+entries see the intake's descriptor only with its valid.
+
+*Forward path.* The intake's three delay stages up to the source read data,
+its upper lanes and residual tag, and the finished candidate descriptor load
+only with their beat (``accept``, ``d1_valid``, ``d2_valid``, and ``d3_valid``
+with ``d3_last``), and stages 1 and 2 of each rate estimator only with
+``col_valid`` and ``s1_valid``. Each reader uses these registers only while
+the matching valid bit is high, which implies that they loaded on the same
+edge, so no port can see the held values. ``cand_ready`` depends on none of
+them.
+
+*Forward transpose arrays.* The entries form half lines of four, and each half
+line takes the row outputs through its own gates, which give 0 unless one of
+its entries can be written in that cycle. The line comes from ``array_line``,
+a registered copy of ``array_select``, and the phase from ``array_phase``. An
+entry loads only when its own enable is high, and its half line is then open,
+so it takes the same value as before. Entries that do not load see no
+transitions at their D pins. Half lines were chosen over whole lines (3.2 mW
+for 6,200 um2 of cells in both forms) and blocks of two by two (4.1 mW for
+29,500 um2) at 3.9 mW for 14,000 um2. No logic is added on the column read
+path, which is the speed grade's tightest.
+
+*Clock tree.* The tree builder aims the leaves at a slew of 94 ps at the
+register clock pins by default, which took 1,962 buffers in release 1.2, many
+of them ``buf_8`` and ``buf_16``. A slower aim lets the same tree, with the
+same fanout of 8, use smaller buffers, and raises the register clock pins' own
+energy by a few percent. On release 1.2's placement 0.30 ns at the slow corner
+took the tree's power from 15.6 to 12.3 mW at full clock activity (run 033),
+but sign-off limits the slew at the register clock pins to 150 ps at the
+typical corner, and the first layout of release 1.4 read 202 ps there (run
+034). The aim is therefore 0.18 ns at the slow corner, which gives about 125
+ps at typical. Sign-off times the larger skew at every corner. The speed
+grade uses the same aim.
+
+Checks
+~~~~~~
+
+* The lockstep simulation (``make lockstep``) runs release 1.2's RTL, taken
+  from its commit, beside the new RTL and compares every output port in every
+  cycle: the sustained workload, random streams with back-pressure, AXI4-Lite
+  traffic, and each reset alone and both together in mid-traffic, 24 runs and
+  1,440,000 cycles at both sample rates. Its failing case delays
+  ``rec_valid`` by one cycle.
+* The X-injection lockstep (``make lockstep-x``) runs the same comparison in
+  four states, with every register behind a new gate turned unknown on each
+  edge where it holds and release 1.2 would load. An unknown at a port shows a
+  reader that uses a held value without its valid bit, which the two-state
+  runs can miss when the held and the reloaded value agree.
+* Unit proofs in ``formal/`` compare a unit of release 1.2 with its new
+  version from the same start, for the register file, the port slice, the
+  level output, the decision, the intake and the reconstruction, each under
+  the condition that its readers impose. Another
+  proves that every write of a forward transpose array takes release 1.2's
+  value. The quantizer, dequantizer, inverse transform and rate estimator rest
+  on the argument above, the testbench and the lockstep simulation, since
+  their proofs did not finish within 20 to 30 minutes.
+* The testbench, coverage and mutants run on the new RTL, and the proofs of
+  the surviving mutants and the four-state reset check run again on it.
+* The capture test covers the functional enable of every clock gate of the new
+  netlist.
+* ``make power-breakdown`` judges each layout run at placement or global
+  routing and on the routed layout; sign-off's power check gives the figure.
 
 Speed grade 160 MHz
 -------------------
