@@ -33,4 +33,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 031_extra_drc_13,2026-12-26,e38da30,extra DRC rule sets on the speed grade GDS,,,,,0,,"every set of the main deck and extra sets 0 to 5 found no marker on the GDS of run 030; drc passed in 7477 s, three sets at a time; extra set 4 took 7283 s"
 032_power_breakdown,2026-12-26,28299c3,workload power of release 1.2 commercial layout (typical),,,,,,,"80.04 mW against sign-off 79.98 (window from the end of reset); clock network 32.8 mW (register clock pins 20.0, tree 12.0, gates 0.8), SRAM 24.0 (22.5 by access count), logic 13.5, registers 9.8; winner path gate open in every cycle, 1,572 registers, 8.5 mW at clock pins"
 033_tree_slew,2026-12-26,6cb7b77,clock tree stage (trial) on release 1.1 placement,0.581,0.000,0.100,,,1146657,"leaves aimed at 0.30 ns instead of the builder's 94 ps: 1,781 buffers against 1,887, clock group 12.3 against 15.6 mW (full clock activity), skew 187 against 119 ps, setup after the tree +0.581 against +0.631 ns; cts_max_slew 0.30 set"
-034_power_first_layouts,2026-12-26,HASH,three release 1.4 layouts and sign-off of slack electrical clocks,0.193,0.000,0.042,2,,1185413,"workload power 62.51 mW with every first-plan gate, 65.56 mW after the gates whose enables the capture test could not observe were taken out (574 of 574 observed), 65.84 mW with the tree aimed at 0.18 ns after sign-off read 202 ps at typical against 150; speed grade +0.225/+0.026 ns"
+034_power_first_layouts,2026-12-26,b226885,three release 1.4 layouts and sign-off of slack electrical clocks,0.193,0.000,0.042,2,,1185413,"workload power 62.51 mW with every first-plan gate, 65.56 mW after the gates whose enables the capture test could not observe were taken out (574 of 574 observed), 65.84 mW with the tree aimed at 0.18 ns after sign-off read 202 ps at typical against 150; speed grade +0.225/+0.026 ns"
