@@ -204,7 +204,7 @@ signoff: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(ECO_BUILD)/eco.odb 
 	wait $$commercial || status=1; wait $$industrial || status=1; \
 	$(call signoff_run,$(DESIGN_TOP)_fast,$(SIGNOFF_FAST_FLAGS),$(SIGNOFF_FAST_OUT)) || status=1; \
 	grep -h -E '^(SIGNOFF|ERROR|FAIL)' $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log $(SIGNOFF_FAST_OUT).log; \
-	$(MAKE) --no-print-directory -k -j $(FORMAL_JOBS) formal formal-fails || status=1; \
+	$(MAKE) --no-print-directory -k -j $(FORMAL_JOBS) formal formal-fails formal-power formal-power-fails || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k industrial-checks || status=1; \
 	$(MAKE) --no-print-directory -k fast-checks || status=1; exit $$status

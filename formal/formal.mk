@@ -32,8 +32,11 @@ formal-fails: $(FORMAL_BUILD)/win_load_while_offered/status
 formal-fails: $(FORMAL_BUILD)/block_reset_slot_inverted_$(FORMAL_DEFAULT)/status
 formal: $(FORMAL_BUILD)/product_first_equal/status
 formal-fails: $(addprefix $(FORMAL_BUILD)/product_first_,$(addsuffix /status,e_win_on_first sample_on_static win_changes))
-formal: $(foreach proof,$(FORMAL_POWER),$(FORMAL_BUILD)/$(proof)/status)
-formal-fails: $(foreach case,$(FORMAL_POWER_FAILS),$(FORMAL_BUILD)/$(case)/status)
+# The unit proofs against release 1.2 take its units from the repository's
+# history, so they stand apart from the proofs that a checkout alone can run.
+.PHONY: formal-power formal-power-fails
+formal-power: $(foreach proof,$(FORMAL_POWER),$(FORMAL_BUILD)/$(proof)/status)
+formal-power-fails: $(foreach case,$(FORMAL_POWER_FAILS),$(FORMAL_BUILD)/$(case)/status)
 
 # BANK TERM OF THE MACROBLOCK START
 # Each task runs at every value of SAMPLES_PER_CYCLE (task front_2 is front at
