@@ -1,50 +1,10 @@
 ECOs
 ====
 
-Two ECOs run on the routed commercial database, one after the other.
-
-Metal-only ECO
---------------
-
-Release 1.2 takes the clock gates' test enable from ``scan_en`` alone.
-``eco/metal.tcl`` runs on the routed commercial layout of release 1.1
-(``build/flow/final/final.odb``) and writes ``build/metal/metal.odb`` and its
-DEF. It traces every clock gate's test enable pin back through buffers and
-inverters and stops unless all of them reach one two-input OR cell without
-inversion. It checks that one input of that cell is the ``test_mode`` port's
-net and the other a net of the ``scan_en`` tree, moves the ``test_mode`` pin
-onto the ``scan_en`` net, and routes only those two nets again. Every other
-routed net is named to the router as a first net, which gives way last, since
-without that the router moved two neighbouring nets to make way. No cell is
-added, moved or resized, and the fill cells stay.
-
-``eco/test_enable.patch`` gives the RTL of release 1.2 in a copy under
-``build/metal/rtl``, and ``make metal-synth`` synthesizes it for the
-equivalence checks. ``rtl/`` stays release 1.1, so ``make`` still rebuilds
-release 1.1's layout, on which the ECO runs. ``signoff/cappadocia_rdo_metal.toml``
-signs the result off against the patched RTL, with ``[frozen]`` keeping
-``base_layers``, placement, clock tree, pins, pin order and outline of
-release 1.1's layout.
-
-The change has checks of its own, each with a failing case:
-
-- ``make metal-fails`` runs the stage on its own result, where it must stop,
-  because the OR cell no longer has an input on ``test_mode``.
-
-- ``make metal-equiv`` proves the routed netlist equal to release 1.1's with
-  ``test_mode`` and ``scan_en`` at 0, register by register, and
-  ``make metal-equiv-fails`` sees them differ with ``test_mode`` at 1 in
-  capture.
-- ``make mask-diff`` compares the two GDS files layer by layer and the two
-  DEFs net by net, and fails if a layer other than metal or via differs;
-  ``make mask-diff-fails`` compares release 1.1's commercial and industrial
-  layouts, whose front-end layers differ.
-- ``make test-enable`` reports setup, hold and transition at every test
-  enable pin in shift mode, at the slow and fast corners, and fails where a
-  pin is not timed, as on release 1.1 (``make test-enable-fails``).
-- ``make capture-test`` runs the capture fault simulation of the clock gate
-  enables (``tests/capture``), and ``make capture-test-fails`` runs it on
-  release 1.1, where no enable fault is observed.
+The industrial ECO runs on the routed commercial database. Release 1.2's
+metal-only ECO, which changed the clock gates' test enable on release 1.1's
+layout, builds from release 1.2's own commit (e5bb3d4). From release 1.4 the
+change is in the RTL, and the commercial layout is laid out anew.
 
 Industrial ECO
 --------------
@@ -53,9 +13,8 @@ The industrial revision of Cappadocia-RDO is the routed commercial database with
 its hold and slew repaired under tighter limits: 60 ps of hold uncertainty in
 place of 40 ps, and a transition limit of 0.9 ns in place of 1.2 ns. The RTL,
 SRAM placement, clock tree and pins stay as they are, so ``make`` rebuilds the
-commercial database and the ECO runs on it as a script. Since release 1.2 it
-starts from the metal-only layout, and ``build/metal/industrial_11`` rebuilds
-release 1.1's industrial layout for the record's figures before the change.
+commercial database and the ECO runs on it as a script, from release 1.4's
+commercial layout (``build/flow/final``).
 
 Running it
 ~~~~~~~~~~
@@ -158,7 +117,8 @@ sign-off's ``frozen`` check failed on the cells that the placer moved. With
 the preference for cells that fit in place, two inverters still had to move
 (4.24 and 3.90 um), and the industrial configuration lists them under
 ``[frozen] except`` with its reason. On the smaller layout of release 1.1 five
-resized cells moved, by 0.48 to 3.78 um, and the list follows them.
+resized cells moved, by 0.48 to 3.78 um, and the list followed them. On
+release 1.4's layout none moved (run 034), and the list is empty.
 
 Setup lost to a rerouted neighbour
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
