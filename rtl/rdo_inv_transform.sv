@@ -176,28 +176,12 @@ module rdo_inv_transform
   logic               result_write;
   logic [3:0]         result_beat;
   logic signed [18:0] result [4];
-  logic [7:0]         row_select;
-  logic [7:0]         column_select;
-
-  // Write data isolation
-  // Each entry sees the results only while its row is written and the
-  // coefficients only while its column is, so the D pins of the other
-  // entries stay at 0. A word that met a result write would take the
-  // result as before, so every row is selected then.
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      row_select[k] = result_write & ((result_beat[3:1] == 3'(k)) | d_valid);
-      column_select[k] = d_valid & ~result_write & (d_word[3:1] == 3'(k));
-    end
-  end
 
   for (genvar u = 0; u < 8; u++) begin : g_column
     for (genvar v = 0; v < 8; v++) begin : g_entry
       logic               entry_clk;
       logic               word_write;
       logic               row_write;
-      logic signed [18:0] row_data;
-      logic signed [18:0] word_data;
       logic signed [18:0] value;
 
       assign word_write = d_valid & (d_word == 4'(2 * u + v / 4));
@@ -210,11 +194,12 @@ module rdo_inv_transform
         .gated_clk  (entry_clk)
       );
 
-      assign row_data = row_select[v] ? result[u % 4] : 19'sd0;
-      assign word_data = column_select[u] ? 19'($signed(d_coef[16 * (v % 4) +: 16])) : 19'sd0;
-
       always_ff @(posedge entry_clk) begin
-        value <= row_data | word_data;
+        if (result_write) begin
+          value <= result[u % 4];
+        end else begin
+          value <= 19'($signed(d_coef[16 * (v % 4) +: 16]));
+        end
       end
 
       assign entry[u][v] = value;
