@@ -947,10 +947,12 @@ DR-79 to DR-88 are the findings.
      - Cell area is added into release 1.2's fixed outline, whose floorplan
        aims at 52% utilization, and into the transpose wiring.
      - medium
-     - The floorplan check holds the placed design within 2 points of 52%,
-       and the layout's global routing and detailed routing are judged on
-       every run.
-     - ``make check-utilization`` and the floorplan check; sign-off's
+     - The floorplan check holds the placed design within 2 points of 52%.
+       It failed on the first layout's stitched placement at 54.20%, so the
+       inverse transform's array isolation (16,100 um2 for 0.3 mW) was taken
+       out again (run 035). Global and detailed routing are judged on every
+       run.
+     - The floorplan check in CI and ``make check-utilization``; sign-off's
        ``routing`` and ``placement``.
    * - DR-83
      - The hold and skew evidence for the slower clock edges came from

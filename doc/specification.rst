@@ -847,7 +847,6 @@ cells like the others, with ``scan_en`` as their test enable.
 change                                      row                         estimate
 ==========================================  ==========================  =========
 winner path stages gated by their valid     register clock pins, tree   4.7 mW
-inverse transform array write isolation     registers, rest             0.3 mW
 AXI event increments gated                  register clock pins         0.1 mW
 port slices and level output register       register clock pins         0.4 mW
 intake and rate estimator stages gated      register clock pins         0.9 mW
@@ -856,7 +855,11 @@ clock tree leaves aimed at 0.18 ns          clock tree buffers          1.5 mW
 new gates, comparators and isolation cells  clock gates, logic          -0.5 mW
 ==========================================  ==========================  =========
 
-The changes add up to about 11 mW, against the 10 mW that the goal needs. The
+The changes add up to about 11 mW, against the 10 mW that the goal needs.
+The same isolation on the inverse transform's array (0.3 mW) was built and
+taken out again, because it added 16,100 um2 of cells: in release 1.2's
+outline the stitched placement then held 54.20% of the core less the keep-out,
+over the floorplan check's 52% and 2 points (run 035). The
 clock tree figure is net of the 3% that the slower edges add at the register
 clock pins. Three further changes were built and left out, because the
 capture test could not observe the stuck-at faults of their gates' enables
@@ -883,11 +886,6 @@ cycle in which the update stage or the buffer can take them. The inverse
 transform's block descriptors load through gates with the enables of their
 former hold multiplexers, so these equal their release 1.2 values in every
 cycle. The counters, state and ``win_ready`` are as in release 1.2.
-
-*Inverse transform array.* Each entry sees the results only while its row is
-written and the coefficients only while its column is, and its D pins stay at
-0 otherwise. A word that meets a result write selects every row, so each write
-loads exactly what it loaded before.
 
 *AXI event increments.* The core's event increments are clocked only where
 an AXI edge comes with an increment to take or to clear, or in core reset, so
