@@ -272,6 +272,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 repair_timing -hold -hold_margin $hold_margin
+buffer_port_loads cts
 detailed_placement
 check_placement -verbose
 

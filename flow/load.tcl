@@ -83,3 +83,33 @@ proc report_corners {stage} {
         puts [format "%s: %s corner, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $stage $corner {*}$figures]
     }
 }
+
+# PORT NETS
+# Repair can hang logic beside a port's buffer on the port's own net, as it did
+# on s_axil_awaddr[4] in the resize stage and again after the tree (run 035).
+# Each stage that repairs gives such logic a buffer of its own before it
+# legalizes.
+proc buffer_port_loads {stage} {
+    set count 0
+    foreach port [get_ports -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} {
+            continue
+        }
+        set buffers {}
+        set others {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[string match sg13g2_buf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend buffers $pin
+            } else {
+                lappend others $pin
+            }
+        }
+        if {[llength $buffers] == 1 && [llength $others] > 0} {
+            insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $others -buffer_name port_load -net_name port_load
+            puts "$stage: [get_full_name $port] drives [llength $others] pins beside its buffer, which get a buffer of their own"
+            incr count
+        }
+    }
+    puts "$stage: $count port nets given a second buffer"
+}

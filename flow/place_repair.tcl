@@ -18,6 +18,9 @@ set_case_analysis 0 [get_ports scan_en]
 # table. The SRAM read paths gain their clock lead with the tree.
 repair_timing -setup
 
+# PORT NETS
+buffer_port_loads resize
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose

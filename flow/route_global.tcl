@@ -44,6 +44,7 @@ repair_design -case_ports -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
 repair_timing -hold -hold_margin $hold_margin
+buffer_port_loads groute
 detailed_placement
 check_placement -verbose
 route_and_count $congestion_file
