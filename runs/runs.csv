@@ -34,3 +34,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 032_power_breakdown,2026-12-26,28299c3,workload power of release 1.2 commercial layout (typical),,,,,,,"80.04 mW against sign-off 79.98 (window from the end of reset); clock network 32.8 mW (register clock pins 20.0, tree 12.0, gates 0.8), SRAM 24.0 (22.5 by access count), logic 13.5, registers 9.8; winner path gate open in every cycle, 1,572 registers, 8.5 mW at clock pins"
 033_tree_slew,2026-12-26,6cb7b77,clock tree stage (trial) on release 1.1 placement,0.581,0.000,0.100,,,1146657,"leaves aimed at 0.30 ns instead of the builder's 94 ps: 1,781 buffers against 1,887, clock group 12.3 against 15.6 mW (full clock activity), skew 187 against 119 ps, setup after the tree +0.581 against +0.631 ns; cts_max_slew 0.30 set"
 034_power_first_layouts,2026-12-26,b226885,three release 1.4 layouts and sign-off of slack electrical clocks,0.193,0.000,0.042,2,,1185413,"workload power 62.51 mW with every first-plan gate, 65.56 mW after the gates whose enables the capture test could not observe were taken out (574 of 574 observed), 65.84 mW with the tree aimed at 0.18 ns after sign-off read 202 ps at typical against 150; speed grade +0.225/+0.026 ns"
+035_area_and_port_buffer,2026-12-26,0917a6f,flow to GDS and sign-off of slack electrical clocks frozen,0.175,0.000,0.055,0,,1162368,"stitched placement 54.20% over the 54% check with the inverse array isolation, 53.70% without; s_axil_awaddr[4] met logic beside its buffer; nets kept untouched made the industrial ECO lose 5.6 ps on a transpose path, a second buffer after each repair passed"
