@@ -35,8 +35,8 @@ OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 export DESIGN_TOP PLATFORM_DIR SLOW_LIB SLOW_MACRO_LIBS FAST_LIB FAST_MACRO_LIBS TECH_LEF CELL_LEF MACRO_LEFS
 export CLOCK_GATE_CELL SDC_FUNC SDC_SHIFT FLOW_THREADS
 
-FLOW_COMMON = flow/load.tcl flow/settings.tcl $(SDC_FUNC) $(PNR_TOOL_FILES) $(SLOW_LIB) $(SLOW_MACRO_LIBS) \
-	$(FAST_LIB) $(FAST_MACRO_LIBS)
+FLOW_COMMON = flow/load.tcl flow/settings.tcl flow/release_12_lef.tsv $(SDC_FUNC) $(PNR_TOOL_FILES) $(SLOW_LIB) \
+	$(SLOW_MACRO_LIBS) $(FAST_LIB) $(FAST_MACRO_LIBS)
 
 .DELETE_ON_ERROR:
 .PHONY: synth trial-synth floorplan place cts route final ci-flow picture test-checks signoff clean-flow FORCE

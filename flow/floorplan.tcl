@@ -197,31 +197,63 @@ proc span {edge low high} {
     format "%s:%.2f-%.2f" $edge $low $high
 }
 
-# West and east pins stay in the middle band, between the macro rows.
-set band_y0 [expr {$south_inner_y + $macro_height + $pin_corner_gap}]
-set band_y1 [expr {$north_inner_y - $pin_corner_gap}]
-set band_step [expr {($band_y1 - $band_y0) / 3.0}]
-set_io_pin_constraint -pin_names [ports_like $block {src_*}] \
-    -region [span left $band_y0 [expr {$band_y0 + $band_step}]]
-set_io_pin_constraint -pin_names [ports_like $block {cand_*}] \
-    -region [span left [expr {$band_y0 + $band_step}] [expr {$band_y0 + 2.0 * $band_step}]]
-set_io_pin_constraint -pin_names [ports_like $block {rec_*}] \
-    -region [span left [expr {$band_y0 + 2.0 * $band_step}] $band_y1]
-set_io_pin_constraint -pin_names [ports_like $block {lvl_*}] \
-    -region [span right [expr {max($band_y0, $keepout_size + $pin_corner_gap)}] $band_y1]
+# From release 1.4 on every signal pin keeps release 1.2's layer and shape,
+# read from the table of its LEF abstract (pin_table), so that the block takes
+# release 1.2's place in the chip. Without a table the pins are placed in their
+# bands.
+if {[info exists pin_table]} {
+    set placed [dict create]
+    set file [open $pin_table]
+    foreach line [split [read $file] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] ne "pin" || [lindex $fields 3] ne "SIGNAL"} {
+            continue
+        }
+        lassign $fields -> name -> -> -> -> layer x0 y0 x1 y1
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "floorplan: the design has no port $name of $pin_table"
+        }
+        if {[dict exists $placed $name]} {
+            error "floorplan: pin $name has more than one shape in $pin_table"
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        dict set placed $name 1
+    }
+    close $file
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $placed [$bterm getName]]} {
+            error "floorplan: port [$bterm getName] has no pin in $pin_table"
+        }
+    }
+    puts "floorplan: [dict size $placed] pins placed from $pin_table"
+} else {
+    # West and east pins stay in the middle band, between the macro rows.
+    set band_y0 [expr {$south_inner_y + $macro_height + $pin_corner_gap}]
+    set band_y1 [expr {$north_inner_y - $pin_corner_gap}]
+    set band_step [expr {($band_y1 - $band_y0) / 3.0}]
+    set_io_pin_constraint -pin_names [ports_like $block {src_*}] \
+        -region [span left $band_y0 [expr {$band_y0 + $band_step}]]
+    set_io_pin_constraint -pin_names [ports_like $block {cand_*}] \
+        -region [span left [expr {$band_y0 + $band_step}] [expr {$band_y0 + 2.0 * $band_step}]]
+    set_io_pin_constraint -pin_names [ports_like $block {rec_*}] \
+        -region [span left [expr {$band_y0 + 2.0 * $band_step}] $band_y1]
+    set_io_pin_constraint -pin_names [ports_like $block {lvl_*}] \
+        -region [span right [expr {max($band_y0, $keepout_size + $pin_corner_gap)}] $band_y1]
 
-# AXI pins on the north edge east of the macros.
-set_io_pin_constraint -pin_names [ports_like $block {s_axil_*}] \
-    -region [span top [expr {$macro_east + $pin_corner_gap}] [expr {$die_width - $pin_corner_gap}]]
+    # AXI pins on the north edge east of the macros.
+    set_io_pin_constraint -pin_names [ports_like $block {s_axil_*}] \
+        -region [span top [expr {$macro_east + $pin_corner_gap}] [expr {$die_width - $pin_corner_gap}]]
 
-# Clocks in the opening east of the source pair, the other south pins next to the keep-out.
-set_io_pin_constraint -pin_names [ports_like $block {clk axil_clk}] -region [span bottom $clock_x0 $clock_x1]
-set_io_pin_constraint -pin_names [ports_like $block {rst_n axil_rst_n test_mode scan_*}] \
-    -region [span bottom $test_x0 $keepout_x0]
+    # Clocks in the opening east of the source pair, the other south pins next to the keep-out.
+    set_io_pin_constraint -pin_names [ports_like $block {clk axil_clk}] -region [span bottom $clock_x0 $clock_x1]
+    set_io_pin_constraint -pin_names [ports_like $block {rst_n axil_rst_n test_mode scan_*}] \
+        -region [span bottom $test_x0 $keepout_x0]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_gap \
-    -exclude [span bottom $keepout_x0 $die_width] -exclude [span right 0 $keepout_size]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance $pin_corner_gap \
+        -exclude [span bottom $keepout_x0 $die_width] -exclude [span right 0 $keepout_size]
+}
 
 # TIE CELLS
 foreach tie_pin [dict keys $tie_pins] {

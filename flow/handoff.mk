@@ -83,7 +83,7 @@ $(HANDOFF)/%/$(DESIGN_TOP)_fast.lib: $(HANDOFF)/%/$(DESIGN_TOP)_func.sdc
 # have release 1.2's outline and every pin with its name, layer and shape. The
 # reference is a table of release 1.2's commercial LEF (scripts/lef_table.py),
 # since that layout is not rebuilt from this commit.
-LEF_REFERENCE = tests/cases/release_12_lef.tsv
+LEF_REFERENCE = flow/release_12_lef.tsv
 .PHONY: lef-check lef-check-fails
 lef-check: $(HANDOFF)/commercial/$(DESIGN_TOP).lef $(LEF_REFERENCE) scripts/compare_lef.py
 	@mkdir -p $(CHECKS)

@@ -1,6 +1,7 @@
 # FLOORPLAN
 set floorplan_utilization 0.52            ;# cells and macros over the core less the keep-out
 set die_outline {2212.32 1701.00}         ;# release 1.2's die, kept from release 1.4 on
+set pin_table flow/release_12_lef.tsv     ;# release 1.2's pins, kept from release 1.4 on
 set floorplan_aspect 1.3                  ;# die width over height
 set keepout_size 260.0                    ;# square at the south-east die corner
 set core_margin_x 3.84
