@@ -217,10 +217,20 @@ proc route_cells {cells round} {
             }]
         }
     }
+    # The other nets take new routes. They keep twice the layer's spacing, so
+    # that a new wire does not run on the next track beside an unchanged net:
+    # the first ECO on release 1.4's layout put 3 ps of coupling on a clock net
+    # of the inverse transform's entries that way (run 037).
+    if {[$block findNonDefaultRule eco_spacing] eq "NULL"} {
+        create_ndr -name eco_spacing -spacing *2
+    }
     dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+        }
+        if {![dict exists $kept $name]} {
+            assign_ndr -ndr eco_spacing -net $name
         }
         dict set touched $name 1
     }
@@ -406,8 +416,17 @@ proc mode_figures {scene} {
     return $figures
 }
 
-proc endpoint_slack {scene endpoint} {
-    get_property [lindex [find_timing_paths -path_delay max -scenes $scene -to $endpoint -group_path_count 1] 0] slack
+# A group's endpoint is timed on the group's own paths: its worst path over all
+# startpoints may be another one, and sizing that one leaves the group's figure
+# as it was.
+proc endpoint_slack {scene endpoint {from {}}} {
+    get_property [lindex [find_timing_paths -path_delay max -scenes $scene {*}$from -to $endpoint \
+        -group_path_count 1] 0] slack
+}
+
+proc group_from {selection} {
+    set index [lsearch -exact $selection -from]
+    expr {$index < 0 ? {} : [lrange $selection $index [expr {$index + 1}]]}
 }
 
 # A larger cell that fits at its own origin, on free sites of its row, stays in
@@ -447,13 +466,14 @@ proc size_late_gates {round losses} {
         lassign $loss mode group
         set scene ${mode}_slow_routed_$round
         set selection [expr {$group eq "" ? {} : [dict get $setup_groups $group]}]
+        set from [group_from $selection]
         set aim [dict get $session_before [expr {$group eq "" ? "setup_wns_$mode" : "setup_wns_${mode}_$group"}]]
         foreach path [find_timing_paths -path_delay max -scenes $scene {*}$selection -slack_max [expr {$aim - $setup_resolution}] \
             -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
             set endpoint [get_property $path endpoint]
             set end_name [get_full_name $endpoint]
             for {set swap 0} {$swap < 3} {incr swap} {
-                set slack [endpoint_slack $scene $endpoint]
+                set slack [endpoint_slack $scene $endpoint $from]
                 if {$slack >= $aim + $sizing_headroom} {
                     break
                 }
@@ -461,7 +481,8 @@ proc size_late_gates {round losses} {
                 set best ""
                 set best_gain 0.0
                 set best_fits 0
-                set worst_path [lindex [find_timing_paths -path_delay max -scenes $scene -to $endpoint -group_path_count 1] 0]
+                set worst_path [lindex [find_timing_paths -path_delay max -scenes $scene {*}$from -to $endpoint \
+                    -group_path_count 1] 0]
                 foreach point [get_property $worst_path points] {
                     set pin [get_property $point pin]
                     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
@@ -473,7 +494,7 @@ proc size_late_gates {round losses} {
                     }
                     set master [$inst getMaster]
                     $inst swapMaster $larger
-                    set gain [expr {[endpoint_slack $scene $endpoint] - $slack}]
+                    set gain [expr {[endpoint_slack $scene $endpoint $from] - $slack}]
                     set fits [fits_in_place $inst $larger]
                     if {($fits > $best_fits || $fits == $best_fits && $gain > $best_gain + 1e-5) && $gain > 1e-5} {
                         set fell 0
