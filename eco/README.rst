@@ -112,6 +112,14 @@ gate between the macro and its capture register, and its 0.7 ps loss lies in
 the frozen clock tree. Setup figures after routing are therefore compared to
 the picosecond, and the record lists every figure that fell by less.
 
+On release 1.4's layout the sizing first measured each endpoint's worst path
+over all startpoints. For a group's endpoint that can be a path from outside
+the group, and sizing it left the group's figure as it was, three rounds in a
+row (run 037). A group's endpoint is now timed and sized on the group's own
+paths, and the ECO's new routes keep twice the layer's spacing, so that a new
+wire does not take the next track beside an unchanged net, clock nets among
+them.
+
 The larger gates on the transpose path did not fit where they stood, and
 sign-off's ``frozen`` check failed on the cells that the placer moved. With
 the preference for cells that fit in place, two inverters still had to move
