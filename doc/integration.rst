@@ -79,8 +79,8 @@ Test
 * ``test_mode`` is 0 in function and 1 through the scan test, shift and
   capture. It bypasses the reset synchronizers.
 * ``scan_en`` is 1 while the chains shift and opens every clock gate. In
-  capture it is 0, and each gate follows its functional enable (release 1.2;
-  in release 1.1 ``test_mode`` opened the gates in capture too). The window in
+  capture it is 0, and each gate follows its functional enable (from release
+  1.2; in release 1.1 ``test_mode`` opened the gates in capture too). The window in
   which ``scan_en`` may change is given in the specification's *Clocks,
   resets and modes*.
 * Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. The
@@ -89,9 +89,9 @@ Test
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions, the commercial one into
-``build/handoff/commercial`` and the industrial one into
-``build/handoff/industrial``, and ``make handoff-check`` checks them as an
+``make handoff`` writes the views of both revisions and of the speed grade,
+into ``build/handoff/commercial``, ``build/handoff/industrial`` and
+``build/handoff/fast``, and ``make handoff-check`` checks them as an
 integrator reads them. Nothing built is kept in the repository. The release run
 (the README names it) built and checked them from a clean checkout.
 
@@ -175,3 +175,36 @@ passes. The grade takes the same place in the chip. What changes for the chip:
   its timing model as given (the specification, *Speed grade 160 MHz*).
 * **Industrial temperature.** There is no industrial revision of the speed
   grade; the industrial part stays at 143 MHz.
+
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.2's function at every port, cycle for cycle, and
+release 1.2's module name, outline, pins, supply pins and obstructions, so it
+takes release 1.2's place in the chip with nothing changed at the pins.
+``make lef-check`` compares the commercial LEF with a table of release 1.2's,
+outline and every pin's name, layer and shape. Every output except the scan
+outputs behaves as release 1.2's in every cycle in the lockstep runs against
+release 1.2's RTL. What changes for the chip:
+
+* **Power.** The workload power at 143 MHz and the typical corner falls from
+  80.0 mW to 65.8 mW (sign-off of run 038), and the speed grade's at 160 MHz
+  from 89.2 to 74.1 mW. The SRAMs keep their 24 mW, so a larger share of the
+  block's current is drawn at the macros.
+* **Clock tree.** All three layouts are new, with more clock gates (287
+  against 264) and leaves aimed at slower edges, so the insertion delay
+  differs from release 1.2's: the mean arrival at the registers at the slow
+  corner is 2.163 ns for ``clk`` and 1.309 ns for ``axil_clk`` in the
+  commercial revision, against 1.694 ns and 1.167 ns in release 1.2 (sign-off
+  of runs 038 and 025). The Liberty views fold it into their
+  arcs, and the chip times the block with propagated clocks, as before.
+* **Views.** The LEF is release 1.2's. The GDS, netlist, SPEF, constraints and
+  Liberty of all three are new, written and checked by ``make handoff
+  handoff-check``.
+* **Test.** The chains are stitched anew on the new placements: eight chains,
+  the AXI-domain registers in their own, but another order and other lengths,
+  so the tester's patterns are release 1.4's own. The test enable is
+  ``scan_en`` alone, and the capture test observes both stuck-at faults of
+  every clock gate's functional enable.
+

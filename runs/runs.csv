@@ -35,3 +35,6 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 033_tree_slew,2026-12-26,6cb7b77,clock tree stage (trial) on release 1.1 placement,0.581,0.000,0.100,,,1146657,"leaves aimed at 0.30 ns instead of the builder's 94 ps: 1,781 buffers against 1,887, clock group 12.3 against 15.6 mW (full clock activity), skew 187 against 119 ps, setup after the tree +0.581 against +0.631 ns; cts_max_slew 0.30 set"
 034_power_first_layouts,2026-12-26,b226885,three release 1.4 layouts and sign-off of slack electrical clocks,0.193,0.000,0.042,2,,1185413,"workload power 62.51 mW with every first-plan gate, 65.56 mW after the gates whose enables the capture test could not observe were taken out (574 of 574 observed), 65.84 mW with the tree aimed at 0.18 ns after sign-off read 202 ps at typical against 150; speed grade +0.225/+0.026 ns"
 035_area_and_port_buffer,2026-12-26,0917a6f,flow to GDS and sign-off of slack electrical clocks frozen,0.175,0.000,0.055,0,,1162368,"stitched placement 54.20% over the 54% check with the inverse array isolation, 53.70% without; s_axil_awaddr[4] met logic beside its buffer; nets kept untouched made the industrial ECO lose 5.6 ps on a transpose path, a second buffer after each repair passed"
+036_record_first,2026-12-26,4db32be,sign-off with --record of three levels (superseded),0.262,0.000,0.051,0,0,1165990,"SIGNOFF PASS on all three levels, 65.80 mW on both 143 MHz revisions; make lef-check then found 323 pins moved by the new netlist, so the floorplan takes release 1.2's pins from a table and these figures are superseded by run 038"
+037_eco_group_sizing,2026-12-26,1fd44bc,industrial ECO on release 1.4's layout,0.384,0.000,0.042,0,0,1170259,"ECO stopped after 3 rounds losing 6.3 ps on transpose paths: its sizing timed each endpoint's worst path from any startpoint; sized on the group's own paths with new routes at double spacing it recovered in one round (12 added, 10 resized, none moved)"
+038_record_14,2026-12-26,1fd44bc,sign-off with --record of three levels,0.380,0.000,0.074,0,0,1170145,"SIGNOFF PASS for cappadocia_rdo (65.77 mW), cappadocia_rdo_eco (65.77 mW, hold +0.042 at 60 ps) and cappadocia_rdo_fast (74.07 mW at 160 MHz, setup +0.322); own checks pass: lockstep and X-injection lockstep, LEF equal to release 1.2, capture 574 of 574 on both revisions, proofs; breakdown 80.04 to 65.83 mW"
