@@ -588,6 +588,11 @@ the fall and rise of ``scan_en`` around a capture edge, the functional mode
 and the industrial revision. DR-49 to DR-62 are the findings. They changed
 the specification, and the checks of the ECO and the capture test, and
 DR-42 is closed by the change.
+The metal-only level and the files and targets that these rows name for it
+(``eco/metal.tcl``, ``make metal-equiv``, ``make mask-diff``) are release
+1.2's, at commit e5bb3d4. From release 1.4 on the level is not built, and
+those files and targets are not in the tree; the capture test rows still
+stand for the current layouts.
 
 .. list-table::
    :header-rows: 1
