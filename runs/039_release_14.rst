@@ -20,4 +20,5 @@ on this machine's 15 cores, from an empty build folder.
   three revisions in 270 s, and ``make handoff-check-fails`` failed every bad
   input.
 
-The extra DRC rule sets were not run at this commit.
+The kit's extra DRC rule sets ran afterwards on this run's three GDS files,
+in this run's build, and found no marker (run 040).

@@ -39,3 +39,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 037_eco_group_sizing,2026-12-26,1fd44bc,industrial ECO on release 1.4's layout,0.384,0.000,0.042,0,0,1170259,"ECO stopped after 3 rounds losing 6.3 ps on transpose paths: its sizing timed each endpoint's worst path from any startpoint; sized on the group's own paths with new routes at double spacing it recovered in one round (12 added, 10 resized, none moved)"
 038_record_14,2026-12-26,1fd44bc,sign-off with --record of three levels,0.380,0.000,0.074,0,0,1170145,"SIGNOFF PASS for cappadocia_rdo (65.77 mW), cappadocia_rdo_eco (65.77 mW, hold +0.042 at 60 ps) and cappadocia_rdo_fast (74.07 mW at 160 MHz, setup +0.322); own checks pass: lockstep and X-injection lockstep, LEF equal to release 1.2, capture 574 of 574 on both revisions, proofs; breakdown 80.04 to 65.83 mW"
 039_release_14,2026-12-26,f35c40a,sign-off of three levels with --release (clean checkout) and views,0.380,0.000,0.074,0,0,1170145,"make signoff --release: SIGNOFF PASS for cappadocia_rdo, cappadocia_rdo_eco and cappadocia_rdo_fast, every own check passes (5,340 s); DEFs byte for byte those of run 038; views 63 of 63 on three revisions; extra DRC not run"
+040_extra_drc_14,2026-12-26,f35c40a,extra DRC rule sets on the release run's three GDS files; earlier releases rebuilt,,,,,0,,"make extra-drc on run 039's GDS: drc PASS on cappadocia_rdo, cappadocia_rdo_eco and cappadocia_rdo_fast, no marker in any of 27 rule set reports, longest set 7,160 s; clean clones of e38da30, e5bb3d4, 9d3c7f8 and dccd655 built to GDS; the routed DEFs of 1.3, 1.2 and 1.1 are byte for byte those of run 030's build"
