@@ -5,7 +5,8 @@ This is what is seen at the ports and registers of ``cappadocia_rdo``. The
 arithmetic and the stream formats are in "Cappadocia-RDO specification".
 Every stream is valid/ready: a beat transfers in a cycle where both are high
 at the rising edge of ``clk``. Every stream port is registered at the
-boundary.
+boundary. An output keeps valid and its data steady from the cycle in which
+valid rises until the beat transfers.
 
 Ports
 -----
@@ -78,7 +79,8 @@ block index (0..5) and a count of candidates in the current block.
 
 * After a core reset the intake is unaligned. Beats are accepted and dropped,
   each counted as a candidate protocol error, until a first beat with the
-  macroblock-start flag. That beat starts block 0.
+  macroblock-start flag. That beat starts block 0. While unaligned, every
+  beat is read as a candidate's first beat.
 * A macroblock-start flag on a first beat that is not the first candidate of
   block 0 is counted as a candidate protocol error, and the flag is otherwise
   ignored. A first beat that should start a macroblock but lacks the flag is
@@ -93,7 +95,7 @@ not yet in the SRAMs, while no prediction region is free, at a macroblock
 start while ``APPLY`` is set and the other bank is still in use, and at a
 block start while two earlier blocks have not yet entered the winner path. Because the
 port is registered, ``cand_ready`` then falls after the port register has
-taken at most two more beats. ``cand_ready`` is low exactly while the core is
+taken at most two more beats. ``cand_ready`` is also low while the core is
 in reset or holds no settings bank. At most one candidate protocol error is
 counted per beat.
 
@@ -113,37 +115,43 @@ The register file is a 32-bit AXI4-Lite slave with a 12-bit byte address.
 Every register is in the AXI domain. Reserved bits read as 0 and ignore
 writes.
 
-========  ================  ======  =====  ==========================================
-offset    name              access  reset  fields
-========  ================  ======  =====  ==========================================
-0x000     ``CTRL``          RW      0      ``[0]`` APPLY: write 1 to request a copy of
-                                           the settings; reads 1 until the core copies
-0x004     ``STATUS``        RO/W1C  0      ``[0]`` CORE_IN_RESET (live),
-                                           ``[1]`` CORE_RESET_SEEN (sticky, write 1 to
-                                           clear), ``[2]`` SETTINGS_LOADED (the core
-                                           holds a bank)
-0x010     ``QP``            RW      0      ``[5:0]``
-0x014     ``LAMBDA``        RW      0      ``[15:0]``
-0x020     ``RATE_WEIGHTS``  RW      0      ``[7:0]`` RATE_W_COUNT, ``[15:8]`` RATE_W_LAST
-0x024     ``STATIC_SAD``    RW      0      ``[13:0]``
-0x028     ``BG_SHIFT``      RW      0      ``[2:0]``
-0x040     ``BLOCKS``        RC      0      blocks decided
-0x044     ``CANDIDATES``    RC      0      candidates evaluated
-0x048     ``STATIC_BLOCKS`` RC      0      static blocks decided
-0x04C     ``BD_WINS``       RC      0      blocks won by the background-difference form
-0x050     ``SRC_ERRORS``    RC      0      source protocol errors
-0x054     ``CAND_ERRORS``   RC      0      candidate protocol errors
-========  ================  ======  =====  ==========================================
+========  =================  ======  =====  ============================================
+offset    name               access  reset  fields
+========  =================  ======  =====  ============================================
+0x000     ``CTRL``           RW      0      ``[0]`` APPLY: write 1 to request a copy of
+                                            the settings; reads 1 until the core copies
+0x004     ``STATUS``         RO/W1C  0      ``[0]`` CORE_IN_RESET (live),
+                                            ``[1]`` CORE_RESET_SEEN (set at each
+                                            ``axil_clk`` edge at which the core is in
+                                            reset and the AXI domain is not; sticky,
+                                            write 1 to clear), ``[2]``
+                                            SETTINGS_LOADED (the core holds a bank)
+0x010     ``QP``             RW      0      ``[5:0]``
+0x014     ``LAMBDA``         RW      0      ``[15:0]``
+0x020     ``RATE_WEIGHTS``   RW      0      ``[7:0]`` RATE_W_COUNT, ``[15:8]`` RATE_W_LAST
+0x024     ``STATIC_SAD``     RW      0      ``[13:0]``
+0x028     ``BG_SHIFT``       RW      0      ``[2:0]``
+0x040     ``BLOCKS``         WC      0      blocks decided
+0x044     ``CANDIDATES``     WC      0      candidates evaluated
+0x048     ``STATIC_BLOCKS``  WC      0      static blocks decided
+0x04C     ``BD_WINS``        WC      0      blocks won by the background-difference form
+0x050     ``SRC_ERRORS``     WC      0      source protocol errors
+0x054     ``CAND_ERRORS``    WC      0      candidate protocol errors
+========  =================  ======  =====  ============================================
 
-RC counters are 32 bits, wrap, and are cleared by a write of any value.
+WC counters are 32 bits, wrap, and are cleared by a write of any value. A
+read leaves them as they are. CORE_IN_RESET and SETTINGS_LOADED show the
+core's state, also after an AXI reset alone.
 
 Transfers
 ~~~~~~~~~
 
-* A write takes its address and data together: ``awready`` and ``wready`` rise
-  in the same cycle, once both valids are high and no write response is
-  waiting. A read is accepted when no read response is waiting. One write
-  and one read may be accepted in the same cycle.
+* A write takes its address and data together. ``awready`` and ``wready``
+  rise together for one cycle after an ``axil_clk`` edge at which both valids
+  are high and ``bvalid`` and ``awready`` are low, so a write is taken one AXI
+  cycle after it is presented. ``arready`` does the same for ``arvalid`` while
+  ``rvalid`` is low. One write and one read may be accepted in the same
+  cycle.
 * The response is SLVERR, and nothing changes, for: an address not in the
   table; a write whose ``wstrb`` is not ``4'b1111``; a write to ``CTRL`` or to
   a settings register (0x010, 0x014 and 0x020 to 0x028) while APPLY reads 1, including the
@@ -157,6 +165,8 @@ Where requests meet
   read returns the value from before the write.
 * A counter cleared in the cycle in which core events arrive: the counter
   becomes the number of those events.
+* A counter read accepted in the cycle in which core events arrive: the read
+  returns the value from before them.
 * ``CORE_RESET_SEEN`` set by the core and cleared by software in the same
   cycle: it stays set.
 * The core's copy and a write of APPLY: a write is refused while APPLY reads
@@ -175,23 +185,24 @@ Resets
 both edges, so a domain enters and leaves reset two or three of its own clock
 edges after the pin changes.
 
-=================  ===========  ================================================================
-reset              min length   effect
-=================  ===========  ================================================================
-``rst_n`` alone    4 ``clk``    Core pipeline, source slots, regions and both settings banks are
-                   cycles       cleared. ``src_ready``, ``cand_ready``, ``rec_valid`` and
-                                ``lvl_valid`` are low while it lasts. Afterwards the streams
-                                restart at a macroblock start, and ``cand_ready`` stays low until
-                                software sets APPLY. The register file keeps running:
-                                CORE_IN_RESET reads 1 during the reset and CORE_RESET_SEEN is set.
-``axil_rst_n``     4            Registers, APPLY and counters return to their reset values. The
-alone              ``axil_clk`` AXI ready and valid outputs are low while it lasts. The core keeps
-                   cycles       running on its banks, and core events during the reset are not
-                                counted.
-both               4            Everything above.
+=================  ============  ================================================================
+reset              min length    effect
+=================  ============  ================================================================
+``rst_n`` alone    4 ``clk``     Core pipeline, source slots, regions and both settings banks are
+                   cycles        cleared. ``src_ready``, ``cand_ready``, ``rec_valid`` and
+                                 ``lvl_valid`` are low while it lasts. Afterwards the streams
+                                 restart at a macroblock start, and ``cand_ready`` stays low until
+                                 software sets APPLY. The register file keeps running:
+                                 CORE_IN_RESET reads 1 during the reset and CORE_RESET_SEEN is set.
+``axil_rst_n``     4             Registers, APPLY and counters return to their reset values. The
+alone              ``axil_clk``  AXI ready and valid outputs are low while it lasts. The core keeps
+                   cycles        running on its banks. Core events reach the counters as in
+                                 *Events at a core reset*. Those that the counters would add at an
+                                 ``axil_clk`` edge at which the AXI domain is in reset are dropped.
+both               4             Everything above.
                    ``axil_clk``
                    cycles
-=================  ===========  ================================================================
+=================  ============  ================================================================
 
 An access in the first cycle after a reset ends is served normally.
 
