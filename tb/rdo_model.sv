@@ -52,7 +52,25 @@ package rdo_model;
     '{ 2,  -6,   9, -10,  10,  -9,   6,  -2}};
 
   localparam int QTAB [8] = '{32768, 30048, 27554, 25268, 23170, 21247, 19484, 17867};
-  localparam int DQTAB [8] = '{32768, 35734, 38968, 42495, 46341, 50535, 55109, 60097};
+  // AVS decoder's dequantizer scale and shift, by QP
+  localparam int DQTAB [64] = '{
+    32768, 36061, 38968, 42495, 46341, 50535, 55437, 60424,
+    32932, 35734, 38968, 42495, 46177, 50535, 55109, 59933,
+    65535, 35734, 38968, 42577, 46341, 50617, 55027, 60097,
+    32809, 35734, 38968, 42454, 46382, 50576, 55109, 60056,
+    65535, 35734, 38968, 42495, 46320, 50515, 55109, 60076,
+    65535, 35744, 38968, 42495, 46341, 50535, 55099, 60087,
+    65535, 35734, 38973, 42500, 46341, 50535, 55109, 60097,
+    32771, 35734, 38965, 42497, 46341, 50535, 55109, 60099};
+  localparam int DQSHIFT [64] = '{
+    14, 14, 14, 14, 14, 14, 14, 14,
+    13, 13, 13, 13, 13, 13, 13, 13,
+    13, 12, 12, 12, 12, 12, 12, 12,
+    11, 11, 11, 11, 11, 11, 11, 11,
+    11, 10, 10, 10, 10, 10, 10, 10,
+    10,  9,  9,  9,  9,  9,  9,  9,
+     9,  8,  8,  8,  8,  8,  8,  8,
+     7,  7,  7,  7,  7,  7,  7,  7};
 
   // Position scale by class pair (v % 4, u % 4)
   localparam int PS_CLASS [4][4] = '{
@@ -305,11 +323,9 @@ package rdo_model;
     endfunction
 
     static function automatic int dequantize(int level, int qp);
-      int q;
       int t;
-      q = qp % 8;
-      t = 14 - qp / 8;
-      return clip16((longint'(level) * DQTAB[q] + (longint'(1) << (t - 1))) >>> t);
+      t = DQSHIFT[qp];
+      return clip16((longint'(level) * DQTAB[qp] + (longint'(1) << (t - 1))) >>> t);
     endfunction
 
     // INVERSE TRANSFORM (HORIZONTAL FIRST)
