@@ -37,10 +37,11 @@ module rdo_dequant
 
   assign qp = q_win.bank ? bank1.qp : bank0.qp;
 
+  // shift_select is 14 - shift, from 0 at QP 0 to 7 at QP 56 and above
   always_ff @(posedge win_clk) begin
-    scale <= dequant_scale(qp[2:0]);
-    shift_select <= qp[5:3];
-    rounding <= 14'd1 << (4'd13 - {1'b0, qp[5:3]});
+    scale <= dequant_scale(qp);
+    shift_select <= 3'(4'd14 - dequant_shift(qp));
+    rounding <= 14'd1 << (dequant_shift(qp) - 4'd1);
   end
 
   // STAGE 1: PARTIAL PRODUCTS

@@ -77,7 +77,7 @@ package rdo_pkg;
     return 6'(preceding + offset);
   endfunction
 
-  // Quantizer and dequantizer scales by QP % 8
+  // Quantizer scales by QP % 8
   function automatic logic [15:0] quant_scale(input logic [2:0] q);
     case (q)
       3'd0: return 16'd32768;
@@ -216,16 +216,87 @@ package rdo_pkg;
     return table_out;
   endfunction
 
-  function automatic logic [15:0] dequant_scale(input logic [2:0] q);
-    case (q)
-      3'd0: return 16'd32768;
-      3'd1: return 16'd35734;
-      3'd2: return 16'd38968;
-      3'd3: return 16'd42495;
-      3'd4: return 16'd46341;
-      3'd5: return 16'd50535;
-      3'd6: return 16'd55109;
-      default: return 16'd60097;
+  // Dequantizer scale and shift by QP, the AVS decoder's tables. The shift
+  // runs from 14 at QP 0 down to 7; the block holds it as 14 - shift.
+  function automatic logic [15:0] dequant_scale(input logic [5:0] qp);
+    case (qp)
+      6'd0: return 16'd32768;
+      6'd1: return 16'd36061;
+      6'd2: return 16'd38968;
+      6'd3: return 16'd42495;
+      6'd4: return 16'd46341;
+      6'd5: return 16'd50535;
+      6'd6: return 16'd55437;
+      6'd7: return 16'd60424;
+      6'd8: return 16'd32932;
+      6'd9: return 16'd35734;
+      6'd10: return 16'd38968;
+      6'd11: return 16'd42495;
+      6'd12: return 16'd46177;
+      6'd13: return 16'd50535;
+      6'd14: return 16'd55109;
+      6'd15: return 16'd59933;
+      6'd16: return 16'd65535;
+      6'd17: return 16'd35734;
+      6'd18: return 16'd38968;
+      6'd19: return 16'd42577;
+      6'd20: return 16'd46341;
+      6'd21: return 16'd50617;
+      6'd22: return 16'd55027;
+      6'd23: return 16'd60097;
+      6'd24: return 16'd32809;
+      6'd25: return 16'd35734;
+      6'd26: return 16'd38968;
+      6'd27: return 16'd42454;
+      6'd28: return 16'd46382;
+      6'd29: return 16'd50576;
+      6'd30: return 16'd55109;
+      6'd31: return 16'd60056;
+      6'd32: return 16'd65535;
+      6'd33: return 16'd35734;
+      6'd34: return 16'd38968;
+      6'd35: return 16'd42495;
+      6'd36: return 16'd46320;
+      6'd37: return 16'd50515;
+      6'd38: return 16'd55109;
+      6'd39: return 16'd60076;
+      6'd40: return 16'd65535;
+      6'd41: return 16'd35744;
+      6'd42: return 16'd38968;
+      6'd43: return 16'd42495;
+      6'd44: return 16'd46341;
+      6'd45: return 16'd50535;
+      6'd46: return 16'd55099;
+      6'd47: return 16'd60087;
+      6'd48: return 16'd65535;
+      6'd49: return 16'd35734;
+      6'd50: return 16'd38973;
+      6'd51: return 16'd42500;
+      6'd52: return 16'd46341;
+      6'd53: return 16'd50535;
+      6'd54: return 16'd55109;
+      6'd55: return 16'd60097;
+      6'd56: return 16'd32771;
+      6'd57: return 16'd35734;
+      6'd58: return 16'd38965;
+      6'd59: return 16'd42497;
+      6'd60: return 16'd46341;
+      6'd61: return 16'd50535;
+      6'd62: return 16'd55109;
+      default: return 16'd60099;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] dequant_shift(input logic [5:0] qp);
+    case (qp)
+      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5, 6'd6, 6'd7: return 4'd14;
+      6'd8, 6'd9, 6'd10, 6'd11, 6'd12, 6'd13, 6'd14, 6'd15, 6'd16: return 4'd13;
+      6'd17, 6'd18, 6'd19, 6'd20, 6'd21, 6'd22, 6'd23: return 4'd12;
+      6'd24, 6'd25, 6'd26, 6'd27, 6'd28, 6'd29, 6'd30, 6'd31, 6'd32: return 4'd11;
+      6'd33, 6'd34, 6'd35, 6'd36, 6'd37, 6'd38, 6'd39, 6'd40: return 4'd10;
+      6'd41, 6'd42, 6'd43, 6'd44, 6'd45, 6'd46, 6'd47, 6'd48: return 4'd9;
+      6'd49, 6'd50, 6'd51, 6'd52, 6'd53, 6'd54, 6'd55: return 4'd8;
+      default: return 4'd7;
     endcase
   endfunction
 
