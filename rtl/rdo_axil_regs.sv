@@ -149,15 +149,23 @@ module rdo_axil_regs
   assign settings_write = write_ok & write_is_settings;
 
   // WRITE CHANNEL
+  // Each ready output is its register gated with the domain's synchronized
+  // reset, so that no request is taken at the edge at which the reset acts.
+  logic awready_q;
+  logic wready_q;
+
+  assign s_axil_awready = awready_q & axil_rst_n;
+  assign s_axil_wready = wready_q & axil_rst_n;
+
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
       s_axil_bvalid <= 1'b0;
       s_axil_bresp <= RESP_OKAY;
     end else begin
-      s_axil_awready <= s_axil_awvalid & s_axil_wvalid & ~s_axil_awready & ~s_axil_bvalid;
-      s_axil_wready <= s_axil_awvalid & s_axil_wvalid & ~s_axil_awready & ~s_axil_bvalid;
+      awready_q <= s_axil_awvalid & s_axil_wvalid & ~s_axil_awready & ~s_axil_bvalid;
+      wready_q <= s_axil_awvalid & s_axil_wvalid & ~s_axil_awready & ~s_axil_bvalid;
       if (write_accept) begin
         s_axil_bvalid <= 1'b1;
         s_axil_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
@@ -309,14 +317,19 @@ module rdo_axil_regs
     endcase
   end
 
+  // The read ready output is gated with the synchronized reset, as in the
+  // write channel.
+  logic arready_q;
+
+  assign s_axil_arready = arready_q & axil_rst_n;
   assign read_accept = s_axil_arready & s_axil_arvalid;
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
-      s_axil_arready <= 1'b0;
+      arready_q <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
-      s_axil_arready <= s_axil_arvalid & ~s_axil_arready & ~s_axil_rvalid;
+      arready_q <= s_axil_arvalid & ~s_axil_arready & ~s_axil_rvalid;
       if (read_accept) begin
         s_axil_rvalid <= 1'b1;
       end else if (s_axil_rready) begin

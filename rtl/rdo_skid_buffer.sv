@@ -22,7 +22,11 @@ module rdo_skid_buffer #(
   logic             in_take;
   logic             out_free;
   logic             skid_valid_next;
+  logic             in_ready_q;
 
+  // The ready output is its register gated with the synchronized reset, so
+  // that no beat is taken at the edge at which the reset acts.
+  assign in_ready = in_ready_q & rst_n;
   assign in_take = in_valid & in_ready;
   assign out_free = out_ready | ~out_valid;
 
@@ -41,13 +45,13 @@ module rdo_skid_buffer #(
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
-      in_ready <= 1'b0;
+      in_ready_q <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid <= skid_valid | in_take;
       end
       skid_valid <= skid_valid_next;
-      in_ready <= ~skid_valid_next & in_enable;
+      in_ready_q <= ~skid_valid_next & in_enable;
     end
   end
 
