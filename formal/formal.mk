@@ -205,25 +205,34 @@ $(FORMAL_BUILD)/product_first_win_changes/status: $(PRODUCT_FIRST_RTL)/product_f
 # Each unit runs beside its release 1.2 version, taken from the commit below
 # and renamed with the suffix _release12. That commit holds release 1.1's RTL,
 # which release 1.2 only patched in the top, so every unit here is release
-# 1.2's. Anything but a proof fails, a timeout included.
+# 1.2's. The lockstep's repair patch gives it the two port repairs that
+# followed release 1.4 (the dequantizer's tables by QP and the readies gated
+# with the synchronized reset), so that a proof compares the power changes
+# alone. Both sides read the current package, which equals release 1.2's once
+# repaired. Anything but a proof fails, a timeout included.
 POWER_RELEASE = e5bb3d4
+POWER_REPAIRS = tests/lockstep/release_12_repairs.patch
 POWER_BUILD = $(FORMAL_BUILD)/release12
 POWER_FILES = formal/kit_models.v formal/gated_clocks.tcl
 POWER_SINGLE = $(addprefix $(FORMAL_BUILD)/power_,$(addsuffix /status,level_out decision axil_regs recon))
 
 .PRECIOUS: $(POWER_BUILD)/rdo_%_release12.sv $(POWER_BUILD)/power_%.sby
 
-# The copies are made again when the commit changes
-$(POWER_BUILD)/release.txt: FORCE
-	@mkdir -p $(@D)
-	@echo $(POWER_RELEASE) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The copies are made again when the commit or the patch changes
+$(POWER_BUILD)/inputs.sha: FORCE
+	$(call stamp,$(POWER_REPAIRS),$(POWER_RELEASE))
 
-$(POWER_BUILD)/rdo_%_release12.sv: $(POWER_BUILD)/release.txt
-	git show $(POWER_RELEASE):rtl/rdo_$*.sv > $@.old
-	sed 's/^module rdo_$*\>/module rdo_$*_release12/' $@.old > $@.new
+$(POWER_BUILD)/release/repaired: $(POWER_BUILD)/inputs.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive -o $(@D)/release.tar $(POWER_RELEASE) rtl
+	tar -xf $(@D)/release.tar -C $(@D)
+	patch -p1 -d $(@D) < $(POWER_REPAIRS)
+	touch $@
+
+$(POWER_BUILD)/rdo_%_release12.sv: $(POWER_BUILD)/release/repaired
+	sed 's/^module rdo_$*\>/module rdo_$*_release12/' $(<D)/rtl/rdo_$*.sv > $@.new
 	grep -q '^module rdo_$*_release12\>' $@.new
-	rm $@.old
 	mv $@.new $@
 
 # The proof's release12/ paths lead to the folder above

@@ -159,8 +159,8 @@ module power_axil_regs_miter
 
   always_comb begin
     if (!started) begin
-      assume (gated.s_axil_awready == release12.s_axil_awready);
-      assume (gated.s_axil_wready == release12.s_axil_wready);
+      assume (gated.awready_q == release12.awready_q);
+      assume (gated.wready_q == release12.wready_q);
       assume (gated.s_axil_bvalid == release12.s_axil_bvalid);
       assume (gated.s_axil_bresp == release12.s_axil_bresp);
       assume (gated.axil_settings == release12.axil_settings);
@@ -168,7 +168,7 @@ module power_axil_regs_miter
       assume (gated.apply == release12.apply);
       assume (gated.core_reset_seen == release12.core_reset_seen);
       assume (gated.axil_toggle == release12.axil_toggle);
-      assume (gated.s_axil_arready == release12.s_axil_arready);
+      assume (gated.arready_q == release12.arready_q);
       assume (gated.s_axil_rvalid == release12.s_axil_rvalid);
       assume (gated.s_axil_rresp == release12.s_axil_rresp);
       assume (gated.s_axil_rdata == release12.s_axil_rdata);
@@ -215,8 +215,8 @@ module power_axil_regs_miter
                             && gated_bank_valid == release_bank_valid
                             && gated_bank_ok == release_bank_ok
                             && gated_next_mb_bank == release_next_mb_bank);
-    state_equal : assert (gated.s_axil_awready == release12.s_axil_awready
-                           && gated.s_axil_wready == release12.s_axil_wready
+    state_equal : assert (gated.awready_q == release12.awready_q
+                           && gated.wready_q == release12.wready_q
                            && gated.s_axil_bvalid == release12.s_axil_bvalid
                            && gated.s_axil_bresp == release12.s_axil_bresp
                            && gated.axil_settings == release12.axil_settings
@@ -224,7 +224,7 @@ module power_axil_regs_miter
                            && gated.apply == release12.apply
                            && gated.core_reset_seen == release12.core_reset_seen
                            && gated.axil_toggle == release12.axil_toggle
-                           && gated.s_axil_arready == release12.s_axil_arready
+                           && gated.arready_q == release12.arready_q
                            && gated.s_axil_rvalid == release12.s_axil_rvalid
                            && gated.s_axil_rresp == release12.s_axil_rresp
                            && gated.s_axil_rdata == release12.s_axil_rdata

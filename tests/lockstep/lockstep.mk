@@ -25,20 +25,25 @@ lockstep: $(foreach value,$(LOCKSTEP_VALUES),$(LOCKSTEP_BUILD)/spc$(value)/runs.
 
 # RELEASE 1.2
 # Release 1.2's RTL is release 1.1's files at the commit below with the
-# metal-only ECO's patch from the same commit. Every module and the package
+# metal-only ECO's patch from the same commit. The repair patch then gives it
+# the two port repairs that followed release 1.4 (the dequantizer's tables by
+# QP and the readies gated with the synchronized reset), so that a difference
+# at a port comes from the power changes alone. Every module and the package
 # take the prefix r12_, so both designs build into one simulation beside the
 # shared SRAM and cell models.
 LOCKSTEP_RELEASE = e5bb3d4
 LOCKSTEP_RELEASE_DIR = $(LOCKSTEP_BUILD)/release_12
+LOCKSTEP_REPAIRS = tests/lockstep/release_12_repairs.patch
 
 $(LOCKSTEP_RELEASE_DIR)/inputs.sha: FORCE
-	$(call stamp,tests/lockstep/release_names.sed,$(LOCKSTEP_RELEASE))
+	$(call stamp,tests/lockstep/release_names.sed $(LOCKSTEP_REPAIRS),$(LOCKSTEP_RELEASE) $(LOCKSTEP_REPAIRS))
 
 $(LOCKSTEP_RELEASE_DIR)/files.f: $(LOCKSTEP_RELEASE_DIR)/inputs.sha
 	rm -rf $(@D)/rtl $(@D)/eco $(@D)/release.tar $@
 	git archive -o $(@D)/release.tar $(LOCKSTEP_RELEASE) rtl eco/test_enable.patch
 	tar -xf $(@D)/release.tar -C $(@D)
 	patch -p1 -d $(@D) < $(@D)/eco/test_enable.patch
+	$(if $(LOCKSTEP_REPAIRS),patch -p1 -d $(@D) < $(LOCKSTEP_REPAIRS))
 	sed -i -f tests/lockstep/release_names.sed $(@D)/rtl/*.sv
 	! grep -nwE 'rdo_[a-z0-9_]+|cappadocia_rdo' $(@D)/rtl/*.sv
 	ls $(@D)/rtl/*_pkg.sv > $@.new
@@ -95,12 +100,15 @@ $(LOCKSTEP_BUILD)/spc%/runs.log: $(LOCKSTEP_BUILD)/spc%/obj/lockstep tests/locks
 # The current RTL's rec_valid is registered once more in a copy, so the
 # comparison must stop on rec_valid. The runs must also fail where they
 # compare no cycle, complete no block or do not reach their end, and the
-# build must fail where release 1.2's RTL is missing or incomplete.
+# build must fail where release 1.2's RTL is missing or incomplete. Without
+# the repair patch, release 1.2 must differ at a ready in the first cycle of
+# a reset and at rec_data once a QP with other dequantizer tables is set.
 LOCKSTEP_FAILS = $(LOCKSTEP_BUILD)/fails
 LOCKSTEP_DELAY_CASE = tests/cases/lockstep_rec_valid_delayed.sed
 LOCKSTEP_NO_RTL_COMMIT = 5c10d58
 
-lockstep-fails: $(LOCKSTEP_FAILS)/delayed/run.log $(LOCKSTEP_FAILS)/incomplete.log $(LOCKSTEP_FAILS)/release.log
+lockstep-fails: $(LOCKSTEP_FAILS)/delayed/run.log $(LOCKSTEP_FAILS)/incomplete.log $(LOCKSTEP_FAILS)/release.log \
+	$(LOCKSTEP_FAILS)/unrepaired/run.log
 
 $(LOCKSTEP_FAILS)/delayed/run.log: $(RTL_FILES) $(LOCKSTEP_FILES) $(SRAM_MODELS) $(LOCKSTEP_RELEASE_DIR)/files.f \
 		$(LOCKSTEP_DELAY_CASE)
@@ -137,5 +145,21 @@ $(LOCKSTEP_FAILS)/release.log: $(LOCKSTEP_RELEASE_DIR)/files.f tests/lockstep/lo
 	! $(call lockstep_compile,$(@D)/no_module,2,$(RTL_FILES),$(@D)/no_module/files.f)
 	grep -m1 "%Error.*r12_rdo_quant" $(@D)/no_module/build.log
 	cat $(@D)/no_rtl/make.log $(@D)/no_module/build.log > $@
+
+# The seeds are chosen so that the difference at a ready comes first in
+# mixed:10, and axil:5 writes a QP at which the dequantizer tables differ.
+$(LOCKSTEP_FAILS)/unrepaired/run.log: $(RTL_FILES) $(LOCKSTEP_FILES) $(SRAM_MODELS) tests/lockstep/lockstep.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory $(@D)/release_12/files.f LOCKSTEP_BUILD=$(@D) LOCKSTEP_REPAIRS= > $(@D)/make.log 2>&1
+	! grep -q dequant_shift $(@D)/release_12/rtl/rdo_pkg.sv
+	$(call lockstep_build,$(@D),2,$(RTL_FILES),$(@D)/release_12/files.f)
+	$(call lockstep_command,$(@D)/obj/lockstep,mixed,10,2000,$(@D)/ready.log); echo $$? > $(@D)/ready.log.status
+	! $(call lockstep_passed,$(@D)/ready.log)
+	grep -m1 -E '^LOCKSTEP FAIL cycle [0-9]+ port (src|cand)_ready release_1.2 .h1 current .h0 ' $(@D)/ready.log
+	$(call lockstep_command,$(@D)/obj/lockstep,axil,5,5000,$(@D)/dequant.log); echo $$? > $(@D)/dequant.log.status
+	! $(call lockstep_passed,$(@D)/dequant.log)
+	grep -m1 -E '^LOCKSTEP FAIL cycle [0-9]+ port rec_data ' $(@D)/dequant.log
+	cat $(@D)/ready.log $(@D)/dequant.log > $@
 
 include tests/lockstep/lockstep_x.mk
