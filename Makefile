@@ -184,7 +184,8 @@ SIGNOFF_FAST_FLAGS = $(SIGNOFF_FLAGS)
 # The commercial layout's own checks and those of the RTL. ci.mk adds the
 # layout checks with their failing cases, and tests/lockstep/lockstep.mk
 # defines the lockstep targets.
-OWN_CHECKS = xcheck xcheck-fails xcheck-read-data-gate-fails scan-shift scan-shift-fails sram-lead \
+OWN_CHECKS = xcheck xcheck-fails xcheck-read-data-gate-fails ports-tests ports-four-state ports-tests-fails \
+	bench-reset-edge scan-shift scan-shift-fails sram-lead \
 	capture-test capture-test-fails capture-exception-fails test-enable test-enable-fails lef-check lef-check-fails \
 	lockstep lockstep-fails lockstep-x lockstep-x-fails power-breakdown power-breakdown-fails \
 	industrial-power-breakdown
@@ -281,6 +282,7 @@ FORCE:
 include tests/checks.mk
 include tests/capture/capture.mk
 include tests/bench.mk
+include tests/ports/ports.mk
 include tests/lockstep/lockstep.mk
 include ci.mk
 include eco/eco.mk
