@@ -204,7 +204,13 @@ both               4             Everything above.
                    cycles
 =================  ============  ================================================================
 
-An access in the first cycle after a reset ends is served normally.
+A domain's ready outputs (``src_ready`` and ``cand_ready`` for the core,
+``awready``, ``wready`` and ``arready`` for the AXI domain) are already low at
+the edge at which its registers first take the reset (``R`` below for the
+core), and stay low until the domain leaves the reset. A request still valid
+at that edge waits and is taken after the reset, and a request accepted at an
+earlier edge is answered. An access in the first cycle after a reset ends is
+served normally.
 
 Events at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -213,12 +213,32 @@ Dequantizer and inverse transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These follow the AVS decoder so that our reconstruction stays equal to the
-decoder's. With ``t = 14 - QP / 8`` and
-``DQTAB = {32768, 35734, 38968, 42495, 46341, 50535, 55109, 60097}``:
+decoder's. The scale ``DQTAB`` and the shift ``t`` are both looked up by the
+full QP, in the decoder's tables (GB/T 20090.2):
 
-``W = clip16((level * DQTAB[q] + (1 << (t - 1))) >> t)``
+``W = clip16((level * DQTAB[QP] + (1 << (t - 1))) >> t)``
 
-where ``clip16`` limits to -32768..32767. The inverse transform runs the
+where ``clip16`` limits to -32768..32767.
+
+========  =====================================================  ===========
+QP        ``DQTAB[QP]`` to ``DQTAB[QP + 7]``                       ``t``
+========  =====================================================  ===========
+0-7       32768 36061 38968 42495 46341 50535 55437 60424        14
+8-15      32932 35734 38968 42495 46177 50535 55109 59933        13
+16-23     65535 35734 38968 42577 46341 50617 55027 60097        13 at 16,
+                                                                 12 above
+24-31     32809 35734 38968 42454 46382 50576 55109 60056        11
+32-39     65535 35734 38968 42495 46320 50515 55109 60076        11 at 32,
+                                                                 10 above
+40-47     65535 35744 38968 42495 46341 50535 55099 60087        10 at 40,
+                                                                 9 above
+48-55     65535 35734 38973 42500 46341 50535 55109 60097        9 at 48,
+                                                                 8 above
+56-63     32771 35734 38965 42497 46341 50535 55109 60099        7
+========  =====================================================  ===========
+
+The largest scale is 65535, so the multiplier of 13-bit levels by 16-bit
+scales serves every QP. The inverse transform runs the
 horizontal pass first, with the decoder's intermediate rounding:
 
 * ``G[v][j] = (sum_u W[v][u] * T[u][j] + 4) >> 3``
@@ -561,7 +581,11 @@ synchronously from that output. Reset assertion is then timed like any other
 signal, so a reset of one domain cannot catch a register of the other in the
 middle of a transfer between the clocks. ``rst_n`` must stay low for at least
 4 cycles of ``clk`` and ``axil_rst_n`` for at least 4 cycles of ``axil_clk``,
-with both clocks running.
+with both clocks running. Each ready output (``src_ready``, ``cand_ready``,
+``awready``, ``wready`` and ``arready``) is its register ANDed with the
+domain's synchronized reset. The register is loaded at the edge before the
+reset acts, and without the gate a request valid then would be taken at the
+edge at which the reset clears what took it.
 
 Core events reach the AXI-domain counters as increments of 0 to 2 per AXI
 cycle. The core counts each event over the two core cycles that end at a
@@ -786,7 +810,10 @@ must behave cycle for cycle as in release 1.2, in every cycle whether its
 valid is high or not, so a change may alter a register's value only where no
 port can see it. The scan outputs are the exception, as in the speed grade:
 the chains are stitched anew in layout, and the tester's patterns are release
-1.4's own.
+1.4's own. Release 1.5 mends two port defects of both releases, the
+dequantizer's tables (*Dequantizer and inverse transform*) and the readies at
+the edge at which a reset acts (*Clocks, resets and modes*), so the
+comparisons below take release 1.2 with the same two repairs.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -934,17 +961,19 @@ Checks
 ~~~~~~
 
 * The lockstep simulation (``make lockstep``) runs release 1.2's RTL, taken
-  from its commit, beside the new RTL and compares every output port in every
+  from its commit and given the two port repairs by a patch
+  (``tests/lockstep/release_12_repairs.patch``), beside the new RTL and compares every output port in every
   cycle: the sustained workload, random streams with back-pressure, AXI4-Lite
   traffic, and each reset alone and both together in mid-traffic, 24 runs and
-  1,440,000 cycles at both sample rates. Its failing case delays
-  ``rec_valid`` by one cycle.
+  1,440,000 cycles at both sample rates. Its failing cases delay
+  ``rec_valid`` by one cycle and leave the repair patch out.
 * The X-injection lockstep (``make lockstep-x``) runs the same comparison in
   four states, with every register behind a new gate turned unknown on each
   edge where it holds and release 1.2 would load. An unknown at a port shows a
   reader that uses a held value without its valid bit, which the two-state
   runs can miss when the held and the reloaded value agree.
-* Unit proofs in ``formal/`` compare a unit of release 1.2 with its new
+* Unit proofs in ``formal/`` compare a unit of release 1.2, with the same
+  repair patch, with its new
   version from the same start, for the register file, the port slice, the
   level output, the decision, the intake and the reconstruction, each under
   the condition that its readers impose. Another
@@ -952,8 +981,10 @@ Checks
   value. The quantizer, dequantizer, inverse transform and rate estimator rest
   on the argument above, the testbench and the lockstep simulation, since
   their proofs did not finish within 20 to 30 minutes.
-* The testbench, coverage and mutants run on the new RTL, and the proofs of
-  the surviving mutants and the four-state reset check run again on it.
+* The testbench runs on the new RTL, and the proofs of the surviving mutants
+  and the four-state reset check run again on it. Four of the testbench's
+  runs fail on the readies at the edge at which the core reset acts, which
+  stops sign-off's coverage and mutants (README, *What is still open*).
 * The capture test covers the functional enable of every clock gate of the new
   netlist.
 * ``make power-breakdown`` judges each layout run at placement or global
