@@ -68,10 +68,5 @@ set_input_delay 0.0 -clock scan_axil_clk [get_ports axil_rst_n]
 # Both resets are asynchronous to the clocks and reach the registers through the
 # synchronizer bypass, so they get a bound in place of the clock's budget.
 set_max_delay 7.0 -ignore_clock_latency -from $reset_inputs
-# The ready outputs are gated with the synchronized resets, which the bypass
-# makes the reset pins, so both pins also reach those ports. These port paths
-# keep the tester's cycle, as every other port path does.
-set ready_outputs [get_ports {src_ready cand_ready s_axil_awready s_axil_wready s_axil_arready}]
-set_max_delay 40.0 -from $reset_inputs -to $ready_outputs
 # An asynchronous input has no hold requirement of its own.
 set_false_path -hold -from $reset_inputs

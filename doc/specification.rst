@@ -585,7 +585,9 @@ with both clocks running. Each ready output (``src_ready``, ``cand_ready``,
 ``awready``, ``wready`` and ``arready``) is its register ANDed with the
 domain's synchronized reset. The register is loaded at the edge before the
 reset acts, and without the gate a request valid then would be taken at the
-edge at which the reset clears what took it.
+edge at which the reset clears what took it. The gate takes the
+synchronizer's last stage itself, ahead of the scan bypass, so that no reset
+pin reaches a port or an SRAM pin through it in either mode.
 
 Core events reach the AXI-domain counters as increments of 0 to 2 per AXI
 cycle. The core counts each event over the two core cycles that end at a

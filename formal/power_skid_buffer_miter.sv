@@ -22,8 +22,9 @@ module power_skid_buffer_miter #(
     .HOLD_IDLE_DATA (HOLD_IDLE_DATA)
   ) gated (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (1'b0),
+    .rst_n        (rst_n),
+    .ready_enable (rst_n),
+    .test_enable  (1'b0),
     .in_enable   (in_enable),
     .in_valid    (in_valid),
     .in_ready    (gated_in_ready),
@@ -37,8 +38,9 @@ module power_skid_buffer_miter #(
     .WIDTH (4)
   ) release12 (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (1'b0),
+    .rst_n        (rst_n),
+    .ready_enable (rst_n),
+    .test_enable  (1'b0),
     .in_enable   (in_enable),
     .in_valid    (in_valid),
     .in_ready    (release_in_ready),

@@ -73,23 +73,27 @@ module cappadocia_rdo
 
   logic core_rst_n;
   logic axil_reset_n;
+  logic core_ready_enable;
+  logic axil_ready_enable;
   logic gate_test_enable;
   logic win_advance;
   logic win_gate_enable;
   logic win_clk;
 
   rdo_reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .reset_n_in  (rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (core_rst_n)
+    .clk            (clk),
+    .reset_n_in     (rst_n),
+    .test_mode      (test_mode),
+    .reset_n_out    (core_rst_n),
+    .reset_n_synced (core_ready_enable)
   );
 
   rdo_reset_sync u_axil_reset_sync (
-    .clk         (axil_clk),
-    .reset_n_in  (axil_rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (axil_reset_n)
+    .clk            (axil_clk),
+    .reset_n_in     (axil_rst_n),
+    .test_mode      (test_mode),
+    .reset_n_out    (axil_reset_n),
+    .reset_n_synced (axil_ready_enable)
   );
 
   assign gate_test_enable = scan_en;
@@ -99,7 +103,7 @@ module cappadocia_rdo
   assign win_gate_enable = win_advance | ~core_rst_n;
 
   rdo_clock_gate u_win_gate (
-    .clk         (clk),
+    .clk            (clk),
     .enable      (win_gate_enable),
     .test_enable (gate_test_enable),
     .gated_clk   (win_clk)
@@ -295,6 +299,7 @@ module cappadocia_rdo
   ) u_src_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .ready_enable (core_ready_enable),
     .test_enable (gate_test_enable),
     .in_enable (1'b1),
     .in_valid  (src_valid),
@@ -313,6 +318,7 @@ module cappadocia_rdo
   ) u_cand_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .ready_enable (core_ready_enable),
     .test_enable (gate_test_enable),
     .in_enable (bank_valid),
     .in_valid  (cand_valid),
@@ -328,6 +334,7 @@ module cappadocia_rdo
   ) u_rec_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .ready_enable (core_ready_enable),
     .test_enable (gate_test_enable),
     .in_enable (1'b1),
     .in_valid  (rec_out_valid),
@@ -343,6 +350,7 @@ module cappadocia_rdo
   ) u_lvl_skid (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .ready_enable (core_ready_enable),
     .test_enable (gate_test_enable),
     .in_enable (1'b1),
     .in_valid  (lvl_out_valid),
@@ -431,7 +439,7 @@ module cappadocia_rdo
     .IN_WIDTH (9),
     .LANES    (SAMPLES_PER_CYCLE)
   ) u_fwd_ord (
-    .clk         (clk),
+    .clk            (clk),
     .rst_n       (core_rst_n),
     .test_enable (gate_test_enable),
     .in_valid    (res_valid),
@@ -451,7 +459,7 @@ module cappadocia_rdo
     .IN_WIDTH (10),
     .LANES    (SAMPLES_PER_CYCLE)
   ) u_fwd_bd (
-    .clk         (clk),
+    .clk            (clk),
     .rst_n       (core_rst_n),
     .test_enable (gate_test_enable),
     .in_valid    (res_valid),
@@ -624,7 +632,7 @@ module cappadocia_rdo
   );
 
   rdo_level_out u_level_out (
-    .clk         (clk),
+    .clk            (clk),
     .rst_n       (core_rst_n),
     .test_enable (gate_test_enable),
     .win_advance (win_advance),
@@ -725,6 +733,7 @@ module cappadocia_rdo
     .rst_n             (core_rst_n),
     .axil_clk          (axil_clk),
     .axil_rst_n        (axil_reset_n),
+    .ready_enable      (axil_ready_enable),
     .test_enable       (gate_test_enable),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),

@@ -6,6 +6,7 @@ module rdo_axil_regs
   input  logic        rst_n,
   input  logic        axil_clk,
   input  logic        axil_rst_n,
+  input  logic        ready_enable,     // the synchronized AXI reset, the readies are low without it
   input  logic        test_enable,
 
   // AXI4-LITE SLAVE
@@ -154,8 +155,8 @@ module rdo_axil_regs
   logic awready_q;
   logic wready_q;
 
-  assign s_axil_awready = awready_q & axil_rst_n;
-  assign s_axil_wready = wready_q & axil_rst_n;
+  assign s_axil_awready = awready_q & ready_enable;
+  assign s_axil_wready = wready_q & ready_enable;
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
@@ -321,7 +322,7 @@ module rdo_axil_regs
   // write channel.
   logic arready_q;
 
-  assign s_axil_arready = arready_q & axil_rst_n;
+  assign s_axil_arready = arready_q & ready_enable;
   assign read_accept = s_axil_arready & s_axil_arvalid;
 
   always_ff @(posedge axil_clk) begin

@@ -3,7 +3,8 @@ module rdo_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic reset_n_out
+  output logic reset_n_out,
+  output logic reset_n_synced     // without the scan bypass
 );
 
   logic stage1;
@@ -19,5 +20,6 @@ module rdo_reset_sync (
 
   // SCAN BYPASS
   assign reset_n_out = test_mode ? reset_n_in : stage2;
+  assign reset_n_synced = stage2;
 
 endmodule

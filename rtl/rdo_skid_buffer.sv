@@ -5,6 +5,7 @@ module rdo_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_enable,     // the synchronized reset, in_ready is low without it
   input  logic             test_enable,
 
   input  logic             in_enable,        // in_ready follows it a cycle later
@@ -26,7 +27,7 @@ module rdo_skid_buffer #(
 
   // The ready output is its register gated with the synchronized reset, so
   // that no beat is taken at the edge at which the reset acts.
-  assign in_ready = in_ready_q & rst_n;
+  assign in_ready = in_ready_q & ready_enable;
   assign in_take = in_valid & in_ready;
   assign out_free = out_ready | ~out_valid;
 
