@@ -1015,3 +1015,43 @@ DR-79 to DR-88 are the findings.
      - The specification excepts the scan outputs, as for the speed grade;
        the lockstep compares every other port.
      - ``make scan-shift`` on each layout.
+
+Defects found at the ports of release 1.4
+-----------------------------------------
+
+Two defects of release 1.4, and of every earlier release, were found by cases
+driven at the ports after release 1.4. Release 1.5 mends both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-89
+     - The dequantizer took its scale by ``QP % 8`` and its shift by
+       ``QP / 8``, where the decoder looks both up by the full QP. The pair
+       differs at 30 of the 64 QPs, so the reconstruction drifts from the
+       decoder's: at QP 1 a flat residual of 50 comes back as 50 instead of
+       51.
+     - high
+     - The scale and the shift come from the decoder's two 64-entry tables
+       by QP. The largest scale is 65535, which the multiplier takes.
+     - ``make ports-tests`` (``dequant_qp``: every level and reconstruction
+       beat at nine QPs); the locked model's reconstruction checks.
+   * - DR-90
+     - A ready output was a register loaded at the edge before the
+       synchronized reset acts, so a request or beat presented as a reset pin
+       falls was taken at the edge at which the domain takes the reset, and
+       lost: a write or read got no response ever, and a stream beat was
+       dropped.
+     - high
+     - Each ready output is its register ANDed with its domain's
+       synchronized reset, taken from the synchronizer's last stage ahead of
+       the scan bypass, and the handshake uses the gated ready.
+     - ``make ports-tests`` (``reset_edge``: 168 trials of each reset pin's
+       fall with requests held across it); ``make lockstep`` against release
+       1.2 with the same repairs.
