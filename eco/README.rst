@@ -57,17 +57,18 @@ What the script does
   overall figure.
 - It stops if more than 2% of the instances are added or resized.
 - Unchanged cells are locked while the placer legalizes, so only new and
-  resized cells move. The nets on changed cells lose their wires and are
-  routed again. A net whose cells are all of the commercial layout and in
+  resized cells move. A cell that the transition repair resized and the
+  placer would then move takes its old size and place back, and the repair
+  runs again and buffers its net instead; the resized cells are then locked
+  too. The nets on changed cells lose their wires and are routed again. A net whose cells are all of the commercial layout and in
   their old places is routed inside its old guides.
 - New cells are renamed with the prefix ``eco_``.
 - The routed layout is extracted and timed by the figure sessions. Where a
   setup figure at the slow corner fell by 1 ps or more, each gate of the late
   path is tried one size larger in a timing scene of the routed layout, and the
   swap that gains most is kept if no other setup figure of the mode falls
-  with it. A larger cell that fits on free sites at its own origin is
-  preferred, so that it stays in place; one that the placer must move is taken
-  only where no fitting cell gains. The nets are routed again and the layout
+  with it. Only a larger cell that fits on free sites at its own origin is
+  taken, so that it stays in place. The nets are routed again and the layout
   is timed once more, at most three rounds.
 - The change list gives each added cell's place, the net that it buffers and
   the step that added it, each resized cell's masters and step, and each moved
@@ -126,7 +127,11 @@ the preference for cells that fit in place, two inverters still had to move
 (4.24 and 3.90 um), and the industrial configuration lists them under
 ``[frozen] except`` with its reason. On the smaller layout of release 1.1 five
 resized cells moved, by 0.48 to 3.78 um, and the list followed them. On
-release 1.4's layout none moved (run 034), and the list is empty.
+release 1.4's layout none moved (run 034), and the list is empty. On release
+1.5's layout the transition repair resized two cells that the placer then
+moved by 0.48 and 3.78 um, and ``frozen`` failed (run 041). Such a size is now
+taken back and the net buffered instead, and sizing for setup takes only
+cells that fit in place, so no cell of the commercial layout moves.
 
 Setup lost to a rerouted neighbour
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

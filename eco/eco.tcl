@@ -119,47 +119,19 @@ proc checked_step {step command} {
     return 1
 }
 
-# REPAIR
-# Filler comes out so that new and larger cells find room, and goes back at the end.
-remove_fillers
-set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# Slew is repaired with 5% in hand, because rerouted nets and the neighbours
-# that make way for them move the extracted slew by a few percent. The held
-# inputs' nets are repaired with the rest, with their case analysis lifted.
-set slew_margin_eco 5
-if {[dict get $session_before slew_pins]} {
-    checked_step transition [list without_case_analysis [list repair_design -slew_margin $slew_margin_eco]]
-}
-
-# Hold is repaired to 20 ps over the 60 ps uncertainty, which covers the
-# difference between the placement estimate of new wires and their extraction.
-if {[dict get $session_before hold_near]} {
-    if {![checked_step hold [list repair_timing -hold -hold_margin $eco_hold_aim {*}$hold_repair_options]]} {
-        error "eco: hold repair refused, it loses setup"
-    }
-}
-
-set figures [eco_figures]
-print_figures "after repair" $figures
-if {[dict get $figures hold_violations] || [dict get $figures slew_pins]} {
-    error "eco: repair leaves [dict get $figures hold_violations] hold endpoints and [dict get $figures slew_pins] pins over a slew limit"
-}
-
 # LEGALIZATION
-# Only new and resized cells may move, so every other placed cell is locked while
-# the placer legalizes and unlocked after it.
+# Only new cells and cells resized since the last settled step may move, so
+# every other placed cell is locked while the placer legalizes and unlocked
+# after it.
+set settled {}
 proc legalize {} {
-    global block masters places
+    global block masters places settled
     lassign [eco_changes] added resized
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && $name ni $resized} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && ($name ni $resized || $name in $settled)} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -174,6 +146,71 @@ proc legalize {} {
             error "eco: locked cell [$inst getName] moved"
         }
     }
+}
+
+# Resized cells that the placer moved to legalize, which the revision must not
+# do to a cell of the commercial layout.
+proc resized_moved {} {
+    global block places
+    lassign [eco_changes] added resized
+    set moved {}
+    foreach name $resized {
+        if {[[$block findInst $name] getLocation] ne [dict get $places $name]} {
+            lappend moved $name
+        }
+    }
+    return $moved
+}
+
+# REPAIR
+# Filler comes out so that new and larger cells find room, and goes back at the end.
+remove_fillers
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Slew is repaired with 5% in hand, because rerouted nets and the neighbours
+# that make way for them move the extracted slew by a few percent. The held
+# inputs' nets are repaired with the rest, with their case analysis lifted.
+set slew_margin_eco 5
+
+# A size that the placer cannot keep in place is taken back, its cell goes back
+# to its place and keeps its size, and the repair runs again, so that it
+# buffers that net instead.
+if {[dict get $session_before slew_pins]} {
+    checked_step transition [list without_case_analysis [list repair_design -slew_margin $slew_margin_eco]]
+    set tries 0
+    while {[legalize; llength [set moved [resized_moved]]]} {
+        if {[incr tries] > 3} {
+            error "eco: resized cells still move to legalize: $moved"
+        }
+        puts "eco: [llength $moved] resized cells would move and keep their size: [join $moved { }]"
+        foreach name $moved {
+            set inst [$block findInst $name]
+            $inst swapMaster [$db findMaster [dict get $masters $name]]
+            $inst setLocation {*}[dict get $places $name]
+            $inst setDoNotTouch 1
+            dict unset purposes $name
+        }
+        checked_step transition [list without_case_analysis [list repair_design -slew_margin $slew_margin_eco]]
+    }
+    set settled [lindex [eco_changes] 1]
+}
+
+# Hold is repaired to 20 ps over the 60 ps uncertainty, which covers the
+# difference between the placement estimate of new wires and their extraction.
+if {[dict get $session_before hold_near]} {
+    if {![checked_step hold [list repair_timing -hold -hold_margin $eco_hold_aim {*}$hold_repair_options]]} {
+        error "eco: hold repair refused, it loses setup"
+    }
+}
+
+set figures [eco_figures]
+print_figures "after repair" $figures
+if {[dict get $figures hold_violations] || [dict get $figures slew_pins]} {
+    error "eco: repair leaves [dict get $figures hold_violations] hold endpoints and [dict get $figures slew_pins] pins over a slew limit"
 }
 
 # ROUTING
@@ -430,8 +467,7 @@ proc group_from {selection} {
 }
 
 # A larger cell that fits at its own origin, on free sites of its row, stays in
-# place. Others are moved by the placer to legalize, so they are taken only
-# where no cell that fits gains anything.
+# place. Others would be moved by the placer to legalize, so they are not taken.
 proc fits_in_place {inst master} {
     global block
     set box [$inst getBBox]
@@ -480,7 +516,6 @@ proc size_late_gates {round losses} {
                 set figures [mode_figures $scene]
                 set best ""
                 set best_gain 0.0
-                set best_fits 0
                 set worst_path [lindex [find_timing_paths -path_delay max -scenes $scene {*}$from -to $endpoint \
                     -group_path_count 1] 0]
                 foreach point [get_property $worst_path points] {
@@ -496,7 +531,7 @@ proc size_late_gates {round losses} {
                     $inst swapMaster $larger
                     set gain [expr {[endpoint_slack $scene $endpoint $from] - $slack}]
                     set fits [fits_in_place $inst $larger]
-                    if {($fits > $best_fits || $fits == $best_fits && $gain > $best_gain + 1e-5) && $gain > 1e-5} {
+                    if {$fits && $gain > $best_gain + 1e-5 && $gain > 1e-5} {
                         set fell 0
                         foreach {name value} [mode_figures $scene] {
                             if {$value < [dict get $figures $name] - 1e-5 && $value < $aim} {
@@ -506,7 +541,6 @@ proc size_late_gates {round losses} {
                         if {!$fell} {
                             set best [list $inst $larger]
                             set best_gain $gain
-                            set best_fits $fits
                         }
                     }
                     $inst swapMaster $master
