@@ -184,11 +184,12 @@ set lines [list \
         $slew_limit ns transition), before on the commercial layout and after on the ECO's layout,\
         each on its own extraction."] \
     "" \
-    [wrap [format "The ECO added %d cells and resized %d of %d instances (%.2f%%, against 2%%). It moved\
-        no existing cell but %d of the resized ones, to legalize them, and routed %d nets again in %d rounds\
-        with %d router violations left." \
-        [llength $added] [llength $resized] $change(instances) $share [llength $moved] $change(nets) \
-        $change(routing_rounds) $change(router_violations)]] \
+    [wrap [format "The ECO added %d cells and resized %d of %d instances (%.2f%%, against 2%%). %s, and\
+        routed %d nets again in %d rounds with %d router violations left." \
+        [llength $added] [llength $resized] $change(instances) $share \
+        [expr {[llength $moved] ? "It moved no existing cell but [llength $moved] of the resized ones, to legalize them"
+            : "It moved no existing cell"}] \
+        $change(nets) $change(routing_rounds) $change(router_violations)]] \
     "" \
     "Cells added" \
     "-----------" \
