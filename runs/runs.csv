@@ -40,3 +40,5 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 038_record_14,2026-12-26,1fd44bc,sign-off with --record of three levels,0.380,0.000,0.074,0,0,1170145,"SIGNOFF PASS for cappadocia_rdo (65.77 mW), cappadocia_rdo_eco (65.77 mW, hold +0.042 at 60 ps) and cappadocia_rdo_fast (74.07 mW at 160 MHz, setup +0.322); own checks pass: lockstep and X-injection lockstep, LEF equal to release 1.2, capture 574 of 574 on both revisions, proofs; breakdown 80.04 to 65.83 mW"
 039_release_14,2026-12-26,f35c40a,sign-off of three levels with --release (clean checkout) and views,0.380,0.000,0.074,0,0,1170145,"make signoff --release: SIGNOFF PASS for cappadocia_rdo, cappadocia_rdo_eco and cappadocia_rdo_fast, every own check passes (5,340 s); DEFs byte for byte those of run 038; views 63 of 63 on three revisions; extra DRC not run"
 040_extra_drc_14,2026-12-26,f35c40a,extra DRC rule sets on the release run's three GDS files; earlier releases rebuilt,,,,,0,,"make extra-drc on run 039's GDS: drc PASS on cappadocia_rdo, cappadocia_rdo_eco and cappadocia_rdo_fast, no marker in any of 27 rule set reports, longest set 7,160 s; clean clones of e38da30, e5bb3d4, 9d3c7f8 and dccd655 built to GDS; the routed DEFs of 1.3, 1.2 and 1.1 are byte for byte those of run 030's build"
+041_record_15_first,2026-12-27,4d8e10e,sign-off of three levels with --record (clean checkout; superseded),0.270,0.000,0.059,0,0,1163453,"release 1.5's RTL: the locked bench fails 4 of 12 runs on the readies at the reset edge (open); with the readies gated by the bypassed reset crossings and sdc failed (commit 8008b64 gates with the synchronizer's last stage); then SIGNOFF OPEN for the commercial revision and frozen failed on the industrial one, whose ECO moved two resized cells (commit c687cf1 keeps them); not recorded"
+042_record_15,2026-12-27,c687cf1,sign-off of three levels with --record (clean checkout) and views,0.270,0.000,0.059,0,0,1163453,"make signoff --record from a clean clone, 7,346 s: SIGNOFF OPEN for cappadocia_rdo, cappadocia_rdo_eco and cappadocia_rdo_fast, open only on the pending rows (bench, gatesim, coverage, mutants); every own check passes; power 65.32/65.32/74.11 mW; industrial hold +0.039 ns at 60 ps, ECO 7 added, 4 resized, none moved; views 61 of 63 on each revision"
