@@ -128,8 +128,8 @@ The timing models are written from the functional constraints without
 clock tree, so the chip must time the block with propagated clocks. Their
 setup and hold arcs carry the block's 5% OCV derate, and their clock-to-output
 arcs carry none, so the chip must derate the block's delay arcs as it derates
-its own cells. At the slow corner ``lvl_data[9]`` reads 2.927 ns in the model
-and 3.072 ns with the derate.
+its own cells. At the slow corner ``lvl_data[9]`` (rise) reads 2.709 ns in the
+model and 2.842 ns with the derate (views of run 042).
 
 Each revision has its own views. The industrial revision differs only by the
 ECO's cells (``doc/eco_record.rst``), so both have the same LEF, the same pins
@@ -208,3 +208,31 @@ release 1.2's RTL. What changes for the chip:
   ``scan_en`` alone, and the capture test observes both stuck-at faults of
   every clock gate's functional enable.
 
+
+
+Release 1.5
+-----------
+
+Release 1.5 mends two defects that every earlier release has at its ports.
+The module name, outline, pins, supply pins and obstructions are release
+1.2's, and ``make lef-check`` passes as before. What changes for the chip:
+
+* **Reconstruction.** The dequantizer takes its scale and shift from the AVS
+  decoder's tables by QP. At the 30 QPs where the old pair differed from the
+  decoder's, a block's reconstruction, and the background update that
+  follows it, can now differ from earlier releases' by the amount that
+  brings it to the decoder's. At QP 1 a flat residual of 50 comes back as 51,
+  where earlier releases gave 50. For the same inputs the levels sent east
+  do not change.
+* **Readies at a reset.** ``src_ready``, ``cand_ready``, ``awready``,
+  ``wready`` and ``arready`` are low at the edge at which their domain's
+  registers first take the reset, the third rising edge of its clock after
+  the pin falls, one edge earlier than before. A request or beat still valid
+  at that edge is no longer taken and lost. It waits and is served after the
+  reset, so a master that keeps its request valid across a reset is answered.
+* **Power.** The workload draws 65.3 mW at 143 MHz and the speed grade 74.1
+  mW at 160 MHz (sign-off of run 042), within 0.5 mW of release 1.4's.
+* **Views.** All three layouts are new, so the GDS, netlist, SPEF, constraints
+  and Liberty are new, written and checked by ``make handoff handoff-check``.
+  The chains are stitched anew, so the tester's patterns are release 1.5's
+  own.
