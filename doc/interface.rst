@@ -208,9 +208,10 @@ A domain's ready outputs (``src_ready`` and ``cand_ready`` for the core,
 ``awready``, ``wready`` and ``arready`` for the AXI domain) are already low at
 the edge at which its registers first take the reset (``R`` below for the
 core), and stay low until the domain leaves the reset. A request still valid
-at that edge waits and is taken after the reset, and a request accepted at an
-earlier edge is answered. An access in the first cycle after a reset ends is
-served normally.
+at that edge waits and is taken after the reset. A request accepted at an
+earlier edge is answered if the master takes the response at or before that
+edge, and a response still waiting then is dropped. An access in the first
+cycle after a reset ends is served normally.
 
 Events at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~
