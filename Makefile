@@ -185,7 +185,7 @@ SIGNOFF_FAST_FLAGS = $(SIGNOFF_FLAGS)
 # layout checks with their failing cases, and tests/lockstep/lockstep.mk
 # defines the lockstep targets.
 OWN_CHECKS = xcheck xcheck-fails xcheck-read-data-gate-fails ports-tests ports-four-state ports-tests-fails \
-	bench-reset-edge scan-shift scan-shift-fails sram-lead \
+	scan-shift scan-shift-fails sram-lead \
 	capture-test capture-test-fails capture-exception-fails test-enable test-enable-fails lef-check lef-check-fails \
 	lockstep lockstep-fails lockstep-x lockstep-x-fails power-breakdown power-breakdown-fails \
 	industrial-power-breakdown

@@ -16,7 +16,7 @@ ci_step = @echo "ci: $(1)"; start=$$(date +%s); $(MAKE) --no-print-directory $(2
 ci:
 	$(call ci_step,sign-off of the sources,ci-signoff)
 	$(call ci_step,sign-off of the speed grade's configuration,ci-signoff-fast)
-	$(call ci_step,bench at both sample rates,bench-runs bench-four-state bench-reset-edge)
+	$(call ci_step,bench at both sample rates,bench-runs bench-four-state)
 	$(call ci_step,port tests and their failing cases,-j 4 ports-tests ports-four-state ports-tests-fails)
 	$(call ci_step,flow through stitching,ci-flow)
 	$(call ci_step,equivalence of the stitched netlist,equivalence)

@@ -109,13 +109,14 @@ module cappadocia_rdo_tb;
       running = 1;
     endfunction
 
-    // At the edge where the reset takes hold every held beat is lost, except
-    // that the oldest may have been taken at or before that edge.
-    function void stop(int reset_edge);
+    // From the first edge whose take the ready no longer shows up to the reset
+    // every held beat is lost, except that the oldest may have been taken at or
+    // after that edge, or earlier where it may be gone already.
+    function void stop(int first_unseen);
       if (!running) return;
       held += last_transfer;
       for (int j = front; j < front + held; j++) begin
-        take_first[j] = (j == front && maybe_taken) ? maybe_edge : reset_edge;
+        take_first[j] = (j == front && maybe_taken) ? maybe_edge : first_unseen;
         take_last[j] = NEVER;
       end
       running = 0;
@@ -371,6 +372,7 @@ module cappadocia_rdo_tb;
   bit block_bd_log [$];
   bit level_port_free = 0;      // lvl_ready high since the last core reset
   int core_reset_edge = 0;      // R, where the core's registers take the reset
+  int core_ready_stop = 0;      // first cycle whose src_ready and cand_ready the reset holds low
   int lvl_ready_percent = 100;
   bit lvl_ready_low = 0;
   int rec_ready_percent = 100;
@@ -520,7 +522,7 @@ module cappadocia_rdo_tb;
 
   always @(negedge clk) begin
     src_take = monitors_on && src_valid && src_ready;
-    if (!rst_n && cycle >= core_reset_edge) src_mirror.stop(core_reset_edge);
+    if (!rst_n && cycle >= core_ready_stop) src_mirror.stop(core_ready_stop);
     if (!src_mirror.step(cycle, src_ready, src_take)) fail("src_ready disagrees with the port register's fill");
     if (src_take) begin
       bit error;
@@ -555,7 +557,7 @@ module cappadocia_rdo_tb;
 
   always @(negedge clk) begin
     cand_take = monitors_on && cand_valid && cand_ready;
-    if (!rst_n && cycle >= core_reset_edge) cand_mirror.stop(core_reset_edge);
+    if (!rst_n && cycle >= core_ready_stop) cand_mirror.stop(core_ready_stop);
     if (!cand_mirror.step(cycle, cand_ready, cand_take)) fail("cand_ready disagrees with the port register's fill");
     if (cand_take) begin
       if (rst_n && !regs.has_bank) fail("candidate beat accepted while the core holds no settings bank");
@@ -614,8 +616,11 @@ module cappadocia_rdo_tb;
       rst_n = 0;
       core_reset_fall_cycle = cycle;
 
-      // test mode bypasses the synchronizer
+      // Test mode bypasses the synchronizer. In function mode the readies are
+      // gated with the synchronized reset, so they are low in the cycle that
+      // ends at R.
       core_reset_edge = cycle + (test_mode ? 1 : 3);
+      core_ready_stop = test_mode ? core_reset_edge : core_reset_edge - 1;
       flush_streams();
       regs.core_reset();
       if (regs.has_bank) copy_bank();
@@ -871,6 +876,11 @@ module cappadocia_rdo_tb;
     // one edge of margin over the synchronizer and the port register
     if (core_low_edges > CORE_RESET_CYCLES && (src_ready || cand_ready || rec_valid || lvl_valid))
       fail("core stream port active while rst_n has been low for 5 cycles");
+
+    // no beat taken at R, the second edge after the fall being the
+    // synchronizer's last, or the first with it bypassed
+    if (core_low_edges >= (test_mode ? 1 : 2) && (src_ready || cand_ready))
+      fail("src_ready or cand_ready high in a cycle that ends at or after the edge where the core takes the reset");
   end
 
   always @(axil_sample) if (monitors_on) begin
@@ -894,6 +904,10 @@ module cappadocia_rdo_tb;
     if (axil_low_edges > AXIL_RESET_CYCLES &&
         (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
       fail("AXI port active while axil_rst_n has been low for 5 cycles");
+
+    // no request taken at the edge where the AXI domain takes the reset
+    if (axil_low_edges >= (test_mode ? 1 : 2) && (s_axil_awready || s_axil_wready || s_axil_arready))
+      fail("AXI ready high in a cycle that ends at or after the edge where the AXI domain takes the reset");
   end
 
   // AXI DRIVER
@@ -2185,12 +2199,13 @@ module cappadocia_rdo_tb;
             end while (src_ready && core_edges < 8);
           end
         join
-        // The port register adds one edge to the synchronizer's two or three.
+        // The ready follows the synchronizer's two or three edges through its
+        // gate, and with the synchronizer bypassed the port register's reset.
         if (mode == 1 && core_edges != 1)
           fail($sformatf("src_ready fell %0d edges after rst_n with the synchronizer bypassed, expected 1",
                          core_edges));
-        if (mode == 0 && (core_edges < 3 || core_edges > 4))
-          fail($sformatf("src_ready fell %0d edges after rst_n, expected 3 or 4", core_edges));
+        if (mode == 0 && (core_edges < 2 || core_edges > 3))
+          fail($sformatf("src_ready fell %0d edges after rst_n, expected 2 or 3", core_edges));
 
         // a read response held open, so that the reset has a valid to clear
         rready_percent = 0;

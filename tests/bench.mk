@@ -26,23 +26,6 @@ bench_build = $(BENCH_VERILATOR) -DRDO_SAMPLES_PER_CYCLE=$(2) -Mdir $(1)/obj $(a
 # A run passes when it prints BENCH PASS and no failure.
 bench_passed = { grep -q '^BENCH PASS' $(1) && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(1); }
 
-# LISTED MISSES
-# The bench has src_ready and cand_ready follow the port register's fill up to
-# the edge at which the core takes the reset, and src_ready fall three or four
-# edges after rst_n, where the block holds them low from the second. The runs
-# listed here fail on that. A listed run counts as a miss only where it fails
-# with those errors alone, and fails where it passes, so that the list is kept
-# current. bench-reset-edge runs them to the end.
-BENCH_MISSES = core_reset resets axil protocol
-BENCH_MISS_ERROR = (src|cand)_ready disagrees with the port register.s fill|src_ready fell 2 edges after rst_n, expected 3 or 4
-
-# $(call bench_result,LOG,NAME,PASSED) prints pass, miss or FAIL
-bench_missed = { grep -q '^BENCH FAIL' $(1) && grep -qE '$(BENCH_MISS_ERROR)' $(1) && \
-	! grep '^BENCH ERROR' $(1) | grep -qvE '$(BENCH_MISS_ERROR)' && ! grep -qE '%Error|Assertion failed' $(1); }
-bench_result = if echo ' $(BENCH_MISSES) ' | grep -q " $(2) "; then \
-	if $(3); then echo FAIL; elif $(call bench_missed,$(1)); then echo miss; else echo FAIL; fi; \
-	elif $(3); then echo pass; else echo FAIL; fi
-
 # BENCH AT EACH VALUE
 $(BENCH_BUILD)/spc%/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS)
 	@mkdir -p $(BENCH_BUILD)/spc$*
@@ -51,7 +34,7 @@ $(BENCH_BUILD)/spc%/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS)
 $(BENCH_BUILD)/spc%/runs.log: $(BENCH_BUILD)/spc%/obj/bench
 	@status=0; for run in $(BENCH_RUNS); do name=$${run%%:*}; seed=$${run##*:}; log=$(@D)/$$name.log; \
 	timeout $(BENCH_RUN_SECONDS) $< +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	result=$$($(call bench_result,$$log,$$name,$(call bench_passed,$$log))); \
+	if $(call bench_passed,$$log); then result=pass; else result=FAIL; status=1; fi; \
 	echo "$$result $$name SAMPLES_PER_CYCLE=$* $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done | tee $@.new; ! grep -q '^FAIL' $@.new && mv $@.new $@
 
@@ -63,7 +46,7 @@ $(BENCH_BUILD)/four_state_spc%/runs.log: $(RTL_FILES) $(BENCH_FILES) $(KIT_MODEL
 	@status=0; for run in $(BENCH_RUNS); do name=$${run%%:*}; seed=$${run##*:}; log=$(@D)/$$name.log; \
 	$(call four_state_sim,cappadocia_rdo_tb,+define+RDO_SAMPLES_PER_CYCLE=$* $(RTL_FILES) $(BENCH_FILES),$(KIT_MODELS),\
 	+test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; code=$$?; \
-	result=$$($(call bench_result,$$log,$$name,{ [ $$code -eq 0 ] && $(call bench_passed,$$log); })); \
+	if [ $$code -eq 0 ] && $(call bench_passed,$$log); then result=pass; else result=FAIL; fi; \
 	echo "$$result $$name SAMPLES_PER_CYCLE=$* $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done | tee $@.new; ! grep -q '^FAIL' $@.new && mv $@.new $@
 
@@ -154,27 +137,3 @@ $(BENCH_BUILD)/entry_width_fails/extremes.log: $(RTL_FILES) $(BENCH_FILES) $(SRA
 	$(call bad_rtl_bench,$(@D)/unasserted,$(ENTRY_EDIT) $(ENTRY_NO_ASSERTION),$(ENTRY_RUN))
 	grep -m1 'level mismatch' $(@D)/unasserted/run.log
 	cat $(@D)/asserted/run.log $(@D)/unasserted/run.log > $@
-
-# LISTED MISSES RUN TO THE END
-# In a copy of the bench whose port mirrors stop at the edge before the one at
-# which the core takes the reset, each listed run must reach its end with no
-# error beyond the listed ones.
-RESET_EDGE_CASE = tests/cases/mirror_stop_before_reset_edge.patch
-BENCH_MISS_RUNS = $(foreach run,$(BENCH_RUNS),$(if $(filter $(firstword $(subst :, ,$(run))),$(BENCH_MISSES)),$(run)))
-
-.PHONY: bench-reset-edge
-bench-reset-edge: $(foreach value,$(BENCH_VALUES),$(BENCH_BUILD)/reset_edge_spc$(value)/runs.log)
-
-$(BENCH_BUILD)/reset_edge_spc%/runs.log: $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(RESET_EDGE_CASE)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp --parents $(BENCH_FILES) $(@D)
-	patch -p1 -d $(@D) < $(RESET_EDGE_CASE)
-	$(call bench_build,$(@D),$*,$(addprefix $(@D)/,$(BENCH_FILES)))
-	@[ -n "$(BENCH_MISS_RUNS)" ]
-	@for run in $(BENCH_MISS_RUNS); do name=$${run%%:*}; seed=$${run##*:}; log=$(@D)/$$name.log; \
-	timeout $(BENCH_RUN_SECONDS) $(@D)/obj/bench +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	if $(call bench_passed,$$log); then result=pass; \
-	elif grep -q '^stats:' $$log && $(call bench_missed,$$log); then result=miss; else result=FAIL; fi; \
-	echo "$$result $$name SAMPLES_PER_CYCLE=$* to the end: $$(grep -c '^BENCH ERROR' $$log) listed errors"; \
-	done | tee $@.new; ! grep -q '^FAIL' $@.new && mv $@.new $@
