@@ -984,9 +984,7 @@ Checks
   on the argument above, the testbench and the lockstep simulation, since
   their proofs did not finish within 20 to 30 minutes.
 * The testbench runs on the new RTL, and the proofs of the surviving mutants
-  and the four-state reset check run again on it. Four of the testbench's
-  runs fail on the readies at the edge at which the core reset acts, which
-  stops sign-off's coverage and mutants (README, *What is still open*).
+  and the four-state reset check run again on it.
 * The capture test covers the functional enable of every clock gate of the new
   netlist.
 * ``make power-breakdown`` judges each layout run at placement or global
