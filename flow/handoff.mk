@@ -1,6 +1,8 @@
 HANDOFF = build/handoff
 REVISIONS = commercial industrial
-VIEW_SCRIPTS = scripts/write_layout_views.tcl scripts/write_mode_sdc.tcl scripts/write_liberty.tcl flow/settings.tcl
+VIEW_HOOK = tools/views/liberty.tcl
+VIEW_SCRIPTS = scripts/write_layout_views.tcl scripts/write_mode_sdc.tcl scripts/write_liberty.tcl $(VIEW_HOOK) \
+	flow/settings.tcl
 
 .PHONY: handoff
 
@@ -66,7 +68,7 @@ $(HANDOFF)/%/$(DESIGN_TOP)_shift.sdc: $(HANDOFF)/%/inputs.sha
 # TIMING MODELS
 # One corner a session, from the functional constraints without set_driving_cell.
 write_liberty = VIEW_CORNER=$(1) VIEW_DB=$(LAYOUT_$*).odb VIEW_SPEF=$(SPEF_$*)/$(1).spef \
-	VIEW_SDC=$(@D)/$(DESIGN_TOP)_func.sdc VIEW_MODEL_SDC=$(@D)/logs/$(1)_model.sdc VIEW_LIBRARY=$(DESIGN_TOP)_$(1) \
+	VIEW_SDC=$(@D)/$(DESIGN_TOP)_func.sdc VIEW_HOOK=$(VIEW_HOOK) VIEW_MODEL_SDC=$(@D)/logs/$(1)_model.sdc VIEW_LIBRARY=$(DESIGN_TOP)_$(1) \
 	VIEW_OUT=$@ $(PNR) scripts/write_liberty.tcl > $(@D)/logs/$(1)_lib.log 2>&1 || { tail -20 $(@D)/logs/$(1)_lib.log; exit 1; }
 
 $(HANDOFF)/%/$(DESIGN_TOP)_slow.lib: $(HANDOFF)/%/$(DESIGN_TOP)_func.sdc

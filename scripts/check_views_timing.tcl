@@ -21,6 +21,35 @@ puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell
 close $file
 read_sdc $::env(CHECK_MODEL_SDC)
 
+# SIDE INPUTS
+# The model times each input with every other input at the design's max
+# transition, so that its arcs hold for any driver within the limit, and the
+# own timing does the same. The input under test stays at 0 ns, the model's
+# first table point.
+set max_transition {}
+foreach line $lines {
+    regexp {^\s*set_max_transition\s+(\S+)\s+\[current_design\]} $line -> max_transition
+}
+if {$max_transition eq {}} {
+    error "no max transition on the design in $::env(CHECK_SDC)"
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+        lappend data_inputs $port
+    }
+}
+if {[llength $clock_ports] == 0 || [llength $data_inputs] == [llength [all_inputs]]} {
+    error "no clock port found among the inputs"
+}
+set_input_transition $max_transition $data_inputs
+
 set loads {}
 foreach line $lines {
     if {[regexp {^\s*set_load\s+-pin_load\s+(\S+)\s+\[get_ports\s+\{?([^\s\}]+)\}?\]} $line -> load port]} {
@@ -84,6 +113,7 @@ proc figure {value} {
 # the hold time less the data path.
 foreach port $::env(CHECK_INPUTS) {
     set found 0
+    set_input_transition 0 [get_ports $port]
     foreach clock [all_clocks] {
         set clock_pin [get_full_name [get_property $clock sources]]
         foreach check {setup hold} delay {max min} {
@@ -112,6 +142,7 @@ foreach port $::env(CHECK_INPUTS) {
     if {!$found} {
         puts $table "missing port=$port"
     }
+    set_input_transition $max_transition [get_ports $port]
 }
 
 # OUTPUT DELAYS

@@ -19,4 +19,5 @@ puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell
 close $file
 read_sdc $model_sdc
 
+source $::env(VIEW_HOOK)
 write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_OUT)
