@@ -124,12 +124,15 @@ view                           serves                       leaves out
 =============================  ===========================  ==================================================
 
 The timing models are written from the functional constraints without
-``set_driving_cell``, one corner a session. Their arcs fold in the block's
-clock tree, so the chip must time the block with propagated clocks. Their
-setup and hold arcs carry the block's 5% OCV derate, and their clock-to-output
-arcs carry none, so the chip must derate the block's delay arcs as it derates
-its own cells. At the slow corner ``lvl_data[9]`` (rise) reads 2.709 ns in the
-model and 2.842 ns with the derate (views of run 042).
+``set_driving_cell``, one corner a session. Each input's arcs are timed with
+every other input at the block's max transition (1.2 ns, 0.9 ns on the
+industrial revision), so they hold for any driver within that limit, and a
+gate's inputs are timed one at a time, as sign-off times them. Their arcs fold
+in the block's clock tree, so the chip must time the block with propagated
+clocks. Their setup and hold arcs carry the block's 5% OCV derate, and their
+clock-to-output arcs carry none, so the chip must derate the block's delay
+arcs as it derates its own cells. At the slow corner ``lvl_data[9]`` (rise)
+reads 2.709 ns in the model and 2.842 ns with the derate (views of run 042).
 
 Each revision has its own views. The industrial revision differs only by the
 ECO's cells (``doc/eco_record.rst``), so both have the same LEF, the same pins
