@@ -169,7 +169,7 @@ doc/layout.png: $(BUILD)/final/final.odb scripts/layout_picture.py
 	@tail -1 $(BUILD)/final/picture.log
 
 # SIGN-OFF
-# Three levels of release 1.4 are built and signed off: the commercial layout
+# Three levels are built and signed off: the commercial layout
 # from the flow above, the industrial ECO on it (eco/eco.mk) and the 160 MHz
 # speed grade (flow/fast.mk). The commercial and industrial sign-offs run side by
 # side, then the speed grade's. Then come the checks of our own, on each layout

@@ -81,7 +81,7 @@ $(HANDOFF)/%/$(DESIGN_TOP)_fast.lib: $(HANDOFF)/%/$(DESIGN_TOP)_func.sdc
 	$(call write_liberty,fast)
 
 # ABSTRACT AGAINST RELEASE 1.2
-# Release 1.4 drops into release 1.2's place, so the commercial abstract must
+# The block drops into release 1.2's place, so the commercial abstract must
 # have release 1.2's outline and every pin with its name, layer and shape. The
 # reference is a table of release 1.2's commercial LEF (scripts/lef_table.py),
 # since that layout is not rebuilt from this commit.
