@@ -1053,7 +1053,9 @@ driven at the ports after release 1.4. Release 1.5 mends both.
        synchronized reset, taken from the synchronizer's last stage ahead of
        the scan bypass, and the handshake uses the gated ready.
      - ``make ports-tests`` (``reset_edge``: 168 trials of each reset pin's
-       fall with requests held across it); the testbench's check that no ready
-       is high in a cycle that ends at or after the reset edge, in the
-       core_reset, resets, axil and protocol runs; ``make lockstep`` against
-       release 1.2 with the same repairs.
+       fall with requests held across it, which fails without the stream or
+       the AXI readies' gates); the testbench's check that neither
+       ``src_ready`` nor ``cand_ready`` is high in a cycle that ends at or
+       after the core's reset edge, which fails the core_reset, resets, axil
+       and protocol runs without the gates (run 043); ``make lockstep``
+       against release 1.2 with the same repairs.

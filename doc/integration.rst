@@ -132,7 +132,7 @@ in the block's clock tree, so the chip must time the block with propagated
 clocks. Their setup and hold arcs carry the block's 5% OCV derate, and their
 clock-to-output arcs carry none, so the chip must derate the block's delay
 arcs as it derates its own cells. At the slow corner ``lvl_data[9]`` (rise)
-reads 2.709 ns in the model and 2.842 ns with the derate (views of run 042).
+reads 2.709 ns in the model and 2.842 ns with the derate (views of run 044).
 
 Each revision has its own views. The industrial revision differs only by the
 ECO's cells (``doc/eco_record.rst``), so both have the same LEF, the same pins
@@ -234,7 +234,7 @@ The module name, outline, pins, supply pins and obstructions are release
   at that edge is no longer taken and lost. It waits and is served after the
   reset, so a master that keeps its request valid across a reset is answered.
 * **Power.** The workload draws 65.3 mW at 143 MHz and the speed grade 74.1
-  mW at 160 MHz (sign-off of run 042), within 0.5 mW of release 1.4's.
+  mW at 160 MHz (sign-off of runs 043 and 044), within 0.5 mW of release 1.4's.
 * **Views.** All three layouts are new, so the GDS, netlist, SPEF, constraints
   and Liberty are new, written and checked by ``make handoff handoff-check``.
   The chains are stitched anew, so the tester's patterns are release 1.5's
