@@ -172,7 +172,7 @@ doc/layout.png: $(BUILD)/final/final.odb scripts/layout_picture.py
 # Three levels are built and signed off: the commercial layout
 # from the flow above, the industrial ECO on it (eco/eco.mk) and the 160 MHz
 # speed grade (flow/fast.mk). The commercial and industrial sign-offs run side by
-# side, then the speed grade's. Then come the checks of our own, on each layout
+# side, then the speed grade's. Then come the project's own checks, on each layout
 # with the parasitics of its own sign-off.
 SIGNOFF_OUT = build/signoff/full
 SIGNOFF_ECO_OUT = build/signoff/eco

@@ -23,7 +23,7 @@ First review
      - The inverse transform ran columns first. The decoder runs the
        horizontal pass first and rounds between the passes, so a lone
        ``W[0][1] = 6`` gives 1 in the decoder and 0 in the plan, and most
-       random sparse blocks differ. Our reconstruction would drift from the
+       random sparse blocks differ. The block's reconstruction would drift from the
        decoder's.
      - high
      - Dequantizer and inverse transform follow the decoder, horizontal pass

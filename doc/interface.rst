@@ -216,8 +216,8 @@ cycle after a reset ends is served normally.
 Events at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset drops the events that have not yet reached the AXI counters. We
-number the rising edges of ``clk`` and call ``R`` the edge at which the core's
+A core reset drops the events that have not yet reached the AXI counters. Here
+the rising edges of ``clk`` are numbered, and ``R`` is the edge at which the core's
 registers first take the reset, which is the third rising edge of ``clk``
 after ``rst_n`` falls.
 

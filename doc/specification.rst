@@ -212,7 +212,7 @@ a lone (1, 1) coefficient would come back at ``(442/512)^2``, about 75%.
 Dequantizer and inverse transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These follow the AVS decoder so that our reconstruction stays equal to the
+These follow the AVS decoder so that the block's reconstruction stays equal to the
 decoder's. The scale ``DQTAB`` and the shift ``t`` are both looked up by the
 full QP, in the decoder's tables (GB/T 20090.2):
 
@@ -487,7 +487,7 @@ per block on a free-running candidate stream and must be 66 or fewer.
 In the system the next macroblock waits for this one's reconstruction, so the
 macroblock turnaround (first candidate beat to last reconstruction beat, with
 the next macroblock held back) must fit in the 584 cycles that 1080p30 allows
-per macroblock, together with the prediction stage's own time. Our share is
+per macroblock, together with the prediction stage's own time. This block's share is
 at most 500 cycles. The column pass starts a candidate only after its last
 row is written, so at 2 the decision comes about 20 cycles later than at 4,
 and the turnaround grows from 477 to 496 cycles (bench run ``turnaround``).

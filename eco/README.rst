@@ -142,7 +142,7 @@ path runs from ``rst_n`` through the reset synchronizer's test bypass to
 ``u_regs.bank1[86]``, and 9 ps of it sat on net ``_001066_`` (driver ``_059608_``,
 ``sg13g2_inv_2``), whose wires were not touched.
 
-We compared both extractions and both DEFs. Only the 23 nets on changed cells had
+Both extractions and both DEFs were compared. Only the 23 nets on changed cells had
 new wires. The extra load of ``_001066_`` (2.3 fF, 0.107 to 0.109 pF at the slow
 corner) sat on the two nodes of its 126 um Metal5 run at y = 1124.34 um. Net
 ``net26653`` (``load_slew27503/X`` to the enable of ``u_regs.u_bank0_gate``) lost

@@ -34,7 +34,7 @@ $(POWER_DIR)/netlist.v: $(POWER_DEF) tests/scan/write_netlist.tcl
 	> $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 
 # In Verilator the kit's flop model never leaves reset, because the delayed copy
-# of its reset pin is left undriven, so the flops take a model of our own. Any
+# of its reset pin is left undriven, so the flops take the project's own model. Any
 # other sequential cell would stop the build here.
 $(POWER_DIR)/simulation.v: $(POWER_DIR)/netlist.v
 	sed -E 's/^ sg13g2_sdfrbpq_[12] / power_scan_flop /' $< > $@.new

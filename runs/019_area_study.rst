@@ -2,9 +2,9 @@ Area by unit against the arithmetic
 ===================================
 
 The block is to lose standard-cell area with no change of function, ports,
-timing targets or testbench. Before any RTL change we set each unit's
-synthesized area at ``SAMPLES_PER_CYCLE = 2`` beside a bottom-up estimate from
-the arithmetic of the specification, and looked in the netlist and the RTL for
+timing targets or testbench. Before any RTL change, each unit's
+synthesized area at ``SAMPLES_PER_CYCLE = 2`` was set beside a bottom-up estimate from
+the arithmetic of the specification, and the netlist and the RTL were searched for
 the cause of every gap above about 10%. The synthesized figures are the trial
 synthesis of release 1.0 (commit dccd655), made as in run 009. The flat run
 gives 1,072,201 um2 of standard cells, 66,597 logic cells and 10,580

@@ -5,8 +5,8 @@ The sign-off command gives one workload power figure for release 1.2's
 commercial layout (79.98 mW, runs 024 and 025) with OpenSTA's four groups,
 which say little about where a change would save power. ``make
 power-breakdown`` (``flow/power.mk``) now reports the same workload by group,
-by unit, by clock gate, by net and by SRAM port, at the typical corner. We ran
-it on release 1.2's routed commercial layout, whose DEF run 030 found byte for
+by unit, by clock gate, by net and by SRAM port, at the typical corner. It ran
+on release 1.2's routed commercial layout, whose DEF run 030 found byte for
 byte run 025's::
 
     make power-breakdown POWER_NAME=metal POWER_DEF=$(realpath build/metal/metal.def)
@@ -22,7 +22,7 @@ Method
 ------
 
 - The netlist is written from the DEF by ``tests/scan/write_netlist.tcl``.
-  The flops take a model of our own (``tests/power/power_scan_flop.sv``),
+  The flops take the project's own model (``tests/power/power_scan_flop.sv``),
   because the kit's flop model never leaves reset in Verilator. The clock
   gates, the other cells and the SRAMs run on the kit's models, as in the
   bench build.
@@ -34,7 +34,7 @@ Method
   cycles. Verilator's SAIF counts from time zero, so a second run stops at the
   end of reset and ``scripts/saif_window.py`` takes its counts off.
 - OpenROAD (``scripts/report_power_breakdown.tcl``) reads the typical Liberty
-  of the cells and the SRAM, the DEF, our own typical extraction
+  of the cells and the SRAM, the DEF, the project's own typical extraction
   (``scripts/extract_parasitics.tcl``, typ.spef), the functional SDC with
   propagated clocks and the SAIF.
 - The register clock pins are split off by two more computations with the SDC
@@ -104,8 +104,8 @@ leakage        0.016        0.016
 total          79.98        80.04
 =============  ===========  ========
 
-Our total is 0.06 mW (0.07%) above sign-off's. Both run the same workload on
-the final netlist without cell delays, so neither counts glitches. Our
+The breakdown's total is 0.06 mW (0.07%) above sign-off's. Both run the same workload on
+the final netlist without cell delays, so neither counts glitches. Its
 typ.spef equals, line for line below its header, the typical SPEF that the
 sign-off command left in ``build/signoff/metal/parasitics``, so the
 parasitics are the same. Both annotate the pins nearly in full (sign-off

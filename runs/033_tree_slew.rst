@@ -10,7 +10,7 @@ stage's log gives the reason::
     pin(s) at most (-sink_clustering_size).
 
 A 94 ps edge at every register clock pin is far sharper than timing needs, and
-the fanout limit of 8 already fixes the number of leaves. We ran the tree stage
+the fanout limit of 8 already fixes the number of leaves. The tree stage ran
 (``flow/clock_tree.tcl``, with the tree builder's ``-max_slew`` now taken from
 the setting ``cts_max_slew``) on release 1.1's repaired placement
 (``build/flow/resize/resize.odb``, the netlist of release 1.2 but for its
