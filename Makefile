@@ -241,9 +241,14 @@ sram-lead:
 # The kit's extra rule sets, which the sign-off configurations leave out as at
 # a release of a block this size, run on demand on the GDS of each revision and
 # of the speed grade. A copy of the level's configuration switches them on, and
-# only drc runs.
+# only drc runs. The command stops a rule deck after 180 minutes, times its
+# patience. Extra sets 0 and 4, one core each, took 5,375 s and 7,160 s on
+# release 1.4 (run 040), but both passed that time-out on release 1.5's three
+# GDS files (run 046), with every other set 2.2 to 3.0 times slower than in run
+# 040. The copy therefore sets a patience of 3, so a deck may run 540 minutes.
 EXTRA_DRC = build/extra_drc
 EXTRA_DRC_THREADS = 4
+EXTRA_DRC_PATIENCE = 3
 EXTRA_DRC_CONFIG_commercial = signoff/$(DESIGN_TOP).toml
 EXTRA_DRC_CONFIG_industrial = signoff/$(DESIGN_TOP)_eco.toml
 EXTRA_DRC_CONFIG_fast = signoff/$(DESIGN_TOP)_fast.toml
@@ -255,8 +260,10 @@ extra-drc-fast: $(FAST_LAYOUT).gds
 
 extra-drc-commercial extra-drc-industrial extra-drc-fast: extra-drc-%:
 	@mkdir -p $(EXTRA_DRC)
-	sed 's/^extra_rules = false/extra_rules = true/' $(EXTRA_DRC_CONFIG_$*) > $(EXTRA_DRC)/$*.toml
+	{ echo 'patience = $(EXTRA_DRC_PATIENCE)'; \
+	  sed 's/^extra_rules = false/extra_rules = true/' $(EXTRA_DRC_CONFIG_$*); } > $(EXTRA_DRC)/$*.toml
 	grep -q '^extra_rules = true' $(EXTRA_DRC)/$*.toml
+	signoff validate $(EXTRA_DRC)/$*.toml
 	signoff run $(EXTRA_DRC)/$*.toml --only drc -j $(EXTRA_DRC_THREADS) --out $(EXTRA_DRC)/$* \
 	> $(EXTRA_DRC)/$*.log 2>&1; status=$$?; tail -5 $(EXTRA_DRC)/$*.log; exit $$status
 
