@@ -46,3 +46,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell 
 044_release_15,2026-12-27,6e98fb6,sign-off of three levels with --release (clean checkout) and views,0.270,0.000,0.059,0,0,1163453,"SIGNOFF PASS for cappadocia_rdo and cappadocia_rdo_fast in make signoff --release; the industrial sign-off was ended by the out-of-memory killer beside run 043 and passed (SIGNOFF PASS) when run again alone in the same build; every own check passes; DEFs byte for byte and GDS record for record those of run 043; views 63 of 63 on three revisions, every arc within -0.4 to +3.3 ps"
 045_extra_drc_15,2026-12-27,6e98fb6,extra DRC rule sets on the three GDS files (not finished),,,,,,,"make -j3 extra-drc in run 043's build, GDS equal to run 044's; not finished after 3 h 5 min, no verdict"
 046_extra_drc_15,2026-12-27,6e98fb6,extra DRC rule sets on the three GDS files (time-out),,,,,,,"make -j3 extra-drc alone in run 043's build; drc failed on its run item on each level: extra sets 0 and 4 stopped by the 180-minute deck time-out; the other seven sets found no marker; every set 2.2 to 3.0 times slower than run 040; make extra-drc now sets patience = 3"
+047_drc_speed,2026-12-27,6e98fb6 and f35c40a,main DRC decks on release 1.4 and 1.5 GDS side by side,,,,,,,"drc passed on both; release 1.4 front/back/wells 910/672/1213 s and release 1.5 924/817/1029 s, against 366-371/330/537-562 s in run 040: the machine is slower, not the layout"
